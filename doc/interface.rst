@@ -1,0 +1,117 @@
+.. ============================================================================
+.. interface.rst  Ports, transfers and ordering rules
+.. ============================================================================
+
+=========
+Interface
+=========
+
+1 Ports
+=======
+
+The block has the ports below. The port list is fixed.
+
+============  ===  =====  =====  ===================================================
+Port          Dir  Width  Edge   Use
+============  ===  =====  =====  ===================================================
+clk           in   1      south  functional and scan clock
+rst_n         in   1      south  reset, active low, synchronous to clk
+scan_en       in   1      south  scan shift enable
+scan_in       in   8      south  scan chain inputs
+scan_out      out  8      south  scan chain outputs
+tone_valid    in   1      west   record valid
+tone_ready    out  1      west   record ready
+tone_data     in   64     west   tone, end or configuration record
+fwd_valid     out  1      east   forwarded product valid
+fwd_data      out  41     east   product I and Q, quality, channel and path
+result_valid  out  1      east   result packet valid
+result_ready  in   1      east   result packet ready
+result_data   out  64     east   distance, quality, first-path bin, flags
+============  ===  =====  =====  ===================================================
+
+Every output comes from a register. tone_valid, tone_data and rst_n go straight
+into registers. The formats of tone_data, fwd_data and result_data are given in
+the specification, section 3.
+
+2 Transfers
+===========
+
+A record or packet moves on a rising edge of clk at which valid and ready are
+both high. valid may rise without waiting for ready. Once raised, result_valid
+and result_data hold until the packet moves.
+
+2.1 Records
+-----------
+
+tone_ready is low during reset and in the cycle after any end record is
+accepted. After an end record it stays low for GAP cycles, then rises when at
+most one procedure is waiting for its packet to leave (see 2.3). While
+tone_ready is high every record is accepted, whatever its type. A record of
+type 3 is accepted and ignored.
+
+2.2 Forwarded Products
+----------------------
+
+Every tone record is forwarded. A tone accepted at edge t appears on fwd_data
+with fwd_valid high in the cycle between edges t + 6 and t + 7. fwd_valid is
+high for exactly one cycle for each tone and low otherwise. End, configuration
+and reserved records are not forwarded. The forward interface has no ready.
+
+2.3 Result Packets
+------------------
+
+Each procedure gives exactly one packet, in the order of the end records. The
+packet of a procedure whose end record is accepted at edge t is first presented
+(result_valid rises) at edge t + LATENCY, with LATENCY the same for every
+procedure, provided that the previous packet has moved by then. The value of
+LATENCY is given in the specification, section 6, and is at most 4,500.
+
+result_ready takes effect in the cycle in which it is high: a packet is popped
+at the edge where result_valid and result_ready are both high, and the next
+packet, if any, is presented from that edge. A packet is never presented
+twice.
+
+The egress queue holds two packets. If result_ready stays low, the queue
+fills, and tone_ready stays low after the next end record's gap until a packet
+moves, so no packet is ever dropped and the latency of packets that were held
+grows by the time they waited.
+
+3 Reset
+=======
+
+rst_n must be held low for at least 16 cycles. While the internal reset is
+asserted tone_ready, fwd_valid and result_valid are low and result_ready is
+ignored. A record presented during reset is not accepted. Products in the
+forward path and procedures in progress are lost. tone_ready first rises in
+the first cycles after reset ends (within 4 cycles of rst_n rising), and a
+record accepted at that first edge is processed normally.
+
+After reset the configuration fields hold their reset values, bank 0 is
+filling and the next packet has sequence number 0.
+
+4 Ordering Rules
+================
+
+The cases in which two requests meet on one address or resource are listed
+below with their outcome.
+
+================================  ===============================================================
+Case                              Outcome
+================================  ===============================================================
+Bank write against bank read      never on one bank: the lanes read only the closed bank, and the
+                                  gap keeps a bank closed until its reads are done
+Repeated tone (same channel and   the later tone's product is used; both are forwarded
+path in one procedure)
+Tone with channel above 71        forwarded, not stored; the channel counts as missing
+Configuration record during a     takes effect from the next procedure; the open procedure keeps
+procedure                         the snapshot taken at its first tone
+Configuration record between      takes effect from the next procedure's first tone
+procedures
+Two configuration records to one  the later one wins
+field before a procedure
+End record with no tones          gives a packet with path_present 0 and path_used 0
+Two write ports on one register   cannot arise from the program; the lowest unit wins, then the
+                                  load, then the constant (engine chapter, section 5)
+Full result queue                 tone_ready is held low after the gap (see 2.3); no packet is
+                                  dropped
+================================  ===============================================================

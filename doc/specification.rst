@@ -1,0 +1,353 @@
+.. ============================================================================
+.. specification.rst  PDE block specification
+.. ============================================================================
+
+==================================================
+Phase-Based Distance Estimator (PDE) Specification
+==================================================
+
+1 Design
+========
+
+The phase-based distance estimator (PDE) is the ranging engine of a Bluetooth LE
+channel-sounding SoC for an automotive access anchor. It takes tone records from
+the modem's tone extractor, multiplies the initiator and reflector phasors of
+each tone, transforms each antenna path's 72-channel grid into the delay domain,
+finds the first path, and refines its delay from the slope of the channel
+phases. It returns one 64-bit result packet for each ranging procedure and
+forwards every phasor product to the SoC fabric at a fixed latency.
+
+The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
+single-port SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist). The sign-off level is
+``pde`` and its top module is ``pde``. The sizing parameter ``LANES`` (1, 2 or 4)
+sets the number of path lanes.
+
+The engine follows the organization of the reference paper on a public-key
+cryptoprocessor with three-level parallelism (sections "Cryptoprocessor
+architecture" and "Instruction-level parallelism"): identical units of one
+operation form share a multi-port register file, instructions come from
+microcode with dependency checks, and inversion is a chain of that operation.
+
+The unit algorithms are given in the path lane chapter (lane.rst) and the
+engine chapter (engine.rst). The ports and the behaviour seen at them are given
+in the interface chapter (interface.rst). The floorplan is given in the
+floorplan chapter (floorplan.rst).
+
+2 Data Flow
+===========
+
+Records enter at the west edge. The ingress registers each record and decodes
+it. Tone records go to the phasor unit, which forms the product, sends it to the
+forward path and writes it into the filling tone bank. Configuration records
+update the pending configuration registers. An end record closes the procedure,
+switches the filling bank, takes the configuration snapshot and starts the
+lanes. Each lane fills its path's grid from the bank, runs the transform,
+searches for the first path and streams the phases to the engine. The engine
+runs its microcode program for the procedure and emits the result packet to
+the egress at the east edge.
+
+The units are listed below from west to east.
+
+========================  ===============  ==============================================
+Unit                      Module           Function
+========================  ===============  ==============================================
+Reset tree                pde_reset        input register and registered fan-out of rst
+Ingress                   pde_ingress      input register, decode, configuration, framing
+Phasor unit               pde_phasor       complex product, rounding, saturation, quality
+Forward path              pde_forward      fixed-latency stages to the east edge
+Tone banks                pde_tone_bank    two ping-pong banks, presence maps, read slots
+Path lane (x LANES)       pde_lane         fill, transform, search, phase
+Register file             pde_regfile      32 x 32-bit flops, 13 read and 5 write ports
+Arithmetic unit (x3)      pde_arith_unit   A x (B + D) + C
+Sequencer                 pde_sequencer    microcode ROM, scoreboard, issue
+Engine                    pde_engine       register file, units and sequencer
+Egress                    pde_egress       packet assembly, two-entry output queue
+SRAM wrapper              pde_sram         SRAM macro with registered read data
+Clock gate wrapper        pde_clock_gate   sg13g2_slgcp_1 with test enable
+========================  ===============  ==============================================
+
+3 Formats
+=========
+
+3.1 Tone Record
+---------------
+
+Every record on tone_data is 64 bits. Bits 63:62 give its type.
+
+=====  ==========  ======================================================
+Code   Type        Use
+=====  ==========  ======================================================
+0      tone        one tone of one antenna path
+1      end         closes the procedure; other bits are ignored
+2      config      writes one configuration field
+3      reserved    accepted and ignored
+=====  ==========  ======================================================
+
+A tone record has the fields below. I and Q terms are two's complement.
+
+=======  =======  ===========================================================
+Bits     Name     Meaning
+=======  =======  ===========================================================
+63:62    type     0
+61:55    channel  channel index, 0 to 71; 72 to 127 are forwarded, not stored
+54:53    path     antenna path, 0 to 3
+52:41    init_i   initiator I phase-correction term
+40:29    init_q   initiator Q phase-correction term
+28:17    refl_i   reflector I phase-correction term
+16:5     refl_q   reflector Q phase-correction term
+4:3      init_qi  initiator quality indicator, 3 is best
+2:1      refl_qi  reflector quality indicator, 3 is best
+0        spare    ignored
+=======  =======  ===========================================================
+
+3.2 Configuration Record
+------------------------
+
+A configuration record (type 2) writes field ``index`` (bits 61:58) with
+``value`` (bits 47:0). Bits 57:48 are ignored. An index without a field is
+ignored. The fields and their reset values are listed below.
+
+=====  ==============  =======  ========  ==================================================
+Index  Field           Bits     Reset     Meaning
+=====  ==============  =======  ========  ==================================================
+0      gate_low        47:0     0         bit k gates channel k (0 to 47)
+1      gate_high       23:0     0         bit k gates channel 48 + k (48 to 71)
+2      peak_factor     7:0      64        threshold share of the peak, in 1/256
+2      noise_factor    15:8     64        threshold multiple of the noise floor, in 1/16
+3      min_weight      9:0      16        least weight sum of a path that is used
+4      distance_scale  23:0     15000     distance units per turn per channel, see engine.rst
+5      distance_offset 23:0     0         signed offset added to the distance, see engine.rst
+=====  ==============  =======  ========  ==================================================
+
+Field 2 is written whole: one record sets both factors.
+
+3.3 Bank Word
+-------------
+
+The phasor unit stores each product as one 32-bit word:
+
+=======  =======  ==============================================
+Bits     Name     Meaning
+=======  =======  ==============================================
+31:30    quality  min(init_qi, refl_qi)
+29:15    prod_i   product I, 15-bit two's complement
+14:0     prod_q   product Q, 15-bit two's complement
+=======  =======  ==============================================
+
+3.4 Forwarded Product
+---------------------
+
+fwd_data carries the same product with its place in the procedure.
+
+=======  =======  ==============================================
+Bits     Name     Meaning
+=======  =======  ==============================================
+40:26    prod_i   product I
+25:11    prod_q   product Q
+10:9     quality  as in the bank word
+8:2      channel  channel field of the record, unchanged
+1:0      path     path field of the record
+=======  =======  ==============================================
+
+3.5 Result Packet
+-----------------
+
+result_data is built from four 16-bit slots that the engine emits (section
+engine.rst gives how each is computed).
+
+=======  ===============  ===========================================================
+Bits     Name             Meaning
+=======  ===============  ===========================================================
+63:48    distance         combined distance, unsigned, in distance_scale units
+47:32    quality          combined weight of the paths that passed gating
+31:24    first_path_bin   first-path bin of the lowest path that passed gating
+23:16    sequence         procedure number modulo 256, 0 for the first after reset
+15:12    path_used        bit p: path p passed gating
+11:8     path_present     bit p: the procedure held at least one tone of path p
+7:0      spare            0
+=======  ===============  ===========================================================
+
+4 Phasor Product
+================
+
+With a = init_i + j init_q and b = refl_i + j refl_q, the product is
+p = a x b: ``re = init_i*refl_i - init_q*refl_q`` and
+``im = init_i*refl_q + init_q*refl_i``. Each sum is exact in 25 bits. Each is
+rounded by ``(x + 256) >>> 9`` (nearest, ties toward plus infinity) and
+saturated to [-16384, 16383]. Only -2048 x -2048 on both terms saturates. The
+quality is the smaller of the two indicators.
+
+Every tone record is multiplied and forwarded, whatever its channel and
+gating. A tone whose channel is above 71 is not written to a bank.
+
+5 Procedures
+============
+
+5.1 Framing
+-----------
+
+A procedure is the run of tone records that an end record closes. Its result
+latency is counted from the edge at which the end record is accepted.
+
+At that edge the ingress takes the procedure snapshot:
+
+* the configuration in force, with every configuration record accepted before
+  the procedure's first tone applied, and none accepted after it;
+* the path_present mask;
+* the bank that it filled and the sequence number.
+
+The snapshot is taken into a pending copy at the procedure's first tone, or at
+the end record if no tone came first, and it travels with the procedure. A
+configuration record accepted between a procedure's first tone and its end
+record therefore takes effect from the next procedure.
+
+5.2 Banks
+---------
+
+Each bank holds 288 words in two SRAMs. SRAM h of a bank holds paths 2h and
+2h+1, at address 72 x (path mod 2) + channel. A 288-bit presence map beside
+each bank marks the words written in the current procedure.
+
+At each end record the filling bank switches to the other bank, and that
+bank's presence map is cleared in the same cycle. Reset clears both maps and
+selects bank 0. A second tone for the same channel and path overwrites the
+first word. A word whose presence bit is clear is never used as data: the
+lanes treat it as a gated channel with weight zero.
+
+The lanes read only the bank of the procedure that they process. The phasor
+unit writes only the filling bank. Because of the admission gap (section 5.3)
+the lanes have finished their reads of a bank before it becomes the filling
+bank again, so a bank write and a bank read never meet on one bank.
+
+5.3 Admission
+-------------
+
+tone_ready is registered. Its next value is computed from tone_valid and
+tone_data at the pins, so tone_ready is low in the cycle after an end record
+is accepted. It then stays low for the admission gap of GAP cycles, and rises
+again only when at most one procedure holds a place in the result path. A
+procedure holds its place from its end record until its packet leaves on
+result_data. The two-entry egress queue therefore always has room for every
+procedure admitted. The values are given in section 6.
+
+6 Schedule
+==========
+
+The lanes start at cycle START after the end record. The engine program starts
+at cycle ENGINE_START. Both are fixed. The cycle count of every later step is
+fixed too, so the result latency does not depend on the data.
+
+The table below gives the schedule for LANES = 4 (filled in from the lane and
+engine chapters).
+
+=============================  ==========
+Step                           Cycles
+=============================  ==========
+Start                          TBD
+Fill                           TBD
+Transform, 8 passes            TBD
+Search                         TBD
+Phase stream                   TBD
+Engine after search            TBD
+Egress                         TBD
+Result latency                 TBD
+Admission gap GAP              TBD
+Shortest procedure period      TBD
+=============================  ==========
+
+7 Reset
+=======
+
+rst_n is synchronous to clk. It is registered at the south edge and fanned out
+through a tree of registers to the control registers of every unit, where it
+acts synchronously. Datapath registers have no reset. Clock gates are held
+open while the unit's reset is asserted, so that every control register takes
+its reset value.
+
+The minimum reset length is 16 cycles. During reset tone_ready and
+result_valid are low, fwd_valid is low, and the lanes and the engine are idle.
+A procedure that was open or in progress at reset is lost and gives no packet.
+After reset the configuration holds its reset values, bank 0 is filling, and
+the sequence number restarts at 0.
+
+8 Modes and Test
+================
+
+There is one clock, clk, at 155 MHz (6.451 ns). Nothing is asynchronous.
+
+=======  ========  ==========  ============================================
+Mode     scan_en   clk         Use
+=======  ========  ==========  ============================================
+func     0         155 MHz     normal operation
+shift    1         25 MHz      scan shift through 8 chains
+=======  ========  ==========  ============================================
+
+Full scan is inserted after synthesis in 8 chains from scan_in to scan_out.
+The clock gates take scan_en as their test enable. In the RTL scan_out is
+driven low and scan_in is unused.
+
+9 Unit Interfaces
+=================
+
+The signals between units are listed below. All are synchronous to clk, and
+every one that crosses more than a unit's own region is driven from a
+register. ``rst`` is the active-high reset from the reset tree.
+
+9.1 Procedure Start
+-------------------
+
+The ingress drives these to the lanes, the tone banks and the engine.
+
+==================  =====  =================================================================
+Signal              Width  Meaning
+==================  =====  =================================================================
+proc_start          1      one-cycle pulse, START cycles after the end record
+proc_bank           1      bank that holds the procedure
+proc_present        4      path_present mask
+proc_gate           72     gating map of the snapshot
+proc_peak_factor    8      snapshot field
+proc_noise_factor   8      snapshot field
+proc_min_weight     10     snapshot field
+engine_start        1      one-cycle pulse, ENGINE_START cycles after the end record
+engine_params       4x24   sequence, path_present, distance_scale, distance_offset,
+                           valid with engine_start
+==================  =====  =================================================================
+
+The lanes take the proc_* values at proc_start, and the engine takes
+engine_params at engine_start.
+
+9.2 Bank Write
+--------------
+
+The phasor unit writes each tone whose channel is below 72:
+``bank_write`` (pulse), ``bank_write_path`` (2), ``bank_write_channel`` (7),
+``bank_write_word`` (32). The tone bank queues up to two writes and writes the
+filling bank. ``bank_switch`` (pulse from the ingress, in the cycle after the
+end record is accepted) switches the filling bank and clears its presence map.
+A write that is still queued at the switch belongs to the procedure that was
+filling; the queue keeps each entry's bank.
+
+9.3 Bank Read
+-------------
+
+Each lane l has one read port: ``read_enable``, ``read_path`` (2),
+``read_channel`` (7) as outputs, ``read_slot`` as input, and ``read_word``
+(32) and ``read_present`` as inputs. A lane may assert read_enable only in a
+cycle where read_slot is high. SRAM h of a bank serves path 2h in even slots
+and path 2h + 1 in odd slots, so each lane may read in every second cycle.
+The word and its presence bit are returned exactly BANK_READ_LATENCY = 3
+cycles after the request cycle, from registers.
+
+9.4 Lane Stream
+---------------
+
+Each lane l drives ``stream_valid`` and ``stream_word`` (32) and takes
+``stream_ready`` from the engine, in the order of the lane chapter. A word
+moves in a cycle where valid and ready are both high.
+
+9.5 Result Slots
+----------------
+
+The engine drives ``emit_valid``, ``emit_slot`` (2) and ``emit_word`` (16)
+to the egress. The egress drives ``result_taken`` (pulse) to the ingress in
+the cycle after each packet transfer on the result port.
