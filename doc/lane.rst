@@ -14,6 +14,11 @@ procedure at a time. With fewer than four lanes, lane l takes paths l,
 l + LANES and so on in turn. The lane takes the gating map, the threshold
 factors and min_weight from the procedure snapshot at its start.
 
+Every procedure runs all four paths through the lanes, whatever its
+path_present mask, so that the stream lengths and the schedule are fixed. A
+path without tones has every presence bit clear, and its stream follows from
+the rules below (all weights 0, gate 0).
+
 2 Fill
 ======
 
@@ -78,7 +83,8 @@ The peak is the largest m[n] and the noise floor is
 
 The first path is the lowest n with m[n] > T, m[n] >= m[n-1] and
 m[n] >= m[n+1], where n - 1 and n + 1 wrap modulo 256. If there is none the
-path is not found and its bin is 0.
+path is not found, its bin n is 0, and the three values below are taken at
+n = 0 (m[255], m[0], m[1]) in the same way.
 
 The lane hands the bin n and the three values m[n-1], m[n], m[n+1] to the
 engine, each shifted right by the same s, the least s >= 0 for which
@@ -108,8 +114,10 @@ x and y are 20-bit two's complement, which holds every value reached.
 6 Stream to the Engine
 ======================
 
-Each lane sends its words to the engine's load port in the order below, for
-each path that it processes. The engine takes them as its program requires.
+Each lane sends 221 words to the engine's load port for each path that it
+processes, in the order below, and sends its paths in turn (l, l + LANES and so
+on). The engine takes them as its program requires. A phase word is
+sign-extended to 32 bits, and every other word is unsigned and zero-extended.
 
 =========  =====  ================================================================
 Part       Words  Content
@@ -117,5 +125,5 @@ Part       Words  Content
 weights    72     w[k] for k = 0 to 71, available once the fill is done
 search     5      gate (1 if the path passes gating, else 0), bin n, m[n-1] >> s,
                   m[n] >> s, m[n+1] >> s
-phases     144    phase[k] (sign-extended to 32 bits), then w[k], for k = 0 to 71
+phases     144    phase[k], then w[k], for k = 0 to 71
 =========  =====  ================================================================
