@@ -111,7 +111,33 @@ because the scoreboard holds a microword whose destination is pending. The
 assembler rejects such a microword. If one reaches the register file, the
 write of the lowest-numbered unit wins, then the load, then the constant.
 
-6 Program
+6 Microword Packing
+===================
+
+The microword is 159 bits wide and the ROM has a 10-bit address. Fields are
+packed from bit 0 upward in the order of section 4. The positions below are
+also given as localparams in the package ``pde_microword_pkg``.
+
+============  =======  =======================================================
+Field         Bits     Content, from high bit to low bit
+============  =======  =======================================================
+unit[0]       31:0     en 31, dst 30:26, a 25:21, b 20:16, c 15:11, d 10:6,
+                       k 5:0
+unit[1]       63:32    as unit[0], offset by 32
+unit[2]       95:64    as unit[0], offset by 64
+load          103:96   en 103, lane 102:101, dst 100:96
+const         135:104  en 135, dst 134:130, sel 129:128, imm 127:104
+emit          143:136  en 143, slot 142:141, src 140:136
+control       158:144  op 158:156, count 155:144
+============  =======  =======================================================
+
+A loop microword issues its other fields once, before the body. The body runs
+from the next microword up to and including the endloop microword, so the
+fields of the endloop microword issue in every iteration. A loop count of 0 is
+not used. The loop index that a microword reads through the const field is the
+one with which the microword was fetched.
+
+7 Program
 =========
 
 (The microcode program, its fixed-point plan and its schedule are given here.)
