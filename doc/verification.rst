@@ -1,0 +1,179 @@
+.. ============================================================================
+.. verification.rst  Top-level testbench and test plan
+.. ============================================================================
+
+============
+Verification
+============
+
+1 Testbench
+===========
+
+The top-level testbench (module ``pde_tb``) holds the design once, as instance
+``dut``, with its default parameters. It is written from the interface chapter
+and the specification alone and reads nothing inside the design. Stimulus and
+expected values come from the reference model's vectors in ``tests/cases``.
+Every run checks the ports cycle by cycle and ends with ``BENCH PASS``, or
+prints ``BENCH FAIL`` with the first mismatch (cycle, expected and seen value)
+and stops on ``$error``.
+
+The clock period is taken from ``+period_ns`` (6.451 ns by default). Inputs
+change and outputs are sampled at the falling edge, so the bench reads settled
+values in RTL and in netlists without delays alike. A transfer seen there takes
+place at the next rising edge, and every latency is counted in rising edges.
+
+Each run starts with rst_n held low for 16 cycles, the specification's
+minimum, and every later reset has the same length. scan_en and scan_in are
+held at 0, and scan_out is not checked, because scan insertion changes it.
+
+2 Vectors
+=========
+
+Each case is three files, written by the model's vector generator. Every line
+is one word in hexadecimal, and lines that begin with ``#`` are comments.
+
+=============  ======  ==============================================================
+File           Digits  Content
+=============  ======  ==============================================================
+NAME.rec       16      records in the order in which they are presented
+NAME.res       16      one expected packet for each end record, in order
+NAME.fwd       11      one expected forwarded product for each tone record, in order
+=============  ======  ==============================================================
+
+A line ``R N`` in NAME.rec is a reset: the bench waits until every earlier
+record is accepted, waits N more cycles with tone_valid low, then holds rst_n
+low for 16 cycles. The packets of procedures whose end record was accepted but
+whose packet had not moved when the reset came are dropped from NAME.res, and
+so are forwarded products still in flight. When it reads a case, the bench
+checks that each product in NAME.fwd follows from its record by the phasor rule
+of the specification (section 4), and that the counts of the three files agree.
+
+3 Checks in Every Run
+=====================
+
+The checks below apply in every run. The reset window of a reset whose first
+low sample is at edge r lasts from r + 4 until the first edge at which rst_n is
+high again, because rst_n passes through registers before it acts.
+
+=================================  ==================================================================
+Check                              Rule
+=================================  ==================================================================
+Packets                            exactly one per surviving end record, in order, equal to NAME.res
+Packet hold                        result_valid stays high and result_data is unchanged while
+                                   result_ready is low
+Result latency                     every packet is first presented at max(t + LATENCY, p), where t is
+                                   its end record's edge and p the edge at which the previous packet
+                                   moved; LATENCY is at most 4,500
+Forwarded products                 one per tone, in order, equal to NAME.fwd, with fwd_valid high in
+                                   the cycle after edge t + 6 alone
+End record                         tone_ready is low in the cycle after every accepted end record
+Admission gap                      tone_ready stays low for GAP cycles after each end record, and is
+                                   low whenever two procedures wait for their packets
+Admission                          tone_ready is high in every other cycle, from 4 cycles after rst_n
+                                   rises and from 8 cycles after a packet frees a place
+Reset                              tone_ready, fwd_valid and result_valid are low and not unknown in
+                                   the reset window, and never unknown after it
+Watchdog                           the run fails when no record, product or packet has moved for
+                                   20,000 cycles
+=================================  ==================================================================
+
+Until the schedule of the specification (section 6) gives LATENCY and GAP, the
+bench takes both from the first procedure of each run that no other packet
+holds up, and holds every later procedure to them.
+
+No record is presented in the first four cycles of a reset, because the design
+may still accept one there before its reset acts. From the fifth cycle on the
+next record is presented and held, so that it waits in the first cycle after
+the reset ends. It must not be accepted before tone_ready rises.
+
+4 Runs
+======
+
+The bench has the runs below. Runs other than workload, stalls and reset present
+records at the full rate (tone_valid high whenever a record is waiting) and
+hold result_ready high, like workload.
+
+===========================================  ==========  ============================================================
+Plusargs                                     Case        Content
+===========================================  ==========  ============================================================
+``+test=smoke``                              smoke       two 4-path procedures
+``+test=workload``                           workload    eight 4-path procedures back to back at the full record
+                                                         rate, result_ready always high; prints the figures
+``+test=config``                             config      every configuration field, two writes to one field,
+                                                         records in mid procedure and between procedures, an end
+                                                         record alone
+``+test=gaps``                               gaps        missing and gated channels, a missing tone in the first
+                                                         procedure after reset, channels above 71, a repeated tone
+``+test=fewpaths``                           fewpaths    procedures of one to three paths in a bank that held four,
+                                                         an end record with no tones
+``+test=saturation``                         saturation  saturating and full-scale terms, rounding ties, full-scale
+                                                         single paths with full-quality weights
+``+test=stalls +seed=1``, ``+seed=2``        workload    random idle cycles on tone_valid and random stalls on
+                                                         result_ready; the second packet is held until the third
+                                                         has joined it in the queue and admission has been held off
+``+test=reset``                              reset       resets after a packet has left, in mid procedure, in mid
+                                                         processing and while a packet waits, each followed by a
+                                                         record presented from the first cycle
+``+test=reset +seed=5``                      reset       the same from a random register and memory state that runs
+``+verilator+rand+reset+2``                              1 to 32 cycles before the first reset, with each reset moved
+                                                         by 0 to 255 cycles
+===========================================  ==========  ============================================================
+
+The stalls run fails unless it has seen two packets wait in the queue together,
+admission held off by the full queue with a record waiting, and packets moving
+at two consecutive edges. The reset run fails unless its case holds a reset.
+``+case=NAME`` runs a run on another case, and ``+lanes=N`` scales the latency
+limit for a design built with fewer lanes.
+
+The workload run prints the figures below, which the sign-off limits bound.
+
+==================================  =========================================================  =====
+Figure                              Definition                                                 Limit
+==================================  =========================================================  =====
+result_latency                      largest number of edges from an end record's acceptance    4,500
+                                    to the first presentation of its packet
+result_latency_spread               largest minus smallest of the same                         0
+forward_latency                     largest number of edges from a tone's acceptance to the    6
+                                    edge after which fwd_valid shows its product
+forward_latency_spread              largest minus smallest of the same                         0
+==================================  =========================================================  =====
+
+5 Design Review Cover
+=====================
+
+The findings of the design review are covered as listed below.
+
+===  =================================================  ==============================================================
+No.  Finding                                            Cover
+===  =================================================  ==============================================================
+1    An end record admitted while the lanes still       workload: result_latency at most 4,500 and spread 0; the
+     work on the previous procedure waits for them,     end-record and admission-gap checks in every run
+     so its packet is late
+2    Products and configuration records stall behind    workload: forward_latency_spread 0; the forwarded-product
+     the bank write                                     check in every run, where each first tone after a gap is
+                                                        presented in the cycle that admission reopens; config:
+                                                        records in mid procedure
+3    Stale or uninitialized bank words and channels     fewpaths: fewer paths in a bank that held four; gaps: a
+     above 71 are read as data                          missing tone in the first procedure after reset and channels
+                                                        above 71; seeded reset run from random memory contents;
+                                                        gate-level runs of sign-off from random memory contents
+4    Large powers and the regression's determinant      saturation: full-scale single paths with full-quality
+     wrap as 24-bit operands                            weights, bit-exact against the model
+5    A registered result_ready moves a packet twice     stalls: random stalls, and two packets moving at consecutive
+                                                        edges after a long hold; workload: result_ready always high;
+                                                        the packet check in every run
+6    The engine does not fit between the lane bands     not a testbench matter; covered by the first placement
+7    Fewer lanes miss the scaled latency limit          workload built with LANES of 2 by the local run script
+                                                        (``-l 2``) and run with ``+lanes=2``
+8    Weight sums run before the weights reach the       workload: result_latency figure
+     engine
+===  =================================================  ==============================================================
+
+6 Local Runs
+============
+
+``tests/run_bench.sh`` builds the bench with Verilator (``--binary --timing``,
+four build jobs) against the kit's SRAM and cell models, and makes every run
+that the design description lists, or those given on its command line. Each
+run's log stays in the build folder. Option ``-l N`` builds a copy of the top
+with LANES of N, because the bench itself may not override a parameter.
