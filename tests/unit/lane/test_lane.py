@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_lane.py  Lane unit test against the lane model
+# ============================================================================
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+RTL = ROOT / "rtl"
+sys.path.insert(0, str(ROOT / "model"))
+
+import lane  # noqa: E402
+from records import bank_word, to_unsigned  # noqa: E402
+
+DEFAULT_BUILD = Path(os.environ.get("PDE_BUILD", "/var/cache/pde-build/lane")) / "unit"
+PDK_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+THREADS = "4"
+CHANNELS = lane.CHANNELS
+
+SOURCES = [
+    RTL / "pde_clock_gate.sv",
+    RTL / "pde_sram.sv",
+    RTL / "pde_twiddle_rom.sv",
+    RTL / "pde_recip_rom.sv",
+    RTL / "pde_cordic.sv",
+    RTL / "pde_lane_fill.sv",
+    RTL / "pde_fft.sv",
+    RTL / "pde_search.sv",
+    RTL / "pde_lane_stream.sv",
+    RTL / "pde_lane.sv",
+    ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
+    PDK_SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    PDK_SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    HERE / "tb_lane.sv",
+]
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+class Path_:
+    def __init__(self, products, quality, present, gate):
+        self.products = products
+        self.quality = quality
+        self.present = present
+        self.gate = gate
+
+    def words(self):
+        return [bank_word(i, q, self.quality[k]) for k, (i, q) in enumerate(self.products)]
+
+
+def random_products(rng, scale=16383):
+    return [(rng.randint(-scale - 1, scale), rng.randint(-scale - 1, scale)) for _ in range(CHANNELS)]
+
+
+def tone_products(rng, magnitude, delay):
+    import math
+    products = []
+    for k in range(CHANNELS):
+        angle = -2 * math.pi * k * delay / 256 + rng.uniform(-0.05, 0.05)
+        products.append((int(round(magnitude * math.cos(angle))), int(round(magnitude * math.sin(angle)))))
+    return products
+
+
+def mask(flags):
+    return sum(1 << k for k, flag in enumerate(flags) if flag)
+
+
+def make_cases(seed, count):
+    rng = random.Random(seed)
+    every = (1 << CHANNELS) - 1
+    quality = lambda: [rng.randint(0, 3) for _ in range(CHANNELS)]  # noqa: E731
+    cases = []
+
+    def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100):
+        cases.append({
+            "name": name,
+            "path": Path_(products, quality(), present, gate),
+            "peak_factor": factors[0],
+            "noise_factor": factors[1],
+            "min_weight": min_weight,
+            "slot": rng.randint(0, 1),
+            "ready": ready,
+            "seed": rng.randint(1, 2 ** 31),
+        })
+
+    add("all valid", random_products(rng), every, 0)
+    add("none present", random_products(rng), 0, 0)
+    add("all gated", random_products(rng), every, every)
+    add("one channel", random_products(rng), 1 << 37, 0)
+    add("ends only", random_products(rng), 1 | (1 << 71), 0)
+    add("edge gaps", random_products(rng), every & ~0xff & ~(0xff << 64), 0)
+    add("full scale", [(-16384, -16384)] * CHANNELS, every, 0)
+    add("full scale mixed", [(rng.choice((-16384, 16383)), rng.choice((-16384, 16383))) for _ in range(CHANNELS)],
+        every, 0)
+    add("single path tone", tone_products(rng, 12000, 9.3), every, 0, factors=(128, 32))
+    add("two path tone", [tuple(a + b for a, b in zip(p, q)) for p, q in
+                          zip(tone_products(rng, 6000, 20.0), tone_products(rng, 9000, 31.5))],
+        every, mask(rng.random() < 0.1 for _ in range(CHANNELS)), factors=(96, 48))
+    add("no path found", [(0, 0)] * CHANNELS, every, 0, factors=(255, 255))
+    add("weight below minimum", random_products(rng), 0x7, 0, min_weight=1023)
+    while len(cases) < count:
+        present = mask(rng.random() < rng.choice((0.3, 0.7, 0.95)) for _ in range(CHANNELS))
+        gate = mask(rng.random() < rng.choice((0.0, 0.1, 0.4)) for _ in range(CHANNELS))
+        add(f"random {len(cases)}", random_products(rng, rng.choice((16383, 4000, 300))), present, gate,
+            factors=(rng.randint(0, 255), rng.randint(0, 255)), min_weight=rng.randint(0, 300),
+            ready=rng.choice((100, 100, 60, 15)))
+    return cases[:count]
+
+
+def write_case(case, file_name):
+    memory = [0] * 1024
+    path = case["path"]
+    words = path.words()
+    memory[0:CHANNELS] = words
+    for n in range(3):
+        memory[72 + n] = (path.present >> (32 * n)) & 0xFFFFFFFF
+        memory[512 + n] = (path.gate >> (32 * n)) & 0xFFFFFFFF
+    memory[515] = case["peak_factor"]
+    memory[516] = case["noise_factor"]
+    memory[517] = case["min_weight"]
+    memory[518] = case["slot"]
+    memory[519] = case["ready"]
+    memory[520] = case["seed"]
+    with open(file_name, "w") as handle:
+        handle.write("\n".join(f"{value:08x}" for value in memory) + "\n")
+
+
+def expected(case):
+    path = case["path"]
+    result = lane.lane_path(path.words(), path.present, path.gate, case["peak_factor"],
+                            case["noise_factor"], case["min_weight"])
+    first = [lane.pack_word(*point) for point in lane.transform(result.grid, 1)]
+    final = [lane.pack_word(*point) for point in lane.transform(result.grid)]
+    return result, first, final
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+def build(build_dir, lanes, lane_index):
+    top = "tb_lane"
+    target = build_dir / f"lanes{lanes}_lane{lane_index}"
+    target.mkdir(parents=True, exist_ok=True)
+    command = [
+        "verilator", "--binary", "--timing", "-j", THREADS, "--assert",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}",
+        "--top-module", top, "--Mdir", str(target), "-o", top,
+    ] + [str(source) for source in SOURCES]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    return target / top
+
+
+def run(binary, case, work):
+    case_file = work / "case.hex"
+    result_file = work / "result.txt"
+    write_case(case, case_file)
+    subprocess.run([str(binary), f"+case={case_file}", f"+result={result_file}"], check=True,
+                   stdout=subprocess.DEVNULL)
+    parsed = {"grid": {}, "first": {}, "final": {}, "stream": [], "event": {}}
+    for line in result_file.read_text().splitlines():
+        fields = line.split()
+        kind = fields[0]
+        if kind == "grid":
+            parsed["grid"][int(fields[1])] = (int(fields[2], 16), int(fields[3], 16))
+        elif kind in ("first", "final"):
+            parsed[kind][int(fields[1])] = int(fields[2], 16)
+        elif kind == "stream":
+            parsed["stream"].append((int(fields[2], 16), int(fields[3])))
+        elif kind == "event":
+            parsed["event"].setdefault(fields[1], [int(value) for value in fields[2:]])
+    return parsed
+
+
+def compare(case, parsed):
+    result, first, final = expected(case)
+    errors = []
+    for k in range(CHANNELS):
+        want = tuple(to_unsigned(value, 16) for value in result.grid[k])
+        if parsed["grid"].get(k) != want:
+            errors.append(f"grid[{k}] {parsed['grid'].get(k)} != {want}")
+    for name, table in (("first", first), ("final", final)):
+        for address in range(256):
+            if parsed[name].get(address) != table[address]:
+                errors.append(f"{name}[{address}] {parsed[name].get(address)} != {table[address]:08x}")
+    words = [word for word, _ in parsed["stream"]]
+    if len(words) != lane.STREAM_WORDS:
+        errors.append(f"stream has {len(words)} words")
+    for index, (got, want) in enumerate(zip(words, result.stream)):
+        if got != want:
+            errors.append(f"stream[{index}] {got:08x} != {want:08x}")
+    if parsed["event"].get("bank_errors") != [0]:
+        errors.append("read outside a slot")
+    if parsed["event"].get("idle") != [1]:
+        errors.append("lane still busy at the end")
+    return errors
+
+
+def schedule(parsed):
+    cycles = [cycle for _, cycle in parsed["stream"]]
+    return {
+        "weights": parsed["event"]["weights"][0],
+        "transform": parsed["event"]["transform"][0],
+        "search": parsed["event"]["search"][0],
+        "first word": cycles[0] if cycles else None,
+        "last word": cycles[-1] if cycles else None,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lane unit test against model/lane.py")
+    parser.add_argument("--cases", type=int, default=24)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", type=Path, default=DEFAULT_BUILD)
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+
+    binary = build(args.build, args.lanes, 0)
+    work = args.build / "work"
+    work.mkdir(parents=True, exist_ok=True)
+
+    passed = 0
+    failed = 0
+    timings = set()
+    for case in make_cases(args.seed, args.cases):
+        parsed = run(binary, case, work)
+        errors = compare(case, parsed)
+        timing = schedule(parsed)
+        if case["ready"] == 100:
+            timings.add(tuple(sorted(timing.items())))
+        if errors:
+            failed += 1
+            print(f"FAIL {case['name']}: {len(errors)} mismatches")
+            for error in errors[:8]:
+                print(f"    {error}")
+        else:
+            passed += 1
+            if args.verbose:
+                print(f"pass {case['name']}: {timing}")
+
+    if len(timings) != 1:
+        failed += 1
+        print(f"FAIL schedule differs between cases: {sorted(timings)}")
+    else:
+        print("schedule " + ", ".join(f"{name} {cycle}" for name, cycle in next(iter(timings))))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
