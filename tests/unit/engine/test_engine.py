@@ -38,14 +38,14 @@ def operation(a, b, c, d, k):
 # Simulation build
 # ----------------------------------------------------------------------------
 
-def build(top, sources, build_dir):
+def build(top, sources, build_dir, options=()):
     build_dir.mkdir(parents=True, exist_ok=True)
     command = [
         "verilator", "--binary", "--timing", "-j", THREADS,
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--top-module", top, "--Mdir", str(build_dir / top),
         "-o", top,
-    ] + [str(source) for source in sources]
+    ] + list(options) + [str(source) for source in sources]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return build_dir / top / top
 
@@ -132,6 +132,318 @@ def test_arith_unit(build_dir, seed, count):
     print(f"arith: {len(vectors)} vectors, {failures} failures")
     return failures == 0
 
+# ----------------------------------------------------------------------------
+# Microword packing
+# ----------------------------------------------------------------------------
+
+OP_NEXT, OP_LOOP, OP_ENDLOOP, OP_WAIT, OP_END = range(5)
+COVERAGE = {"bypass": 0, "write_meets_result": 0}
+LATENCY = 5
+FIRST_ISSUE = 2
+
+
+def pack(word):
+    value = 0
+    for u, unit in enumerate(word.get("units", [None, None, None])):
+        if unit is None:
+            continue
+        dst, a, b, c, d, k = unit
+        field = (1 << 31) | (dst << 26) | (a << 21) | (b << 16) | (c << 11) | (d << 6) | k
+        value |= field << (32 * u)
+    if word.get("load") is not None:
+        lane, dst = word["load"]
+        value |= ((1 << 7) | (lane << 5) | dst) << 96
+    if word.get("const") is not None:
+        dst, sel, imm = word["const"]
+        value |= ((1 << 31) | (dst << 26) | (sel << 24) | (imm & 0xFFFFFF)) << 104
+    if word.get("emit") is not None:
+        slot, src = word["emit"]
+        value |= ((1 << 7) | (slot << 5) | src) << 136
+    op, count = word.get("control", (OP_NEXT, 0))
+    value |= ((op << 12) | count) << 144
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Program-order reference with issue timing
+# ----------------------------------------------------------------------------
+
+class Reference:
+    def __init__(self, program, lanes):
+        self.program = program
+        self.lanes = lanes
+        self.registers = [0] * 32
+        self.trace = False
+        self.coverage = COVERAGE
+
+    def run(self, params, streams):
+        """Runs the program once; streams are per-lane lists consumed in place."""
+        records = []
+        ready = [0] * 32
+        pc = 0
+        stack = []
+        issue = FIRST_ISSUE - 1
+        wait = 0
+        while True:
+            word = self.program[pc]
+            inner = stack[-1]["index"] if stack else 0
+            outer = stack[0]["index"] if len(stack) == 2 else 0
+            op, count = word.get("control", (OP_NEXT, 0))
+
+            # fetch order and loop indices
+            next_pc = pc + 1
+            if op == OP_LOOP:
+                assert len(stack) < 2 and count > 0, "loops nest two deep and run at least once"
+                stack.append({"start": pc + 1, "remaining": count - 1, "index": 0})
+            elif op == OP_ENDLOOP:
+                if stack[-1]["remaining"] > 0:
+                    stack[-1]["remaining"] -= 1
+                    stack[-1]["index"] += 1
+                    next_pc = stack[-1]["start"]
+                else:
+                    stack.pop()
+
+            # issue time
+            touched = []
+            for unit in word.get("units", []):
+                if unit is not None:
+                    touched += list(unit[:5])
+            if word.get("load") is not None:
+                touched.append(word["load"][1])
+            if word.get("const") is not None:
+                touched.append(word["const"][0])
+            if word.get("emit") is not None:
+                touched.append(word["emit"][1])
+            issue = max([issue + 1 + wait] + [ready[r] for r in touched if r != 0])
+            sources = [r for unit in word.get("units", []) if unit is not None for r in unit[1:5]]
+            if word.get("emit") is not None:
+                sources.append(word["emit"][1])
+            self.coverage["bypass"] += sum(1 for r in sources if r != 0 and ready[r] == issue)
+            for field in ("load", "const"):
+                if word.get(field) is not None:
+                    dst = word[field][1] if field == "load" else word[field][0]
+                    self.coverage["write_meets_result"] += int(dst != 0 and ready[dst] == issue)
+            wait = count if op == OP_WAIT else 0
+            if self.trace:
+                records.append(("issue", issue, pc))
+
+            # reads
+            values = self.registers
+            results = []
+            for unit in word.get("units", []):
+                if unit is None:
+                    results.append(None)
+                    continue
+                dst, a, b, c, d, k = unit
+                results.append((dst, operation(values[a], values[b], values[c], values[d], k) & 0xFFFFFFFF))
+                if dst != 0:
+                    ready[dst] = issue + LATENCY
+            if word.get("emit") is not None:
+                slot, src = word["emit"]
+                records.append(("emit", issue + 1, slot, values[src] & 0xFFFF))
+
+            # writes: constant, then load, then units from the highest
+            writes = []
+            if word.get("const") is not None:
+                dst, sel, imm = word["const"]
+                if sel == 0:
+                    value = signed(imm, 24)
+                elif sel == 1:
+                    value = inner
+                elif sel == 2:
+                    value = params[imm & 3]
+                    if (imm & 3) == 3:
+                        value = signed(value, 24)
+                else:
+                    value = outer
+                writes.append((dst, value & 0xFFFFFFFF))
+            if word.get("load") is not None:
+                lane, dst = word["load"]
+                writes.append((dst, streams[lane].pop(0)))
+            for result in reversed(results):
+                if result is not None:
+                    writes.append(result)
+            for dst, value in writes:
+                if dst != 0:
+                    self.registers[dst] = value
+
+            if op == OP_END:
+                records.append(("end", issue + 1))
+                return records
+            pc = next_pc
+
+
+# ----------------------------------------------------------------------------
+# Random programs
+# ----------------------------------------------------------------------------
+
+def random_register(generator, narrow):
+    if generator.random() < 0.05:
+        return 0
+    if narrow:
+        return generator.randrange(1, 7)
+    return generator.randrange(1, 32)
+
+
+def random_word(generator, lanes, narrow):
+    word = {"units": [None, None, None]}
+    used = set()
+    for u in range(3):
+        if generator.random() < 0.55:
+            dst = random_register(generator, narrow)
+            if dst in used and dst != 0:
+                continue
+            used.add(dst)
+            sources = [random_register(generator, narrow) for _ in range(4)]
+            k = generator.choice([0, 1, 12, 23, 24, 47, generator.randrange(48), generator.randrange(16, 40)])
+            word["units"][u] = (dst, *sources, k)
+    if generator.random() < 0.3:
+        word["load"] = (generator.randrange(lanes), random_register(generator, narrow))
+    if generator.random() < 0.3:
+        dst = random_register(generator, narrow)
+        if word.get("load") is None or word["load"][1] != dst or dst == 0:
+            sel = generator.randrange(4)
+            imm = generator.getrandbits(24) if sel != 2 else generator.randrange(4)
+            word["const"] = (dst, sel, imm)
+    if generator.random() < 0.2:
+        word["emit"] = (generator.randrange(4), random_register(generator, narrow))
+    if generator.random() < 0.08:
+        word["control"] = (OP_WAIT, generator.choice([0, 1, 2, 5, 13]))
+    return word
+
+
+def random_block(generator, lanes, depth, length, narrow):
+    words = []
+    while len(words) < length:
+        if depth < 2 and generator.random() < 0.12:
+            loop = random_word(generator, lanes, narrow)
+            loop["control"] = (OP_LOOP, generator.randrange(1, 5))
+            body = random_block(generator, lanes, depth + 1, generator.randrange(0, 6), narrow)
+            last = random_word(generator, lanes, narrow)
+            last["control"] = (OP_ENDLOOP, 0)
+            words += [loop] + body + [last]
+        else:
+            words.append(random_word(generator, lanes, narrow))
+    return words
+
+
+def random_program(generator, lanes, length):
+    narrow = generator.random() < 0.5
+    program = random_block(generator, lanes, 0, length, narrow)
+    last = random_word(generator, lanes, narrow)
+    last["control"] = (OP_END, 0)
+    return program + [last]
+
+
+def random_streams(generator, lanes, length):
+    return [[generator.getrandbits(32) for _ in range(length)] for _ in range(lanes)]
+
+
+# ----------------------------------------------------------------------------
+# Engine against the reference
+# ----------------------------------------------------------------------------
+
+def read_records(path):
+    runs = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "start":
+            runs.append({"records": [], "registers": {}})
+        elif fields[0] == "emit":
+            runs[-1]["records"].append(("emit", int(fields[1]), int(fields[2]), int(fields[3], 16)))
+        elif fields[0] == "end":
+            runs[-1]["records"].append(("end", int(fields[1])))
+        elif fields[0] == "reg":
+            runs[-1]["registers"][int(fields[1])] = int(fields[2], 16)
+
+    # busy falls at the edge that registers the last emit, so end goes after it
+    for run in runs:
+        run["records"].sort(key=lambda record: (record[1], record[0] == "end"))
+    return runs
+
+
+def compare_run(name, expected_records, expected_registers, run, timed):
+    problems = []
+    got = run["records"]
+    if not timed:
+        got = [record[:1] + record[2:] for record in got if record[0] == "emit"]
+        expected_records = [record[:1] + record[2:] for record in expected_records if record[0] == "emit"]
+    if got != expected_records:
+        for index, (a, b) in enumerate(zip(got, expected_records)):
+            if a != b:
+                problems.append(f"{name}: record {index}: got {a}, expected {b}")
+                break
+        if len(got) != len(expected_records):
+            problems.append(f"{name}: {len(got)} records, expected {len(expected_records)}")
+    for r in range(1, 32):
+        if run["registers"].get(r) != expected_registers[r]:
+            problems.append(f"{name}: r{r} = {run['registers'].get(r, 0):08x}, expected {expected_registers[r]:08x}")
+    return problems
+
+
+def test_engine_programs(build_dir, seed, programs, lanes_list):
+    failures = 0
+    total = 0
+    for lanes in lanes_list:
+        binary = build(
+            f"tb_engine",
+            [RTL / "pde_microword_pkg.sv", RTL / "pde_clock_gate.sv", RTL / "pde_regfile.sv",
+             RTL / "pde_arith_unit.sv", RTL / "pde_stream_buffer.sv", RTL / "pde_sequencer.sv",
+             RTL / "pde_engine.sv", ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
+             HERE / "test_microcode_rom.sv", HERE / "tb_engine.sv"],
+            build_dir / f"lanes{lanes}",
+            [f"-GLANES={lanes}"],
+        )
+        for index in range(programs):
+            generator = random.Random(seed * 1000003 + lanes * 7919 + index)
+            program = random_program(generator, lanes, generator.randrange(20, 160))
+            runs = 2
+            params = [generator.getrandbits(24) for _ in range(4)]
+            streams = random_streams(generator, lanes, 4000)
+            reference = Reference(program, lanes)
+            expected = []
+            consumed = [list(stream) for stream in streams]
+            for run in range(runs):
+                run_params = [(params[0] + run) & 0xFFFFFF] + params[1:]
+                records = reference.run(run_params, consumed)
+                expected.append((records, list(reference.registers)))
+            used = [len(streams[lane]) - len(consumed[lane]) for lane in range(lanes)]
+
+            program_path = build_dir / f"program_{lanes}_{index}.hex"
+            stream_path = build_dir / f"streams_{lanes}_{index}.hex"
+            out_path = build_dir / f"records_{lanes}_{index}.txt"
+            with open(program_path, "w") as stream:
+                for word in program:
+                    stream.write(f"{pack(word):040x}\n")
+            with open(stream_path, "w") as stream:
+                for lane in range(lanes):
+                    for value in streams[lane][:used[lane] + 2]:
+                        stream.write(f"{lane:x} {value:08x}\n")
+
+            for timed, valid in ((True, 100), (False, 35)):
+                total += 1
+                subprocess.run(
+                    [str(binary), f"+program={program_path}", f"+streams={stream_path}", f"+out={out_path}",
+                     f"+runs={runs}", f"+valid={valid}", f"+verilator+seed+{index + 1}",
+                     f"+sequence={params[0]:x}", f"+present={params[1]:x}", f"+scale={params[2]:x}",
+                     f"+offset={params[3]:x}"],
+                    check=True, stdout=subprocess.DEVNULL)
+                got = read_records(out_path)
+                problems = []
+                if len(got) != runs:
+                    problems.append(f"lanes {lanes} program {index}: {len(got)} runs")
+                for run in range(min(runs, len(got))):
+                    problems += compare_run(f"lanes {lanes} program {index} run {run} valid {valid}",
+                                            expected[run][0], expected[run][1], got[run], timed)
+                if problems:
+                    failures += 1
+                    for problem in problems[:6]:
+                        print(problem)
+    print(f"engine: {total} program runs, {failures} failures; per run of the reference: "
+          f"{COVERAGE['bypass']} bypassed operands, "
+          f"{COVERAGE['write_meets_result']} loads or constants landing with an older result")
+    return failures == 0
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -139,15 +451,19 @@ def test_arith_unit(build_dir, seed, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("tests", nargs="*", default=["arith"])
+    parser.add_argument("tests", nargs="*", default=["arith", "engine"])
     parser.add_argument("--build", type=Path, default=DEFAULT_BUILD)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=20000)
+    parser.add_argument("--programs", type=int, default=20)
+    parser.add_argument("--lanes", type=int, nargs="*", default=[4, 2, 1])
     arguments = parser.parse_args()
 
     passed = True
     if "arith" in arguments.tests:
         passed &= test_arith_unit(arguments.build, arguments.seed, arguments.count)
+    if "engine" in arguments.tests:
+        passed &= test_engine_programs(arguments.build, arguments.seed, arguments.programs, arguments.lanes)
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
