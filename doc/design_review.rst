@@ -1,0 +1,133 @@
+.. ============================================================================
+.. design_review.rst  Review findings and their cover
+.. ============================================================================
+
+=============
+Design Review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later on the same basis. Each
+finding below was shown with a failing case. The table gives the case, its
+severity, the fix taken in the specification, and the test or run that covers
+it. The tests are described in the verification chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Back-to-back procedures at the full record rate: a registered
+       tone_ready admits the next procedure's end record while the lanes still
+       hold the previous one, so its result comes far later than 4,500 cycles.
+     - high
+     - tone_ready stays low for a fixed admission gap after each end record,
+       long enough that the lanes are free when the next end record can come
+       (specification 5.3 and 6).
+     - workload run: result_latency at most 4,500 and result_latency_spread 0
+   * - 2
+     - A tone accepted right after an end record finds no free bank and waits
+       in a skid buffer, so its forwarded product leaves late; a configuration
+       record that waits for the engine delays the tones behind it.
+     - high
+     - The phasor unit and the forward path take every accepted record and
+       never stall; only the bank write waits, in a two-entry queue.
+       Configuration records always go into pending registers.
+     - workload run: forward_latency_spread 0; config run with a record in
+       mid-procedure
+   * - 3
+     - Stale words of an earlier procedure in the same bank, uninitialized
+       SRAM after reset, and a channel above 71 overwriting another path's
+       word are read as data.
+     - high
+     - 288-bit presence map per bank, cleared at each bank switch and by
+       reset; unmarked words count as gated with weight zero; channels above
+       71 are not written.
+     - fewpaths run (2-path procedure in the bank of a 4-path one), gaps run
+       (missing tone after reset, channel above 71), gate-level runs from
+       random memory contents
+   * - 4
+     - Full-scale single-path products give a peak power above 2**23, and a
+       full-weight regression gives a determinant above 24 bits, so operands
+       wrap.
+     - high
+     - One shared normalizing shift for the three search values; the
+       fixed-point plan scales every step and keeps wide sums in two words;
+       the model checks every operand against 24 bits.
+     - saturation run with the model's operand check on; model distance
+       compared with a floating-point estimate
+   * - 5
+     - With result_ready held for two edges the packet transfers at the first
+       edge but is presented again at the second.
+     - high
+     - result_ready pops the queue and enables the output register in the
+       same cycle.
+     - stalls run: one packet per procedure with ready held high and with
+       random stalls
+   * - 6
+     - The engine does not fit in a strip between the lane bands at 62%.
+     - high
+     - The engine takes the west half of the centre; the lanes take the four
+       quadrants east of it; region sizes are derived from the first
+       synthesis (floorplan chapter).
+     - first full-size placement: density per region and global-route
+       overflow
+   * - 7
+     - With fewer lanes the plan scaled fill and search as well as the
+       transform and missed the scaled limit.
+     - medium
+     - With fewer lanes the next path's fill overlaps the last path's search,
+       and the engine works on finished paths during later transforms.
+     - the schedule for LANES of 1, 2 and 4 in the lane and engine chapters
+   * - 8
+     - The weight sums were scheduled before the weights reached the engine.
+     - medium
+     - The lane holds each path's weights and streams them to the engine as
+       soon as the fill is done.
+     - microcode schedule against the budget; workload result_latency
+   * - 9
+     - Decoding the end record after the input register lets a second end
+       record in at the next edge; the bank switches twice and the procedure
+       just closed is read from a cleared bank.
+     - high
+     - tone_ready's next value is decoded from tone_valid and tone_data at the
+       pins, so it is low in the cycle after any accepted end record.
+     - every run checks tone_ready after each end record; fewpaths run holds
+       an end record right after another
+   * - 10
+     - Control registers reset asynchronously through a scanned reset tree are
+       cleared by shifted data when scan_en falls for capture.
+     - high
+     - The reset acts synchronously on every control register; no register
+       uses an asynchronous reset pin, and clock gates are held open in reset.
+     - netlist check for asynchronous reset pins; reset run
+   * - 11
+     - A configuration record sent during a procedure is copied by stages that
+       start only after the end record, so the open procedure uses it.
+     - medium
+     - One snapshot is taken at the procedure's first tone (or its end record
+       when no tone came) and travels with the procedure.
+     - config run with a record between a procedure's tones
+   * - 12
+     - The next procedure's weights reach the engine while it still runs the
+       previous program, and the engine cannot store them.
+     - high
+     - The lane keeps its path's weights for the whole procedure and sends
+       them again with each phase; the engine takes stream words on its own
+       schedule.
+     - workload run at the shortest procedure period: result_latency_spread 0
+   * - 13
+     - With result_ready held low the two-entry queue overflows, because a
+       fixed gap alone keeps admitting procedures.
+     - high
+     - After the gap, tone_ready stays low until at most one procedure holds a
+       place in the result path, so the queue always has room.
+     - stalls run with result_ready held low over several procedures
