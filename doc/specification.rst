@@ -233,23 +233,51 @@ procedure admitted. The values are given in section 6.
 6 Schedule
 ==========
 
-The lanes start at cycle START after the end record. The engine program starts
-at cycle ENGINE_START. Both are fixed. The cycle count of every later step is
-fixed too, so the result latency does not depend on the data.
+Every figure in this section counts rising edges from the edge t at which the
+end record is accepted. A pulse at t + n is high in the cycle that follows edge
+t + n. The lanes start at START and the engine program at ENGINE_START. Both
+are fixed, and the cycle count of every later step is fixed too, so the result
+latency does not depend on the data.
 
-The table below gives the schedule for LANES = 4 (filled in from the lane and
-engine chapters).
+The front end has the fixed timing below.
+
+=======================================  ==========  ===================
+Event                                    Edge        Constant
+=======================================  ==========  ===================
+bank_switch                              t + 3       PHASOR_LATENCY
+proc_start                               t + 3       START
+engine_start                             t + 1,500   ENGINE_START
+tone_ready high again, at the earliest   t + 3,000   GAP
+next record accepted, at the earliest    t + 3,001
+=======================================  ==========  ===================
+
+A tone accepted at edge t gives its product on fwd_data at t + 6
+(FORWARD_LATENCY) and its bank write at t + 3. A bank read requested in cycle
+c returns in cycle c + 3 (BANK_READ_LATENCY). A packet whose slot 3 the engine
+emits at edge e is on result_data at e + 2.
+
+The admission gap must cover the longer of two spans, because the lanes and the
+engine each work on one procedure at a time. The lanes of a procedure must
+have finished every bank read and stream word before the next proc_start,
+which comes GAP + 1 + START edges after the end record at the earliest. The
+engine program must end before the next engine_start, GAP + 1 edges after its
+own start at the earliest. The ingress keeps two copies of the engine
+parameters, so ENGINE_START may be as large as 2 x GAP.
+
+The table below gives the schedule for LANES = 4. ENGINE_START and GAP in the
+table above are placeholders that follow the planned budget until the lane
+and engine chapters give their figures.
 
 =============================  ==========
 Step                           Cycles
 =============================  ==========
-Start                          TBD
+Start                          3
 Fill                           TBD
 Transform, 8 passes            TBD
 Search                         TBD
 Phase stream                   TBD
 Engine after search            TBD
-Egress                         TBD
+Egress                         2
 Result latency                 TBD
 Admission gap GAP              TBD
 Shortest procedure period      TBD
@@ -314,18 +342,27 @@ engine_params       4x24   sequence, path_present, distance_scale, distance_offs
 ==================  =====  =================================================================
 
 The lanes take the proc_* values at proc_start, and the engine takes
-engine_params at engine_start.
+engine_params at engine_start. The proc_* values hold from edge t + 1 after
+the end record until the next procedure's first tone or end record, and
+engine_params hold from engine_start until the next engine_start. engine_params[0] holds the sequence
+number in bits 7:0 and engine_params[1] the path_present mask in bits 3:0,
+with the other bits 0. distance_offset is signed.
 
 9.2 Bank Write
 --------------
 
 The phasor unit writes each tone whose channel is below 72:
 ``bank_write`` (pulse), ``bank_write_path`` (2), ``bank_write_channel`` (7),
-``bank_write_word`` (32). The tone bank queues up to two writes and writes the
-filling bank. ``bank_switch`` (pulse from the ingress, in the cycle after the
-end record is accepted) switches the filling bank and clears its presence map.
-A write that is still queued at the switch belongs to the procedure that was
-filling; the queue keeps each entry's bank.
+``bank_write_word`` (32), registered at t + 3 for a tone accepted at edge t.
+The tone bank queues up to two writes and writes the filling bank.
+``bank_switch`` is a pulse from the ingress at t + 3 for an end record
+accepted at edge t, which is the edge at which a tone in its place would give
+its bank write. It therefore reaches the tone bank behind every write of the
+procedure that it closes. It switches the filling bank and clears the presence
+map of the bank that starts filling. A write that is still queued at the switch
+belongs to the procedure that was filling, because the queue keeps each
+entry's bank. A queued write waits while a read uses its SRAM, which the
+admission gap rules out.
 
 9.3 Bank Read
 -------------
@@ -335,8 +372,29 @@ Each lane l has one read port: ``read_enable``, ``read_path`` (2),
 (32) and ``read_present`` as inputs. A lane may assert read_enable only in a
 cycle where read_slot is high. SRAM h of a bank serves path 2h in even slots
 and path 2h + 1 in odd slots, so each lane may read in every second cycle.
-The word and its presence bit are returned exactly BANK_READ_LATENCY = 3
-cycles after the request cycle, from registers.
+Lane l reads only paths l, l + LANES and so on. The reads go to the bank given
+by proc_bank at the last proc_start.
+
+read_slot is a register. A slot phase alternates in every cycle, and read_slot
+is high in cycle c when the path that read_path showed in cycle c - 1 has the
+parity of the phase of cycle c. A lane that changes read_path to a path of the
+other parity (only with LANES = 1) must therefore let one cycle pass before it
+relies on read_slot.
+
+The stages of a read are listed below, for a request in cycle c.
+
+=========  ========================================================================
+Edge       Action
+=========  ========================================================================
+c + 1      request register beside the banks, presence bit looked up
+c + 2      SRAM read, presence bit registered
+c + 3      read data register at the SRAM pins, presence bit registered again
+=========  ========================================================================
+
+read_word and read_present are valid in cycle c + 3 (BANK_READ_LATENCY = 3).
+read_present comes from a register, and read_word from the read data registers
+through a multiplexer of two (LANES = 4) or four inputs that selects the bank
+and SRAM of the request.
 
 9.4 Lane Stream
 ---------------
@@ -349,5 +407,34 @@ moves in a cycle where valid and ready are both high.
 ----------------
 
 The engine drives ``emit_valid``, ``emit_slot`` (2) and ``emit_word`` (16)
-to the egress. The egress drives ``result_taken`` (pulse) to the ingress in
-the cycle after each packet transfer on the result port.
+to the egress. The egress registers them at the east edge, keeps slots 0 to 2
+and queues the packet when slot 3 arrives. It drives ``result_taken`` (pulse)
+to the ingress in the cycle after each packet transfer on the result port, and
+the ingress registers it again at the west edge.
+
+9.6 Records and Products
+------------------------
+
+The ingress drives ``tone_accept`` and ``record`` (64) from its input register
+to the phasor unit. tone_accept is high in the cycle after the edge that
+accepts a tone record. The phasor unit drives ``product_valid`` and
+``product_data`` (41, in the format of fwd_data) to the forward path at t + 3,
+and the forward path adds three register stages, the last at the east edge.
+
+9.7 Reset Tree
+--------------
+
+The reset tree has two levels of registers, listed below.
+
+=========  ===================================  =====================================
+Level      Register                             Drives
+=========  ===================================  =====================================
+1          rst_n input register (south edge)    tone_ready and result_valid registers
+2          one register for each unit region    every other control register
+=========  ===================================  =====================================
+
+tone_ready and result_valid take the first level, so they are low in exactly
+the cycles in which the units behind them are in reset. With rst_n sampled low
+at edge r, tone_ready is low from r + 1 and the units reset from r + 2. With
+rst_n sampled high again at edge s, tone_ready can be high from s + 1, and a
+record accepted at s + 2 is processed normally.
