@@ -388,7 +388,7 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
         binary = build(
             f"tb_engine",
             [RTL / "pde_microword_pkg.sv", RTL / "pde_clock_gate.sv", RTL / "pde_regfile.sv",
-             RTL / "pde_arith_unit.sv", RTL / "pde_stream_buffer.sv", RTL / "pde_sequencer.sv",
+             RTL / "pde_arith_unit.sv", RTL / "pde_stream_buffer.sv", RTL / "pde_issue_decode.sv", RTL / "pde_sequencer.sv",
              RTL / "pde_engine.sv", ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
              HERE / "test_microcode_rom.sv", HERE / "tb_engine.sv"],
             build_dir / f"lanes{lanes}",
