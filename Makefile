@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile  Block build from RTL to hand-off views
+# ============================================================================
+
+include flow/config.mk
+include tools/tools.mk
+
+export BUILD = build/flow
+LOGS         = $(BUILD)/logs
+REPORTS      = $(BUILD)/reports
+VIEWS        = $(BUILD)/views
+export FLOW_SDC = constraints/pde_func.sdc
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export SYNTH_FILES = $(RTL_FILES)
+export SYNTH_OUT   = $(BUILD)
+
+SDC_FILES    = constraints/pde_func.sdc constraints/pde_shift.sdc constraints/pde_boundary.sdc
+LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl)
+STAMP        = flow/stamp.sh
+
+.PHONY: all synth floorplan place cts route finish gds views image check-floorplan check-floorplan-bad clean-flow FORCE
+all: views
+
+$(BUILD) $(LOGS) $(REPORTS) $(VIEWS):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.stamp: FORCE | $(LOGS) $(REPORTS)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@$(STAMP) $@ design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk tools/tools.mk \
+	    LANES=$(LANES) THREADS=$(THREADS)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(RUN_SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^wns" $(LOGS)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage saves its database and a DEF, and runs again only when the
+# content of its inputs changes.
+define stage
+$(1): $(BUILD)/$(1).odb
+
+$(BUILD)/$(1).stamp: $(2) FORCE | $(LOGS) $(REPORTS)
+	@$(STAMP) $$@ $(2) flow/$(1).tcl $(3) $(LAYOUT_BASE)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -E "^(floorplan|scan|stage)" $(LOGS)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl))
+$(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
+$(eval $(call stage,cts,$(BUILD)/place.odb,))
+$(eval $(call stage,route,$(BUILD)/cts.odb,))
+$(eval $(call stage,finish,$(BUILD)/route.odb,))
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/finish.odb flow/gds.py
+	FINAL_DEF=$(BUILD)/finish.def FINAL_GDS=$@ klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/finish.odb flow/views.tcl | $(VIEWS)
+	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds | $(VIEWS)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --plan $(BUILD)/floorplan.json
+
+# A placed DEF with known faults: the check must fail on it.
+check-floorplan-bad: | $(LOGS)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	        --plan tests/cases/floorplan_bad.json > $(LOGS)/check_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	    grep FAIL $(LOGS)/check_bad.log; echo "check_floorplan found the faults"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+IMAGE_STAGE ?= place
+image: $(BUILD)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=doc/pde_layout.png IMAGE_RESOLUTION=2.0 \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Targets of the rest of the project (test, model, signoff) go below
+# ============================================================================

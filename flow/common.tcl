@@ -1,0 +1,71 @@
+# ============================================================================
+# common.tcl  Libraries, design and constraints for every stage
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+
+# ----------------------------------------------------------------------------
+# Libraries at both corners
+# ----------------------------------------------------------------------------
+proc load_libraries {} {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage database and constraints
+# ----------------------------------------------------------------------------
+proc load_stage {stage} {
+    load_libraries
+    read_db $::build/$stage.odb
+}
+
+proc load_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    source $::env(RC_SCRIPT)
+    set_dont_use $::env(DONT_USE)
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+}
+
+# Shift-mode hold: scan_en is flipped by case analysis, so the chains' own
+# paths get their hold buffers, and flipped back for everything else.
+proc repair_shift_hold {margin} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc report_stage {stage} {
+    set file $::build/reports/$stage.rpt
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $file
+    report_checks -path_delay min -group_path_count 5 >> $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_design_area >> $file
+    puts "stage $stage: setup [format %.3f [sta::worst_slack -max]] tns [format %.2f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+}
+
+# Tool-specific additions, kept apart from the flow
+proc run_hook {name} {
+    set file $::env(HOOKS)/$name.tcl
+    if {[file exists $file]} {
+        source $file
+    }
+}

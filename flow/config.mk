@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk  Flow settings by stage
+# ============================================================================
+
+THREADS ?= 8
+export THREADS
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
+KIT            = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_FLOW       = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM           = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF   = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEFS  = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export SLOW_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CELL_GDS   = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export RC_SCRIPT  = $(KIT_FLOW)/setRC.tcl
+export RCX_RULES  = $(KIT_FLOW)/IHP_rcx_patterns.rules
+export LAYER_MAP  = $(KIT_FLOW)/sg13g2.lyt
+export SRAM_MASTER = $(SRAM)
+
+# Scan flops and delay cells are the flow's own choice, and latches and the
+# plain clock gate have no place in this design.
+export DONT_USE   = sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export TOP        = pde
+LANES            ?= 4
+export LANES
+export SYNTH_SDC  = constraints/pde_func.sdc
+export SDC_HELPER_DIR = /opt/signoff
+export SYNTH_KEEP = pde_reset pde_ingress pde_phasor pde_forward pde_tone_bank \
+                    pde_lane pde_engine pde_regfile pde_egress
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export UTILIZATION    = 0.62
+export ASPECT         = 1.6
+export CORE_MARGIN    = 10.08
+export MACRO_HALO     = 6.0
+export ROW_MIN_WIDTH  = 2540
+export REGION_DENSITY = 0.60
+export PIN_PITCH      = 5.04
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_CHAINS    = 8
+export SCAN_BUFFER    = sg13g2_buf_4
+export SCAN_FANOUT    = 8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY  = 0.68
+export PLACE_SEED     = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER    = 8
+export CTS_SINK_SLEW  = 0.25
+export CTS_MAX_SKEW   = 0.3
+export HOLD_MARGIN    = 0.1
+export SETUP_MARGIN   = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export SIGNAL_LAYERS  = Metal2-Metal5
+export CLOCK_LAYERS   = Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
