@@ -142,7 +142,7 @@ module tb_lane;
     logic stream_valid_q;
 
     always_ff @(posedge clk) begin
-        weights_ready_q <= dut.u_fill.weights_ready;
+        weights_ready_q <= dut.u_stream.stream_valid;
         search_ready_q  <= dut.search_ready;
         stream_valid_q  <= stream_valid;
     end
@@ -151,7 +151,7 @@ module tb_lane;
         if (!rst && dut.u_fft.stage0 && (dut.u_fft.pass_q == 3'd0)) begin
             $fdisplay(result_file, "grid %0d %04x %04x", (dut.u_fft.count_q - 4) / 2, dut.grid_i, dut.grid_q);
         end
-        if (!rst && dut.u_fill.weights_ready && !weights_ready_q) begin
+        if (!rst && dut.u_stream.stream_valid && !weights_ready_q) begin
             $fdisplay(result_file, "event weights %0d", cycle - start_cycle);
         end
         if (!rst && dut.u_fft.done) begin
@@ -166,6 +166,11 @@ module tb_lane;
         if (!rst && (dut.u_fft.pass_q == 3'd1) && (dut.u_fft.count_q == 9'd8)) begin
             for (int a = 0; a < 256; a++) begin
                 $fdisplay(result_file, "first %0d %08x", a, dut.u_sram_a.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+            end
+        end
+        if (!rst && (dut.u_fft.pass_q == 3'd7) && (dut.u_fft.count_q == 9'd8)) begin
+            for (int a = 0; a < 256; a++) begin
+                $fdisplay(result_file, "seventh %0d %08x", a, dut.u_sram_a.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
             end
         end
         if (!rst && dut.u_search.active_q && (dut.u_search.count_q == 9'd8)) begin

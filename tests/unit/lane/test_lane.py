@@ -32,6 +32,7 @@ SOURCES = [
     RTL / "pde_lane_fill.sv",
     RTL / "pde_fft.sv",
     RTL / "pde_search.sv",
+    RTL / "pde_lane_phase.sv",
     RTL / "pde_lane_stream.sv",
     RTL / "pde_lane.sv",
     ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
@@ -138,8 +139,9 @@ def expected(case):
     result = lane.lane_path(path.words(), path.present, path.gate, case["peak_factor"],
                             case["noise_factor"], case["min_weight"])
     first = [lane.pack_word(*point) for point in lane.transform(result.grid, 1)]
-    final = [lane.pack_word(*point) for point in lane.transform(result.grid)]
-    return result, first, final
+    seventh = [lane.pack_word(*point) for point in lane.transform(result.grid, 7)]
+    magnitudes = [result.search.magnitudes[lane.bitrev8(address)] for address in range(256)]
+    return result, first, seventh, magnitudes
 
 
 # ----------------------------------------------------------------------------
@@ -166,13 +168,13 @@ def run(binary, case, work):
     write_case(case, case_file)
     subprocess.run([str(binary), f"+case={case_file}", f"+result={result_file}"], check=True,
                    stdout=subprocess.DEVNULL)
-    parsed = {"grid": {}, "first": {}, "final": {}, "stream": [], "event": {}}
+    parsed = {"grid": {}, "first": {}, "seventh": {}, "final": {}, "stream": [], "event": {}}
     for line in result_file.read_text().splitlines():
         fields = line.split()
         kind = fields[0]
         if kind == "grid":
             parsed["grid"][int(fields[1])] = (int(fields[2], 16), int(fields[3], 16))
-        elif kind in ("first", "final"):
+        elif kind in ("first", "seventh", "final"):
             parsed[kind][int(fields[1])] = int(fields[2], 16)
         elif kind == "stream":
             parsed["stream"].append((int(fields[2], 16), int(fields[3])))
@@ -182,13 +184,13 @@ def run(binary, case, work):
 
 
 def compare(case, parsed):
-    result, first, final = expected(case)
+    result, first, seventh, magnitudes = expected(case)
     errors = []
     for k in range(CHANNELS):
         want = tuple(to_unsigned(value, 16) for value in result.grid[k])
         if parsed["grid"].get(k) != want:
             errors.append(f"grid[{k}] {parsed['grid'].get(k)} != {want}")
-    for name, table in (("first", first), ("final", final)):
+    for name, table in (("first", first), ("seventh", seventh), ("final", magnitudes)):
         for address in range(256):
             if parsed[name].get(address) != table[address]:
                 errors.append(f"{name}[{address}] {parsed[name].get(address)} != {table[address]:08x}")
