@@ -134,6 +134,7 @@ module tb_engine #(
         int    runs;
         int    limit;
         int    parameter_value [4];
+        int    reset_at;
         if (!$value$plusargs("out=%s", path)) begin
             $fatal(1, "out path is required");
         end
@@ -156,6 +157,22 @@ module tb_engine #(
         repeat (16) @(negedge clk);
         rst = 1'b0;
         repeat (4) @(negedge clk);
+
+        // Aborted run: reset of the minimum length in mid-program, lanes
+        // restarted, and the next start in the first cycle out of reset
+        if ($value$plusargs("reset_at=%d", reset_at)) begin
+            engine_start = 1'b1;
+            @(negedge clk);
+            engine_start = 1'b0;
+            repeat (reset_at) @(negedge clk);
+            rst = 1'b1;
+            repeat (16) @(negedge clk);
+            for (int l = 0; l < LANES; l++) begin
+                lane_next[l] = 0;
+            end
+            rst = 1'b0;
+        end
+
         for (int run = 0; run < runs; run++) begin
             engine_start = 1'b1;
             start_cycle  = cycle;

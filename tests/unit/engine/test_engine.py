@@ -335,6 +335,15 @@ def random_program(generator, lanes, length):
     return program + [last]
 
 
+def clearing_block():
+    """Words that write zero to every register, so a program after a reset starts from a known state."""
+    words = []
+    for first in range(1, 32, 3):
+        units = [(dst, 0, 0, 0, 0, 0) if dst < 32 else None for dst in range(first, first + 3)]
+        words.append({"units": units})
+    return words
+
+
 def random_streams(generator, lanes, length):
     return [[generator.getrandbits(32) for _ in range(length)] for _ in range(lanes)]
 
@@ -347,6 +356,8 @@ def read_records(path):
     runs = []
     for line in Path(path).read_text().splitlines():
         fields = line.split()
+        if not runs and fields[0] != "start":
+            continue
         if fields[0] == "start":
             runs.append({"records": [], "registers": {}})
         elif fields[0] == "emit":
@@ -397,6 +408,10 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
         for index in range(programs):
             generator = random.Random(seed * 1000003 + lanes * 7919 + index)
             program = random_program(generator, lanes, generator.randrange(20, 160))
+            reset_at = None
+            if index % 4 == 3:
+                program = clearing_block() + program
+                reset_at = generator.randrange(1, 300)
             runs = 2
             params = [generator.getrandbits(24) for _ in range(4)]
             streams = random_streams(generator, lanes, 4000)
@@ -426,7 +441,7 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
                     [str(binary), f"+program={program_path}", f"+streams={stream_path}", f"+out={out_path}",
                      f"+runs={runs}", f"+valid={valid}", f"+verilator+seed+{index + 1}",
                      f"+sequence={params[0]:x}", f"+present={params[1]:x}", f"+scale={params[2]:x}",
-                     f"+offset={params[3]:x}"],
+                     f"+offset={params[3]:x}"] + ([f"+reset_at={reset_at}"] if reset_at is not None else []),
                     check=True, stdout=subprocess.DEVNULL)
                 got = read_records(out_path)
                 problems = []
