@@ -174,13 +174,13 @@ module tb_engine #(
         end
 
         for (int run = 0; run < runs; run++) begin
-            engine_start = 1'b1;
+            engine_params[0] = 24'(parameter_value[0] + run);
+            engine_start     = 1'b1;
             start_cycle  = cycle;
             $fdisplay(out_file, "start %0d", run);
             @(negedge clk);
             engine_start = 1'b0;
-            engine_params[0] = engine_params[0] + 1'b1;
-            limit = 0;
+            limit        = 0;
             while (busy || limit < 2) begin
                 @(negedge clk);
                 limit++;
