@@ -137,31 +137,24 @@ module tb_lane;
     // Probes
     // ------------------------------------------------------------------------
 
-    logic weights_ready_q;
     logic search_ready_q;
-    logic stream_valid_q;
 
     always_ff @(posedge clk) begin
-        weights_ready_q <= dut.u_stream.stream_valid;
-        search_ready_q  <= dut.search_ready;
-        stream_valid_q  <= stream_valid;
+        search_ready_q <= dut.search_ready;
     end
 
     always_ff @(posedge clk) begin
+        if (!rst && dut.path_start) begin
+            $fdisplay(result_file, "path %0d", dut.proc_start ? 0 : int'(dut.path_q) + 1);
+        end
         if (!rst && dut.u_fft.stage0 && (dut.u_fft.pass_q == 3'd0)) begin
             $fdisplay(result_file, "grid %0d %04x %04x", (dut.u_fft.count_q - 4) / 2, dut.grid_i, dut.grid_q);
-        end
-        if (!rst && dut.u_stream.stream_valid && !weights_ready_q) begin
-            $fdisplay(result_file, "event weights %0d", cycle - start_cycle);
         end
         if (!rst && dut.u_fft.done) begin
             $fdisplay(result_file, "event transform %0d", cycle - start_cycle);
         end
         if (!rst && dut.search_ready && !search_ready_q) begin
             $fdisplay(result_file, "event search %0d", cycle - start_cycle);
-        end
-        if (!rst && stream_valid && !stream_valid_q) begin
-            $fdisplay(result_file, "event offered %0d %0d", taken, cycle - start_cycle);
         end
         if (!rst && (dut.u_fft.pass_q == 3'd1) && (dut.u_fft.count_q == 9'd8)) begin
             for (int a = 0; a < 256; a++) begin

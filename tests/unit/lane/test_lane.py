@@ -81,9 +81,16 @@ def make_cases(seed, count):
     cases = []
 
     def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100):
+        # The other three paths are random, so that lanes with several paths
+        # see a different path after the named one.
+        paths = [Path_(products, quality(), present, gate)]
+        for _ in range(3):
+            paths.append(Path_(random_products(rng), quality(),
+                               mask(rng.random() < 0.8 for _ in range(CHANNELS)), 0))
         cases.append({
             "name": name,
-            "path": Path_(products, quality(), present, gate),
+            "paths": paths,
+            "gate": gate,
             "peak_factor": factors[0],
             "noise_factor": factors[1],
             "min_weight": min_weight,
@@ -118,12 +125,12 @@ def make_cases(seed, count):
 
 def write_case(case, file_name):
     memory = [0] * 1024
-    path = case["path"]
-    words = path.words()
-    memory[0:CHANNELS] = words
+    for number, path in enumerate(case["paths"]):
+        memory[128 * number:128 * number + CHANNELS] = path.words()
+        for n in range(3):
+            memory[128 * number + 72 + n] = (path.present >> (32 * n)) & 0xFFFFFFFF
     for n in range(3):
-        memory[72 + n] = (path.present >> (32 * n)) & 0xFFFFFFFF
-        memory[512 + n] = (path.gate >> (32 * n)) & 0xFFFFFFFF
+        memory[512 + n] = (case["gate"] >> (32 * n)) & 0xFFFFFFFF
     memory[515] = case["peak_factor"]
     memory[516] = case["noise_factor"]
     memory[517] = case["min_weight"]
@@ -134,9 +141,9 @@ def write_case(case, file_name):
         handle.write("\n".join(f"{value:08x}" for value in memory) + "\n")
 
 
-def expected(case):
-    path = case["path"]
-    result = lane.lane_path(path.words(), path.present, path.gate, case["peak_factor"],
+def expected(case, number):
+    path = case["paths"][number]
+    result = lane.lane_path(path.words(), path.present, case["gate"], case["peak_factor"],
                             case["noise_factor"], case["min_weight"])
     first = [lane.pack_word(*point) for point in lane.transform(result.grid, 1)]
     seventh = [lane.pack_word(*point) for point in lane.transform(result.grid, 7)]
@@ -148,10 +155,13 @@ def expected(case):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def build(build_dir, lanes, lane_index):
+def build(build_dir, lanes, lane_index, simulator):
     top = "tb_lane"
-    target = build_dir / f"lanes{lanes}_lane{lane_index}"
+    target = build_dir / f"{simulator}_lanes{lanes}_lane{lane_index}"
     target.mkdir(parents=True, exist_ok=True)
+    if simulator == "poppy":
+        return ["poppy", "sim", "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}", "--top", top,
+                "--cache", str(target)] + [str(source) for source in SOURCES]
     command = [
         "verilator", "--binary", "--timing", "-j", THREADS, "--assert",
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -159,32 +169,62 @@ def build(build_dir, lanes, lane_index):
         "--top-module", top, "--Mdir", str(target), "-o", top,
     ] + [str(source) for source in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return target / top
+    return [str(target / top)]
 
 
-def run(binary, case, work):
+def run(simulation, case, work):
     case_file = work / "case.hex"
     result_file = work / "result.txt"
     write_case(case, case_file)
-    subprocess.run([str(binary), f"+case={case_file}", f"+result={result_file}"], check=True,
-                   stdout=subprocess.DEVNULL)
-    parsed = {"grid": {}, "first": {}, "seventh": {}, "final": {}, "stream": [], "event": {}}
+    subprocess.run(simulation + [f"+case={case_file}", f"+result={result_file}"], check=True,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    paths = []
+    parsed = None
+    stream = []
+    events = {}
     for line in result_file.read_text().splitlines():
         fields = line.split()
         kind = fields[0]
-        if kind == "grid":
+        if kind == "path":
+            parsed = {"grid": {}, "first": {}, "seventh": {}, "final": {}, "event": {}}
+            paths.append(parsed)
+        elif kind == "stream":
+            stream.append((int(fields[2], 16), int(fields[3])))
+        elif kind == "event" and fields[1] in ("idle", "bank_errors"):
+            events[fields[1]] = [int(value) for value in fields[2:]]
+        elif kind == "grid":
             parsed["grid"][int(fields[1])] = (int(fields[2], 16), int(fields[3], 16))
         elif kind in ("first", "seventh", "final"):
             parsed[kind][int(fields[1])] = int(fields[2], 16)
-        elif kind == "stream":
-            parsed["stream"].append((int(fields[2], 16), int(fields[3])))
         elif kind == "event":
             parsed["event"].setdefault(fields[1], [int(value) for value in fields[2:]])
-    return parsed
+    return paths, stream, events
 
 
-def compare(case, parsed):
-    result, first, seventh, magnitudes = expected(case)
+def compare(case, lanes, index, paths, stream, events):
+    errors = []
+    numbers = list(range(index, 4, lanes))
+    if len(paths) != len(numbers):
+        return [f"{len(paths)} paths started, {len(numbers)} expected"]
+    want_stream = []
+    for number, parsed in zip(numbers, paths):
+        result, first, seventh, magnitudes = expected(case, number)
+        want_stream += result.stream
+        errors += [f"path {number}: {error}" for error in compare_path(parsed, result, first, seventh, magnitudes)]
+    words = [word for word, _ in stream]
+    if len(words) != len(want_stream):
+        errors.append(f"stream has {len(words)} words")
+    for position, (got, want) in enumerate(zip(words, want_stream)):
+        if got != want:
+            errors.append(f"stream[{position}] {got:08x} != {want:08x}")
+    if events.get("bank_errors") != [0]:
+        errors.append("read outside a slot")
+    if events.get("idle") != [1]:
+        errors.append("lane still busy at the end")
+    return errors
+
+
+def compare_path(parsed, result, first, seventh, magnitudes):
     errors = []
     for k in range(CHANNELS):
         want = tuple(to_unsigned(value, 16) for value in result.grid[k])
@@ -194,28 +234,24 @@ def compare(case, parsed):
         for address in range(256):
             if parsed[name].get(address) != table[address]:
                 errors.append(f"{name}[{address}] {parsed[name].get(address)} != {table[address]:08x}")
-    words = [word for word, _ in parsed["stream"]]
-    if len(words) != lane.STREAM_WORDS:
-        errors.append(f"stream has {len(words)} words")
-    for index, (got, want) in enumerate(zip(words, result.stream)):
-        if got != want:
-            errors.append(f"stream[{index}] {got:08x} != {want:08x}")
-    if parsed["event"].get("bank_errors") != [0]:
-        errors.append("read outside a slot")
-    if parsed["event"].get("idle") != [1]:
-        errors.append("lane still busy at the end")
     return errors
 
 
-def schedule(parsed):
-    cycles = [cycle for _, cycle in parsed["stream"]]
-    return {
-        "weights": parsed["event"]["weights"][0],
-        "transform": parsed["event"]["transform"][0],
-        "search": parsed["event"]["search"][0],
-        "first word": cycles[0] if cycles else None,
-        "last word": cycles[-1] if cycles else None,
-    }
+def schedule(paths, stream):
+    # Cycles after proc_start, for the first path and the whole stream
+    cycles = [cycle for _, cycle in stream]
+    timing = {}
+    for number, parsed in enumerate(paths):
+        for name in ("transform", "search"):
+            if name in parsed["event"]:
+                timing[f"{name} {number}"] = parsed["event"][name][0]
+    for part, offset in (("first word", 0), ("last weight", 71), ("last search word", 76)):
+        for number in range(len(paths)):
+            position = lane.STREAM_WORDS * number + offset
+            if position < len(cycles):
+                timing[f"{part} {number}"] = cycles[position]
+    timing["last word"] = cycles[-1] if cycles else None
+    return timing
 
 
 def main():
@@ -223,21 +259,23 @@ def main():
     parser.add_argument("--cases", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=Path, default=DEFAULT_BUILD)
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=4, choices=(1, 2, 4))
+    parser.add_argument("--index", type=int, default=0)
+    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
-    binary = build(args.build, args.lanes, 0)
-    work = args.build / "work"
+    simulation = build(args.build, args.lanes, args.index, args.simulator)
+    work = args.build / f"work_{args.simulator}"
     work.mkdir(parents=True, exist_ok=True)
 
     passed = 0
     failed = 0
     timings = set()
     for case in make_cases(args.seed, args.cases):
-        parsed = run(binary, case, work)
-        errors = compare(case, parsed)
-        timing = schedule(parsed)
+        paths, stream, events = run(simulation, case, work)
+        errors = compare(case, args.lanes, args.index, paths, stream, events)
+        timing = schedule(paths, stream)
         if case["ready"] == 100:
             timings.add(tuple(sorted(timing.items())))
         if errors:
