@@ -127,3 +127,40 @@ search     5      gate (1 if the path passes gating, else 0), bin n, m[n-1] >> s
                   m[n] >> s, m[n+1] >> s
 phases     144    phase[k], then w[k], for k = 0 to 71
 =========  =====  ================================================================
+
+7 Schedule
+==========
+
+Every step of the lane takes a fixed number of cycles. The time at which a
+stream word is first offered therefore depends only on when the engine took
+the words before it, never on the data. The weights are read again from the
+bank, one every second cycle. The phases are computed by the CORDIC into
+SRAM A once the last pass has read it, one every eight cycles with four lanes
+and one every four cycles with fewer, and each phase pair is offered when its
+phase is written.
+
+The table below counts cycles from the cycle in which proc_start is high
+(cycle 0) for the first path of a lane, with the engine taking every word in
+the cycle in which it is offered.
+
+======================================  ==============  ==============
+Event                                   LANES = 4       LANES = 2 or 1
+======================================  ==============  ==============
+Last bank word of the fill returned     148             148
+First weight offered                    153             153
+Last weight offered                     295             295
+Last grid value into the first pass     301             301
+Last write of the transform             2,139           2,139
+Search words ready                      2,408           2,408
+Search words offered                    2,410 to 2,414  2,410 to 2,414
+Last word offered                       2,709           2,561
+======================================  ==============  ==============
+
+With fewer than four lanes, a lane starts its next path in the second cycle
+after the last word of the path before has been taken, because that path's
+phases hold SRAM A until then. With the engine taking every word at once,
+path n of a lane is therefore shifted by n x 2,563 cycles. The last search
+words of a lane are offered at cycle 4,977 with two lanes and at cycle 10,103
+with one. A word that the engine takes late delays only the words behind it
+and, with fewer than four lanes, the next path, but never the transform or
+the search of the path in progress.
