@@ -462,6 +462,13 @@ module tb_front;
         result_hold = 1'b0;
         wait_idle();
 
+        // Long procedure of random tones for the product and the forward path
+        for (int n = 0; n < 20000; n++) begin
+            send_queue.push_back(random_tone($urandom_range(127), $urandom_range(3)));
+        end
+        send_queue.push_back(end_record());
+        wait_idle();
+
         // Reset in mid-procedure, then a procedure with reset configuration
         send_queue.push_back(config_record(4, 48'h0000_0000_0777));
         send_procedure(4'b1111, 100);
@@ -481,7 +488,7 @@ module tb_front;
 
     // Watchdog
     initial begin
-        #(6.451 * 200000);
+        #(6.451 * 300000);
         $display("FAIL watchdog");
         $display("0 passed, 1 failed");
         $finish;
