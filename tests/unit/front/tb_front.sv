@@ -10,6 +10,9 @@ module tb_front;
 
     parameter int LANES = 4;
 
+    localparam int ENGINE_START = engine_start_cycles(LANES);
+    localparam int GAP          = gap_cycles(LANES);
+
     // ------------------------------------------------------------------------
     // Clock, ports and the block
     // ------------------------------------------------------------------------
