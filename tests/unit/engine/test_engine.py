@@ -139,7 +139,7 @@ def test_arith_unit(build_dir, seed, count):
 OP_NEXT, OP_LOOP, OP_ENDLOOP, OP_WAIT, OP_END = range(5)
 COVERAGE = {"bypass": 0, "write_meets_result": 0}
 LATENCY = 5
-FIRST_ISSUE = 2
+FIRST_ISSUE = 3
 
 
 def pack(word):
