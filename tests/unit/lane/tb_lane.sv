@@ -15,8 +15,9 @@ module tb_lane;
     // ------------------------------------------------------------------------
 
     // Path p takes 128 words from 128 * p: bank words, then presence at 72.
-    // The gate, both factors, min_weight, slot phase, ready percentage and
-    // seed follow from word 512.
+    // The gate, both factors, min_weight, slot phase, ready percentage, seed,
+    // the reset cycle (0 for none) and the number of procedures follow from
+    // word 512.
     logic [31:0] case_words [0:1023];
     string       case_path;
     string       result_path;
@@ -102,6 +103,9 @@ module tb_lane;
     // ------------------------------------------------------------------------
 
     int unsigned ready_percent;
+    int unsigned reset_at;
+    int unsigned runs;
+    int          taken_base;
     logic [31:0] seed;
     logic [31:0] random_q;
     int          taken;
@@ -191,6 +195,8 @@ module tb_lane;
         slot_phase        = case_words[512 + 6][0];
         ready_percent     = case_words[512 + 7];
         seed              = case_words[512 + 8];
+        reset_at          = case_words[512 + 9];
+        runs              = case_words[512 + 10];
         proc_start        = 1'b0;
         taken             = 0;
         bank_errors       = 0;
@@ -203,10 +209,36 @@ module tb_lane;
         @(negedge clk);
         proc_start = 1'b0;
 
-        fork
-            wait (taken == WORDS * PATHS);
-            repeat (20000 * PATHS) @(posedge clk);
-        join_any
+        // Reset of the minimum length, then a start in the first cycle after it
+        if (reset_at != 0) begin
+            repeat (reset_at) @(negedge clk);
+            rst = 1'b1;
+            repeat (16) @(negedge clk);
+            rst        = 1'b0;
+            proc_start = 1'b1;
+            $fdisplay(result_file, "restart");
+            taken_base = taken;
+            @(negedge clk);
+            proc_start = 1'b0;
+        end else begin
+            taken_base = 0;
+        end
+
+        for (int run = 0; run < runs; run++) begin
+            if (run > 0) begin
+                wait (!dut.busy_q);
+                repeat (3) @(negedge clk);
+                $fdisplay(result_file, "run %0d", run);
+                proc_start = 1'b1;
+                @(negedge clk);
+                proc_start = 1'b0;
+            end
+            fork
+                wait (taken - taken_base == WORDS * PATHS * (run + 1));
+                repeat (20000 * PATHS) @(posedge clk);
+            join_any
+            disable fork;
+        end
         repeat (20) @(posedge clk);
 
         $fdisplay(result_file, "event idle %0d", dut.busy_q ? 0 : 1);

@@ -80,7 +80,7 @@ def make_cases(seed, count):
     quality = lambda: [rng.randint(0, 3) for _ in range(CHANNELS)]  # noqa: E731
     cases = []
 
-    def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100):
+    def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100, reset_at=0, runs=1):
         # The other three paths are random, so that lanes with several paths
         # see a different path after the named one.
         paths = [Path_(products, quality(), present, gate)]
@@ -97,6 +97,8 @@ def make_cases(seed, count):
             "slot": rng.randint(0, 1),
             "ready": ready,
             "seed": rng.randint(1, 2 ** 31),
+            "reset_at": reset_at,
+            "runs": runs,
         })
 
     add("all valid", random_products(rng), every, 0)
@@ -114,12 +116,18 @@ def make_cases(seed, count):
         every, mask(rng.random() < 0.1 for _ in range(CHANNELS)), factors=(96, 48))
     add("no path found", [(0, 0)] * CHANNELS, every, 0, factors=(255, 255))
     add("weight below minimum", random_products(rng), 0x7, 0, min_weight=1023)
+    add("reset in the fill", random_products(rng), every, 0, reset_at=rng.randint(1, 300))
+    add("reset in the transform", random_products(rng), every, 0, reset_at=rng.randint(300, 2100), ready=60)
+    add("reset in the stream", random_products(rng), every, 0, reset_at=rng.randint(2100, 2700), ready=15)
+    add("two procedures", random_products(rng), every, mask(rng.random() < 0.2 for _ in range(CHANNELS)),
+        runs=2, ready=60)
     while len(cases) < count:
         present = mask(rng.random() < rng.choice((0.3, 0.7, 0.95)) for _ in range(CHANNELS))
         gate = mask(rng.random() < rng.choice((0.0, 0.1, 0.4)) for _ in range(CHANNELS))
         add(f"random {len(cases)}", random_products(rng, rng.choice((16383, 4000, 300))), present, gate,
             factors=(rng.randint(0, 255), rng.randint(0, 255)), min_weight=rng.randint(0, 300),
-            ready=rng.choice((100, 100, 60, 15)))
+            ready=rng.choice((100, 100, 60, 15)), reset_at=rng.choice((0, 0, 0, rng.randint(1, 2800))),
+            runs=rng.choice((1, 1, 2)))
     return cases[:count]
 
 
@@ -137,6 +145,8 @@ def write_case(case, file_name):
     memory[518] = case["slot"]
     memory[519] = case["ready"]
     memory[520] = case["seed"]
+    memory[521] = case["reset_at"]
+    memory[522] = case["runs"]
     with open(file_name, "w") as handle:
         handle.write("\n".join(f"{value:08x}" for value in memory) + "\n")
 
@@ -185,7 +195,10 @@ def run(simulation, case, work):
     for line in result_file.read_text().splitlines():
         fields = line.split()
         kind = fields[0]
-        if kind == "path":
+        if kind == "restart":
+            paths = []
+            stream = []
+        elif kind == "path":
             parsed = {"grid": {}, "first": {}, "seventh": {}, "final": {}, "event": {}}
             paths.append(parsed)
         elif kind == "stream":
@@ -203,7 +216,7 @@ def run(simulation, case, work):
 
 def compare(case, lanes, index, paths, stream, events):
     errors = []
-    numbers = list(range(index, 4, lanes))
+    numbers = list(range(index, 4, lanes)) * case["runs"]
     if len(paths) != len(numbers):
         return [f"{len(paths)} paths started, {len(numbers)} expected"]
     want_stream = []
@@ -237,9 +250,10 @@ def compare_path(parsed, result, first, seventh, magnitudes):
     return errors
 
 
-def schedule(paths, stream):
-    # Cycles after proc_start, for the first path and the whole stream
-    cycles = [cycle for _, cycle in stream]
+def schedule(paths, stream, lanes):
+    # Cycles after proc_start, for the first procedure
+    paths = paths[:4 // lanes]
+    cycles = [cycle for _, cycle in stream][:lane.STREAM_WORDS * len(paths)]
     timing = {}
     for number, parsed in enumerate(paths):
         for name in ("transform", "search"):
@@ -275,7 +289,7 @@ def main():
     for case in make_cases(args.seed, args.cases):
         paths, stream, events = run(simulation, case, work)
         errors = compare(case, args.lanes, args.index, paths, stream, events)
-        timing = schedule(paths, stream)
+        timing = schedule(paths, stream, args.lanes)
         if case["ready"] == 100:
             timings.add(tuple(sorted(timing.items())))
         if errors:
