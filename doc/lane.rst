@@ -146,7 +146,7 @@ the cycle in which it is offered.
 ======================================  ==============  ==============
 Event                                   LANES = 4       LANES = 2 or 1
 ======================================  ==============  ==============
-Last bank word of the fill returned     148             148
+Last bank word of the fill returned     149             149
 First weight offered                    153             153
 Last weight offered                     295             295
 Last grid value into the first pass     301             301
