@@ -10,6 +10,9 @@ module tb_front;
 
     parameter int LANES = 4;
 
+    // With the real lanes, the packet carries a checksum of their weights
+    parameter bit REAL_LANES = 1'b0;
+
     localparam int ENGINE_START = engine_start_cycles(LANES);
     localparam int GAP          = gap_cycles(LANES);
 
@@ -161,14 +164,20 @@ module tb_front;
         return {quality, round_saturate(ii * ri - iq * rq), round_saturate(ii * rq + iq * ri)};
     endfunction
 
-    function automatic logic [31:0] folded_checksum();
+    function automatic logic [31:0] folded_checksum(input logic [71:0] gate);
         logic [31:0] folded;
         logic [31:0] sum;
+        logic [31:0] weight;
         folded = '0;
         for (int p = 0; p < 4; p++) begin
             sum = '0;
             for (int k = 0; k < 72; k++) begin
-                sum = sum * 31 + (image_present[p][k] ? image[p][k] : 32'hffff_ffff);
+                if (REAL_LANES) begin
+                    weight = (image_present[p][k] && !gate[k]) ? 32'(image[p][k][31:30]) + 1 : 0;
+                    sum    = sum * 31 + weight;
+                end else begin
+                    sum = sum * 31 + (image_present[p][k] ? image[p][k] : 32'hffff_ffff);
+                end
             end
             folded ^= sum;
         end
@@ -202,7 +211,8 @@ module tb_front;
                 proc.snapshot        = config_snapshot;
                 proc.present         = present_now;
                 proc.sequence_number = sequence_now;
-                proc.folded          = folded_checksum();
+                proc.folded          = folded_checksum({config_snapshot.gate_high,
+                                                        config_snapshot.gate_low});
                 started.push_back(proc);
                 engine_due.push_back(proc);
                 packets_due.push_back(proc);
