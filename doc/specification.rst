@@ -239,48 +239,63 @@ t + n. The lanes start at START and the engine program at ENGINE_START. Both
 are fixed, and the cycle count of every later step is fixed too, so the result
 latency does not depend on the data.
 
-The front end has the fixed timing below.
+The front end has the fixed timing below, for every LANES value.
 
-=======================================  ==========  ===================
-Event                                    Edge        Constant
-=======================================  ==========  ===================
-bank_switch                              t + 3       PHASOR_LATENCY
-proc_start                               t + 3       START
-engine_start                             t + 1,500   ENGINE_START
-tone_ready high again, at the earliest   t + 3,000   GAP
+=======================================  ==============  ====================
+Event                                    Edge            Constant
+=======================================  ==============  ====================
+bank write of a tone accepted at t       t + 3           PHASOR_LATENCY
+bank_switch                              t + 3           PHASOR_LATENCY
+proc_start                               t + 3           START
+engine_start                             t + 1,500       ENGINE_START
+tone_ready high again, at the earliest   t + 3,000       GAP
 next record accepted, at the earliest    t + 3,001
-=======================================  ==========  ===================
+forwarded product of a tone at t         t + 6           FORWARD_LATENCY
+=======================================  ==============  ====================
 
-A tone accepted at edge t gives its product on fwd_data at t + 6
-(FORWARD_LATENCY) and its bank write at t + 3. A bank read requested in cycle
-c returns in cycle c + 3 (BANK_READ_LATENCY). A packet whose slot 3 the engine
-emits at edge e is on result_data at e + 2.
+A bank read requested in cycle c returns in cycle c + 3 (BANK_READ_LATENCY).
+A packet whose slot 3 the engine emits at edge e is on result_data at e + 2.
 
 The admission gap must cover the longer of two spans, because the lanes and the
-engine each work on one procedure at a time. The lanes of a procedure must
-have finished every bank read and stream word before the next proc_start,
-which comes GAP + 1 + START edges after the end record at the earliest. The
-engine program must end before the next engine_start, GAP + 1 edges after its
-own start at the earliest. The ingress keeps two copies of the engine
-parameters, so ENGINE_START may be as large as 2 x GAP.
+engine each work on one procedure at a time. A lane must have offered its
+last stream word and be idle before the next proc_start, which comes at
+t + GAP + 1 + START at the earliest. The engine program must end before the
+next engine_start, GAP + 1 edges after its own start at the earliest. The
+ingress keeps two copies of the engine parameters, so ENGINE_START may be as
+large as 2 x GAP.
 
-The table below gives the schedule for LANES = 4. ENGINE_START and GAP in the
-table above are placeholders that follow the planned budget until the lane
-and engine chapters give their figures.
+ENGINE_START and GAP depend on LANES, because with fewer lanes each lane runs
+its paths in turn. The table below gives them, with the lanes' last stream
+word as measured with the front end and the lane chapter's timing, the engine
+taking every word when it is offered.
+
+====================================  ==========  ==========  ==========
+Figure                                LANES = 4   LANES = 2   LANES = 1
+====================================  ==========  ==========  ==========
+Last lane idle, edge after t          2,714       5,129       10,255
+ENGINE_START                          1,500       4,100       9,200
+GAP                                   3,000       5,500       10,700
+Latency limit                         4,500       6,700       11,100
+====================================  ==========  ==========  ==========
+
+ENGINE_START and GAP above are placeholders until the engine chapter gives the
+program's length and the cycles at which it takes each lane's words. GAP must
+then be at least the last lane-idle edge and the program length, each less
+one.
+
+The table below gives the schedule for LANES = 4, as the edge after t at
+which each step ends.
 
 =============================  ==========
-Step                           Cycles
+Step                           Ends at
 =============================  ==========
 Start                          3
-Fill                           TBD
-Transform, 8 passes            TBD
-Search                         TBD
-Phase stream                   TBD
-Engine after search            TBD
-Egress                         2
-Result latency                 TBD
-Admission gap GAP              TBD
-Shortest procedure period      TBD
+Fill (last bank word)          152
+Transform, 8 passes            2,142
+Search (words offered)         2,417
+Phase stream                   2,712
+Engine program                 TBD
+Result on result_data          TBD
 =============================  ==========
 
 7 Reset
