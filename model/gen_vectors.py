@@ -15,8 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pde_model
 from floatref import float_distance
 from pde_model import Reset
-from records import (config_record, decode_packet, end_record, reserved_record, sign_extend,
-                     tone_record)
+from records import (config_record, decode_packet, end_record, packet, reserved_record,
+                     sign_extend, tone_record)
 
 LIGHT = 299792458.0
 BASE_FREQUENCY = 2402e6
@@ -386,13 +386,41 @@ def write_case(case, forwards, results, with_engine):
         os.remove(base + ".res")
 
 
+def check_lanes(case, results):
+    """The packet must not depend on LANES; return the number of procedures where it does."""
+    mismatches = 0
+    for result in results:
+        params = pde_model.engine_params(result.procedure)
+        for lanes in (2, 1):
+            slots = pde_model.run_engine(result.streams, params, lanes)
+            if packet(slots) != result.packet:
+                mismatches += 1
+                print(f"error: {case.name} procedure {result.procedure.index}: LANES = {lanes} gives "
+                      f"{packet(slots):016x}, LANES = 4 gives {result.packet:016x}", file=sys.stderr)
+    return mismatches
+
+
+def check_operand_range():
+    """The engine's operand-range check must be on in the path that the model uses."""
+    import engine
+    streams = [[0] * 221 for _ in range(4)]
+    streams[0][72:77] = [1, 10, 1 << 23, 1 << 23, 1 << 23]
+    try:
+        pde_model.run_engine(streams, (0, 1, 15000, 0))
+    except engine.OperandRangeError:
+        return True
+    print("error: an operand of 2**23 passed the engine's operand-range check", file=sys.stderr)
+    return False
+
+
 def report(case, results, with_engine):
+    errors = []
     for result, truth in zip(results, case.truth):
         procedure = result.procedure
         reference, _ = float_distance(procedure)
         config = procedure.config
         offset = sign_extend(config["distance_offset"], 24)
-        expected = "-" if truth is None else f"{truth * config['distance_scale'] / METRES_PER_TURN + offset:8.1f}"
+        expected = "-" if truth is None else f"{truth * config['distance_scale'] / 150 + offset:8.1f}"
         floating = "-" if reference is None else f"{reference:8.1f}"
         fields = decode_packet(result.packet) if with_engine else None
         model = "-" if fields is None else f"{fields['distance']:6d}"
@@ -400,9 +428,11 @@ def report(case, results, with_engine):
         if fields is None or reference is None:
             error = "-"
         else:
-            error = f"{fields['distance'] - reference:+8.1f}"
+            errors.append(fields["distance"] - reference)
+            error = f"{errors[-1]:+8.1f}"
         print(f"{case.name:10s} {procedure.index:3d} {procedure.sequence:3d} {procedure.path_present:4x} "
               f"{used:>4s} {expected:>8s} {floating:>8s} {model:>6s} {error:>8s}")
+    return errors
 
 
 def main():
@@ -410,14 +440,22 @@ def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     print(f"{'case':10s} {'proc':>3s} {'seq':>3s} {'pres':>4s} {'used':>4s} {'true':>8s} "
           f"{'float':>8s} {'model':>6s} {'error':>8s}")
+    errors = []
+    mismatches = 0
     for build in CASES:
         case = build()
         forwards, results = pde_model.run(case.records(), with_engine)
         write_case(case, forwards, results, with_engine)
-        report(case, results, with_engine)
+        errors += report(case, results, with_engine)
+        if with_engine:
+            mismatches += check_lanes(case, results)
     if not with_engine:
         print("error: the engine model (model/engine.py) is missing, so no .res file was written",
               file=sys.stderr)
+        return 1
+    print(f"model against float: {len(errors)} procedures, largest error {max(map(abs, errors)):.1f} units, "
+          f"{sum(abs(error) > 1 for error in errors)} above 1 unit")
+    if mismatches or not check_operand_range():
         return 1
     return 0
 

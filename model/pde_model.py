@@ -45,11 +45,11 @@ def _load_engine():
     return engine
 
 
-def run_engine(streams, params):
+def run_engine(streams, params, lanes=4):
     engine = _load_engine()
     if engine is None:
         raise NotImplementedError("engine model (model/engine.py) is not present")
-    return engine.run_engine(streams, params)
+    return engine.run_engine(streams, params, lanes)
 
 
 def engine_present():
@@ -151,13 +151,13 @@ def lane_results(procedure):
             for path in range(PATHS)]
 
 
-def process(procedure, with_engine=True):
+def process(procedure, with_engine=True, lanes=4):
     paths = lane_results(procedure)
     streams = [result.stream for result in paths]
     slots = None
     value = None
     if with_engine:
-        slots = run_engine(streams, engine_params(procedure))
+        slots = run_engine(streams, engine_params(procedure), lanes)
         value = packet(slots)
     return Result(procedure, paths, streams, slots, value)
 

@@ -9,6 +9,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lane
+import pde_model
 import records
 from phasor import phasor_product, tone_words
 
@@ -168,6 +169,39 @@ def test_stream_layout():
     assert phase >> 23 == 0x1FF
     assert abs((phase - 2 ** 32) + 2 ** 22) <= 64
     assert stream[78] == 4 and stream[220] == 0
+
+
+# ----------------------------------------------------------------------------
+# Framing and banks
+# ----------------------------------------------------------------------------
+
+def test_snapshot_banks_and_reset():
+    first = records.tone_record(5, 2, 16, 0, 16, 0)
+    second = records.tone_record(5, 2, 48, 0, -16, 0, 1, 3)
+    items = [
+        records.config_record(3, 100),
+        records.tone_record(5, 0, 16, 0, 16, 0),
+        records.config_record(3, 200),
+        records.tone_record(100, 0, 16, 0, 16, 0),
+        first,
+        second,
+        records.end_record(),
+        records.end_record(),
+        pde_model.Reset(0),
+        records.end_record(),
+    ]
+    forwards, results = pde_model.run(items, with_engine=False)
+    assert len(forwards) == 4
+    assert forwards[1] == (1 << 26) | (3 << 9) | (100 << 2)
+    procedures = [result.procedure for result in results]
+    assert [p.config["min_weight"] for p in procedures] == [100, 200, 16]
+    assert [p.sequence for p in procedures] == [0, 1, 0]
+    assert [p.bank for p in procedures] == [0, 1, 0]
+    assert [p.path_present for p in procedures] == [0b101, 0, 0]
+    assert procedures[0].present == [1 << 5, 0, 1 << 5, 0]
+    assert procedures[0].words[2][5] == records.bank_word(-1, 0, 1)
+    assert procedures[2].present == [0, 0, 0, 0]
+    assert results[0].streams[1][:77] == [0] * 77
 
 
 def main():
