@@ -17,7 +17,8 @@ factors and min_weight from the procedure snapshot at its start.
 Every procedure runs all four paths through the lanes, whatever its
 path_present mask, so that the stream lengths and the schedule are fixed. A
 path without tones has every presence bit clear, and its stream follows from
-the rules below (all weights 0, gate 0).
+the rules below (all weights 0, gate 0). So has a path whose tones all lie
+above channel 71, although its path_present bit is set.
 
 2 Fill
 ======
