@@ -95,30 +95,42 @@ def operation(a, b, c, d, k):
 # ----------------------------------------------------------------------------
 
 class LaneTiming:
-    """Times at which lane stream words reach the load port.
+    """Edges at which lane stream words are first offered to the load port.
 
-    Word i of a lane has a production time; it is also held back until the
-    lane's FIFO has room, which is when word i - depth was taken plus the
-    refill delay. Times count edges from the end record.
+    The figures are those of the lane chapter, counted from proc_start: the
+    weights from 153, one every second cycle, the search words from 2,410,
+    and phase k at 2,141 + 8 k with four lanes (4 k with fewer), its weight
+    in the next cycle. A word is never offered before the word ahead of it
+    was taken, nor before the lane FIFO has room, which is when the word
+    depth places ahead was taken plus the refill delay. With fewer than four
+    lanes a lane starts its next path two cycles after the last word of the
+    path before was taken.
     """
 
-    def __init__(self, lanes, weights_ready=250, weight_interval=2, search_ready=2700,
-                 phase_delay=10, phase_interval=1, path_period=2500, depth=8, refill=4, start=3):
+    WEIGHT_FIRST = 153
+    WEIGHT_INTERVAL = 2
+    SEARCH_FIRST = 2410
+    PHASE_FIRST = 2141
+
+    def __init__(self, lanes, start=3, depth=8, refill=4):
         self.lanes = lanes
+        self.start = start
         self.depth = depth
         self.refill = refill
-        self.nominal = []
-        for lane in range(lanes):
-            times = []
-            for position, path in enumerate(range(lane, PATHS, lanes)):
-                origin = start + position * path_period
-                times += [origin + weights_ready + weight_interval * k for k in range(72)]
-                times += [origin + search_ready] * 5
-                times += [origin + search_ready + phase_delay + phase_interval * i for i in range(144)]
-            self.nominal.append(times)
+        self.phase_interval = 8 if lanes == 4 else 4
+        offsets = [self.WEIGHT_FIRST + self.WEIGHT_INTERVAL * k for k in range(72)]
+        offsets += [self.SEARCH_FIRST + i for i in range(5)]
+        for k in range(72):
+            offsets += [self.PHASE_FIRST + self.phase_interval * k, self.PHASE_FIRST + self.phase_interval * k + 1]
+        self.offsets = offsets
 
     def available(self, lane, word, taken):
-        time = self.nominal[lane][word]
+        position, index = divmod(word, STREAM_WORDS)
+        if position == 0:
+            origin = self.start
+        else:
+            origin = taken[lane][position * STREAM_WORDS - 1] + 2
+        time = origin + self.offsets[index]
         if word >= self.depth:
             time = max(time, taken[lane][word - self.depth] + self.refill)
         if word:
@@ -130,7 +142,7 @@ class LaneTiming:
 # Interpreter and cycle model
 # ----------------------------------------------------------------------------
 
-Run = namedtuple("Run", "slots emit_cycles end_cycle issued stalls taken registers trace")
+Run = namedtuple("Run", "slots emit_cycles end_cycle issued stalls taken offered registers trace")
 
 
 def execute(lane_streams, params, lanes=4, timing=None, engine_start=0, check=True, trace=False):
@@ -150,6 +162,7 @@ def execute(lane_streams, params, lanes=4, timing=None, engine_start=0, check=Tr
     ready = [0] * asm.REGISTERS
     position = [0] * lanes
     taken = [[] for _ in range(lanes)]
+    offered = [[] for _ in range(lanes)]
     loops = []
     slots = [None] * 4
     emit_cycles = [None] * 4
@@ -183,7 +196,9 @@ def execute(lane_streams, params, lanes=4, timing=None, engine_start=0, check=Tr
         if word.load is not None:
             lane = word.load[0]
             if timing is not None:
-                cycle = max(cycle, timing.available(lane, position[lane], taken))
+                offer = timing.available(lane, position[lane], taken)
+                offered[lane].append(offer)
+                cycle = max(cycle, offer)
         stalls += cycle - earliest
         issued += 1
 
@@ -266,7 +281,7 @@ def execute(lane_streams, params, lanes=4, timing=None, engine_start=0, check=Tr
     for lane in range(lanes):
         if position[lane] != len(lane_streams[lane]):
             raise RuntimeError("lane %d: %d of %d words taken" % (lane, position[lane], len(lane_streams[lane])))
-    return Run(slots, emit_cycles, cycle, issued, stalls, taken, registers, records)
+    return Run(slots, emit_cycles, cycle, issued, stalls, taken, offered, registers, records)
 
 
 def lane_streams(streams, lanes):
@@ -285,17 +300,19 @@ def run_engine(streams, params, lanes=4):
 # ----------------------------------------------------------------------------
 
 Schedule = namedtuple("Schedule", "lanes engine_start rom_words last_search first_issue end emit_slot3 "
-                                  "result after_search length stalls")
+                                  "result after_search length lane_idle stalls")
 
 
-def schedule(lanes=4, engine_start=1500, timing=None):
-    """Cycle figures of the program, counted in edges from the end record."""
+def schedule(lanes=4, engine_start=1000, timing=None):
+    """Cycle figures of the program, in edges after the end record."""
     timing = timing or LaneTiming(lanes)
     streams = [[0] * STREAM_WORDS for _ in range(PATHS)]
     run = execute(lane_streams(streams, lanes), (0, 0, 15000, 0), lanes, timing, engine_start)
-    last_search = max(timing.nominal[lane][word] for lane in range(lanes)
-                      for word in range(len(timing.nominal[lane])) if word % STREAM_WORDS in range(72, 77))
+    origins = [timing.start if position == 0 else run.taken[lane][position * STREAM_WORDS - 1] + 2
+               for lane in range(lanes) for position in range(len(run.taken[lane]) // STREAM_WORDS)]
+    last_search = max(origins) + timing.SEARCH_FIRST + 4
+    lane_idle = max(run.taken[lane][-1] for lane in range(lanes))
     result = run.emit_cycles[3] + RESULT_DELAY
     return Schedule(lanes, engine_start, len(rom_image(lanes).words), last_search,
                     engine_start + FETCH_DELAY, run.end_cycle, run.emit_cycles[3], result,
-                    run.emit_cycles[3] - last_search, run.end_cycle - engine_start, run.stalls)
+                    run.emit_cycles[3] - last_search, run.end_cycle - engine_start, lane_idle, run.stalls)
