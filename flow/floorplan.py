@@ -10,6 +10,8 @@ import sys
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+LANE_STRIP = 80.0
+WRAPPER_STRIP = 24.0
 GRID = 0.005
 
 
@@ -42,6 +44,14 @@ def unit_prefixes(lanes, last_stage):
     }
     for lane in range(lanes):
         units[f"lane{lane}"] = [f"g_lane[{lane}].u_lane."]
+    # Each SRAM wrapper, with the read register at the macro's pins, has a
+    # strip of its own in front of them
+    for lane in range(lanes):
+        for side in "ab":
+            units[f"g_lane[{lane}].u_lane.u_sram_{side}"] = [f"g_lane[{lane}].u_lane.u_sram_{side}."]
+    for bank in (0, 1):
+        for half in (0, 1):
+            units[f"u_tone_bank.u_bank{bank}_sram{half}"] = [f"u_tone_bank.u_bank{bank}_sram{half}."]
     return units
 
 
@@ -78,10 +88,11 @@ def outline(area, utilization, aspect, margin):
 # ----------------------------------------------------------------------------
 # Macro rows
 # ----------------------------------------------------------------------------
-def macro_rows(macros, lanes, core, row_min_width):
+def macro_rows(macros, lanes, core, row_min_width, halo):
     by_name = {macro["name"]: macro for macro in macros}
     width = macros[0]["width"]
     height = macros[0]["height"]
+    channel = 60 * SITE_WIDTH
 
     def bank(h, b):
         return f"u_tone_bank.u_bank{b}_sram{h}.u_macro"
@@ -92,6 +103,7 @@ def macro_rows(macros, lanes, core, row_min_width):
     north = [lane(l, s) for l in (0, 1) if l < lanes for s in "ab"]
     south = [lane(l, s) for l in (2, 3) if l < lanes for s in "ab"]
     core_width = core[2] - core[0]
+    centre = (core[0] + core[2]) / 2
     west_banks = core_width < row_min_width
     if not west_banks:
         north = [bank(0, 0), bank(0, 1)] + north
@@ -106,10 +118,20 @@ def macro_rows(macros, lanes, core, row_min_width):
         count = len(names)
         if count == 0:
             continue
-        # Flush with both ends of the core, with even channels between
-        gap = (core_width - count * width) / (count - 1) if count > 1 else 0
-        gap = down(gap, SITE_WIDTH)
-        x = core[0] + (core_width - count * width - (count - 1) * gap) / 2
+        if west_banks:
+            # Lane SRAMs only: packed to the east, then moved west until the
+            # channel nearest the middle lies on it, for the clock pin
+            gap = channel
+            x = core[2] - count * width - (count - 1) * gap
+            middles = [x + (i + 1) * width + i * gap + gap / 2 for i in range(count - 1)]
+            if middles:
+                nearest = min(middles, key=lambda m: abs(m - centre))
+                if nearest > centre:
+                    x -= nearest - centre
+        else:
+            # Flush with both ends of the core, with even channels between
+            gap = down((core_width - count * width) / (count - 1), SITE_WIDTH) if count > 1 else 0
+            x = core[0] + (core_width - count * width - (count - 1) * gap) / 2
         x = snap(x - core[0], SITE_WIDTH) + core[0]
         row_gaps = []
         for index, name in enumerate(names):
@@ -121,18 +143,16 @@ def macro_rows(macros, lanes, core, row_min_width):
         gaps[row] = row_gaps
 
     if west_banks:
-        # Narrow core: the bank SRAMs stand upright in two columns at the west
-        # edge, turned so that their pins face east, paths 0-1 north.
-        band_bottom = core[1] + height
-        band_top = core[3] - height
-        middle = (band_bottom + band_top) / 2
-        for index, (h, b) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
-            column = index % 2
-            north_half = index < 2
-            x = core[0] + column * (height + 2 * SITE_WIDTH * 40)
-            y = middle + 10 if north_half else middle - 10 - width
-            places.append({"name": bank(h, b), "x": round(snap(x - core[0], SITE_WIDTH) + core[0], 3),
-                           "y": round(snap(y, GRID), 3), "orient": "R90", "row": "west"})
+        # The bank SRAMs stand upright at the west edge, paths 0-1 in the
+        # north corner and 2-3 in the south one. The two of a corner face
+        # each other across a channel (R90 pins east, R270 pins west), wide
+        # enough for their read registers and pin wires.
+        facing = 208 * SITE_WIDTH
+        for group, (sram, y) in enumerate(((0, core[3] - width), (1, core[1]))):
+            for column, (number, orient) in enumerate(((0, "R90"), (1, "R270"))):
+                x = core[0] + column * (height + facing)
+                places.append({"name": bank(sram, number), "x": round(x, 3), "y": round(y, 3),
+                               "orient": orient, "row": "west"})
 
     missing = [place["name"] for place in places if place["name"] not in by_name]
     if missing:
@@ -151,7 +171,7 @@ def spread(names, low, high, pitch):
     return [(name, start + index * pitch) for index, name in enumerate(names)]
 
 
-def pins(ports, die, core, gaps, macro_height, halo, pitch, chains):
+def pins(ports, die, core, places, macro_width, macro_height, halo, pitch, chains):
     names = {port["name"] for port in ports}
 
     def bus(base):
@@ -170,17 +190,26 @@ def pins(ports, die, core, gaps, macro_height, halo, pitch, chains):
     for name, y in spread(east, band[0], band[1], pitch):
         placed.append((name, "Metal3", die[2], y))
 
-    # South pins go through the channels of the south row; the clock takes
-    # the middle of the centre channel.
+    # South pins go through the free stretches of the south edge: the
+    # channels of the south row and any stretch without SRAMs. The clock
+    # takes the stretch at the middle.
     centre = (core[0] + core[2]) / 2
-    channels = gaps.get("south") or [box(centre - 20, 0, centre + 20, 0)]
+    taken = sorted((p["x"] - halo, p["x"] + (macro_height if p["orient"] in ("R90", "R270") else macro_width) + halo)
+                   for p in places if abs(p["y"] - core[1]) < 0.01)
+    channels, x = [], core[0]
+    for low, high in taken:
+        if low - x > 8:
+            channels.append(box(x, 0, low, 0))
+        x = max(x, high)
+    if core[2] - x > 8:
+        channels.append(box(x, 0, core[2], 0))
     middle = min(channels, key=lambda gap: abs((gap[0] + gap[2]) / 2 - centre))
     south = {id(gap): [] for gap in channels}
     south[id(middle)] += ["clk", "rst_n", "scan_en"]
     strip = (core[2] - core[0]) / chains
     for chain in range(chains):
         x = core[0] + (chain + 0.5) * strip
-        nearest = min(channels, key=lambda gap: abs((gap[0] + gap[2]) / 2 - x))
+        nearest = min(channels, key=lambda gap: abs(min(max(x, gap[0]), gap[2]) - x))
         south[id(nearest)] += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     for gap in channels:
         group = [n for n in south[id(gap)] if n in names]
@@ -189,6 +218,7 @@ def pins(ports, die, core, gaps, macro_height, halo, pitch, chains):
         low, high = gap[0] + 1.0, gap[2] - 1.0
         step = min(2.4, (high - low) / max(1, len(group)))
         if "clk" in group:
+            centre = min(max(centre, low), high)
             # clk first at the centre, the rest alternating either side
             rest = [n for n in group if n != "clk"]
             xs = [centre]
@@ -212,62 +242,108 @@ def pins(ports, die, core, gaps, macro_height, halo, pitch, chains):
 # ----------------------------------------------------------------------------
 def regions(areas, units, core, places, macro_width, macro_height, halo, density,
             lanes, west_banks):
-    band = (core[1] + macro_height + halo, core[3] - macro_height - halo)
+    band = (core[1] + macro_height + halo + WRAPPER_STRIP, core[3] - macro_height - halo - WRAPPER_STRIP)
     band_height = band[1] - band[0]
-    west = core[0] + (2 * macro_height + 2 * SITE_WIDTH * 40 + halo if west_banks else 0)
     east = core[2]
-    lane_x = min((p["x"] for p in places if ".u_sram_" in p["name"]), default=west)
+    middle = (band[0] + band[1]) / 2
+    lane_x = min((p["x"] for p in places if ".u_sram_" in p["name"]), default=core[0]) - halo
     derived = {}
 
-    # Ingress, phasor and tone banks: a strip at the west edge
-    ingress_width = areas["ingress"] / density / band_height
-    derived["ingress"] = box(west, band[0], west + ingress_width, band[1])
+    # Ingress, phasor and tone banks: a strip at the west edge, between the
+    # bank SRAMs where these stand at the west edge
+    if west_banks:
+        bank_east = max(p["x"] for p in places if p["row"] == "west") + macro_height + halo
+        gap = (core[1] + macro_width + halo, core[3] - macro_width - halo)
+    else:
+        bank_east = core[0]
+        gap = band
+    ingress_width = areas["ingress"] / density / (gap[1] - gap[0])
+    ingress_x = core[0] + ingress_width
+    derived["ingress"] = [box(core[0], gap[0], ingress_x, gap[1])]
 
     # Egress and the last forward stage: a strip at the east edge, centred
     egress_width = max(30.0, math.sqrt(areas["egress"] / density / 4))
     egress_height = areas["egress"] / density / egress_width
-    middle = (band[0] + band[1]) / 2
-    derived["egress"] = box(east - egress_width, middle - egress_height / 2,
-                            east, middle + egress_height / 2)
+    derived["egress"] = [box(east - egress_width, middle - egress_height / 2,
+                             east, middle + egress_height / 2)]
 
-    # Engine: west half of the centre, ending at the first lane SRAMs
-    engine_area = areas["engine"] + areas["regfile"]
-    engine_width = engine_area / density / band_height
-    derived["engine"] = box(lane_x - halo - engine_width, band[0], lane_x - halo, band[1])
+    # Engine: west half of the centre, from the ingress towards the first lane
+    # SRAMs. West of the SRAM rows it may take the core's full height; what
+    # does not fit there continues into the band between the rows.
+    engine_area = (areas["engine"] + areas["regfile"]) / density
+    engine_x = max(ingress_x, bank_east)
+    if west_banks and lane_x > engine_x:
+        # Beside the ingress, above and below it, east of the bank SRAMs
+        beside = []
+        if ingress_x > bank_east:
+            beside = [box(bank_east, core[1], ingress_x, gap[0]),
+                      box(bank_east, gap[1], ingress_x, core[3])]
+        left = engine_area - sum(area_box_area(b) for b in beside)
+        tall = (lane_x - engine_x) * (core[3] - core[1])
+        if tall >= left:
+            right = engine_x + left / (core[3] - core[1])
+            derived["engine"] = [box(engine_x, core[1], right, core[3])] + beside
+        else:
+            # In the band it keeps clear of a strip along the lane SRAMs,
+            # which their own lanes take
+            right = lane_x + (left - tall) / (band_height - 2 * LANE_STRIP)
+            derived["engine"] = [box(engine_x, core[1], lane_x, core[3]),
+                                 box(lane_x, band[0] + LANE_STRIP, right, band[1] - LANE_STRIP)] + beside
+    else:
+        right = max(engine_x + engine_area / band_height, lane_x)
+        left = right - engine_area / band_height
+        derived["engine"] = [box(max(left, engine_x), band[0], right, band[1])]
+    engine_right = right
 
-    # Register file: in the middle of the engine, as square as the engine allows
+    # Register file: in the middle of the engine, as square as it allows
     regfile_area = areas["regfile"] / density
-    regfile_width = min(engine_width * 0.9, math.sqrt(regfile_area))
+    first = derived["engine"][0]
+    regfile_width = min((engine_right - first[0]) * 0.9, math.sqrt(regfile_area))
     regfile_height = regfile_area / regfile_width
-    centre_x = lane_x - halo - engine_width / 2
-    derived["regfile"] = box(centre_x - regfile_width / 2, middle - regfile_height / 2,
-                             centre_x + regfile_width / 2, middle + regfile_height / 2)
+    centre_x = (first[0] + engine_right) / 2
+    derived["regfile"] = [box(centre_x - regfile_width / 2, middle - regfile_height / 2,
+                              centre_x + regfile_width / 2, middle + regfile_height / 2)]
 
     # Lanes: quadrants east of the engine, each along its own SRAMs
     for lane in range(lanes):
         own = [p for p in places if p["name"].startswith(f"g_lane[{lane}].")]
-        x1 = min(p["x"] for p in own)
-        x2 = max(p["x"] for p in own) + macro_width
-        x1 = max(x1 - halo, lane_x - halo)
-        x2 = min(x2 + halo, east - egress_width if lane % 2 == 1 else x2 + halo)
-        north = own[0]["row"] == "north"
-        area = areas[f"lane{lane}"] / density
+        x1 = max(min(p["x"] for p in own) - halo, engine_right)
+        x2 = max(p["x"] for p in own) + macro_width + halo
+        x2 = min(x2, east - egress_width if x2 > east - egress_width else x2)
+        sram_x1 = min(p["x"] for p in own) - halo
+        strip = []
+        if sram_x1 < x1:
+            strip = [(sram_x1, x1)]
+        area = areas[f"lane{lane}"] / density - sum((b - a) * LANE_STRIP for a, b in strip)
         height = min(band_height / 2, area / (x2 - x1))
-        if north:
-            derived[f"lane{lane}"] = box(x1, band[1] - height, x2, band[1])
+        if own[0]["row"] == "north":
+            derived[f"lane{lane}"] = [box(x1, band[1] - height, x2, band[1])] + \
+                [box(a, band[1] - LANE_STRIP, b, band[1]) for a, b in strip]
         else:
-            derived[f"lane{lane}"] = box(x1, band[0], x2, band[0] + height)
+            derived[f"lane{lane}"] = [box(x1, band[0], x2, band[0] + height)] + \
+                [box(a, band[0], b, band[0] + LANE_STRIP) for a, b in strip]
+
+    # Wrapper strips in front of the pins
+    for place in places:
+        x, y = place["x"], place["y"]
+        if place["orient"] == "R0":
+            strip = box(x, y - halo - WRAPPER_STRIP, x + macro_width, y - halo)
+        elif place["orient"] == "MX":
+            strip = box(x, y + macro_height + halo, x + macro_width, y + macro_height + halo + WRAPPER_STRIP)
+        elif place["orient"] == "R90":
+            strip = box(x + macro_height + halo, y, x + macro_height + halo + WRAPPER_STRIP, y + macro_width)
+        else:
+            strip = box(x - halo - WRAPPER_STRIP, y, x - halo, y + macro_width)
+        derived[place["name"].rsplit(".", 1)[0]] = [strip]
 
     # The engine box holds the register file too
-    areas = dict(areas, engine=engine_area)
+    areas = dict(areas, engine=areas["engine"] + areas["regfile"])
     result = []
-    for name, area_box in derived.items():
-        area = area_box_area(area_box)
-        if name == "engine":
-            area = area_box_area(area_box)
+    for name, boxes in derived.items():
+        area = sum(area_box_area(b) for b in boxes)
         result.append({
             "name": name,
-            "box": area_box,
+            "boxes": boxes,
             "patterns": [tcl_pattern(prefix) for prefix in units[name]],
             "cell_area": round(areas[name], 1),
             "density": round(areas[name] / area, 3) if area > 0 else 0,
@@ -305,12 +381,12 @@ def main():
 
     die, core = outline(cell_area + macro_area, float(settings["utilization"]),
                         float(settings["aspect"]), float(settings["core_margin"]))
-    places, gaps, west_banks = macro_rows(macros, lanes, core, float(settings["row_min_width"]))
+    places, gaps, west_banks = macro_rows(macros, lanes, core, float(settings["row_min_width"]), halo)
     width, height = macros[0]["width"], macros[0]["height"]
 
     keepouts = []
     for place in places:
-        if place["orient"] == "R90":
+        if place["orient"] in ("R90", "R270"):
             w, h = height, width
         else:
             w, h = width, height
@@ -318,7 +394,7 @@ def main():
                             min(core[2], place["x"] + w + halo), min(core[3], place["y"] + h + halo)))
     channels = [gap for row in gaps.values() for gap in row]
 
-    placed_pins = pins(design["ports"], die, core, gaps, height, halo,
+    placed_pins = pins(design["ports"], die, core, places, width, height, halo,
                        float(settings["pin_pitch"]), int(settings["scan_chains"]))
     region_list = regions(areas, units, core, places, width, height, halo,
                           float(settings["region_density"]), lanes, west_banks)
@@ -354,16 +430,19 @@ def main():
         out.write("}\nset region_plan {\n")
         for r in region_list:
             patterns = " ".join("{" + p + "}" for p in r["patterns"])
-            out.write(f"    {{{r['name']} {{{' '.join(map(str, r['box']))}}} {{{patterns}}}}}\n")
+            boxes = " ".join("{" + " ".join(map(str, b)) + "}" for b in r["boxes"])
+            out.write(f"    {{{r['name']} {{{boxes}}} {{{patterns}}}}}\n")
         out.write("}\n")
 
     print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, core {core[2] - core[0]:.2f} x "
           f"{core[3] - core[1]:.2f} um, utilization {plan['utilization']:.3f}, "
           f"banks {'west' if west_banks else 'in rows'}")
     for r in region_list:
-        b = r["box"]
-        print(f"region {r['name']:8s} {b[2] - b[0]:8.1f} x {b[3] - b[1]:7.1f} um  "
-              f"cells {r['cell_area'] / 1e6:6.3f} mm2  density {r['density']:.2f}")
+        if not r["boxes"]:
+            continue
+        shape = ", ".join(f"{b[2] - b[0]:.1f} x {b[3] - b[1]:.1f}" for b in r["boxes"])
+        print(f"region {r['name']:8s} {shape} um  cells {r['cell_area'] / 1e6:.3f} mm2  "
+              f"density {r['density']:.2f}")
 
 
 if __name__ == "__main__":

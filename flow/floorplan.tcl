@@ -104,7 +104,7 @@ foreach area $keepouts {
     odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 40
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -120,12 +120,18 @@ foreach place $pin_places {
 # Soft fences: members stay inside, and buffers and other cells may enter.
 set members {}
 foreach plan $region_plan {
-    lassign $plan name area patterns
-    lassign $area x1 y1 x2 y2
+    lassign $plan name areas patterns
+    if {![llength $areas]} {
+        dict set members $name [list "" $patterns 0]
+        continue
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
     dict set members $name [list $region $patterns 0]
 }
 foreach inst [$block getInsts] {
@@ -141,13 +147,15 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    if {$best ne ""} {
+    if {$best ne "" && [lindex [dict get $members $best] 0] ne ""} {
         [lindex [dict get $members $best] 0] addInst $inst
         dict set members $best [lreplace [dict get $members $best] 2 2 [expr {[lindex [dict get $members $best] 2] + 1}]]
     }
 }
 dict for {name entry} $members {
-    puts "region $name: [lindex $entry 2] cells"
+    if {[lindex $entry 0] ne ""} {
+        puts "region $name: [lindex $entry 2] cells"
+    }
 }
 
 # ----------------------------------------------------------------------------

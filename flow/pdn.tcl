@@ -27,12 +27,18 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# The SRAMs bring VDD!, VDDARRAY! and VSS! upright on Metal4. Metal5 straps
-# cross them and meet the TopMetal1 straps above.
-define_pdn_grid -macro -name sram -cells $::env(SRAM_MASTER) -grid_over_boundary \
-    -voltage_domains Core -halo {1 1 1 1}
+# The SRAMs bring VDD!, VDDARRAY! and VSS! on Metal4, upright in a row SRAM.
+# Metal5 straps cross them and meet the TopMetal1 straps above.
+define_pdn_grid -macro -name sram -cells $::env(SRAM_MASTER) -orient {R0 MX} \
+    -grid_over_boundary -voltage_domains Core -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 9.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# A turned SRAM brings them across, so the TopMetal1 straps cross them and
+# reach down to Metal4 directly.
+define_pdn_grid -macro -name sram_turned -cells $::env(SRAM_MASTER) -orient {R90 R270} \
+    -grid_over_boundary -voltage_domains Core -halo {1 1 1 1}
+add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 
 pdngen

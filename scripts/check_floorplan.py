@@ -23,7 +23,9 @@ ASPECT_TOLERANCE = 0.01
 SCAN_CHAINS = 8
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-CLOCK_CHANNEL = 30.0
+# The clock pin sits in the south channel nearest the middle, which lies
+# within 3% of the die width of it in both SRAM arrangements.
+CLOCK_OFFSET = 0.03
 EDGES = {
     "west": ("tone_",),
     "east": ("result_", "fwd_"),
@@ -250,8 +252,9 @@ def check_pins(layout):
             wrong.append(f"{name} on {layer}")
     check(not wrong, "pin sides and layers" + (f": {', '.join(wrong[:5])}" if wrong else ""))
     clock = layout["pins"].get("clk", (None, None))[1]
-    check(clock is not None and abs(clock[0] - centre) <= CLOCK_CHANNEL,
-          f"clk within {CLOCK_CHANNEL:.0f} um of the south edge's centre")
+    reach = CLOCK_OFFSET * (die[2] - die[0])
+    check(clock is not None and clock[1] == die[1] and abs(clock[0] - centre) <= reach,
+          f"clk on the south edge within {reach:.0f} um of its centre")
 
 
 def check_layers(layout, settings):
