@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import subprocess
@@ -15,6 +16,11 @@ ROOT = HERE.parents[2]
 RTL = ROOT / "rtl"
 DEFAULT_BUILD = Path(os.environ.get("PDE_BUILD", "/var/cache/pde-build/engine")) / "unit"
 THREADS = "4"
+ENGINE_SOURCES = ["pde_microword_pkg.sv", "pde_clock_gate.sv", "pde_regfile.sv", "pde_arith_unit.sv",
+                  "pde_stream_buffer.sv", "pde_issue_decode.sv", "pde_sequencer.sv", "pde_engine.sv"]
+CELL_MODEL = ROOT / "tests" / "models" / "sg13g2_slgcp_1.v"
+
+sys.path.insert(0, str(ROOT / "model"))
 
 
 # ----------------------------------------------------------------------------
@@ -139,7 +145,7 @@ def test_arith_unit(build_dir, seed, count):
 OP_NEXT, OP_LOOP, OP_ENDLOOP, OP_WAIT, OP_END = range(5)
 COVERAGE = {"bypass": 0, "write_meets_result": 0}
 LATENCY = 5
-FIRST_ISSUE = 3
+FIRST_ISSUE = 2
 
 
 def pack(word):
@@ -373,7 +379,7 @@ def read_records(path):
     return runs
 
 
-def compare_run(name, expected_records, expected_registers, run, timed):
+def compare_run(name, expected_records, expected_registers, run, timed, checked=range(1, 32)):
     problems = []
     got = run["records"]
     if not timed:
@@ -386,7 +392,7 @@ def compare_run(name, expected_records, expected_registers, run, timed):
                 break
         if len(got) != len(expected_records):
             problems.append(f"{name}: {len(got)} records, expected {len(expected_records)}")
-    for r in range(1, 32):
+    for r in checked:
         if run["registers"].get(r) != expected_registers[r]:
             problems.append(f"{name}: r{r} = {run['registers'].get(r, 0):08x}, expected {expected_registers[r]:08x}")
     return problems
@@ -397,11 +403,8 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
     total = 0
     for lanes in lanes_list:
         binary = build(
-            f"tb_engine",
-            [RTL / "pde_microword_pkg.sv", RTL / "pde_clock_gate.sv", RTL / "pde_regfile.sv",
-             RTL / "pde_arith_unit.sv", RTL / "pde_stream_buffer.sv", RTL / "pde_issue_decode.sv", RTL / "pde_sequencer.sv",
-             RTL / "pde_engine.sv", ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
-             HERE / "test_microcode_rom.sv", HERE / "tb_engine.sv"],
+            "tb_engine",
+            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, HERE / "test_microcode_rom.sv", HERE / "tb_engine.sv"],
             build_dir / f"lanes{lanes}",
             [f"-GLANES={lanes}"],
         )
@@ -461,16 +464,126 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
 
 
 # ----------------------------------------------------------------------------
+# Engine program against the engine model
+# ----------------------------------------------------------------------------
+
+METRES_PER_TURN = 149.896229
+
+
+def path_words(generator):
+    """Stream of one path: a random distance, quality pattern and noise, through the lane model."""
+    import lane
+    import records
+    kind = generator.choice(["full", "mixed", "gaps", "none", "sparse"])
+    distance = generator.uniform(0.0, 140.0)
+    noise = generator.choice([0.0, 0.01, 0.05])
+    theta = generator.random()
+    words = []
+    present = []
+    for k in range(72):
+        if kind == "none" or (kind == "sparse" and k % 5) or (kind == "gaps" and 20 <= k < 20 + generator.randrange(30)):
+            words.append(0)
+            present.append(0)
+            continue
+        quality = 3 if kind != "mixed" else generator.randrange(4)
+        phase = theta - distance / METRES_PER_TURN * k + generator.gauss(0.0, noise)
+        re = max(-16384, min(16383, round(8000 * math.cos(2 * math.pi * phase))))
+        im = max(-16384, min(16383, round(8000 * math.sin(2 * math.pi * phase))))
+        words.append(records.bank_word(re, im, quality))
+        present.append(1)
+    return lane.lane_stream(words, present, 0, 64, 64, 16)
+
+
+def written_registers(image):
+    import engine as model_engine
+    written = set()
+    for value in image.words:
+        fields = model_engine.decode(value)
+        written.update(unit.dst for _, unit in fields.units)
+        if fields.load is not None:
+            written.add(fields.load[1])
+        if fields.const is not None:
+            written.add(fields.const[0])
+    written.discard(0)
+    return sorted(written)
+
+
+def test_engine_program(build_dir, seed, procedures, lanes_list):
+    """The ROM program on random procedures, two back to back from random register contents."""
+    import engine as model_engine
+    failures = 0
+    total = 0
+    for lanes in lanes_list:
+        binary = build(
+            "tb_engine",
+            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, RTL / "pde_microcode_rom.sv", HERE / "tb_engine.sv"],
+            build_dir / f"program{lanes}",
+            [f"-GLANES={lanes}", "--x-assign", "unique", "--x-initial", "unique"],
+        )
+        checked = written_registers(model_engine.rom_image(lanes))
+        for index in range(procedures):
+            generator = random.Random(seed * 7919 + lanes * 104729 + index)
+            runs = 2
+            sequence = generator.randrange(256)
+            present = generator.randrange(16)
+            scale = generator.choice([15000, generator.randrange(1, 1 << 16)])
+            offset = generator.randrange(-4096, 4096) & 0xFFFFFF
+            expected = []
+            lane_words = [[] for _ in range(lanes)]
+            for run in range(runs):
+                paths = [path_words(generator) for _ in range(4)]
+                streams = model_engine.lane_streams(paths, lanes)
+                result = model_engine.execute(streams, ((sequence + run) & 0xFFFFFF, present, scale, offset), lanes)
+                records = [("emit", cycle + 1, slot, value) for slot, (cycle, value)
+                           in enumerate(zip(result.emit_cycles, result.slots))]
+                records.sort()
+                records.append(("end", result.end_cycle + 1))
+                expected.append((records, [value & 0xFFFFFFFF for value in result.registers]))
+                for lane in range(lanes):
+                    lane_words[lane] += streams[lane]
+
+            stream_path = build_dir / f"program_streams_{lanes}_{index}.hex"
+            out_path = build_dir / f"program_records_{lanes}_{index}.txt"
+            with open(stream_path, "w") as stream:
+                for lane in range(lanes):
+                    for value in lane_words[lane]:
+                        stream.write(f"{lane:x} {value:08x}\n")
+
+            for timed, valid in ((True, 100), (False, 40)):
+                total += 1
+                subprocess.run(
+                    [str(binary), f"+streams={stream_path}", f"+out={out_path}", f"+runs={runs}",
+                     f"+valid={valid}", f"+verilator+seed+{index + 1}", "+verilator+rand+reset+2",
+                     f"+sequence={sequence:x}", f"+present={present:x}", f"+scale={scale:x}", f"+offset={offset:x}"],
+                    check=True, stdout=subprocess.DEVNULL)
+                got = read_records(out_path)
+                problems = []
+                if len(got) != runs:
+                    problems.append(f"lanes {lanes} procedure {index}: {len(got)} runs")
+                for run in range(min(runs, len(got))):
+                    records, registers = expected[run]
+                    name = f"lanes {lanes} procedure {index} run {run} valid {valid}"
+                    problems += compare_run(name, records, registers, got[run], timed, checked)
+                if problems:
+                    failures += 1
+                    for problem in problems[:6]:
+                        print(problem)
+    print(f"program: {total} procedure pairs, {failures} failures")
+    return failures == 0
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("tests", nargs="*", default=["arith", "engine"])
+    parser.add_argument("tests", nargs="*", default=["arith", "engine", "program"])
     parser.add_argument("--build", type=Path, default=DEFAULT_BUILD)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=20000)
     parser.add_argument("--programs", type=int, default=20)
+    parser.add_argument("--procedures", type=int, default=6)
     parser.add_argument("--lanes", type=int, nargs="*", default=[4, 2, 1])
     arguments = parser.parse_args()
 
@@ -479,6 +592,8 @@ def main():
         passed &= test_arith_unit(arguments.build, arguments.seed, arguments.count)
     if "engine" in arguments.tests:
         passed &= test_engine_programs(arguments.build, arguments.seed, arguments.programs, arguments.lanes)
+    if "program" in arguments.tests:
+        passed &= test_engine_program(arguments.build, arguments.seed, arguments.procedures, arguments.lanes)
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
