@@ -162,38 +162,54 @@ def division_setup(program, paths):
     program.free(*each("den%d"), *each("p_rden%d"))
 
 
-def search_heads(program, paths, lane_of, deferred):
+def search_heads(program, paths, lane_of, first, last, defer=None, keep=False):
     """Gate words of the listed paths into the packed fields.
 
-    R1 = fpb * 2**15 + path_used * 2**11 + quality, R2 holds the path weight
-    om = g ceil(W / 16) in bits 5p .. 5p+4, S sums om, and NY is the product
-    of (1 - g) over lower paths. h = g NY selects the first-path bin; if the
-    bin word is read later, h waits in R2 bit deferred[p].
+    R1 = fpb * 2**15 + path_used * 2**11 + quality and R2 holds the path
+    weight om = g ceil(W / 16) in bits 5p .. 5p+4; S sums the om. NY, the
+    product of (1 - g) over lower paths, stays in a register for the next
+    call when keep is set and otherwise waits in R2 bit 20. h = g NY selects
+    the first-path bin; when the bin words are read after a phase loop, h
+    waits in R2 bit defer[p] instead.
     """
     note = "search heads"
+    defer = defer or {}
     for p in paths:
-        program.bind("g%d" % p, "h%d" % p)
+        program.bind("g%d" % p, "om%d" % p, "ng%d" % p)
     steps = [load(lane_of[p], "g%d" % p) for p in paths]
+    if first:
+        program.bind("NY")
+        steps.append(const("NY", 1))
+    elif "NY" not in program.names:
+        program.bind("NY")
+        steps += [const("T", -(1 << 19)), op("NY", "one", "R2", d="T", k=20),
+                  const("T", -(1 << 20)), op("R2", "NY", "T", c="R2")]
+    steps.append(const("T", 7))
+    steps += [op("om%d" % p, "g%d" % p, "W%d" % p, d="T", k=4) for p in paths]
+    steps += [op("ng%d" % p, "m1", "g%d" % p) for p in paths]
     for p in paths:
-        steps += [const("T", 7), op("h%d" % p, "g%d" % p, "W%d" % p, d="T", k=4)]
+        steps += [op("g%d" % p, "g%d" % p, "NY"), op("NY", "NY", "one", d="ng%d" % p)]
     for p in paths:
-        steps += [const("T", 1 << (11 + p)), op("W%d" % p, "g%d" % p, "W%d" % p, d="T")]
+        steps += [const("T", 1 << (11 + p)), op("W%d" % p, "ng%d" % p, "W%d" % p, d="T")]
+    pair = ["%d" % p for p in paths] + [None]
+    name = lambda base, index: "zero" if index is None else base + index
+    steps.append(op("S", "one", name("om", pair[0]), d=name("om", pair[1]), c="S"))
+    steps.append(op("R1", "m1", name("W", pair[0]), d=name("W", pair[1]), c="R1"))
     for p in paths:
-        steps += [const("T", 1 << (5 * p)), op("R2", "h%d" % p, "T", c="R2")]
-    steps += [op("S", "one", "h%d" % p, c="S") for p in paths]
-    steps += [op("R1", "one", "W%d" % p, c="R1") for p in paths]
-    # selectors: h = g NY, NY = NY (1 - g), one multiply per path on the chain
-    steps += [op("W%d" % p, "m1", "g%d" % p) for p in paths]
-    for p in paths:
-        steps += [op("h%d" % p, "g%d" % p, "NY"), op("NY", "NY", "one", d="W%d" % p)]
-    for p in paths:
-        if p in deferred:
-            steps += [const("T", 1 << deferred[p]), op("R2", "h%d" % p, "T", c="R2")]
+        steps += [const("T", 1 << (5 * p)), op("R2", "om%d" % p, "T", c="R2")]
+    for p in defer:
+        steps += [const("T", 1 << defer[p]), op("R2", "g%d" % p, "T", c="R2")]
+    if not last and not keep:
+        steps += [const("T", 1 << 20), op("R2", "NY", "T", c="R2")]
     program.straight(steps, note)
+    if not keep:
+        program.free("NY")
     for p in paths:
-        program.free("W%d" % p, "g%d" % p)
-        if p in deferred:
-            program.free("h%d" % p)
+        program.free("W%d" % p, "om%d" % p, "ng%d" % p)
+        if p in defer:
+            program.free("g%d" % p)
+        else:
+            program.rename("g%d" % p, "h%d" % p)
 
 
 def search_tail(program, paths, lane_of, selectors, extra_pairs, steps_count, extra_steps=(), pre_steps=()):
@@ -207,26 +223,31 @@ def search_tail(program, paths, lane_of, selectors, extra_pairs, steps_count, ex
     note = "search tail"
     for p in paths:
         program.bind("n%d" % p, "ma%d" % p, "mb%d" % p, "mc%d" % p)
-    steps = list(pre_steps)
+    steps = []
     for p in paths:
         steps += [load(lane_of[p], name % p) for name in ("n%d", "ma%d", "mb%d", "mc%d")]
+    steps += list(pre_steps)
     steps += [op(name % p, "one", name % p, k=3) for p in paths for name in ("ma%d", "mb%d", "mc%d")]
-    steps += [op(selectors[p], selectors[p], "n%d" % p) for p in paths]
+    steps.append(op(selectors[paths[0]], selectors[paths[0]], "n%d" % paths[0]))
     steps += list(extra_steps)
     steps += [op("mb%d" % p, "m1", "mb%d" % p, d="mb%d" % p) for p in paths]
     steps += [op("mb%d" % p, "one", "ma%d" % p, d="mc%d" % p, c="mb%d" % p) for p in paths]
     steps += [op("ma%d" % p, "m1", "mc%d" % p, c="ma%d" % p) for p in paths]
-    steps.append(const("T", 1 << 15))
-    steps += [op("R1", selectors[p], "T", c="R1") for p in paths]
     steps.append(const("T", (1 << 22) + PEAK_FLOOR))
     steps += [op("mc%d" % p, "m1", "mb%d" % p, d="T", k=23) for p in paths]
     steps.append(const("T", 1 << 16))
+    if len(paths) > 1:
+        steps.append(op(selectors[paths[1]], selectors[paths[1]], "n%d" % paths[1], c=selectors[paths[0]]))
     steps += [op("n%d" % p, "n%d" % p, "T") for p in paths]
     steps.append(const("T", PEAK_FLOOR))
     steps += [op("mb%d" % p, "mc%d" % p, "mb%d" % p, d="T", c="mb%d" % p) for p in paths]
+    # first-path bin, at most one selector being 1
+    steps += [const("T", 1 << 15), op("R1", selectors[paths[-1]], "T", c="R1")]
     program.straight(steps, note)
     for p in paths:
         program.free("mc%d" % p, selectors[p])
+    if extra_pairs:
+        program.bind("p_R")
     for p in paths:
         program.bind("x%d" % p, "p_x%d" % p)
     program.straight([const("x%d" % p, 1 << 17) for p in paths], note)
@@ -310,7 +331,7 @@ def path_distance(program, path):
 
 def weight_reciprocal(program):
     """Steps for R = 2**22 / S, S = 0 taken as 1, started at 2**22 / 72 or 2**22 / 9."""
-    program.bind("R", "p_R")
+    program.bind("R")
     steps = [const("T", 1 << 22), op("R", "m1", "S", d="T", k=23),
              op("S", "one", "one", d="R", c="S"),
              const("T", (1 << 22) - 9), op("R", "one", "S", d="T", k=23),
@@ -374,53 +395,51 @@ def build(lanes):
     constants(program, "one", "m1", "two_22")
 
     def packet_fields():
-        program.bind("R1", "R2", "NY", "S")
-        program.straight([op("R1", "zero", "zero"), op("R2", "zero", "zero"), op("S", "zero", "zero"),
-                          const("NY", 1)], "packet fields")
+        program.bind("R1", "R2", "S")
+        program.straight([op("R1", "zero", "zero"), op("R2", "zero", "zero"), op("S", "zero", "zero")],
+                         "packet fields")
 
-    def last_tail(paths, selectors, pre_steps=()):
-        steps, pairs = weight_reciprocal(program)
-        search_tail(program, paths, lane_of, selectors, pairs, PEAK_STEPS, steps, pre_steps)
-        program.free("S", "p_R")
-
+    # the group whose tail also computes R, the first one after every gate word is read
+    weight_group = 0 if lanes == 4 else len(groups) - 1
     if lanes == 4:
         # every weight first, so that both pairs are ready when the search words come
         weight_sums(program, list(range(PATHS)), lane_of)
         division_setup(program, [0, 1])
         division_setup(program, [2, 3])
         packet_fields()
-        search_heads(program, [0, 1], lane_of, {})
-        search_heads(program, [2, 3], lane_of, {2: 20, 3: 21})
-        program.free("NY")
-        search_tail(program, [0, 1], lane_of, {0: "h0", 1: "h1"}, (), PEAK_STEPS)
-        phase_loop(program, [0, 1], lane_of)
-        # selectors of paths 2 and 3 come back from R2 bits 20 and 21
-        program.bind("h2", "h3")
-        pre = [const("T", -(1 << 19)), op("h2", "one", "R2", d="T", k=20),
-               const("T", -1), op("h3", "one", "h2", d="T", k=1),
-               const("T", -(1 << 20)), op("R2", "h2", "T", c="R2"),
-               const("T", -2), op("h2", "h3", "T", c="h2")]
-        last_tail([2, 3], {2: "h2", 3: "h3"}, pre)
-        phase_loop(program, [2, 3], lane_of)
-        for p in (2, 3):
-            path_distance(program, p)
-        final(program, [0, 1])
-        return program
+        search_heads(program, [0, 1], lane_of, True, False, keep=True)
+        search_heads(program, [2, 3], lane_of, False, True, {2: 20, 3: 21})
 
+    deferred = []
     for number, paths in enumerate(groups):
-        weight_sums(program, paths, lane_of)
-        division_setup(program, paths)
-        if number == 0:
-            packet_fields()
-        search_heads(program, paths, lane_of, {})
+        first = number == 0
+        last = number == len(groups) - 1
+        if lanes != 4:
+            weight_sums(program, paths, lane_of)
+            division_setup(program, paths)
+            if first:
+                packet_fields()
+            search_heads(program, paths, lane_of, first, last)
         selectors = {p: "h%d" % p for p in paths}
-        if number == len(groups) - 1:
-            program.free("NY")
-            last_tail(paths, selectors)
+        pre = []
+        if lanes == 4 and last:
+            # selectors of paths 2 and 3 come back from R2 bits 20 and 21
+            program.bind("h2", "h3")
+            pre = [const("T", -(1 << 19)), op("h2", "one", "R2", d="T", k=20),
+                   const("T", -1), op("h3", "one", "h2", d="T", k=1),
+                   const("T", -(1 << 20)), op("R2", "h2", "T", c="R2"),
+                   const("T", -2), op("h2", "h3", "T", c="h2")]
+        if number == weight_group:
+            steps, pairs = weight_reciprocal(program)
+            search_tail(program, paths, lane_of, selectors, pairs, PEAK_STEPS, (), pre + steps)
+            program.free("S", "p_R")
         else:
-            search_tail(program, paths, lane_of, selectors, (), PEAK_STEPS)
+            search_tail(program, paths, lane_of, selectors, (), PEAK_STEPS, (), pre)
         phase_loop(program, paths, lane_of)
-        for p in paths:
-            path_distance(program, p)
-    final(program, [])
+        if lanes == 4 and not last:
+            deferred += paths
+        else:
+            for p in paths:
+                path_distance(program, p)
+    final(program, deferred)
     return program

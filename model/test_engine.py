@@ -19,7 +19,7 @@ from records import bank_word
 
 METRES_PER_TURN = 149.896229
 ENGINE_START = 1000
-RESULT_EDGE = {4: 3878, 2: 6249, 1: 12244}
+RESULT_EDGE = {4: 3872, 2: 6242, 1: 12282}
 LIMIT = {4: 4500, 2: 6700, 1: 11100}
 
 # Largest difference, in packet units, between the engine and the
