@@ -122,8 +122,9 @@ Plusargs                                     Case        Content
 The stalls run fails unless it has seen two packets wait in the queue together,
 admission held off by the full queue with a record waiting, and packets moving
 at two consecutive edges. The reset run fails unless its case holds a reset.
-``+case=NAME`` runs a run on another case, and ``+lanes=N`` scales the latency
-limit for a design built with fewer lanes.
+``+case=NAME`` runs a run on another case, ``+lanes=N`` scales the latency
+limit for a design built with fewer lanes, and ``+verbose`` prints the edge of
+every end record, packet, reopened admission and reset.
 
 The workload run prints the figures below, which the sign-off limits bound.
 
