@@ -218,16 +218,12 @@ def pins(ports, die, core, places, macro_width, macro_height, halo, pitch, chain
         low, high = gap[0] + 1.0, gap[2] - 1.0
         step = min(2.4, (high - low) / max(1, len(group)))
         if "clk" in group:
-            centre = min(max(centre, low), high)
-            # clk first at the centre, the rest alternating either side
-            rest = [n for n in group if n != "clk"]
-            xs = [centre]
-            for index, _ in enumerate(rest):
-                side = 1 if index % 2 == 0 else -1
-                xs.append(centre + side * step * (index // 2 + 1))
-            group = ["clk"] + rest
-        else:
-            xs = [x for _, x in spread(group, low, high, step)]
+            # clk stands at the middle of the edge, even where an SRAM of
+            # the south row covers it: its wire then runs in the margin below
+            # the row to the nearest channel.
+            placed.append(("clk", "Metal2", centre, die[1]))
+            group = [n for n in group if n != "clk"]
+        xs = [x for _, x in spread(group, low, high, step)]
         for name, x in zip(group, xs):
             placed.append((name, "Metal2", x, die[1]))
 

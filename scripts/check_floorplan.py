@@ -23,9 +23,7 @@ ASPECT_TOLERANCE = 0.01
 SCAN_CHAINS = 8
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-# The clock pin sits in the south channel nearest the middle, which lies
-# within 3% of the die width of it in both SRAM arrangements.
-CLOCK_OFFSET = 0.03
+CLOCK_OFFSET = 1.0
 EDGES = {
     "west": ("tone_",),
     "east": ("result_", "fwd_"),
@@ -192,8 +190,22 @@ def check_macros(layout, plan, sizes):
             rows["other"].append((x, name))
         check(status == "FIXED", f"{name} fixed")
     west_banks = plan.get("west_banks", False)
-    check(not rows["other"] or west_banks,
-          "every SRAM flush with the north core edge (R0) or the south one (MX)")
+    if west_banks:
+        # Narrow core: the bank SRAMs stand turned at the west edge, those of
+        # paths 0-1 north of the middle and 2-3 south of it, pins facing
+        banks = [(x, name) for x, name in rows["other"] if name.startswith("u_tone_bank.")]
+        middle = (core[1] + core[3]) / 2
+        good = len(banks) == 4 and len(rows["other"]) == 4
+        for x, name in banks:
+            x, y, orient, status = srams[name]
+            half = 0 if y > middle else 1
+            good = good and turned(orient) and f"_sram{half}.u_macro" in name \
+                and x < core[0] + 3 * height + 1
+        check(good, "bank SRAMs turned at the west edge, paths 0-1 north and 2-3 south")
+        check(not any(name.startswith("u_tone_bank.") for _, name in rows["north"] + rows["south"]),
+              "rows hold lane SRAMs only")
+    else:
+        check(not rows["other"], "every SRAM flush with the north core edge (R0) or the south one (MX)")
 
     for row, paths in (("north", (0, 1)), ("south", (2, 3))):
         names = [name for _, name in sorted(rows[row])]
@@ -210,15 +222,21 @@ def check_macros(layout, plan, sizes):
               f"{row} row holds the SRAMs of lanes {paths[0]} and {paths[1]} in order")
 
 
+def turned(orient):
+    return orient in ("W", "E", "FW", "FE")
+
+
 def check_keepouts(layout, plan, sizes):
     blockages = layout["blockages"]
-    width, height = sizes[SRAM_MASTER]
     for name, (master, place) in layout["components"].items():
         if master != SRAM_MASTER or place is None:
             continue
+        width, height = sizes[SRAM_MASTER]
+        if turned(place[2]):
+            width, height = height, width
         x, y = place[0], place[1]
-        covered = any(b[0] <= x and b[1] <= y and b[2] >= x + width and b[3] >= y + height
-                      for b in blockages)
+        covered = any(b[0] <= x + 1e-3 and b[1] <= y + 1e-3 and b[2] >= x + width - 1e-3
+                      and b[3] >= y + height - 1e-3 for b in blockages)
         check(covered, f"keep-out around {plain(name)}")
 
     inside = 0
@@ -252,9 +270,8 @@ def check_pins(layout):
             wrong.append(f"{name} on {layer}")
     check(not wrong, "pin sides and layers" + (f": {', '.join(wrong[:5])}" if wrong else ""))
     clock = layout["pins"].get("clk", (None, None))[1]
-    reach = CLOCK_OFFSET * (die[2] - die[0])
-    check(clock is not None and clock[1] == die[1] and abs(clock[0] - centre) <= reach,
-          f"clk on the south edge within {reach:.0f} um of its centre")
+    check(clock is not None and abs(clock[1] - die[1]) < 1 and abs(clock[0] - centre) <= CLOCK_OFFSET,
+          f"clk at the middle of the south edge (within {CLOCK_OFFSET:.0f} um)")
 
 
 def check_layers(layout, settings):
