@@ -13,8 +13,7 @@ module tb_front;
     // With the real lanes, the packet carries a checksum of their weights
     parameter bit REAL_LANES = 1'b0;
 
-    localparam int ENGINE_START = engine_start_cycles(LANES);
-    localparam int GAP          = gap_cycles(LANES);
+    localparam int GAP = gap_cycles(LANES);
 
     // ------------------------------------------------------------------------
     // Clock, ports and the block
