@@ -241,62 +241,65 @@ latency does not depend on the data.
 
 The front end has the fixed timing below, for every LANES value.
 
-=======================================  ==============  ====================
-Event                                    Edge            Constant
-=======================================  ==============  ====================
-bank write of a tone accepted at t       t + 3           PHASOR_LATENCY
-bank_switch                              t + 3           PHASOR_LATENCY
-proc_start                               t + 3           START
-engine_start                             t + 1,500       ENGINE_START
-tone_ready high again, at the earliest   t + 3,000       GAP
-next record accepted, at the earliest    t + 3,001
-forwarded product of a tone at t         t + 6           FORWARD_LATENCY
-=======================================  ==============  ====================
+=======================================  ==========  ====================
+Event                                    Edge        Constant
+=======================================  ==========  ====================
+bank write of a tone accepted at t       t + 3       PHASOR_LATENCY
+bank_switch                              t + 3       PHASOR_LATENCY
+proc_start                               t + 3       START
+engine_start                             t + 1,000   ENGINE_START
+forwarded product of a tone at t         t + 6       FORWARD_LATENCY
+=======================================  ==========  ====================
 
 A bank read requested in cycle c returns in cycle c + 3 (BANK_READ_LATENCY).
 A packet whose slot 3 the engine emits at edge e is on result_data at e + 2.
+tone_ready is high again from edge t + GAP at the earliest, so the next record
+can be accepted at t + GAP + 1.
 
-The admission gap must cover the longer of two spans, because the lanes and the
-engine each work on one procedure at a time. A lane must have offered its
-last stream word and be idle before the next proc_start, which comes at
-t + GAP + 1 + START at the earliest. The engine program must end before the
-next engine_start, GAP + 1 edges after its own start at the earliest. The
-ingress keeps two copies of the engine parameters, so ENGINE_START may be as
-large as 2 x GAP.
+The engine program is held by the lane streams from ENGINE_START on, so a
+later start would only delay the result. The admission gap must cover the
+longer of two spans, because the lanes and the engine each work on one
+procedure at a time. Every lane must be idle before the next proc_start,
+which comes at t + GAP + 4 at the earliest, and the engine program must end
+before the next engine_start. The ingress keeps two copies of the engine
+parameters, so ENGINE_START may be as large as 2 x GAP.
 
-ENGINE_START and GAP depend on LANES, because with fewer lanes each lane runs
-its paths in turn. The table below gives them, with the lanes' last stream
-word as measured with the front end and the lane chapter's timing, the engine
-taking every word when it is offered.
+The figures that depend on LANES are given below. The lane and engine edges
+were measured in simulation of the RTL, and LATENCY is the result latency of
+the interface chapter (section 2.3).
 
-====================================  ==========  ==========  ==========
-Figure                                LANES = 4   LANES = 2   LANES = 1
-====================================  ==========  ==========  ==========
-Last lane idle, edge after t          2,714       5,129       10,255
-ENGINE_START                          1,500       4,100       9,200
-GAP                                   3,000       5,500       10,700
-Latency limit                         4,500       6,700       11,100
-====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 LANES = 4   LANES = 2   LANES = 1
+=====================================  ==========  ==========  ==========
+Every lane idle, from edge             t + 3,762   t + 6,139   t + 12,174
+Engine program ended, from edge        t + 3,873   t + 6,238   t + 12,268
+LATENCY (result_valid rises)           3,874       6,239       12,269
+Latency limit                          4,500       6,700       11,100
+GAP                                    3,770       6,150       12,180
+Shortest procedure period              4,059       6,439       12,469
+=====================================  ==========  ==========  ==========
 
-ENGINE_START and GAP above are placeholders until the engine chapter gives the
-program's length and the cycles at which it takes each lane's words. GAP must
-then be at least the last lane-idle edge and the program length, each less
-one.
+GAP lets the next proc_start come 8 to 10 cycles after the last lane is idle.
+The shortest procedure period is the distance between the end records of
+4-path procedures of 288 tones at the full record rate (GAP + 289). With
+LANES = 1 the result latency is above its limit.
 
-The table below gives the schedule for LANES = 4, as the edge after t at
-which each step ends.
+The steps of a procedure with LANES = 4 end at the edges below.
 
-=============================  ==========
-Step                           Ends at
-=============================  ==========
-Start                          3
-Fill (last bank word)          152
-Transform, 8 passes            2,142
-Search (words offered)         2,417
-Phase stream                   2,712
-Engine program                 TBD
-Result on result_data          TBD
-=============================  ==========
+======================================  ============
+Step                                    Ends at
+======================================  ============
+Start                                   t + 3
+Fill (last bank word)                   t + 152
+Weights taken by the engine             t + 1,433
+Transform, 8 passes                     t + 2,142
+Search words taken                      t + 2,418
+Phase streams of paths 0 and 1 taken    t + 3,114
+Phase streams of paths 2 and 3 taken    t + 3,761
+Lanes idle                              t + 3,762
+Engine program                          t + 3,873
+Result on result_data                   t + 3,874
+======================================  ============
 
 7 Reset
 =======
