@@ -1,0 +1,8 @@
+run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001a,full RTL with early ROM,place,-2.150,-60.26,-0.429,,,
+001b,full RTL with early ROM,place,-1.597,-100.91,-0.511,,,
+001c,full RTL with early ROM,place,-1.648,-109.80,-0.570,,,
+001d,full RTL with early ROM,place,-0.113,-0.11,-0.514,,,2361155
+002a,first synthesis (108096 cells),place,0.086,0.00,-0.481,,,
+002b,first synthesis (107929 cells),place,0.213,0.00,-0.424,,,2346320
+003,first synthesis (107929 cells),cts,-0.073,-0.16,-0.479,,,2409949
