@@ -14,13 +14,15 @@ KIT            = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FLOW       = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM           = RM_IHPSG13_1P_256x32_c2_bm_bist
 
-export TECH_LEF   = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export CELL_LEFS  = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-export SLOW_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Technology and cell views are the layout flow's own copies, the ones that
+# sign-off reads; the SRAM's come from the kit.
+export TECH_LEF   = $(KIT_FLOW)/lef/sg13g2_tech.lef
+export CELL_LEFS  = $(KIT_FLOW)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export SLOW_LIBS  = $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIBS  = $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export CELL_GDS   = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export CELL_GDS   = $(KIT_FLOW)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export RC_SCRIPT  = $(KIT_FLOW)/setRC.tcl
 export RCX_RULES  = $(KIT_FLOW)/IHP_rcx_patterns.rules
 export LAYER_MAP  = $(KIT_FLOW)/sg13g2.lyt
