@@ -63,7 +63,7 @@ Packet hold                        result_valid stays high and result_data is un
                                    result_ready is low
 Result latency                     every packet is first presented at max(t + LATENCY, p), where t is
                                    its end record's edge and p the edge at which the previous packet
-                                   moved; LATENCY is at most 4,500
+                                   moved; LATENCY is within the specification's latency limit
 Forwarded products                 one per tone, in order, equal to NAME.fwd, with fwd_valid high in
                                    the cycle after edge t + 6 alone
 End record                         tone_ready is low in the cycle after every accepted end record
@@ -77,9 +77,9 @@ Watchdog                           the run fails when no record, product or pack
                                    20,000 cycles
 =================================  ==================================================================
 
-Until the schedule of the specification (section 6) gives LATENCY and GAP, the
-bench takes both from the first procedure of each run that no other packet
-holds up, and holds every later procedure to them.
+LATENCY and GAP are the values of the specification (section 6) for the LANES
+value that ``+lanes`` gives (4 by default). ``+latency=N`` and ``+gap=N``
+replace them while the schedule is being changed.
 
 No record is presented in the first four cycles of a reset, because the design
 may still accept one there before its reset acts. From the fifth cycle on the
@@ -114,9 +114,8 @@ Plusargs                                     Case        Content
 ``+test=reset``                              reset       resets after a packet has left, in mid procedure, in mid
                                                          processing and while a packet waits, each followed by a
                                                          record presented from the first cycle
-``+test=reset +seed=5``                      reset       the same from a random register and memory state that runs
-``+verilator+rand+reset+2``                              1 to 32 cycles before the first reset, with each reset moved
-                                                         by 0 to 255 cycles
+``+test=reset +seed=5``                      reset       the same from a random register and memory state, with each
+``+verilator+rand+reset+2``                              reset moved by 0 to 255 cycles
 ===========================================  ==========  ============================================================
 
 The stalls run fails unless it has seen two packets wait in the queue together,
