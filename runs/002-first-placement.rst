@@ -68,7 +68,17 @@ square at its middle, the lane rows packed to the east, and the egress box
 at the middle of the east edge. The band between lanes 1 and 3 is nearly
 empty, while the engine's west box is the densest part of the core.
 
-4 Not Checked
+4 Views of Sign-off
+===================
+
+Sign-off reads the layout flow's copies of the technology LEF, the cell LEF
+and the cell Liberty, which differ from the kit's own (TopMetal1 pitch, via
+rules, library revision). The flow was moved to the same views and placed
+again (run 002c: 108,068 cells, 12,401 registers, +0.072 ns, no failing
+end). The early sign-off run on that placed DEF passed its sdc (20 items),
+constrained (19) and exceptions (3) checks.
+
+5 Not Checked
 =============
 
 The placement was judged with estimated wires. ``make check-floorplan``

@@ -56,14 +56,49 @@ Egress            1.574       1.590       1.614
 
 The register file's flops sit behind its eight write-group clock gates and
 arrive about 0.6 ns later on average than the engine's other flops, which
-feed them. The tree builder's own skew figure leaves the gated branches out,
-so the limit of 0.3 ns did not bind them. A round of tree repair without
-timing (-max_skew 0.2) left the skew at 1.57 ns.
+feed them. The engine's own ungated flops also spread over 1.2 ns. The tree
+builder's own skew figure passed its limit of 0.3 ns, so the limit did not
+bind what the timer sees. The variants below were tried on the same
+placement (the last on the netlist of run 002c); none brought the skew under
+1.3 ns.
 
-4 Open
+==============================================  ==========  ==================
+Variant                                         Skew (ns)   Register file mean
+==============================================  ==========  ==================
+Flow settings (run 003)                         1.54        2.58 ns
+Tree repair without timing, -max_skew 0.2       1.57        2.58 ns
+Tree without timing, -max_skew 0.2              1.34        2.18 ns
+-max_skew 0.2, clusters of at most 60 um        1.65        2.16 ns
+==============================================  ==========  ==================
+
+4 Rerun on the Sign-off Views
+=============================
+
+On the placement of run 002c (the views that sign-off reads), the same tree
+settings gave a similar tree, and repair closed both checks at estimated
+wires (run 004). Hold repair added about 3,200 buffers, most of them in the
+shift-mode pass, and the area grew from 64% to 66% of the core.
+
+::
+
+    Latency 1455.3 - 2727.1 ps, skew 1271.9 ps, largest slew at a register 504.7 ps
+    stage cts: setup 0.128 tns 0.00 hold 0.013
+
+=====================  ============  ============
+Figure                 Run 003       Run 004
+=====================  ============  ============
+Worst setup slack      -0.073 ns     +0.128 ns
+Total negative slack   -0.16 ns      0
+Worst hold slack       -0.479 ns     +0.013 ns
+Design area            2,409,949     2,425,016
+=====================  ============  ============
+
+5 Open
 ======
 
-The gated branches must be balanced against the rest of the tree before
-routing: a tree built separately behind each gate with its insertion delay
-given to the top tree, or the gates moved up the tree. Routing, the views
-and sign-off were not reached on a tree that meets hold.
+The skew of 1.27 ns is left. Sign-off holds the registers on port paths to
+500 ps of the mean arrival and the clock-pin slew to 150 ps at the typical
+corner, and the largest slew here is 505 ps at the slow corner. Both need the
+gated branches balanced against the rest of the tree (a tree built behind
+each gate, with its insertion delay given to the top tree) and a sharper
+slew aim at the leaves. Neither was measured on this tree.

@@ -5,4 +5,6 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 001d,full RTL with early ROM,place,-0.113,-0.11,-0.514,,,2361155
 002a,first synthesis (108096 cells),place,0.086,0.00,-0.481,,,
 002b,first synthesis (107929 cells),place,0.213,0.00,-0.424,,,2346320
+002c,sign-off views (108068 cells),place,0.072,0.00,-0.483,,,
 003,first synthesis (107929 cells),cts,-0.073,-0.16,-0.479,,,2409949
+004,sign-off views (108068 cells),cts,0.128,0.00,0.013,,,2425016
