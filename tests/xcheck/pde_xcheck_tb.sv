@@ -71,6 +71,8 @@ module pde_xcheck_tb;
     int          accepted;
     int          forwarded;
     int          packets;
+    int          end_edge;
+    int          packet_edge;
     bit          accepted_at_last_edge;
     bit          failed;
     string       first_unknown;
@@ -100,7 +102,7 @@ module pde_xcheck_tb;
 
     // Inputs change at the falling edge, so every rising edge sees settled values
     initial begin
-        if (!$value$plusargs("cycles=%d", cycles)) cycles = 5000;
+        if (!$value$plusargs("cycles=%d", cycles)) cycles = 24000;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = RESET_CYCLES;
         if (!$value$plusargs("fault=%s", fault)) fault = "";
@@ -144,6 +146,8 @@ module pde_xcheck_tb;
         accepted       = 0;
         forwarded      = 0;
         packets        = 0;
+        end_edge       = 0;
+        packet_edge    = 0;
         failed         = 1'b0;
         first_unknown  = "";
     end
@@ -152,8 +156,10 @@ module pde_xcheck_tb;
         edge_count++;
         accepted_at_last_edge = tone_valid === 1'b1 && tone_ready === 1'b1;
         if (accepted_at_last_edge) accepted++;
+        if (accepted_at_last_edge && tone_data[63:62] == 2'd1) end_edge = edge_count;
         if (fwd_valid === 1'b1) forwarded++;
         if (result_valid === 1'b1 && result_ready === 1'b1) packets++;
+        if (result_valid === 1'b1 && packet_edge == 0) packet_edge = edge_count;
         if (rst_n === 1'b1 && release_edge == 0) release_edge = edge_count;
     end
 
@@ -198,6 +204,9 @@ module pde_xcheck_tb;
             $display("tone_ready high from edge %0d", ready_edge);
         end
         $display("records accepted %0d, products forwarded %0d, packets %0d", accepted, forwarded, packets);
+        if (packet_edge > 0) begin
+            $display("result_valid first high at edge %0d, %0d after the end record", packet_edge, packet_edge - end_edge);
+        end
         if (!failed && records.size() > 0) begin
             first_unknown = $sformatf("%0d records not accepted", records.size());
             failed = 1'b1;

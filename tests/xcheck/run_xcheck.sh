@@ -2,21 +2,23 @@
 # ============================================================================
 # run_xcheck.sh  Four-state reset check of the RTL top
 # ============================================================================
-# Usage: tests/xcheck/run_xcheck.sh [-s SEED] [-c CYCLES] [-r RESET_CYCLES] [-x FAULT] [-t SECONDS] [-j THREADS] [-b BUILD]
+# Usage: tests/xcheck/run_xcheck.sh [-l LANES] [-s SEED] [-c CYCLES] [-r RESET_CYCLES] [-x FAULT] [-t SECONDS] [-j THREADS] [-b BUILD]
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=/var/cache/pde-build/checks/xcheck
+lanes=""
 seed=1
-cycles=5000
+cycles=24000
 reset_cycles=16
 fault=""
 seconds=600
 threads=4
 
-while getopts "s:c:r:x:t:j:b:h" option; do
+while getopts "l:s:c:r:x:t:j:b:h" option; do
     case $option in
+        l) lanes=$OPTARG ;;
         s) seed=$OPTARG ;;
         c) cycles=$OPTARG ;;
         r) reset_cycles=$OPTARG ;;
@@ -69,6 +71,14 @@ for name in files:
 EOF
 printf '%s\n' "${models[@]}" "$bench" >> "$filelist"
 
+# The bench may not override LANES, so another value builds a copy of the top
+if [ -n "$lanes" ]; then
+    sed -E "s/(parameter[^;]*\bLANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$lanes/" rtl/pde.sv > "$build/pde.sv"
+    grep -q "LANES[[:space:]]*=[[:space:]]*$lanes\b" "$build/pde.sv" || fail "cannot set LANES in rtl/pde.sv"
+    sed -i "s#^$root/rtl/pde.sv\$#$build/pde.sv#" "$filelist"
+    grep -q "^$build/pde.sv\$" "$filelist" || fail "rtl/pde.sv is not in the file list"
+fi
+
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
@@ -80,7 +90,7 @@ THREADS=$threads timeout "$seconds" "$root/tools/simulate.sh" "$build/work" "$fi
     "${plusargs[@]}" > "$log" 2>&1
 status=$?
 
-grep -E '^(edges|rst_n high|tone_ready high|records accepted)' "$log"
+grep -E '^(edges|rst_n high|tone_ready high|records accepted|result_valid first)' "$log"
 
 # ----------------------------------------------------------------------------
 # Verdict
