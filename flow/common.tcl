@@ -33,7 +33,7 @@ proc load_stage {stage} {
 proc load_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::env(RC_SCRIPT)
-    set_dont_use $::env(DONT_USE)
+    set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
 proc save_stage {stage} {

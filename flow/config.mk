@@ -29,8 +29,10 @@ export LAYER_MAP  = $(KIT_FLOW)/sg13g2.lyt
 export SRAM_MASTER = $(SRAM)
 
 # Scan flops and delay cells are the flow's own choice, and latches and the
-# plain clock gate have no place in this design.
-export DONT_USE   = sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+# plain clock gate have no place in this design. Layout may use the delay
+# cells for hold and the antenna diode.
+export DONT_USE        = sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+export LAYOUT_DONT_USE = sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
 
 # ----------------------------------------------------------------------------
 # Synthesis
