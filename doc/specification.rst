@@ -115,7 +115,7 @@ Index  Field           Bits     Reset     Meaning
 2      peak_factor     7:0      64        threshold share of the peak, in 1/256
 2      noise_factor    15:8     64        threshold multiple of the noise floor, in 1/16
 3      min_weight      9:0      16        least weight sum of a path that is used
-4      distance_scale  23:0     15000     distance units per turn per channel, see engine.rst
+4      distance_scale  23:0     15000     distance units in 150 m, see engine.rst
 5      distance_offset 23:0     0         signed offset added to the distance, see engine.rst
 =====  ==============  =======  ========  ==================================================
 
@@ -163,7 +163,8 @@ Bits     Name             Meaning
 31:24    first_path_bin   first-path bin of the lowest path that passed gating
 23:16    sequence         procedure number modulo 256, 0 for the first after reset
 15:12    path_used        bit p: path p passed gating
-11:8     path_present     bit p: the procedure held at least one tone of path p
+11:8     path_present     bit p: the procedure held at least one tone of path p,
+                          whatever its channel
 7:0      spare            0
 =======  ===============  ===========================================================
 
