@@ -54,6 +54,9 @@ export CORE_MARGIN    = 10.08
 export MACRO_HALO     = 6.0
 export ROW_MIN_WIDTH  = 2540
 export REGION_DENSITY = 0.60
+# Engine and register file; a lower figure gives the register file's read
+# wires room, and takes it from lanes 0 and 2.
+export ENGINE_DENSITY = 0.60
 export PIN_PITCH      = 5.04
 
 # ----------------------------------------------------------------------------

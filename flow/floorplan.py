@@ -11,6 +11,7 @@ import sys
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 LANE_STRIP = 80.0
+MAX_REGION_DENSITY = 0.90
 WRAPPER_STRIP = 24.0
 GRID = 0.005
 
@@ -237,7 +238,7 @@ def pins(ports, die, core, places, macro_width, macro_height, halo, pitch, chain
 # Regions
 # ----------------------------------------------------------------------------
 def regions(areas, units, core, places, macro_width, macro_height, halo, density,
-            lanes, west_banks):
+            engine_density, lanes, west_banks):
     band = (core[1] + macro_height + halo + WRAPPER_STRIP, core[3] - macro_height - halo - WRAPPER_STRIP)
     band_height = band[1] - band[0]
     east = core[2]
@@ -266,7 +267,7 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
     # Engine: west half of the centre, from the ingress towards the first lane
     # SRAMs. West of the SRAM rows it may take the core's full height; what
     # does not fit there continues into the band between the rows.
-    engine_area = (areas["engine"] + areas["regfile"]) / density
+    engine_area = (areas["engine"] + areas["regfile"]) / engine_density
     engine_x = max(ingress_x, bank_east)
     if west_banks and lane_x > engine_x:
         # Beside the ingress, above and below it, east of the bank SRAMs
@@ -292,7 +293,7 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
     engine_right = right
 
     # Register file: in the middle of the engine, as square as it allows
-    regfile_area = areas["regfile"] / density
+    regfile_area = areas["regfile"] / engine_density
     first = derived["engine"][0]
     regfile_width = min((engine_right - first[0]) * 0.9, math.sqrt(regfile_area))
     regfile_height = regfile_area / regfile_width
@@ -393,7 +394,13 @@ def main():
     placed_pins = pins(design["ports"], die, core, places, width, height, halo,
                        float(settings["pin_pitch"]), int(settings["scan_chains"]))
     region_list = regions(areas, units, core, places, width, height, halo,
-                          float(settings["region_density"]), lanes, west_banks)
+                          float(settings["region_density"]), float(settings["engine_density"]),
+                          lanes, west_banks)
+
+    crowded = [r for r in region_list if r["boxes"] and r["density"] > MAX_REGION_DENSITY]
+    if crowded:
+        sys.exit(f"floorplan: region {crowded[0]['name']} would be {crowded[0]['density']:.2f} full; "
+                 f"the engine's density leaves the lanes too little room")
 
     plan = {
         "die": die,
