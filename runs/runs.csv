@@ -8,3 +8,7 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 002c,sign-off views (108068 cells),place,0.072,0.00,-0.483,,,
 003,first synthesis (107929 cells),cts,-0.073,-0.16,-0.479,,,2409949
 004,sign-off views (108068 cells),cts,0.128,0.00,0.013,,,2425016
+002d,RTL of the last session (109773 cells),place,-0.109,-0.11,-0.507,,,2372243
+005a,RTL of 109532 cells,global route,-6.74,,,20% of die over 115% (peak 164%),,
+005b,as 005a with lower layer adjustments,global route,-4.71,,,26% of die over 115% (peak 164%),,
+005c,as 005b with TopMetal1 signals,global route,-5.72,,,25% of die over 115% (peak 159%),,
