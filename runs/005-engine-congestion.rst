@@ -9,11 +9,12 @@ Run 005: Congestion at the Engine
 1 Run
 =====
 
-Global route on placements of the full RTL (runs 004 and 002d), with the
-flow's layer adjustments (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15)
-and signals on Metal2 to Metal5. Detailed routing was started once after
-run 004 and stopped during the repair on global routes, because the repair
-read -6.7 ns there.
+Global route on a placement of the full RTL as it stood between runs 004
+and 002d (109,532 cells), with the flow's layer adjustments (Metal2 0.65,
+Metal3 0.50, Metal4 and Metal5 0.15) and signals on Metal2 to Metal5. The
+route stage had been started once on the clock tree of run 004, and was
+stopped during its repair on global routes, which read -6.7 ns there and
+found 31% of the die over capacity.
 
 2 Result
 ========
