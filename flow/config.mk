@@ -41,7 +41,7 @@ export TOP        = pde
 LANES            ?= 4
 export LANES
 export SYNTH_SDC  = constraints/pde_func.sdc
-export SDC_HELPER_DIR = /opt/signoff
+export SIGNOFF_SDC_DIR = /opt/signoff
 export SYNTH_KEEP = pde_reset pde_ingress pde_phasor pde_forward pde_tone_bank \
                     pde_lane pde_engine pde_regfile pde_egress
 
