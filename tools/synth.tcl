@@ -36,7 +36,7 @@ set_keep_hierarchy $::env(SYNTH_KEEP)
 # Sources and constraints
 # ----------------------------------------------------------------------------
 read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(SYNTH_FILES)
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
 # Build
