@@ -93,6 +93,11 @@ Worst hold slack       -0.479 ns     +0.013 ns
 Design area            2,409,949     2,425,016
 =====================  ============  ============
 
+With the kit's delay cells free for layout (run 006, on the RTL of 109,773
+cells), hold repair added 1,049 cells in place of about 3,200, and the stage
+ended at +0.061 ns of setup and +0.099 ns of hold slack, with a skew of
+1.32 ns.
+
 5 Open
 ======
 

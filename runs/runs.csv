@@ -12,3 +12,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005a,RTL of 109532 cells,global route,-6.74,,,20% of die over 115% (peak 164%),,
 005b,as 005a with lower layer adjustments,global route,-4.71,,,26% of die over 115% (peak 164%),,
 005c,as 005b with TopMetal1 signals,global route,-5.72,,,25% of die over 115% (peak 159%),,
+006,RTL of the last session (109773 cells),cts,0.061,0.00,0.099,,,2438840
