@@ -7,9 +7,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/pde/synth/pde.v"
-def   = "build/pde/final/pde.def"
-gds   = "build/pde/final/pde.gds"
+synth = "build/flow/synth.v"
+def   = "build/flow/finish.def"
+gds   = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
