@@ -89,9 +89,9 @@ the reset ends. It must not be accepted before tone_ready rises.
 4 Runs
 ======
 
-The bench has the runs below. Runs other than workload, stalls and reset present
-records at the full rate (tone_valid high whenever a record is waiting) and
-hold result_ready high, like workload.
+The bench has the runs below. Every run but stalls presents records at the
+full rate (tone_valid high whenever a record is waiting) and holds
+result_ready high.
 
 ===========================================  ==========  ============================================================
 Plusargs                                     Case        Content
@@ -121,9 +121,10 @@ Plusargs                                     Case        Content
 The stalls run fails unless it has seen two packets wait in the queue together,
 admission held off by the full queue with a record waiting, and packets moving
 at two consecutive edges. The reset run fails unless its case holds a reset.
-``+case=NAME`` runs a run on another case, ``+lanes=N`` scales the latency
-limit for a design built with fewer lanes, and ``+verbose`` prints the edge of
-every end record, packet, reopened admission and reset.
+Any other ``+test=NAME`` runs case NAME at the full record rate.
+``+case=NAME`` runs a run on another case, ``+lanes=N`` selects the schedule
+and the latency limit of a design built with N lanes, and ``+verbose`` prints
+the edge of every end record, packet, reopened admission and reset.
 
 The workload run prints the figures below, which the sign-off limits bound.
 
