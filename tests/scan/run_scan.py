@@ -145,14 +145,22 @@ def run(command, log, seconds, cwd=None):
         raise CheckError(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}")
 
 
+def layout_views():
+    """Technology and cell views of the layout flow, as its settings export them."""
+    if os.environ.get("TECH_LEF") and os.environ.get("CELL_LEFS"):
+        return [os.environ["TECH_LEF"], *os.environ["CELL_LEFS"].split()]
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    return [
+        os.path.join(platform, "sg13g2_tech.lef"),
+        os.path.join(platform, "sg13g2_stdcell.lef"),
+        os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
+    ]
+
+
 def netlist_of_def(definition, build, seconds):
     """Verilog of a placed or routed DEF, written by OpenROAD."""
     netlist = os.path.join(build, "from_def.v")
-    lefs = [
-        os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-        os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
-    ]
+    lefs = layout_views()
     for lef in lefs:
         if not os.path.isfile(lef):
             raise CheckError(f"missing {lef}")
