@@ -1,0 +1,87 @@
+# ============================================================================
+# checks.mk  Model, simulation, sign-off and CI targets
+# ============================================================================
+
+SIGNOFF      = signoff
+SIGNOFF_CFG  = signoff/pde.toml
+CHECKS       = build/checks
+PYTHON      ?= python3
+
+.PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
+        reset-check-bad scan-check scan-check-bad early ci ci-function ci-flow signoff
+
+# ----------------------------------------------------------------------------
+# Model and microcode
+# ----------------------------------------------------------------------------
+# The vectors and the ROM are committed with their generators; CI regenerates
+# both and fails if the committed copies differ.
+model:
+	$(PYTHON) microcode/generate.py
+	$(PYTHON) model/gen_vectors.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_engine.py
+	$(PYTHON) microcode/generate.py --check
+	$(PYTHON) model/gen_vectors.py > $(CHECKS)/gen_vectors.log 2>&1 || { tail -20 $(CHECKS)/gen_vectors.log; exit 1; }
+	git diff --exit-code --stat tests/cases
+
+$(CHECKS):
+	mkdir -p $@
+
+model-check: | $(CHECKS)
+
+# ----------------------------------------------------------------------------
+# Unit tests and the block bench
+# ----------------------------------------------------------------------------
+unit:
+	$(PYTHON) tests/unit/engine/test_engine.py
+	$(PYTHON) tests/unit/lane/test_lane.py --cases 40
+	$(PYTHON) tests/unit/front/test_front.py
+
+bench:
+	tests/run_bench.sh -b $(CHECKS)/bench
+
+bench-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/function
+
+xcheck: | $(CHECKS)
+	tests/xcheck/run_xcheck.sh -b $(CHECKS)/xcheck
+
+# Each own check must fail on its known bad input
+xcheck-bad: | $(CHECKS)
+	! tests/xcheck/run_xcheck.sh -x phasor_reset -b $(CHECKS)/xcheck_bad > $(CHECKS)/xcheck_bad.log 2>&1
+	grep -q "XCHECK FAIL fwd_valid" $(CHECKS)/xcheck_bad.log
+
+# ----------------------------------------------------------------------------
+# Netlist and layout checks
+# ----------------------------------------------------------------------------
+reset-check: $(BUILD)/finish.odb
+	$(PYTHON) scripts/check_reset.py $(BUILD)/synth.v
+	$(PYTHON) scripts/check_reset.py $(BUILD)/final.v
+
+reset-check-bad: | $(CHECKS)
+	! $(PYTHON) scripts/check_reset.py tests/cases/reset_bad.v > $(CHECKS)/reset_bad.log 2>&1
+	grep -q "RESET CHECK FAIL 5" $(CHECKS)/reset_bad.log
+
+scan-check: $(BUILD)/finish.odb | $(CHECKS)
+	$(PYTHON) tests/scan/run_scan.py --build $(CHECKS)/scan $(BUILD)/final.v
+
+scan-check-bad: $(BUILD)/finish.odb | $(CHECKS)
+	! $(PYTHON) tests/scan/run_scan.py --fault clock --build $(CHECKS)/scan_bad $(BUILD)/final.v > $(CHECKS)/scan_bad.log 2>&1
+	grep -q "SCAN FAIL 1 faults" $(CHECKS)/scan_bad.log
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/place.def --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# CI and sign-off
+# ----------------------------------------------------------------------------
+ci-function: model-check unit bench-signoff xcheck xcheck-bad reset-check-bad
+
+ci-flow: finish check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad
+
+ci: ci-function ci-flow
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG)
