@@ -149,13 +149,21 @@ slope across the 72 channels, and turns the slope into a distance. A phase
 is held in turns scaled by 2**24, and channel k has phase f[k] and weight
 w[k] in the stream.
 
-The coarse slope comes from the parabolic interpolation of the three search
-values, with the denominator raised to 2**20 where it is smaller:
+Bin n of the transform corresponds to a slope of -n / 256 turns per channel,
+so the coarse slope is the vertex of the parabola through the three search
+values, with its offset delta measured towards bin n + 1:
 
 ::
 
-    delta = (m[n-1] - m[n+1]) / (2 max(2 m[n] - m[n-1] - m[n+1], 2**20))
+    rise  = max(round(m[n] / 4) + round(-m[n-1] / 4), 1)
+    fall  = max(round(m[n] / 4) + round(-m[n+1] / 4), 1)
+    delta = (rise - fall) / (2 (rise + fall))
     s0    = -(n + delta) / 256                      turns per channel
+
+For a found peak rise and fall are not negative, and delta is the parabolic
+offset (m[n+1] - m[n-1]) / (2 (2 m[n] - m[n-1] - m[n+1])). The floors act
+only where a side is flat, and they hold delta within half a bin for any
+three values, including those of a path that was not found.
 
 The phases are unwrapped against s0 by a tracked offset, which starts at 0
 and moves towards each channel's residual by the gain w[k] / 8:
@@ -178,18 +186,28 @@ missing and gated channels need no special step. The offset is tracked
 rather than fixed because the phase of the first valid channel may lie
 anywhere in the turn.
 
-The program does not form u. With tau[k] = w[k] (k - kbar), the head sum
-H[k] = tau[0] + ... + tau[k] and the gain g[k] = w[k] / 8, the sum by parts
+The program does not form u. The coefficient of channel k is
+tau[k] = w[k] c[k] with the integer ramp c[k] = g (W k - S1), where
+W = sum w[k], S1 = sum w[k] k and g is a power of two. These coefficients
+sum to exactly zero, and their denominator is
 
 ::
 
-    sum (tau[k] - g[k] H[k]) e[k] = sum tau[k] (u[k] - ref[72])
+    den = sum tau[k] k = g D,      D = W S2 - S1**2,      S2 = sum w[k] k**2
 
-gives the slope numerator from the wrapped residuals alone. The tau sum to
-zero but for the rounding of the ramp's centre, so ref[72] hardly enters, and
-a common phase offset drops out. Every term is bounded for any input, because
-e[k] stays within half a turn, whereas u can drift by many turns on a path
-that was not found.
+With the head sum H[k] = tau[0] + ... + tau[k] and the offset step
+step[k] = w[k] e[k] / 8, the sum by parts
+
+::
+
+    sum step[k] (8 c[k] - H[k]) = sum tau[k] (u[k] - ref[72]) = sum tau[k] u[k]
+
+gives the slope numerator from the wrapped residuals alone. Because the
+coefficients sum to zero, ref[72] and any common phase offset drop out
+exactly, and the result depends on s0 only through the whole turns that the
+unwrapping assigns. s0 only has to keep the residuals of the unwrapping small. Every term
+is bounded for any input, because e[k] stays within half a turn, whereas u
+can drift by many turns on a path that was not found.
 
 The path's distance is the turn fraction NS = -(s0 + b), taken in the window
 from -1/16 to 15/16 of a turn, that is from -9.37 m to 140.53 m. One turn per
@@ -206,131 +224,161 @@ counted from the end record, at which they run when ENGINE_START is 1,000.
 ==================  ==============  ==================================================
 Section             Edges           Work
 ==================  ==============  ==================================================
-Weight sums         1,005 - 1,447   W, S1 = sum w k and S2 = sum w k**2 of all paths
-Division setup      1,449 - 2,339   ramp, exact denominator and its reciprocal, by pair
-Search heads        2,413 - 2,475   gate words: quality, path_used, path weights,
+Weight sums         1,005 - 1,447   W, S1 and S2 of all paths
+Division setup      1,448 - 1,850   ramp, denominator code, by pair
+Search heads        2,413 - 2,461   gate words: quality, path_used, path weights,
                                     first-path selectors
-Search tail 0, 1    2,476 - 2,609   bin and peak words, coarse slope, R = 2**22 / S
-Phase loop 0, 1     2,610 - 3,129   unwrapping and regression, 7 cycles per channel
-Search tail 2, 3    3,133 - 3,256   bin and peak words, coarse slope
-Phase loop 2, 3     3,257 - 3,776   unwrapping and regression
-Distances           3,780 - 3,803   NS and the windowed turn fraction of each path
-Combination         3,804 - 3,870   weighted mean, scale, offset, clamp, four slots
+Search tail 0, 1    2,462 - 2,591   bin and peak words, coarse slope
+Phase loop 0, 1     2,592 - 3,039   unwrapping and regression, 6 cycles per channel
+Search tail 2, 3    3,040 - 3,183   bin and peak words, coarse slope
+Phase loop 2, 3     3,184 - 3,631   unwrapping and regression
+Distances           3,632 - 3,806   reciprocal of each denominator, NS, the windowed
+                                    turn fraction, and R = 2**22 / S beside them
+Combination         3,807 - 3,882   weighted mean, scale, offset, clamp, four slots
 ==================  ==============  ==================================================
 
-Of the 245 words, the weight sums take 15, the division setup 64, the heads
-23, the two tails 55, the two loops 40, the distances 8 and the combination
-27. The other 13 set constants, clear registers and end the program.
+Of the 387 words, the weight sums take 15, the division setup 106, the heads
+21, the two tails 98, the two loops 44, the distances 64 and the combination
+28. The other 11 set constants, clear the packed fields and end the program.
 
 7.3 Division Setup
 ------------------
 
-Every division by a weight-dependent quantity is prepared from the weight
-sums before the search words arrive. The program first rounds kbar to the
-nearest channel q, using a Newton reciprocal 2**21 / W (13 steps, W = 0 taken
-as 1), and forms in exact integers
+Every quantity that depends only on the weights is prepared before the search
+words arrive. D cannot be formed from S2 and S1**2 within 24-bit operands,
+so the program first takes a channel q near the weighted mean from three
+Newton steps towards 2**21 / W, started at 7,281 (W = 0 taken as 1), and
+forms in exact integers
 
 ::
 
-    r  = S1 - q W                          offset of the weighted mean from q
+    r  = S1 - q W                          |r| <= 899
     M2 = S2 - 2 q S1 + q**2 W              second moment about q
+    D  = W M2 - r**2
 
-The coefficient scale G approximates min(2**20 / M2, 2**13) by 11 Newton
-steps from 4. Any integer G serves, because the denominator below is
-computed with the same G. The coefficient of channel k is w[k] Gd[k] with
-the integer ramp Gd[k] = G (k - q) - round(G r / W), and the loop carries
-8 Gd[k] so that the gain w / 8 applies without a remainder. The denominator
+D reaches 35,824,896 (2**25.1) with every weight at 4. Where D / 16 is at
+least 2**18 the path is large: g is 1 and the code dc holds -D / 16, taken as
+round(W M2 / 16) + round(-r**2 / 16). Otherwise D is below 2**22 + 16 and
+is formed exactly, with M2 multiplied by the large flag first, so that no
+operand leaves 24 bits.
 
-::
+g is the power of two, at most 2**15, that brings g max(D, 146 W) into
+2**19 .. 2**20, found by four scale stages (x256, x16, x4, x2). The term
+146 W keeps the ramp 8 c[k] within 2**22 at every channel from -1 to 72,
+including channels of weight 0. For a path that is not large,
+dc = max(g D, 2**11). A single valid channel gives D = 0, whose coefficients
+are all zero, and the floor keeps the later reciprocal bounded. Every path
+with two or more valid channels has g D of at least 2,048.
 
-    den = sum w[k] Gd[k] (k - q) = G M2 - round(G r / W) r
-
-is exact. A single valid channel gives den = 0, which is raised to 2**12,
-and rden = 2**34 / den follows from 13 Newton steps. For a path with more
-than one channel den lies between 2**12 and 1.3 x 2**20.
+The loop takes the ramp start Gd8 = 8 c[-1] = -8 g (S1 + W) and the step
+nG8 = -8 g W.
 
 Each Newton reciprocal uses the unit form twice per step,
-p = 2**22 - d x / 2**s and x = x p / 2**21. It starts below 1 / d, so x rises
-to 1 / d and never passes it. A fixed step count therefore keeps x bounded
-for every denominator, even one of 0.
+p = 2**22 - d x / 2**s and x = x p / 2**21. Started below 1 / d, x rises to
+1 / d and never passes it, so a fixed step count keeps x bounded.
 
 7.4 Search Words
 ----------------
 
-The gate word of each path adds to two packed registers.
+The gate word of each path adds to two packed registers and to S.
 
 ======  ==============================================================
 R1      fpb x 2**15 + path_used x 2**11 + quality
 R2      path weight om[p] in bits 5p to 5p+4, waiting values in 20, 21
+S       sum of om[p]
 ======  ==============================================================
 
 The quality is the sum of g W over the paths, and om = g ceil(W / 16) is the
 weight of the path in the combination. The selector h[p] = g[p] (1 - g[0])
 ... (1 - g[p-1]) is 1 for the lowest path that passes, and the bin word adds
 h n x 2**15 to R1. The selectors of paths 2 and 3 wait in R2 bits 20 and 21
-through the first phase loop. S, the sum of om, gives R = 2**22 / S from 7
-Newton steps, started at 2**22 / 9 or, for S of 9 or more, 2**22 / 72.
+through the first phase loop.
 
-The tail divides the three peak values by 8 and raises the denominator of
-delta to 2**17 in those units where it is smaller. This covers a flat peak
-and the values of a path that was not found, for which m[n] need not be the
-largest. delta then stays within 4 bins for every input and within half a bin
-for a found peak. The gate is not applied here, because a path that fails
-gating has no weight in the result. Seven Newton steps give 2**38 / den, and
-the negated coarse slope ns0 = (n + delta) x 2**16 is kept modulo one turn.
-The precision of delta does not reach the result, because the regression
-measures the slope relative to s0. It only has to keep the residuals of the
-unwrapping small.
+The tail forms rise and fall, num = rise - fall and X = rise + fall
+(2 .. 2**22). Two
+three-way scale stages bring X to 2**19 .. 2**22 with a factor P, and the
+reciprocal x = 2**41 / X starts on the tangent of 2**41 / X at the middle of
+that range, which lies below it (relative error at most 0.61), and takes
+five Newton steps. Then
+
+::
+
+    ns0 = n 2**16 + round(num P x / 2**26)          -(s0) x 2**24, modulo one turn
+
+The offset is exact to one unit of 2**-16 bin over the whole range of X.
 
 7.5 Phase Loop
 --------------
 
-The loop body handles one channel of both paths of a pair in 7 words, and the
+The loop body handles one channel of both paths of a pair in 6 words, and the
 loop runs 72 times, followed by two drain passes. The operations of one path
 and channel are listed below.
 
-=====  ==============================================  =============================
-Cycle  Operation                                       Purpose
-=====  ==============================================  =============================
-0      load f into L                                   phase word
-1      load w into L; x = f + k ns0                    phase less the coarse slope
-2      nw = -w                                         negated weight
-7      nwe = round(nw wrap(x + nref) / 8)              -g e, the offset step
-7      NHm = NHm + round(nw Gd8 / 8)                   head sum, negated
-7      Gd8 = Gd8 + G8                                  ramp
-8      nref = nref + round(nw wrap(x + nref) / 8)      offset tracking
-12     acc = acc + round(nwe (Gd8 + NHm) / 2**23)      coefficient times residual
-=====  ==============================================  =============================
+=====  =================================================  =========================
+Cycle  Operation                                          Purpose
+=====  =================================================  =========================
+0      load f into L                                      phase word
+1      load w into nwe                                    weight word
+2      nw = -w                                            negated weight
+3      x = f + k ns0                                      phase less the coarse slope
+7      NHm = NHm + round(nw Gd8 / 8)                      head sum, negated
+7      Gd8 = Gd8 - nG8                                    ramp
+8      nwe = round(nw wrap(x + nref) / 8)                 -step, the offset step
+8      nref = nref + round(nw wrap(x + nref) / 8)         offset tracking
+13     acc = acc + round(nwe (Gd8 + NHm) / 2**25)         coefficient times residual
+=====  =================================================  =========================
 
 The second path of the pair runs the same operations three cycles later. The
-register T holds the loop index, -1 or 1 as each use needs, written by the
-const field in the cycle before. Operations of later stages run on zero
-weights in the first passes, so Gd8 starts one step early. NHm carries the
-head sum less G8, so that Gd8 + NHm after the ramp step equals the value
-before it.
+register T holds -1 for the negation and the ramp step and the loop index for
+x, written by the const field in the cycle before each use. The -1 writes
+belong to the second stage, so the drain passes keep them. The weight is
+loaded into nwe in the cycle in which the accumulation of channel k - 2
+reads nwe's old value, and the load, being the younger write, wins over that
+channel's result landing in the same cycle.
 
-After the loop the path's turn fraction is
+Operations of later stages run on zero weights in the first passes, so Gd8
+starts at 8 c[-1], one step early. NHm starts at nG8 and carries the negated
+head sum less the step 8 g W, so that Gd8 + NHm after the ramp step equals
+8 c[k] - H[k].
 
-::
-
-    NS = ns0 + acc rden / 2**11
-    v  = wrap(NS - WINDOW)            WINDOW = 2**23 - 2**20
+After the loop, acc = -sum step[k] (8 c[k] - H[k]) / 2**25 and
+NS = ns0 + acc 2**25 / den.
 
 7.6 Pairs and Registers
 -----------------------
 
-A pair in its loop holds 14 registers (ns0, G8, Gd8, NHm, nref, acc and rden
-of each path), the loop holds 8 more (T, the load register L, and x, nw and
-nwe of each path), and the other pair's G8, Gd8 and rden, R1 and R2 take 8.
-These 30 registers, and R, fill the file. Four paths in one loop would need
-about 38, so the paths are taken in pairs.
+A dependent operation must issue exactly 5 or 6 cycles after its source at a
+period of 6. The offset step and the tracking read x and nw in consecutive
+cycles, so x and nw are written in one cycle and need the phase and the
+weight in different registers, and T cannot hold -1 and the index at once
+for them. The loading of the weight into nwe removes the second load
+register.
 
-With one register for each value, a dependent operation must issue exactly
-5 or 6 cycles after its source at a period of 6, and the phase, the offset
-step and the accumulation of one path then meet in one cycle of the body.
-The period is therefore 7 cycles.
+A pair in its loop holds 18 registers (ns0, nG8, Gd8, NHm, nref, acc, x, nw
+and nwe of each path), and T and L make 20. During the first loop the codes
+of paths 0 and 1 and the code, step and ramp start of paths 2 and 3 take 8,
+and R1, R2 and S take 3. During the second loop, acc, ns0 and dc of paths 0
+and 1 and the codes of paths 2 and 3 take 8. Both loops fill the file, and
+four paths in one loop would need about 40, so the paths are taken in pairs.
+The reciprocals of the denominators are therefore formed after the last loop.
 
-7.7 Combination and Packet
+7.7 Distances
+-------------
+
+For each path, X = abs(dc) is brought to 2**20 .. 2**22 by two three-way scale
+stages with a factor 2**e, and x = 2**42 / X takes four Newton steps from the
+tangent start (relative error at most 0.36). With P = 2**e 16**(1 - large):
+
+::
+
+    t  = round(acc P / 8)
+    NS = ns0 + round(t x / 2**18)
+    v  = wrap(NS - WINDOW)            WINDOW = 2**23 - 2**20
+
+R = 2**22 / S, started at 2**22 / 9 or, for S of 9 or more, 2**22 / 72,
+takes seven Newton steps beside the reciprocals of the four paths.
+
+7.8 Combination and Packet
 --------------------------
 
 The distance is the mean of the paths that pass, weighted by om:
@@ -341,12 +389,13 @@ The distance is the mean of the paths that pass, weighted by om:
     distance = f distance_scale 149.896229 / 150 / 2**24 + distance_offset
 
 distance_scale is the number of distance units in 150 m, so the reset value
-15,000 gives centimetres. The engine rounds the factor 149.896229 / 150 to
-8,382,801 / 2**23. The distance is clamped to 0 .. 65,535, and is 0 with
-quality 0 when no path passes. The clamp compares within 24 bits, which
-holds while distance_scale plus the magnitude of distance_offset is below
-2**22 (4,194,304). Larger settings are outside the supported range, and the model
-rejects them.
+15,000 gives centimetres. The engine takes half of f, multiplies it by the
+factor 149.896229 / 150 rounded to 8,382,801 / 2**23, and only then by
+distance_scale, so that the factor keeps its full precision. The distance is
+clamped to 0 .. 65,535, and is 0 with quality 0 when no path passes. The
+clamp compares within 24 bits, which holds while distance_scale plus the
+magnitude of distance_offset is below 2**22 (4,194,304). Larger settings are
+outside the supported range, and the model rejects them.
 
 The four slots are emitted in order in the last microwords, with the
 parameters of engine_params.
@@ -360,18 +409,19 @@ Slot  Value
 3     path_used x 4,096 + path_present x 256
 ====  ======================================================
 
-7.8 Lane Counts
+7.9 Lane Counts
 ---------------
 
 The generator builds one image for each LANES value, and the ROM module
 selects it by the parameter. With four lanes every weight is taken first, so
 that both pairs are prepared before the search words arrive. With two lanes
 each pair's weights, setup, search words and loop follow in turn, because the
-lane sends path 2 after path 0. With one lane each path is a group of its
-own. Every path goes through the same operations for each LANES value, so
-the packet is the same for every LANES value.
+lane sends path 2 after path 0, and the distances of the first pair are formed
+while the lanes transform the next paths. With one lane each path is a group
+of its own. Every path goes through the same operations for each LANES
+value, so the packet is the same for every LANES value.
 
-The images hold 245 words (LANES = 4), 249 (2) and 363 (1).
+The images hold 387 words (LANES = 4), 403 (2) and 624 (1).
 
 8 Fixed-Point Plan
 ==================
@@ -379,28 +429,35 @@ The images hold 245 words (LANES = 4), 249 (2) and 363 (1).
 The table below gives each engine value with its scale and range. A value
 marked as a phase is read modulo one turn, and its wrap to 24 bits is
 intended. Every other value read as an operand stays within 24 bits for any
-lane stream in which the two weight copies agree, as the lane always sends
-them.
+lane stream within the ranges of the lane chapter.
 
 =================  ==============================  ===============================
 Value              Scale                           Range
 =================  ==============================  ===============================
 w, W               integer                         0 .. 4, 0 .. 288
 S1, S2             sum w k, sum w k**2             0 .. 10,224, 0 .. 487,344
-invW               2**21 / max(W, 1)               7,282 .. 2**21
-q, r               channels                        0 .. 71, -288 .. 288
-M2                 integer                         0 .. 2**18
-G, G8              about min(2**20 / M2, 2**13)    4 .. 2**13, G8 = 8 G
-Gd8                8 Gd[k]                         -2**22.2 .. 2**22.2
-NHm                negated head sum less G8        -2**21 .. 2**21
-den, rden          exact integer, 2**34 / den      2**12 .. 1.3 x 2**20, up to 2**22
-m / 8              search values                   0 .. 2**20
-peak denominator   2 m[n] - m[n-1] - m[n+1], / 8   raised to 2**17 .. 2**21
-x (peak)           2**38 / denominator             2**17 .. 2**21
-delta              bins x 2**16                    -2**18 .. 2**18, 2**15 if found
+invW               2**21 / W, three Newton steps   7,281 .. 2**21
+q, r               channels                        0 .. 71, -899 .. 899
+M2                 integer                         0 .. 1,451,808
+D                  integer, unit result only       0 .. 35,824,896
+D / 16             rounded parts                   -1 .. 2,239,056
+g                  power of two                    1 .. 2**15
+den, dc            g D floored, or -D / 16         2**11 .. 2**22 + 16, -D / 16
+Gd8                8 g (W k - S1), k = -1 .. 72    -2**22 .. 2**22
+nG8                -8 g W                          -57,456 .. 0
+NHm                -H - 8 g W                      -2**20 .. 2**20
+Gd8 + NHm          8 c - H                         -2**22 .. 2**22
+rise, fall         search values / 4               1 .. 2**21 after the floors
+X (peak)           rise + fall, scaled by P        2 .. 2**22, then 2**19 .. 2**22
+P (peak)           power of two                    1 .. 2**19
+x (peak)           2**41 / X                       2**19 .. 2**22
 ns0, x, nref, NS   phase                           modulo 2**24
 nwe                -w e / 8                        -2**22 .. 2**22
-acc                slope numerator / 2**23         -2**23 .. 2**23
+acc                slope numerator / 2**25         -2**22.1 .. 2**22.1
+X (slope)          abs(dc) scaled by 2**e          2**20 .. 2**22 + 16
+P (slope)          2**e 16**(1 - large)            1 .. 2**14
+x (slope)          2**42 / X                       2**20 .. 2**22
+t                  acc P / 8                       -2**22 .. 2**22
 v                  window turn fraction x 2**24    -2**23 .. 2**23
 om, S              integer                         0 .. 18, 0 .. 72
 R, om R            2**22 / max(S, 1)               58,254 .. 2**22, om R <= 2**22
@@ -409,15 +466,20 @@ distance           units, before the clamp         -2**22 .. 2**22
 R1, R2             packed                          below 8,387,713 and 2**22
 =================  ==============================  ===============================
 
-The bound on acc rests on e staying within half a turn and on the head sums, and the model's
-check runs on every operand of every operation. Random streams, with all
-weights 4, a single channel, two channels at 0 and 71, and full-scale or
-inconsistent peak values, did not trip it in 600 procedures.
+The bound on acc holds for every phase pattern: the coefficient 8 c - H does
+not depend on the phases, so the largest magnitude of acc is
+sum w 2**20 abs(8 c - H) / 2**25, with every residual at half a turn and of
+the coefficient's sign. That is 2**22.1, with every weight at 4. The fine slope
+acc 2**25 / den, in 2**-24 turn, stays below 2**24 for every weight pattern,
+the largest being two adjacent channels with weight 1 on the lower one, and
+this bounds t.
+The model's check runs on every operand of every operation, and random
+streams with all weights 4, a single channel, two channels at 0 and 71, and
+full-scale or inconsistent peak values do not trip it.
 
-The distance resolution is 2**-21 turn per channel, 0.007 units at the reset
-scale, for a path whose denominator reaches 2**20. The rounding of the
-coefficients and of R adds less than 0.3 units in every case tried, and the
-final rounding adds 0.5.
+The slope resolution is 2**25 / den per channel term, one unit of 2**-24 turn
+for full weights and 2**6 units at den = 2**19. The reciprocals keep 2**-20
+and the final rounding adds 0.5 unit.
 
 9 Schedule
 ==========
@@ -434,28 +496,33 @@ ENGINE_START at 1,000.
 Figure                                 LANES = 4   LANES = 2   LANES = 1
 =====================================  ==========  ==========  ==========
 ENGINE_START                           1,000       1,000       1,000
-Latest ENGINE_START, same result       1,072       1,520       1,529
-Search words ready, last path          2,417       5,478       11,547
-Last lane word taken                   3,765       6,147       12,192
-Slot 3 emitted                         3,870       6,240       12,280
-Result on result_data                  3,872       6,242       12,282
+Latest ENGINE_START, same result       1,561       1,764       1,772
+Search words ready, last path          2,417       5,419       11,382
+Last lane word taken                   3,619       6,004       11,951
+Slot 3 emitted                         3,881       6,243       12,183
+Program end                            3,882       6,244       12,184
+Result on result_data                  3,883       6,245       12,185
 Latency limit                          4,500       6,700       11,100
-Program length, start to end           2,871       5,241       11,281
-GAP at least                           3,764       6,146       12,191
+Program length, start to end           2,882       5,244       11,184
+GAP at least                           3,618       6,003       11,950
 =====================================  ==========  ==========  ==========
 
-ENGINE_START must not be later than the figure in the second row. With four
-lanes, the weight sums and the division setup of both pairs, 1,340 cycles,
-must end before the search words. With fewer lanes, a lane starts its next
-path only when the engine has taken the last word of the path before.
+ENGINE_START must not be later than the figure in the second row, and the
+program must end before the next engine_start, so ENGINE_START must also be
+at least the program end less GAP (264, 241 and 234 with the GAP values of
+the last row). With four lanes, the weight sums and the division setup of
+both pairs, 846 cycles, must end before the search words. With fewer lanes,
+a lane starts its next path only when the engine has taken the last word of
+the path before.
 
 The second pair's loop takes the phase words of lanes 2 and 3 until edge
-3,765 with four lanes, so those lanes are not idle before then, and GAP must
-be at least 3,764. That is longer than the 3,000 planned. The figures for
-LANES = 1 miss the latency limit by 1,182 cycles. Each path's phase words are
-taken over about 640 cycles after its search words, because one path's offset tracking is a chain
-of one operation per channel (5 cycles), and the lane does not start the
-next path until they are taken.
+3,619 with four lanes, so those lanes are not idle before then, and GAP must
+be at least 3,618. The figures for LANES = 1 miss the latency limit by 1,085
+cycles. Each path's phase words are taken by a loop of 445 cycles after its
+tail, because the offset tracking of one path is a chain of one operation
+per channel and the loop runs at 6 cycles per channel, and the lane does
+not start the next path until they are taken. A loop of one path cannot run
+faster than 5 cycles per channel, which would still miss the limit.
 
 10 Accuracy
 ===========
@@ -463,20 +530,26 @@ next path until they are taken.
 The engine's distance was compared with a double-precision evaluation of the
 estimator of section 7.1 on the same lane streams. The streams came from the
 lane model, for tones at a known distance from 0 to 140 m, with phase noise
-of 0, 0.005 and 0.02 turn. The table below gives the largest difference in
-packet units (centimetres) over 100 procedures, by weight pattern and number
-of paths present.
+of 0, 0.005 and 0.02 turn, and, for the echo pattern, a second arrival 3 to
+20 m later with 0.5 to 1.6 times the amplitude of the first. The table below
+gives the largest difference in packet units (centimetres) over 120
+procedures, by weight pattern and number of paths present.
 
 =========================================  =====  =====  =====  =====
 Weight pattern                             1      2      3      4
 =========================================  =====  =====  =====  =====
-every channel at quality 3                 0.52   0.57   0.75   0.29
-random quality 0 .. 3                      0.53   0.58   0.43   0.44
-one to three missing blocks of 5 .. 19     0.55   0.44   0.26   0.63
-every sixth channel                        0.36   0.43   0.34   0.26
-4 to 11 adjacent channels                  0.59   0.45   0.55   0.27
+every channel at quality 3                 0.485  0.312  0.387  0.318
+random quality 0 .. 3                      0.476  0.411  0.409  0.332
+one to three missing blocks of 5 .. 19     0.375  0.363  0.244  0.477
+every sixth channel                        0.497  0.404  0.487  0.488
+4 to 11 adjacent channels                  0.446  0.263  0.471  0.405
+echo, random quality                       0.464  0.491  0.482  0.404
 =========================================  =====  =====  =====  =====
 
-The quality, first-path bin and path_used slots match exactly. The bench
-tolerance against the double-precision estimator is 1 unit. Against the
-engine model the RTL must match bit for bit.
+Every difference is below the 0.5 of the final rounding, so the packet holds
+the estimator's distance rounded to the nearest unit. The quality, first-path
+bin and path_used slots match exactly. Against the float estimate of the
+block vectors, which starts from the exact tone products, the 41 procedures
+differ by at most 0.501 units. The bench tolerance against the
+double-precision estimator is 1 unit. Against the engine model the RTL must
+match bit for bit.

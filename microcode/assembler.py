@@ -146,6 +146,7 @@ class Program:
         self.names = {"zero": 0}
         self.free_numbers = list(range(1, REGISTERS))
         self.peak = 0
+        self.marks = []
 
     # registers
     def bind(self, *names):
@@ -283,6 +284,10 @@ class Program:
                 drain.pop()
             self.words += drain
 
+    def mark(self, label, *names):
+        """Record where the named registers are at the next microword, for tests."""
+        self.marks.append((label, len(self.words), {name: self.number(name) for name in names}))
+
     def end(self):
         item = Word(control=OP_END, note="end")
         self._resolve(item)
@@ -336,7 +341,7 @@ def encode(item, lanes):
     return value
 
 
-Image = namedtuple("Image", "lanes words phase_operands notes names peak")
+Image = namedtuple("Image", "lanes words phase_operands notes names peak marks")
 
 
 def assemble(program):
@@ -353,7 +358,8 @@ def assemble(program):
             for operand in OPERANDS:
                 if getattr(entry, operand).endswith("~"):
                     phase_operands.add((address, unit, operand))
-    return Image(program.lanes, words, frozenset(phase_operands), notes, dict(program.names), program.peak)
+    return Image(program.lanes, words, frozenset(phase_operands), notes, dict(program.names), program.peak,
+                 list(program.marks))
 
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # test_engine.py  Engine program against a double-precision estimator
 # ============================================================================
 
+import cmath
 import math
 import os
 import random
@@ -19,12 +20,12 @@ from records import bank_word
 
 METRES_PER_TURN = 149.896229
 ENGINE_START = 1000
-RESULT_EDGE = {4: 3872, 2: 6242, 1: 12282}
+RESULT_EDGE = {4: 3883, 2: 6245, 1: 12185}
 LIMIT = {4: 4500, 2: 6700, 1: 11100}
 
 # Largest difference, in packet units, between the engine and the
 # double-precision estimator, the 0.5 of the final rounding included.
-TOLERANCE = 1.0
+TOLERANCE = 0.55
 
 
 # ----------------------------------------------------------------------------
@@ -55,22 +56,33 @@ def quality_pattern(kind, rng):
     return [None] * 72
 
 
-def path_stream(distance, pattern, noise, rng, amplitude=8000, min_weight=16):
+def path_stream(distance, pattern, noise, rng, amplitude=8000, min_weight=16, echo=None):
+    """Lane stream of one path; echo is (extra distance, gain) of a second arrival."""
     slope = -distance / METRES_PER_TURN
     theta = rng.random()
     words = []
     present = []
     for k in range(72):
-        phase = theta + slope * k + rng.gauss(0.0, noise)
-        re = max(-16384, min(16383, round(amplitude * math.cos(2 * math.pi * phase))))
-        im = max(-16384, min(16383, round(amplitude * math.sin(2 * math.pi * phase))))
+        value = cmath.exp(2j * math.pi * (theta + slope * k + rng.gauss(0.0, noise)))
+        if echo is not None:
+            value += echo[1] * cmath.exp(2j * math.pi * (theta - (distance + echo[0]) / METRES_PER_TURN * k))
+            value /= 1 + echo[1]
+        re = max(-16384, min(16383, round(amplitude * value.real)))
+        im = max(-16384, min(16383, round(amplitude * value.imag)))
         words.append(bank_word(re, im, pattern[k] or 0))
         present.append(0 if pattern[k] is None else 1)
     return lane.lane_stream(words, present, 0, 64, 64, min_weight)
 
 
 def procedure(rng, distance, kinds, noise):
-    return [path_stream(distance, quality_pattern(kind, rng), noise, rng) for kind in kinds]
+    streams = []
+    for kind in kinds:
+        echo = None
+        if kind == "echo":
+            echo = (rng.uniform(3.0, 20.0), rng.uniform(0.5, 1.6))
+            kind = "mixed"
+        streams.append(path_stream(distance, quality_pattern(kind, rng), noise, rng, echo=echo))
+    return streams
 
 
 # ----------------------------------------------------------------------------
@@ -89,7 +101,9 @@ def reference(streams, params):
         gate, peak_bin, low, mid, high = stream[72:77]
         phases = [engine.sx32(stream[77 + 2 * k]) / 2 ** 24 for k in range(72)]
         weights = [stream[78 + 2 * k] for k in range(72)]
-        delta = (low - high) / (2 * max(2 * mid - low - high, 2 ** 20))
+        rise = max((mid - low) / 4, 1)
+        fall = max((mid - high) / 4, 1)
+        delta = (rise - fall) / (2 * (rise + fall))
         coarse = -(peak_bin + delta) / 256
 
         offset_turns = 0.0
@@ -140,11 +154,11 @@ def test_known_distances():
 
 def test_against_double():
     rng = random.Random(2)
-    kinds = ["full", "mixed", "gaps", "sparse", "few"]
+    kinds = ["full", "mixed", "gaps", "sparse", "few", "echo"]
     worst = {}
-    for trial in range(100):
+    for trial in range(120):
         kind = kinds[trial % len(kinds)]
-        paths = 1 + trial % 4
+        paths = 1 + (trial // len(kinds)) % 4
         noise = (0.0, 0.005, 0.02)[trial % 3]
         distance = rng.uniform(0.0, 140.0)
         streams = procedure(rng, distance, [kind] * paths + ["absent"] * (4 - paths), noise)
@@ -176,6 +190,109 @@ def test_packet_cases():
     assert engine.run_engine(streams, (0, 10, 15000, -(1 << 20)))[0] == 0
     assert engine.run_engine(streams, (0, 10, 15000, 1 << 20))[0] == 65535
     assert abs(engine.run_engine(streams, (0, 10, 150000, 0))[0] - 20000) <= 10
+
+
+def search_stream(weights, peak_bin, values, phases=None):
+    """Path stream with given weights, search words and phases (0 when not given)."""
+    phases = phases or [0] * 72
+    stream = list(weights) + [1, peak_bin] + list(values)
+    for k in range(72):
+        stream += [phases[k] & 0xFFFFFFFF, weights[k]]
+    return stream
+
+
+def coarse_slopes(streams, lanes=4):
+    """ns0 of each path, modulo 2**24, as the phase loop finds it."""
+    image = engine.rom_image(lanes)
+    run = engine.execute(engine.lane_streams(streams, lanes), (0, 15, 15000, 0), lanes, trace=True)
+    slopes = {}
+    for label, address, names in image.marks:
+        before = next(index for index, record in enumerate(run.trace) if record[1] == address) - 1
+        for name, number in names.items():
+            slopes[int(name[3:])] = run.trace[before][2][number] & 0xFFFFFF
+    return slopes
+
+
+def rounded(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def expected_offset(values):
+    """delta x 2**16 from the engine's rule on the three search values."""
+    low, mid, high = values
+    quarter = rounded(mid, 2)
+    rise = max(quarter + rounded(-low, 2), 1)
+    fall = max(quarter + rounded(-high, 2), 1)
+    return (rise - fall) / (2 * (rise + fall)) * 2 ** 16
+
+
+def test_coarse_slope():
+    """Parabolic peaks with a known vertex n + delta give ns0 = (n + delta) 2**16."""
+    weights = [4] * 72
+    top = (1 << 23) - 1
+    for peak_bin in (2, 71, 200, 255):
+        for delta in (-0.45, -0.3, -0.1, 0.0, 0.1, 0.3, 0.45):
+            for curvature in (1 << 21, 1 << 17, 1 << 12):
+                values = [round(top - curvature * (j - delta) ** 2) for j in (-1, 0, 1)]
+                streams = [search_stream(weights, peak_bin, values) for _ in range(4)]
+                found = coarse_slopes(streams)[0]
+                exact = (peak_bin * 2 ** 16 + round(expected_offset(values))) % (1 << 24)
+                assert abs(found - exact) <= 1, (peak_bin, delta, curvature, found, exact)
+                vertex = (peak_bin + delta) * 2 ** 16
+                assert abs((found - vertex + (1 << 23)) % (1 << 24) - (1 << 23)) <= 2 ** 16 * 0.01 + 1, \
+                    (peak_bin, delta, curvature, found, vertex)
+
+
+def test_peak_division_range():
+    """The offset stays exact to one unit for u + v from 2 to 2**22, and within half a bin for any values."""
+    rng = random.Random(7)
+    weights = [4] * 72
+    cases = []
+    for size in range(0, 21):
+        for _ in range(6):
+            rise = min(rng.randrange(1 << size, 2 << size), (1 << 21) - 1)
+            fall = max(1, round(rise * rng.uniform(0.0, 1.0)))
+            if rng.random() < 0.5:
+                rise, fall = fall, rise
+            mid = min((1 << 23) - 1, 4 * max(rise, fall) + rng.randrange(4))
+            cases.append([mid - 4 * rise, mid, mid - 4 * fall])
+    for _ in range(60):
+        cases.append([rng.randrange(1 << 23) for _ in range(3)])
+    cases += [[5, 5, 5], [0, 0, 0], [(1 << 23) - 1, 0, (1 << 23) - 1], [0, 0, (1 << 23) - 1]]
+    for start in range(0, len(cases), 4):
+        group = cases[start:start + 4]
+        group += [group[-1]] * (4 - len(group))
+        slopes = coarse_slopes([search_stream(weights, 100, values) for values in group])
+        for path, values in enumerate(group):
+            offset = (slopes[path] - 100 * 2 ** 16 + (1 << 23)) % (1 << 24) - (1 << 23)
+            assert abs(offset - expected_offset(values)) <= 1, (values, offset, expected_offset(values))
+            assert abs(offset) <= 1 << 15, (values, offset)
+
+
+def test_sign_through_unwrapping():
+    """Two channels, 0 and 71, with zero phase: the distance is the whole turns of 71 ns0, so it shows the sign."""
+    weights = [4] + [0] * 70 + [4]
+    for peak_bin, delta in ((2, 0.3), (2, -0.3), (30, 0.4), (30, -0.4), (100, 0.2), (100, -0.2)):
+        values = [round((1 << 23) - 1 - (1 << 21) * (j - delta) ** 2) for j in (-1, 0, 1)]
+        stream = search_stream(weights, peak_bin, values)
+        turns = round(71 * (peak_bin + delta) / 256) / 71
+        turns -= math.floor(turns + 1 / 16)
+        expected = round(turns * 15000 * METRES_PER_TURN / 150)
+        slots = engine.run_engine([stream, stream, stream, stream], (0, 15, 15000, 0))
+        assert abs(slots[0] - expected) <= 1, (peak_bin, delta, slots[0], expected)
+
+
+def test_coarse_bin_offset():
+    """A first-path bin far from the phase slope must not leak into the distance."""
+    rng = random.Random(8)
+    for distance in (5.0, 40.0, 90.0):
+        for shift in (-24, -12, 12, 24):
+            stream = list(path_stream(distance, quality_pattern("mixed", rng), 0.0, rng))
+            stream[73] = (stream[73] + shift) % 256
+            slots = engine.run_engine([stream] * 4, (0, 15, 15000, 0))
+            reference_distance, _ = reference([stream] * 4, (0, 15, 15000, 0))
+            assert abs(slots[0] - reference_distance) <= TOLERANCE, (distance, shift, slots[0], reference_distance)
+            assert abs(slots[0] - distance * 100) <= 1.5, (distance, shift, slots[0])
 
 
 def test_guard():
