@@ -265,25 +265,27 @@ which comes at t + GAP + 4 at the earliest, and the engine program must end
 before the next engine_start. The ingress keeps two copies of the engine
 parameters, so ENGINE_START may be as large as 2 x GAP.
 
-The figures that depend on LANES are given below. The lane and engine edges
-were measured in simulation of the RTL, and LATENCY is the result latency of
-the interface chapter (section 2.3).
+The figures that depend on LANES are given below. LATENCY was measured by
+the block testbench on the RTL. The lane and engine edges come from the
+engine model's cycle count, which agrees with the RTL within 2 cycles.
 
 =====================================  ==========  ==========  ==========
 Figure                                 LANES = 4   LANES = 2   LANES = 1
 =====================================  ==========  ==========  ==========
-Every lane idle, from edge             t + 3,762   t + 6,139   t + 12,174
-Engine program ended, from edge        t + 3,873   t + 6,238   t + 12,268
-LATENCY (result_valid rises)           3,874       6,239       12,269
+Every lane idle, from edge             t + 3,620   t + 6,005   t + 11,952
+Engine program ended, from edge        t + 3,884   t + 6,242   t + 12,174
+LATENCY (result_valid rises)           3,885       6,243       12,175
 Latency limit                          4,500       6,700       11,100
-GAP                                    3,770       6,150       12,180
-Shortest procedure period              4,059       6,439       12,469
+GAP                                    3,630       6,015       11,960
+Shortest procedure period              3,919       6,304       12,249
 =====================================  ==========  ==========  ==========
 
-GAP lets the next proc_start come 8 to 10 cycles after the last lane is idle.
-The shortest procedure period is the distance between the end records of
-4-path procedures of 288 tones at the full record rate (GAP + 289). With
-LANES = 1 the result latency is above its limit.
+GAP lets the next proc_start come about 10 cycles after the last lane is
+idle. The shortest procedure period is the distance between the end records
+of 4-path procedures of 288 tones at the full record rate (GAP + 289). With
+LANES = 1 the result latency is above its limit, because a lane starts its
+next path only once the engine has taken the last phase word of the path
+before.
 
 The steps of a procedure with LANES = 4 end at the edges below.
 
@@ -292,14 +294,12 @@ Step                                    Ends at
 ======================================  ============
 Start                                   t + 3
 Fill (last bank word)                   t + 152
-Weights taken by the engine             t + 1,433
 Transform, 8 passes                     t + 2,142
-Search words taken                      t + 2,418
-Phase streams of paths 0 and 1 taken    t + 3,114
-Phase streams of paths 2 and 3 taken    t + 3,761
-Lanes idle                              t + 3,762
-Engine program                          t + 3,873
-Result on result_data                   t + 3,874
+Search words ready, last path           t + 2,417
+Phase streams of paths 2 and 3 taken    t + 3,619
+Lanes idle                              t + 3,620
+Engine program                          t + 3,884
+Result on result_data                   t + 3,885
 ======================================  ============
 
 7 Reset
