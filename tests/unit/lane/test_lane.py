@@ -169,9 +169,11 @@ def build(build_dir, lanes, lane_index, simulator):
     top = "tb_lane"
     target = build_dir / f"{simulator}_lanes{lanes}_lane{lane_index}"
     target.mkdir(parents=True, exist_ok=True)
-    if simulator == "poppy":
-        return ["poppy", "sim", "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}", "--top", top,
-                "--cache", str(target)] + [str(source) for source in SOURCES]
+    if simulator == "four-state":
+        file_list = target / "files.f"
+        file_list.write_text("".join(f"{source}\n" for source in SOURCES))
+        return [str(ROOT / "tools" / "simulate.sh"), str(target), str(file_list), top, "1",
+                "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}"]
     command = [
         "verilator", "--binary", "--timing", "-j", THREADS, "--assert",
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -275,7 +277,7 @@ def main():
     parser.add_argument("--build", type=Path, default=DEFAULT_BUILD)
     parser.add_argument("--lanes", type=int, default=4, choices=(1, 2, 4))
     parser.add_argument("--index", type=int, default=0)
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
