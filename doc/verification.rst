@@ -111,11 +111,13 @@ Plusargs                                     Case        Content
 ``+test=stalls +seed=1``, ``+seed=2``        workload    random idle cycles on tone_valid and random stalls on
                                                          result_ready; the second packet is held until the third
                                                          has joined it in the queue and admission has been held off
-``+test=reset``                              reset       resets after a packet has left, in mid procedure, in mid
-                                                         processing and while a packet waits, each followed by a
-                                                         record presented from the first cycle
+``+test=reset``                              reset       resets after a packet has left, in mid procedure and in mid
+                                                         processing, with result_ready high throughout, each followed
+                                                         by a record presented from the first cycle
 ``+test=reset +seed=5``                      reset       the same from a random register and memory state, with each
-``+verilator+rand+reset+2``                              reset moved by 0 to 255 cycles
+``+verilator+rand+reset+2``                              reset moved by 0 to 255 cycles and result_ready low from the
+                                                         reset marker to the end of the reset, so that a finished
+                                                         packet waits in the queue when the reset comes
 ===========================================  ==========  ============================================================
 
 The stalls run fails unless it has seen two packets wait in the queue together,
