@@ -51,7 +51,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 3,
   "plusargs": [
    "+test=smoke",
    "+test=workload",
@@ -62,7 +62,7 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=reset",
-   "+test=reset +seed=5"
+   "+test=reset +seed=5 +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",
