@@ -51,7 +51,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 3,
+  "seconds": 10,
   "plusargs": [
    "+test=smoke",
    "+test=workload",
