@@ -12,8 +12,10 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import lane_faults
 import pde_model
 from floatref import float_distance
+from lane_faults import Fault
 from pde_model import Reset
 from records import (config_record, decode_packet, end_record, packet, reserved_record,
                      sign_extend, tone_record)
@@ -100,6 +102,7 @@ class Case:
         self.rng = numpy.random.default_rng(seed)
         self.items = []
         self.truth = []
+        self.sensitive = []
 
     def comment(self, text):
         self.items.append(("#", text))
@@ -129,8 +132,97 @@ class Case:
                 self.items.append(scene.tone(path, channel, self.rng, tone_quality))
         self.end(scene.distance if scene else None)
 
+    def single_path(self, path, distance, seed, gaps="none", full_scale=False, others="light", faults=(),
+                    comment=None):
+        """A procedure in which only one path passes gating, so that its bin is the packet's."""
+        if comment:
+            self.comment(comment)
+        self.items += single_path_tones(path, distance, seed, gaps, full_scale, others)
+        self.end(distance)
+        self.sensitive.append((len(self.truth) - 1, path, tuple(faults)))
+
     def records(self):
         return [item for item in self.items if not isinstance(item, tuple) or isinstance(item, Reset)]
+
+
+# ----------------------------------------------------------------------------
+# Single-path procedures
+# ----------------------------------------------------------------------------
+
+# Channels left out of the path. The valid neighbours of the gaps lie 2, 3, 4,
+# 5, 8, 12 and 16 channels apart (short), or 17 and 32 (long), and each
+# pattern has a leading and a trailing gap.
+GAP_PATTERNS = {
+    "none":  frozenset(),
+    "short": frozenset([0, 1, 4, 7, 8, *range(11, 15), *range(17, 24), *range(25, 40), 45, 46, 47,
+                        *range(56, 67), 69, 70, 71]),
+    "long":  frozenset([*range(0, 6), *range(8, 24), *range(26, 57), *range(64, 72)]),
+}
+
+# The other paths of such a procedure fail gating. Light ones hold ten tones
+# of the lowest quality each, a weight sum of 10, below min_weight 16. Heavy
+# ones hold every channel at the lowest quality, a weight sum of 72, below
+# HEAVY_MIN_WEIGHT, which a path with the short gaps (96) passes.
+SIDE_CHANNELS = {"light": range(3, CHANNELS, 7), "heavy": range(CHANNELS)}
+SIDE_DISTANCE = 5.0
+SIDE_SEED = 1000
+HEAVY_MIN_WEIGHT = 80
+
+# Distances with a fine scale are placed near this many units
+FINE_TARGET = 30000
+RESET_SCALE = pde_model.CONFIG_RESET["distance_scale"]
+
+
+def single_path_tones(path, distance, seed, gaps="none", full_scale=False, others="light"):
+    """Tones of one procedure: the path at the given distance, the others too light to pass."""
+    rng = numpy.random.default_rng(seed)
+    side_rng = numpy.random.default_rng(seed + SIDE_SEED)
+    scene = Scene(distance, gains=(1.0,) * PATHS, spacing=0.0, full_scale=full_scale)
+    side = Scene(distance + SIDE_DISTANCE, amplitude=4000, noise=0.1, spacing=0.0)
+    tones = []
+    for channel in range(CHANNELS):
+        for other in range(PATHS):
+            if other == path and channel not in GAP_PATTERNS[gaps]:
+                tones.append(scene.tone(other, channel, rng))
+            elif other != path and channel in SIDE_CHANNELS[others]:
+                tones.append(side.tone(other, channel, side_rng, (0, 0)))
+    return tones
+
+
+def fine_offset(distance, scale):
+    """distance_offset that brings a distance at this scale near FINE_TARGET units."""
+    return FINE_TARGET - int(round(distance * scale / 150))
+
+
+# Ties between two bins of a path's peak, found by model/find_sensitive.py
+# (ties PATH GAPS SEED): each listed lane fault moves the first-path bin.
+ALL_BIN_FAULTS = ("diff_im_lsb", "no_left", "recip_bit4", "sram_b_bit1")
+GAP_TIES = [
+    # path  gaps     others   distance  seed
+    (0,     "long",  "light",  88.2213,  100),
+    (1,     "long",  "light",  12.6744,  111),
+    (2,     "long",  "light",  20.2410,  121),
+    (3,     "long",  "light",  20.2383,  130),
+    (0,     "short", "heavy",  12.7104,  102),
+    (1,     "short", "heavy",   5.6046,  140),
+    (2,     "short", "heavy",   5.6007,  122),
+    (3,     "short", "heavy",   5.5958,  160),
+]
+
+# Full-scale peaks at a fine distance_scale, found by model/find_sensitive.py
+# (peaks PATH SEED SCALE SHIFT): a change of a few units of 2**-24 turn in
+# the path's slope moves the distance, and each listed lane fault does.
+FINE_PEAKS = [
+    # path  distance  seed  scale      shift  faults
+    (0,      4.45,    200,  3800000,   1,     ("diff_im_lsb", "sram_b_bit1", "shift_lsb")),
+    (1,      1.0,     201,  3800000,   1,     ("diff_im_lsb", "sram_b_bit1", "shift_lsb")),
+    (2,      7.21,    202,  3800000,   1,     ("diff_im_lsb", "sram_b_bit1", "shift_lsb")),
+    (3,      7.9,     203,  3800000,   1,     ("diff_im_lsb", "sram_b_bit1", "shift_lsb")),
+    (0,      0.0459,  220,  4100000,   2,     ("diff_im_lsb", "sram_b_bit1")),
+    (1,      0.0918,  221,  4100000,   2,     ("diff_im_lsb", "sram_b_bit1")),
+    (2,      0.1071,  222,  4100000,   2,     ("diff_im_lsb", "sram_b_bit1")),
+    (3,      0.0612,  223,  4100000,   2,     ("diff_im_lsb", "sram_b_bit1")),
+]
 
 
 def random_quality(path, channel, rng):
@@ -272,6 +364,17 @@ def case_gaps():
     for channel in (72, 90, 127):
         case.record(scene.tone(1, channel, case.rng))
     case.end(scene.distance)
+
+    min_weight = None
+    for path, gaps, others, distance, seed in GAP_TIES:
+        wanted = HEAVY_MIN_WEIGHT if others == "heavy" else pde_model.CONFIG_RESET["min_weight"]
+        if wanted != min_weight:
+            case.comment(f"min_weight {wanted} for procedures with {others} other paths")
+            case.config(3, wanted)
+            min_weight = wanted
+        case.single_path(path, distance, seed, gaps, others=others, faults=ALL_BIN_FAULTS,
+                         comment=f"procedure {len(case.truth)}: path {path} passes alone with {gaps} gaps, "
+                                 f"{others} other paths, {distance} m, two bins of its peak tied")
     return case
 
 
@@ -321,6 +424,13 @@ def case_saturation():
     for channel in range(CHANNELS):
         case.record(tone_record(channel, 0, -2048, -2048, -2048, -2048, 3, 3))
     case.end(None)
+
+    for path, distance, seed, scale, shift, faults in FINE_PEAKS:
+        case.comment(f"procedure {len(case.truth)}: path {path} alone, full-scale, {distance} m, "
+                     f"search words shifted by {shift}, {scale} units in 150 m")
+        case.config(4, scale)
+        case.config(5, fine_offset(distance, scale) & 0xFFFFFF)
+        case.single_path(path, distance, seed, full_scale=True, faults=faults)
     return case
 
 
@@ -411,6 +521,21 @@ def check_operand_range():
     return False
 
 
+def check_sensitive(case, results):
+    """Every listed lane fault must change its procedure's packet; return (checks, misses)."""
+    checks = 0
+    misses = 0
+    for index, path, kinds in case.sensitive:
+        result = results[index]
+        for kind in kinds:
+            checks += 1
+            if lane_faults.faulty_packet(result.procedure, Fault(kind, path)) == result.packet:
+                misses += 1
+                print(f"error: {case.name} procedure {index}: a {kind} fault in lane {path} leaves the packet "
+                      f"unchanged", file=sys.stderr)
+    return checks, misses
+
+
 def report(case, results, with_engine):
     errors = []
     for result, truth in zip(results, case.truth):
@@ -426,8 +551,9 @@ def report(case, results, with_engine):
         if fields is None or reference is None:
             error = "-"
         else:
-            errors.append(fields["distance"] - reference)
-            error = f"{errors[-1]:+8.1f}"
+            error = f"{fields['distance'] - reference:+8.1f}"
+            # the summary counts in units of the reset scale, so that fine scales weigh the same
+            errors.append((fields["distance"] - reference) * RESET_SCALE / max(config["distance_scale"], 1))
         print(f"{case.name:10s} {procedure.index:3d} {procedure.sequence:3d} {procedure.path_present:4x} "
               f"{used:>4s} {expected:>8s} {floating:>8s} {model:>6s} {error:>8s}")
     return errors
@@ -440,6 +566,8 @@ def main():
           f"{'float':>8s} {'model':>6s} {'error':>8s}")
     errors = []
     mismatches = 0
+    checks = 0
+    misses = 0
     for build in CASES:
         case = build()
         forwards, results = pde_model.run(case.records(), with_engine)
@@ -447,13 +575,17 @@ def main():
         errors += report(case, results, with_engine)
         if with_engine:
             mismatches += check_lanes(case, results)
+            counts = check_sensitive(case, results)
+            checks += counts[0]
+            misses += counts[1]
     if not with_engine:
         print("error: the engine model (model/engine.py) is missing, so no .res file was written",
               file=sys.stderr)
         return 1
-    print(f"model against float: {len(errors)} procedures, largest error {max(map(abs, errors)):.1f} units, "
-          f"{sum(abs(error) > 1 for error in errors)} above 1 unit")
-    if mismatches or not check_operand_range():
+    print(f"model against float: {len(errors)} procedures, largest error {max(map(abs, errors)):.1f} units "
+          f"at {RESET_SCALE} units in 150 m, {sum(abs(error) > 1 for error in errors)} above 1 unit")
+    print(f"lane faults: {checks - misses} of {checks} emulated faults change their procedure's packet")
+    if mismatches or misses or not check_operand_range():
         return 1
     return 0
 
