@@ -62,7 +62,7 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=reset",
-   "+test=reset +seed=5 +verilator+rand+reset+2"
+   "+test=reset +seed=5"
   ]
  },
  "spec": "doc/specification.rst",

@@ -114,11 +114,16 @@ Plusargs                                     Case        Content
 ``+test=reset``                              reset       resets after a packet has left, in mid procedure and in mid
                                                          processing, with result_ready high throughout, each followed
                                                          by a record presented from the first cycle
-``+test=reset +seed=5``                      reset       the same from a random register and memory state, with each
-``+verilator+rand+reset+2``                              reset moved by 0 to 255 cycles and result_ready low from the
-                                                         reset marker to the end of the reset, so that a finished
-                                                         packet waits in the queue when the reset comes
+``+test=reset +seed=5``                      reset       the same with each reset moved by 0 to 255 cycles and
+                                                         result_ready low from the reset marker to the end of the
+                                                         reset, so that a finished packet waits in the queue when
+                                                         the reset comes
 ===========================================  ==========  ============================================================
+
+Runs from a random register and memory state are left to the gate-level
+runs of sign-off, which start each run from random and all-ones states. In
+the RTL the reset tree's registers are still random for the first two edges,
+where the units' assertions would judge an unreset state.
 
 The stalls run fails unless it has seen two packets wait in the queue together,
 admission held off by the full queue with a record waiting, and packets moving
