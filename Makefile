@@ -108,3 +108,4 @@ clean-flow:
 # ============================================================================
 
 include checks.mk
+include tools/equivalence.mk

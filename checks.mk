@@ -79,7 +79,8 @@ early: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 ci-function: model-check unit bench-signoff xcheck xcheck-bad reset-check-bad
 
-ci-flow: finish check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad
+ci-flow: finish check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
+         equivalence equivalence-bad
 
 ci: ci-function ci-flow
 
