@@ -8,7 +8,10 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/final.v
 EQUIVALENCE_WORK    ?= build/eqcheck/$(basename $(notdir $(EQUIVALENCE_NETLIST)))
 EQUIVALENCE_BAD     ?= build/eqcheck/bad
 EQUIVALENCE_THREADS ?= 4
-EQUIVALENCE_WALL    ?= 3600
+
+# A pass takes about a minute, so the budget mainly ends a search that finds no
+# relation, as on a netlist of older RTL.
+EQUIVALENCE_WALL    ?= 1200
 EQUIVALENCE_CHECK    = $(PYTHON) tools/eqcheck.py --hints $(BUILD)/stages \
                        --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL)
 
