@@ -19,7 +19,7 @@ SDC_FILES    = constraints/pde_func.sdc constraints/pde_shift.sdc constraints/pd
 LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl)
 STAMP        = flow/stamp.sh
 
-.PHONY: all synth floorplan place cts route finish gds views image check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish gds views image clock-report check-floorplan check-floorplan-bad clean-flow FORCE
 all: views
 
 $(BUILD) $(LOGS) $(REPORTS) $(VIEWS):
@@ -57,7 +57,7 @@ endef
 
 $(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl))
 $(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
-$(eval $(call stage,cts,$(BUILD)/place.odb,))
+$(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl))
 $(eval $(call stage,route,$(BUILD)/cts.odb,))
 $(eval $(call stage,finish,$(BUILD)/route.odb,))
 
@@ -78,6 +78,19 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds | $(VIEWS)
 	cp $< $@
 
 # ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+# Arrival, skew and slew at the registers and SRAM clock pins of a stage, one
+# corner a session
+CLOCK_STAGE ?= cts
+clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
+	@for corner in slow typ fast; do \
+	    CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(RUN_LAYOUT) flow/clock_report.tcl \
+	        > $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	    grep "^clock" $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place.odb
@@ -95,10 +108,10 @@ check-floorplan-bad: | $(LOGS)
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-IMAGE_STAGE ?= place
+IMAGE_STAGE ?= finish
 image: $(BUILD)/$(IMAGE_STAGE).odb
-	IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=doc/pde_layout.png IMAGE_RESOLUTION=2.0 \
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+	IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1000 \
+	klayout -zz -r flow/image.py > $(LOGS)/image.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)

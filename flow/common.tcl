@@ -33,6 +33,9 @@ proc load_stage {stage} {
 proc load_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::env(RC_SCRIPT)
+    # The kit's clock wire figure is that of Metal2; the router takes the
+    # clock nets to Metal4 and Metal5.
+    set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
     set_dont_use $::env(LAYOUT_DONT_USE)
 }
 

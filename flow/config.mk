@@ -22,6 +22,8 @@ export SLOW_LIBS  = $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIBS  = $(KIT_FLOW)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIBS   = $(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export CELL_GDS   = $(KIT_FLOW)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export RC_SCRIPT  = $(KIT_FLOW)/setRC.tcl
 export RCX_RULES  = $(KIT_FLOW)/IHP_rcx_patterns.rules
@@ -53,10 +55,10 @@ export ASPECT         = 1.6
 export CORE_MARGIN    = 10.08
 export MACRO_HALO     = 6.0
 export ROW_MIN_WIDTH  = 2540
-export REGION_DENSITY = 0.60
-# Engine and register file; a lower figure gives the register file's read
-# wires room, and takes it from lanes 0 and 2.
-export ENGINE_DENSITY = 0.60
+export REGION_DENSITY = 0.66
+# The register file's bit columns; the engine takes what the lanes and the
+# register file leave.
+export REGFILE_DENSITY = 0.45
 export PIN_PITCH      = 5.04
 
 # ----------------------------------------------------------------------------
@@ -71,22 +73,28 @@ export SCAN_FANOUT    = 8
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY  = 0.68
 export PLACE_SEED     = 1
+export PLACE_ROUTABILITY = 1
+export PADDED_CELLS   = u_engine.u_regfile.*
+export PADDED_CONES   = u_engine.u_sequencer.fetched*
+export PADDING_SITES  = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER    = 8
-export CTS_SINK_SLEW  = 0.25
-export CTS_MAX_SKEW   = 0.3
+export CTS_LEAF_SPAN  = 120
+export CTS_MACRO_ADVANCE = 2
+export CLOCK_GATE     = sg13g2_slgcp_1
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export SIGNAL_LAYERS  = Metal2-Metal5
-export CLOCK_LAYERS   = Metal2-Metal5
+export SIGNAL_LAYERS  = Metal2-TopMetal1
+export CLOCK_LAYERS   = Metal2-TopMetal1
+export CLOCK_ESTIMATE_LAYER = Metal4
 
 # ----------------------------------------------------------------------------
 # Finish

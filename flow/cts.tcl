@@ -3,20 +3,199 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/scan.tcl
 
 load_stage place
 load_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds for clock nets too, so clusters stay at 8.
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_size $::env(CTS_CLUSTER) \
-    -max_sink_slew $::env(CTS_SINK_SLEW) \
-    -max_skew $::env(CTS_MAX_SKEW)
+# The tree is built level by level from the registers up: every group of at
+# most eight loads (the kit's fanout limit) that lie closest together gets a
+# buffer at its centre, and the buffers of one level are grouped again for
+# the next. Behind each clock gate a tree of its own is built first. A gate
+# then joins the main tree at the level that its own tree and the gate make
+# up, so that gated and ungated registers see the same number of stages; the
+# tree builder's balance had left the register file's write groups over a
+# nanosecond late.
+proc clock_loads {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    return $points
+}
+
+# A new buffer joins the region in which it stands, or legal placement would
+# move it out of every region.
+proc region_at {block x y} {
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                return $region
+            }
+        }
+    }
+    return NULL
+}
+
+proc place_buffer {block buffer x y} {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set region [region_at $block $x $y]
+    if {$region ne "NULL"} {
+        $region addInst $buffer
+    }
+}
+
+# Groups of registers are also kept within a span, so that no leaf wire
+# dulls the edge; the groups above them only count their loads.
+proc leaf_groups {points span} {
+    set groups {}
+    foreach group [split_groups $points $::env(CTS_CLUSTER)] {
+        set xs [lmap point $group {lindex $point 0}]
+        set ys [lmap point $group {lindex $point 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$extent > $span && [llength $group] > 1} {
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $group]
+            set half [expr {[llength $group] / 2}]
+            lappend groups {*}[leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                           {*}[leaf_groups [lrange $sorted $half end] $span]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# One level: each group of loads is moved to a new buffer at its centre, and
+# the buffers' inputs are returned as the loads of the next level.
+proc buffer_level {block points master prefix} {
+    set next {}
+    set index 0
+    if {$master eq $::leaf_buffer} {
+        set groups [leaf_groups $points [expr {round($::env(CTS_LEAF_SPAN) * [$block getDefUnits])}]]
+    } else {
+        set groups [split_groups $points $::env(CTS_CLUSTER)]
+    }
+    foreach group $groups {
+        set name "${prefix}_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            lassign $point x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        place_buffer $block $buffer $x $y
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    return $next
+}
+
+set ::leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set ::trunk_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+
+# Levels are added until at most `limit` loads are left. Loads that join
+# higher up wait in `joining`, by the level at which they come in.
+proc build_tree {block points joining limit prefix} {
+    set level 0
+    while {[llength $points] + [llength [concat {*}[dict values $joining]]] > $limit || $level == 0} {
+        if {[dict exists $joining $level]} {
+            lappend points {*}[dict get $joining $level]
+            dict unset joining $level
+        }
+        incr level
+        set master [expr {$level == 1 ? $::leaf_buffer : $::trunk_buffer}]
+        set points [buffer_level $block $points $master "${prefix}_level$level"]
+    }
+    dict for {late loads} $joining {
+        lappend points {*}$loads
+    }
+    return [list $level $points]
+}
+
+# Sinks of a clock net: registers at the bottom, SRAMs some levels up, so
+# that they are clocked ahead of their registers. Their inputs need up to
+# 0.9 ns of hold at the slow corner, and their read data, which goes
+# straight into a register, has the least setup slack of the design. Each
+# SRAM has a leaf buffer of its own at its clock pin.
+proc clock_sinks {block net joining_var} {
+    upvar $joining_var joining
+    set points {}
+    foreach point [clock_loads $net] {
+        set iterm [lindex $point 2]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set name "clock_[string map {. _ [ _ ] _} [[$iterm getInst] getName]]"
+            lassign [buffer_level $block [list [list $x $y $iterm]] $::leaf_buffer $name] leaf
+            dict lappend joining [expr {$::env(CTS_MACRO_ADVANCE) + 1}] $leaf
+        } elseif {[$master getName] ne $::env(CLOCK_GATE)} {
+            lappend points $point
+        }
+    }
+    return $points
+}
+
+# Trees behind the gates, each ending in one buffer
+set gates {}
+set gate_index 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE)} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set joining {}
+    set points [clock_sinks $block $gated joining]
+    lassign [build_tree $block $points $joining 1 "clock_gate$gate_index"] level points
+    if {[llength $points] > 1} {
+        incr level
+        set points [buffer_level $block $points $::trunk_buffer "clock_gate${gate_index}_level$level"]
+    }
+    # The top buffer stands next to the gate: a gate of the kit is too weak
+    # for a long wire.
+    [lindex $points 0 2] connect $gated
+    lassign [$gate getLocation] x y
+    place_buffer $block [[lindex $points 0 2] getInst] $x $y
+    dict lappend gates [expr {$level + 1}] [list $x $y [$gate findITerm CLK]]
+    incr gate_index
+}
+
+# Main tree, with each gate joining at the level that its own tree and the
+# gate make up
+set root [[$block findBTerm clk] getNet]
+set joining $gates
+set points [clock_sinks $block $root joining]
+lassign [build_tree $block $points $joining $::env(CTS_CLUSTER) "clock_tree"] level points
+set points [buffer_level $block $points $::trunk_buffer "clock_tree_root"]
+[lindex $points 0 2] connect $root
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        incr buffers
+    }
+}
+puts "cts: clock tree of [expr {$level + 1}] levels under the port, $buffers buffers"
+
+set_propagated_clock [all_clocks]
 detailed_placement
 
 # ----------------------------------------------------------------------------

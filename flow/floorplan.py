@@ -10,7 +10,8 @@ import sys
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-LANE_STRIP = 80.0
+FORWARD_CHANNEL = 30.0
+REGFILE_SHARE = 0.95
 MAX_REGION_DENSITY = 0.90
 WRAPPER_STRIP = 24.0
 GRID = 0.005
@@ -38,7 +39,8 @@ def box(x1, y1, x2, y2):
 def unit_prefixes(lanes, last_stage):
     units = {
         "ingress": ["u_reset.", "u_ingress.", "u_phasor.", "u_tone_bank."],
-        "regfile": ["u_engine.u_regfile."],
+        "regfile": ["u_engine.u_regfile.", "u_engine.u_sequencer.read_select[",
+                    "u_engine.u_sequencer.egress_select["],
         "engine": ["u_engine."],
         "egress": ["u_egress.", f"u_forward.stage_valid[{last_stage}]",
                    f"u_forward.stage_data[{last_stage}]"],
@@ -235,12 +237,45 @@ def pins(ports, die, core, places, macro_width, macro_height, halo, pitch, chain
 
 
 # ----------------------------------------------------------------------------
+# Register file groups
+# ----------------------------------------------------------------------------
+def regfile_bands(cells):
+    # Synthesis builds each read port's one-hot multiplexer as a tree over
+    # fixed groups of registers, the same for nearly every port and bit. The
+    # groups are the register sets that most single-bit read cells of that
+    # size share, taken from the most frequent down while they do not
+    # overlap. Each group's storage, write cells, selects and subtrees form
+    # one band; cells over several groups stay in the middle band.
+    registers = {r for cell in cells for r in cell["registers"]}
+    counts = {}
+    for cell in cells:
+        size = len(cell["registers"])
+        if len(cell["bits"]) == 1 and len(registers) / 8 <= size <= len(registers) / 2:
+            key = frozenset(cell["registers"])
+            counts[key] = counts.get(key, 0) + 1
+    groups = []
+    covered = set()
+    for group, _ in sorted(counts.items(), key=lambda item: (-item[1], sorted(item[0]))):
+        if not group & covered:
+            groups.append(group)
+            covered |= group
+    groups.sort(key=min)
+
+    assigned = {}
+    for cell in cells:
+        own = set(cell["registers"])
+        for index, group in enumerate(groups):
+            if own and own <= group:
+                assigned[cell["name"]] = f"regfile_band{index}"
+    return assigned
+
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 def regions(areas, units, core, places, macro_width, macro_height, halo, density,
-            engine_density, lanes, west_banks):
+            regfile_density, lanes, west_banks):
     band = (core[1] + macro_height + halo + WRAPPER_STRIP, core[3] - macro_height - halo - WRAPPER_STRIP)
-    band_height = band[1] - band[0]
     east = core[2]
     middle = (band[0] + band[1]) / 2
     lane_x = min((p["x"] for p in places if ".u_sram_" in p["name"]), default=core[0]) - halo
@@ -264,61 +299,62 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
     derived["egress"] = [box(east - egress_width, middle - egress_height / 2,
                              east, middle + egress_height / 2)]
 
-    # Engine: west half of the centre, from the ingress towards the first lane
-    # SRAMs. West of the SRAM rows it may take the core's full height; what
-    # does not fit there continues into the band between the rows.
-    engine_area = (areas["engine"] + areas["regfile"]) / engine_density
-    engine_x = max(ingress_x, bank_east)
-    if west_banks and lane_x > engine_x:
-        # Beside the ingress, above and below it, east of the bank SRAMs
-        beside = []
-        if ingress_x > bank_east:
-            beside = [box(bank_east, core[1], ingress_x, gap[0]),
-                      box(bank_east, gap[1], ingress_x, core[3])]
-        left = engine_area - sum(area_box_area(b) for b in beside)
-        tall = (lane_x - engine_x) * (core[3] - core[1])
-        if tall >= left:
-            right = engine_x + left / (core[3] - core[1])
-            derived["engine"] = [box(engine_x, core[1], right, core[3])] + beside
-        else:
-            # In the band it keeps clear of a strip along the lane SRAMs,
-            # which their own lanes take
-            right = lane_x + (left - tall) / (band_height - 2 * LANE_STRIP)
-            derived["engine"] = [box(engine_x, core[1], lane_x, core[3]),
-                                 box(lane_x, band[0] + LANE_STRIP, right, band[1] - LANE_STRIP)] + beside
-    else:
-        right = max(engine_x + engine_area / band_height, lane_x)
-        left = right - engine_area / band_height
-        derived["engine"] = [box(max(left, engine_x), band[0], right, band[1])]
-    engine_right = right
-
-    # Register file: in the middle of the engine, as square as it allows
-    regfile_area = areas["regfile"] / engine_density
-    first = derived["engine"][0]
-    regfile_width = min((engine_right - first[0]) * 0.9, math.sqrt(regfile_area))
-    regfile_height = regfile_area / regfile_width
-    centre_x = (first[0] + engine_right) / 2
-    derived["regfile"] = [box(centre_x - regfile_width / 2, middle - regfile_height / 2,
-                              centre_x + regfile_width / 2, middle + regfile_height / 2)]
-
-    # Lanes: quadrants east of the engine, each along its own SRAMs
+    # Lanes: each takes the half of the band on its own SRAM row, from the
+    # band's edge to a channel along the centre line that the forward stages
+    # use. In each row the lanes are packed from the egress strip westwards,
+    # in the order of their SRAMs, and the west ends of both rows meet on
+    # one line, which is the engine's east edge.
+    half = (band[1] - band[0]) / 2 - FORWARD_CHANNEL / 2
+    rows = {}
+    row_of = {}
     for lane in range(lanes):
         own = [p for p in places if p["name"].startswith(f"g_lane[{lane}].")]
-        x1 = max(min(p["x"] for p in own) - halo, engine_right)
-        x2 = max(p["x"] for p in own) + macro_width + halo
-        x2 = min(x2, east - egress_width if x2 > east - egress_width else x2)
-        sram_x1 = min(p["x"] for p in own) - halo
-        strip = []
-        if sram_x1 < x1:
-            strip = [(sram_x1, x1)]
-        area = areas[f"lane{lane}"] / density - sum((b - a) * LANE_STRIP for a, b in strip)
-        height = min(band_height / 2, area / (x2 - x1))
-        if own[0]["row"] == "north":
-            derived[f"lane{lane}"] = [box(x1, band[1] - height, x2, band[1])] + \
-                [box(a, band[1] - LANE_STRIP, b, band[1]) for a, b in strip]
+        row_of[lane] = own[0]["row"]
+        rows.setdefault(row_of[lane], []).append((min(p["x"] for p in own), lane))
+    spans = {}
+    for row, members in rows.items():
+        right = east - egress_width
+        for _, lane in sorted(members, reverse=True):
+            width = areas[f"lane{lane}"] / density / half
+            spans[lane] = [right - width, right]
+            right -= width
+    engine_right = min(span[0] for span in spans.values()) if spans else east - egress_width
+    for row, members in rows.items():
+        spans[min(members)[1]][0] = engine_right
+    for lane, (x1, x2) in spans.items():
+        if row_of[lane] == "north":
+            derived[f"lane{lane}"] = [box(x1, band[1] - half, x2, band[1])]
         else:
-            derived[f"lane{lane}"] = [box(x1, band[0], x2, band[0] + height)] + \
-                [box(a, band[0], b, band[0] + LANE_STRIP) for a, b in strip]
+            derived[f"lane{lane}"] = [box(x1, band[0], x2, band[0] + half)]
+
+    # Engine: the rest of the centre, from the ingress to the lanes. West of
+    # the SRAM rows it takes the core's full height, and beside the ingress
+    # the room east of the bank SRAMs.
+    engine_x = max(ingress_x, bank_east)
+    if engine_right <= engine_x:
+        sys.exit("floorplan: the lanes leave the engine no room")
+    derived["engine"] = [box(engine_x, core[1], min(lane_x, engine_right), core[3])]
+    if engine_right > lane_x:
+        derived["engine"].append(box(lane_x, band[0], engine_right, band[1]))
+    if west_banks and ingress_x > bank_east:
+        derived["engine"] += [box(bank_east, core[1], ingress_x, gap[0]),
+                              box(bank_east, gap[1], ingress_x, core[3])]
+
+    # Register file: a box in the middle of the engine. Its register groups
+    # stand in bands above and below a middle band, which holds the cells
+    # that join groups (the tops of the read trees, write decode).
+    bands = sorted(name for name in areas if name.startswith("regfile_band"))
+    columns = bands[:len(bands) // 2] + ["regfile"] + bands[len(bands) // 2:]
+    regfile_area = sum(areas[name] for name in columns) / regfile_density
+    span = engine_right - engine_x
+    regfile_width = min(span * REGFILE_SHARE, math.sqrt(regfile_area))
+    regfile_height = regfile_area / regfile_width
+    x = (engine_x + engine_right) / 2 - regfile_width / 2
+    y = middle + regfile_height / 2
+    for name in columns:
+        height = regfile_height * areas[name] / sum(areas[c] for c in columns)
+        derived[name] = [box(x, y - height, x + regfile_width, y)]
+        y -= height
 
     # Wrapper strips in front of the pins
     for place in places:
@@ -333,15 +369,16 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
             strip = box(x - halo - WRAPPER_STRIP, y, x - halo, y + macro_width)
         derived[place["name"].rsplit(".", 1)[0]] = [strip]
 
-    # The engine box holds the register file too
-    areas = dict(areas, engine=areas["engine"] + areas["regfile"])
+    # The engine's own density counts the room that the register file leaves
     result = []
     for name, boxes in derived.items():
         area = sum(area_box_area(b) for b in boxes)
+        if name == "engine":
+            area -= sum(area_box_area(derived[c][0]) for c in columns)
         result.append({
             "name": name,
             "boxes": boxes,
-            "patterns": [tcl_pattern(prefix) for prefix in units[name]],
+            "patterns": [tcl_pattern(prefix) for prefix in units.get(name, [])],
             "cell_area": round(areas[name], 1),
             "density": round(areas[name] / area, 3) if area > 0 else 0,
         })
@@ -368,11 +405,18 @@ def main():
 
     areas = {unit: 0.0 for unit in units}
     cell_area = 0.0
+    regfile_cells = []
     for cell in design["cells"]:
         cell_area += cell["area"]
         unit = unit_of(cell["name"], units)
-        if unit:
+        if unit == "regfile":
+            regfile_cells.append(cell)
+        elif unit:
             areas[unit] += cell["area"]
+    region_cells = regfile_bands(regfile_cells)
+    for cell in regfile_cells:
+        unit = region_cells.get(cell["name"], "regfile")
+        areas[unit] = areas.get(unit, 0.0) + cell["area"]
     macros = design["macros"]
     macro_area = sum(m["width"] * m["height"] for m in macros)
 
@@ -394,13 +438,13 @@ def main():
     placed_pins = pins(design["ports"], die, core, places, width, height, halo,
                        float(settings["pin_pitch"]), int(settings["scan_chains"]))
     region_list = regions(areas, units, core, places, width, height, halo,
-                          float(settings["region_density"]), float(settings["engine_density"]),
+                          float(settings["region_density"]), float(settings["regfile_density"]),
                           lanes, west_banks)
 
     crowded = [r for r in region_list if r["boxes"] and r["density"] > MAX_REGION_DENSITY]
     if crowded:
         sys.exit(f"floorplan: region {crowded[0]['name']} would be {crowded[0]['density']:.2f} full; "
-                 f"the engine's density leaves the lanes too little room")
+                 f"the lanes and the register file leave the engine too little room")
 
     plan = {
         "die": die,
@@ -435,6 +479,10 @@ def main():
             patterns = " ".join("{" + p + "}" for p in r["patterns"])
             boxes = " ".join("{" + " ".join(map(str, b)) + "}" for b in r["boxes"])
             out.write(f"    {{{r['name']} {{{boxes}}} {{{patterns}}}}}\n")
+        out.write("}\nset region_cells {\n")
+        for region in sorted(set(region_cells.values())):
+            names = " ".join("{" + name + "}" for name, r in region_cells.items() if r == region)
+            out.write(f"    {region} {{{names}}}\n")
         out.write("}\n")
 
     print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, core {core[2] - core[0]:.2f} x "

@@ -19,6 +19,72 @@ proc plain_name {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Register file cones
+# ----------------------------------------------------------------------------
+# Each storage flop hands its register and bit to the read multiplexer cells
+# that it feeds and to the write cells behind its D pin, and each read select
+# learns the registers of the cells that it feeds. The plan groups the file
+# by these sets.
+proc trace_cone {start pins direction prefix} {
+    set cone {}
+    set queue {}
+    foreach pin $pins {
+        lappend queue [$start findITerm $pin]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+            if {[dict exists $cone $inst] || [[$inst getMaster] isSequential]} continue
+            if {![string match $prefix [plain_name $inst]]} continue
+            dict set cone $inst 1
+            foreach next [$inst getITerms] {
+                if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+
+set regfile_cells {u_engine.u_regfile.*}
+set registers_of {}
+set bits_of {}
+foreach flop [$block getInsts] {
+    if {![regexp {^u_engine\.u_regfile\..*\.gen_register\[(\d+)\]\.value\[(\d+)\]} [plain_name $flop] -> register bit]} continue
+    foreach inst [concat [list $flop] [trace_cone $flop Q forward $regfile_cells] [trace_cone $flop D backward $regfile_cells]] {
+        dict set registers_of [plain_name $inst] $register 1
+        dict set bits_of [plain_name $inst] $bit 1
+    }
+}
+foreach flop [$block getInsts] {
+    if {![regexp {^u_engine\.u_sequencer\.(read|egress)_select\[} [plain_name $flop]]} continue
+    set common ""
+    foreach inst [trace_cone $flop Q forward $regfile_cells] {
+        if {![dict exists $registers_of [plain_name $inst]]} continue
+        set registers [dict keys [dict get $registers_of [plain_name $inst]]]
+        if {$common eq ""} {
+            set common $registers
+            continue
+        }
+        set kept {}
+        foreach register $common {
+            if {$register in $registers} {
+                lappend kept $register
+            }
+        }
+        set common $kept
+    }
+    foreach register $common {
+        dict set registers_of [plain_name $flop] $register 1
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Cell areas for the plan
 # ----------------------------------------------------------------------------
 # Each flop is counted at the size of its scan twin, which it takes below.
@@ -36,8 +102,11 @@ foreach inst [$block getInsts] {
     if {$twin ne ""} {
         set master $twin
     }
-    lappend cells [format {{"name": "%s", "area": %.4f}} $name \
-        [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]]
+    set registers [expr {[dict exists $registers_of $name] ? [dict keys [dict get $registers_of $name]] : {}}]
+    set bits [expr {[dict exists $bits_of $name] ? [dict keys [dict get $bits_of $name]] : {}}]
+    lappend cells [format {{"name": "%s", "area": %.4f, "registers": [%s], "bits": [%s]}} $name \
+        [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}] \
+        [join $registers {, }] [join $bits {, }]]
 }
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -45,7 +114,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set settings {}
-foreach key {lanes utilization aspect core_margin macro_halo row_min_width region_density engine_density pin_pitch scan_chains} {
+foreach key {lanes utilization aspect core_margin macro_halo row_min_width region_density regfile_density pin_pitch scan_chains} {
     lappend settings [format {"%s": "%s"} $key $::env([string toupper $key])]
 }
 set file [open $build/floorplan_input.json w]
@@ -118,6 +187,13 @@ foreach place $pin_places {
 # Regions
 # ----------------------------------------------------------------------------
 # Soft fences: members stay inside, and buffers and other cells may enter.
+# The register file's cells go by the plan's own list, the rest by name.
+set assigned {}
+foreach {region names} $region_cells {
+    foreach name $names {
+        dict set assigned $name $region
+    }
+}
 set members {}
 foreach plan $region_plan {
     lassign $plan name areas patterns
@@ -146,6 +222,9 @@ foreach inst [$block getInsts] {
                 set length [string length $pattern]
             }
         }
+    }
+    if {[dict exists $assigned $name]} {
+        set best [dict get $assigned $name]
     }
     if {$best ne "" && [lindex [dict get $members $best] 0] ne ""} {
         [lindex [dict get $members $best] 0] addInst $inst

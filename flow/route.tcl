@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
 
 # ----------------------------------------------------------------------------

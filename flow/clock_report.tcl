@@ -1,0 +1,129 @@
+# ============================================================================
+# clock_report.tcl  Clock arrival, skew and slew at registers and SRAMs
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+
+# ----------------------------------------------------------------------------
+# One corner, the stage's database and its wires
+# ----------------------------------------------------------------------------
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $library
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(RC_SCRIPT)
+set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
+if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Arrival and slew at every register and SRAM clock pin
+# ----------------------------------------------------------------------------
+# An arrival is taken midway between the early and the late edge, as the
+# port budgets count it.
+proc unit_of {name} {
+    foreach {pattern unit} {
+        {u_engine.u_regfile.gen_group\[*\].*} regfile
+        {u_engine.*}                          engine
+        {g_lane\[*\].u_lane.u_sram_*.u_macro} sram
+        {u_tone_bank.*.u_macro}               sram
+        {g_lane\[*\].*}                       lanes
+        {u_egress.*}                          egress
+        {u_forward.*}                         forward
+        {u_reset.*}                           reset
+    } {
+        if {[string match $pattern $name]} {
+            if {$unit eq "regfile"} {
+                regexp {gen_group\[(\d+)\]} $name -> group
+                return "regfile group $group"
+            }
+            if {$unit eq "lanes"} {
+                regexp {^g_lane\[(\d+)\]} $name -> lane
+                return "lane $lane"
+            }
+            return $unit
+        }
+    }
+    return ingress
+}
+
+set arrivals {}
+set slews {}
+set flops {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    dict lappend arrivals [unit_of $name] $arrival
+    dict set slews $name [get_property $pin slew_max_rise]
+    if {![string match *u_macro $name]} {
+        dict set flops $name $arrival
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+# Data ports in functional mode and the ends of the scan chains in shift
+# mode; the mean is that of the flops, as the port budgets take it.
+set port_flops {}
+foreach cell [concat \
+        [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $flops $name]} {
+        dict set port_flops $name [dict get $flops $name]
+    }
+}
+
+set values [dict values $flops]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set period [get_property [get_clocks clk] period]
+set limit [expr {max(0.03 * $period, 0.5)}]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set file [open $build/reports/clock_${stage}_$corner.rpt w]
+puts $file "Clock arrival at $corner, stage $stage (ns)"
+puts $file [format "%-18s %8s %8s %8s %8s %8s" Group Pins Least Mean Most Spread]
+foreach unit [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $unit]
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $file [format "%-18s %8d %8.3f %8.3f %8.3f %8.3f" $unit [llength $times] $least \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $most [expr {$most - $least}]]
+}
+
+set worst ""
+set offset 0.0
+dict for {name time} $port_flops {
+    if {abs($time - $mean) > $offset} {
+        set offset [expr {abs($time - $mean)}]
+        set worst $name
+    }
+}
+set slowest [lindex [lsort -real -stride 2 -index 1 -decreasing $slews] 0]
+set flop_skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+puts $file ""
+puts $file [format "Mean flop arrival        %8.3f ns" $mean]
+puts $file [format "Flop skew                %8.3f ns" $flop_skew]
+puts $file [format "Port registers           %8d, farthest %.3f ns from the mean (limit %.3f): %s" \
+    [dict size $port_flops] $offset $limit $worst]
+puts $file [format "Largest clock pin slew   %8.1f ps at %s" [expr {[dict get $slews $slowest] * 1000}] $slowest]
+close $file
+
+puts [format "clock %s %s: mean %.3f ns, flop skew %.3f ns, port registers within %.3f ns of the mean (limit %.3f), slew %.0f ps" \
+    $stage $corner $mean $flop_skew $offset $limit [expr {[dict get $slews $slowest] * 1000}]]
