@@ -6,10 +6,14 @@ include = "signoff/pde.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout folder can be pointed at a saved copy with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/finish.def"
-gds   = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/finish.def"
+gds   = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
