@@ -43,7 +43,7 @@ bench:
 	tests/run_bench.sh -b $(CHECKS)/bench
 
 bench-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 xcheck: | $(CHECKS)
 	tests/xcheck/run_xcheck.sh -b $(CHECKS)/xcheck
