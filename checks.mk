@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad early ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad early flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -79,10 +79,33 @@ early: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 ci-function: model-check unit bench-signoff xcheck xcheck-bad reset-check-bad
 
-ci-flow: finish check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
+ci-flow: finish flow-check flow-check-bad check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
          equivalence equivalence-bad
 
 ci: ci-function ci-flow
 
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG)
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal placement, an open supply, an unrouted net, a router violation or
+# negative slack that signoff/pending does not list.
+CHECK_STAGE ?= finish
+ROUTER_REPORT ?= $(REPORTS)/route_drc.rpt
+
+flow-check: $(BUILD)/finish.odb
+	$(MAKE) flow-check-stage
+
+flow-check-stage: | $(CHECKS)
+	CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) flow/check_flow.tcl > $(CHECKS)/check_flow.log 2>&1 || { tail -20 $(CHECKS)/check_flow.log; exit 1; }
+	$(PYTHON) scripts/check_flow.py $(CHECKS)/check_flow.log $(ROUTER_REPORT)
+
+# The gate must fail on constraints with known faults
+flow-check-bad: | $(CHECKS)
+	sh tests/cases/flow_check_bad.sh $(CHECKS)/bad_constraints
+	! $(MAKE) flow-check-stage FLOW_SDC=$(CHECKS)/bad_constraints/pde_func.sdc CHECKS=$(CHECKS)/bad > $(CHECKS)/flow_check_bad.log 2>&1
+	grep -E "unconstrained_endpoints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log
+	grep -E "unmatched_constraints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log

@@ -1,0 +1,66 @@
+# ============================================================================
+# check_flow.tcl  Constraint, placement, supply and routing facts of a stage
+# ============================================================================
+
+source flow/common.tcl
+
+set stage $::env(CHECK_STAGE)
+load_stage $stage
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The reader's warnings about names that match nothing are counted from the log.
+puts "CHECK begin sdc"
+load_constraints
+puts "CHECK end sdc"
+
+puts "CHECK begin setup"
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+puts "CHECK end setup"
+
+# ----------------------------------------------------------------------------
+# Placement and supplies
+# ----------------------------------------------------------------------------
+set placement_errors 0
+if {[catch {check_placement} message]} {
+    puts "CHECK placement error: $message"
+    set placement_errors 1
+}
+puts "CHECK placement_errors $placement_errors"
+
+set supply_errors 0
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "CHECK supply $net: $message"
+        incr supply_errors
+    }
+}
+puts "CHECK supply_errors $supply_errors"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# A signal net with two or more pins and no wire is unrouted.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "CHECK unrouted [$net getName]"
+        }
+    }
+}
+puts "CHECK unrouted_nets $unrouted"
+
+# ----------------------------------------------------------------------------
+# Slack with extracted parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "CHECK setup_slack_ns [format %.3f [sta::worst_slack -max]]"
+puts "CHECK hold_slack_ns [format %.3f [sta::worst_slack -min]]"
