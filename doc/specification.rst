@@ -457,3 +457,29 @@ the cycles in which the units behind them are in reset. With rst_n sampled low
 at edge r, tone_ready is low from r + 1 and the units reset from r + 2. With
 rst_n sampled high again at edge s, tone_ready can be high from s + 1, and a
 record accepted at s + 2 is processed normally.
+
+10 RTL Freeze and Outline
+=========================
+
+The RTL is frozen at LANES = 4. From here on a change to the function is made
+as an ECO, with its RTL change as a patch beside the frozen design. The
+figures below come from the first whole sign-off run on the routed full-size
+layout (flow run 010). They set the outline for the sign-off limits.
+
+=========================================  ======================
+Figure                                     Value
+=========================================  ======================
+Synthesized cells                          109,918
+Placed cells (no fill)                     130,039
+Placed standard-cell area                  1.894 mm2
+SRAM area (12 x 416.64 x 118.78 um)        0.594 mm2
+Cells and SRAMs as placed                  2.488 mm2
+Core at 62% of the placed area             4.013 mm2
+Core at 1.6:1                              2,534 x 1,584 um
+Core of the current layout                 2,439.36 x 1,515.78 um
+Die of the current layout                  2,459.52 x 1,538.46 um
+=========================================  ======================
+
+The current core was sized from the synthesized area at 62%, and placement,
+the clock tree and repair then filled it to 67.3%. A core sized from the
+placed area, as in the table, meets 62% as placed.
