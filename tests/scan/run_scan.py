@@ -402,6 +402,7 @@ def main():
     if not os.path.isfile(args.netlist):
         raise CheckError(f"no netlist at {args.netlist}")
     say(f"netlist {args.netlist}")
+    args.build = os.path.abspath(args.build)
     os.makedirs(args.build, exist_ok=True)
     if args.netlist.endswith(".def"):
         args.netlist = netlist_of_def(args.netlist, args.build, args.time_limit)
