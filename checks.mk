@@ -100,7 +100,7 @@ flow-check: $(BUILD)/finish.odb
 	$(MAKE) flow-check-stage
 
 flow-check-stage: | $(CHECKS)
-	CHECK_STAGE=$(CHECK_STAGE) $(RUN_LAYOUT) flow/check_flow.tcl > $(CHECKS)/check_flow.log 2>&1 || { tail -20 $(CHECKS)/check_flow.log; exit 1; }
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECKS) $(RUN_LAYOUT) flow/check_flow.tcl > $(CHECKS)/check_flow.log 2>&1 || { tail -20 $(CHECKS)/check_flow.log; exit 1; }
 	$(PYTHON) scripts/check_flow.py $(CHECKS)/check_flow.log $(ROUTER_REPORT)
 
 # The gate must fail on constraints with known faults

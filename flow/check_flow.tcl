@@ -61,6 +61,12 @@ puts "CHECK unrouted_nets $unrouted"
 # ----------------------------------------------------------------------------
 # Slack with extracted parasitics
 # ----------------------------------------------------------------------------
+# The extraction annotates no corner by itself here, so its SPEF is read back
+# into each corner; without that the nets time with pin loads alone.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(CHECK_DIR) check_flow.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 puts "CHECK setup_slack_ns [format %.3f [sta::worst_slack -max]]"
 puts "CHECK hold_slack_ns [format %.3f [sta::worst_slack -min]]"
