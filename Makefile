@@ -19,7 +19,7 @@ SDC_FILES    = constraints/pde_func.sdc constraints/pde_shift.sdc constraints/pd
 LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl)
 STAMP        = flow/stamp.sh
 
-.PHONY: all synth floorplan place cts route finish gds views image clock-report check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views image clock-report check-floorplan check-floorplan-bad clean-flow FORCE
 all: views
 
 $(BUILD) $(LOGS) $(REPORTS) $(VIEWS):
@@ -59,7 +59,8 @@ $(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl f
 $(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl))
 $(eval $(call stage,route,$(BUILD)/cts.odb,))
-$(eval $(call stage,finish,$(BUILD)/route.odb,))
+$(eval $(call stage,eco,$(BUILD)/route.odb,))
+$(eval $(call stage,finish,$(BUILD)/eco.odb,))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views

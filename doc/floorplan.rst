@@ -19,7 +19,7 @@ edge. Every unit has a placement region sized from the synthesized netlist.
 
 The floorplan is computed by ``flow/floorplan.py`` from the netlist's cell
 areas, and ``flow/floorplan.tcl`` applies it. All figures below come from
-the first synthesis of the full RTL at LANES = 4 and change with the netlist.
+the current synthesis of the full RTL at LANES = 4 and change with the netlist.
 
 2 Outline
 =========
@@ -33,16 +33,16 @@ given in the table below.
 =========================================  ==============
 Figure                                     Value
 =========================================  ==============
-Synthesized cells                          107,929
-Registers                                  12,399
-Standard-cell area, as synthesized         1.501 mm2
+Synthesized cells                          109,930
+Registers                                  12,401
+Standard-cell area, as synthesized         1.518 mm2
 Added by the scan twins                    0.181 mm2
 SRAM area (12 x 416.64 x 118.78 um)        0.594 mm2
-Cells and SRAMs                            2.276 mm2
-Core at 62%                                3.670 mm2
-Core                                       2,427.36 x 1,512.00 um
-Die                                        2,447.52 x 1,534.68 um
-Die ratio                                  1.595
+Cells and SRAMs                            2.292 mm2
+Core at 62%                                3.697 mm2
+Core                                       2,439.36 x 1,515.78 um
+Die                                        2,459.52 x 1,538.46 um
+Die ratio                                  1.599
 =========================================  ==============
 
 The synthesized netlist still holds about 6,450 buffers of its fan-out
@@ -88,67 +88,87 @@ the supply straps can pass.
 4 Regions
 =========
 
-Each unit has a soft fence (an inclusive region). Its cells stay inside, and
-clock, scan and repair buffers may enter. A region's size is the unit's cell
-area at its scan size over a local density of 60%, which leaves room for the
-repair buffers that placement adds inside it. Cells are assigned by the path
-that synthesis keeps in their names (each unit keeps its module border).
-
-The rows, their keep-outs and the wrapper strips leave a central band from
-y = 160.1 um to y = 1,374.6 um. The regions are derived in this order:
+Each unit has a fence (an inclusive region). Its cells stay inside, and the
+cells of other regions stay out. Buffers that the flow adds later join the
+region in which they are placed. A region's size is the unit's cell area at
+its scan size over its density, and cells are assigned by the path that
+synthesis keeps in their names (each unit keeps its module border). The
+rows, their keep-outs and the wrapper strips leave a central band from
+y = 160.1 um to y = 1,378.3 um. The regions are derived in this order:
 
 1. Each SRAM wrapper (its read register and read flag) gets a strip of 24 um
    directly in front of its macro's pins. The SRAM's clock-to-output takes
    5.6 ns of the 6.45 ns cycle at the slow corner, so the read register must
    sit at the pins.
 2. The ingress, phasor unit, tone banks and reset tree share a strip at the
-   west edge, as high as the gap between the bank SRAM corners (666.7 um).
+   west edge, as high as the gap between the bank SRAM corners (670.5 um).
 3. The egress and the last forward stage share a box at the middle of the
    east edge.
-4. The engine starts at the ingress and takes the full core height up to the
-   first lane SRAMs. The rest of its area continues east into the band, clear
-   of an 80 um strip along the lane SRAMs. Two boxes above and below the
-   ingress, east of the bank SRAMs, belong to it too.
-5. The register file is a square in the middle of the engine, so the three
-   units lie around it.
-6. Each lane takes a box along its own two SRAMs, east of the engine. Lanes
-   0 and 2 also take the 80 um strip along their first SRAM, beside the
-   engine.
+4. Each lane takes the half of the band on its own SRAM row, from the band's
+   edge to a channel of 30 um on the centre line, which the forward stages
+   use. Lanes 1 and 3 stand at the east end, next to the egress, and lanes 0
+   and 2 west of them. Both rows end on one line, the engine's east edge.
+5. The engine takes the rest of the centre: the core's full height west of
+   the SRAM rows, the band up to the lanes, and the room beside the ingress
+   east of the bank SRAMs.
+6. The register file stands in the middle of the engine, 95% of its width at
+   most, in register-group bands (section 4.1).
 
-The regions of the first synthesis are listed below.
+The regions of the current synthesis (109,930 cells) are listed below.
 
-==========  ==============================  ===========  =========  ========
-Region      Members                         Cell area    Box        Density
-==========  ==============================  ===========  =========  ========
-ingress     u_reset, u_ingress, u_phasor,   0.193 mm2    482.5 x    0.60
-            u_tone_bank                                  666.7 um
-engine      u_engine (with the register     0.554 mm2    4 boxes,   0.60
-            file)                                        0.92 mm2
-regfile     u_engine.u_regfile              0.201 mm2    578.9 x    0.60
-                                                         578.9 um
-lane0       g_lane[0].u_lane                0.220 mm2    376.5 x    0.82
-                                                         607.2 um
-                                                         and strip
-lane1       g_lane[1].u_lane                0.221 mm2    783.4 x    0.60
-                                                         469.7 um
-lane2       g_lane[2].u_lane                0.222 mm2    376.5 x    0.83
-                                                         607.2 um
-                                                         and strip
-lane3       g_lane[3].u_lane                0.221 mm2    783.4 x    0.60
-                                                         470.5 um
-egress      u_egress, last forward stage    0.017 mm2    84.7 x     0.60
-                                                         338.7 um
-SRAM        each SRAM wrapper               0.002 mm2    416.6 x    0.20
-wrappers                                                 24.0 um
-==========  ==============================  ===========  =========  ========
+============  ==============================  ===========  ================  ========
+Region        Members                         Cell area    Box               Density
+============  ==============================  ===========  ================  ========
+ingress       u_reset, u_ingress, u_phasor,   0.195 mm2    440.9 x 670.5 um  0.66
+              u_tone_bank
+engine        u_engine but the register file  0.346 mm2    4 boxes           0.56
+regfile       u_engine.u_regfile, read and    0.225 mm2    707.7 x 707.7 um  0.45
+              egress selects
+lane0 to 3    g_lane[l].u_lane                0.220 mm2    562 x 594 um      0.66
+                                              each         each
+egress        u_egress, last forward stage    0.017 mm2    80.9 x 323.6 um   0.66
+SRAM          each SRAM wrapper               0.002 mm2    416.6 x 24.0 um   0.20
+wrappers
+============  ==============================  ===========  ================  ========
 
-Lanes 0 and 2 share their x range with the engine's band box, so they come
-out at 82% and 83%. Their boxes are full rows, and the first placement met
-timing in them.
+The engine's density counts the room that the register file leaves it. The
+forward path's earlier stages are in no region and lie in the channel on the
+centre line.
 
-The forward path's earlier stages are in no region. They lie in a chain
-between the phasor unit and the east edge, and the placer spreads them
-along it.
+4.1 Register File
+-----------------
+
+The register file's 12 operand read ports and the egress port are one-hot
+AND-OR trees of 31 inputs. Synthesis builds every port's tree over the same
+four groups of registers, which the floorplan script finds in the netlist: it
+traces each storage flop's register and bit through the read cells it feeds
+and the write cells behind it, and takes the register sets that most
+single-bit read cells share, from the most frequent down while they do not
+overlap. The current groups are given below.
+
+=====  ================================
+Band   Registers
+=====  ================================
+0      1, 2, 3, 18, 19, 20, 31
+1      4, 21 to 25, 29, 30
+2      5 to 9, 26, 27, 28
+3      10 to 17
+=====  ================================
+
+Each group's storage flops, write cells, read selects (the sequencer's
+read_select and egress_select registers, which the trace ties to their
+registers) and subtrees form one band of the register file's box. Two bands
+lie above a middle band and two below it. The middle band holds the cells
+that join groups, which are the tops of the read trees and the write decode.
+A read select therefore runs within one band, and each tree leaves its band
+once. Left to themselves, the placer's selects and trees each spanned the
+whole box, and the box asked for about the full track capacity of every
+layer. The operand registers settle along the box's north and south edges,
+next to their units.
+
+The read cells of the register file and the microcode ROM (every cell in
+front of the sequencer's fetched word) keep one empty site on each side, for
+their many pins. Global placement is routability-driven.
 
 5 Pins
 ======
@@ -190,7 +210,37 @@ TopMetal1   vertical    3.0 um   50.0 um   the block's VDD and VSS pins, joined 
 A turned bank SRAM has its Metal4 supply pins running west to east, so the
 TopMetal1 straps cross them and join them directly. VDDARRAY! joins VDD.
 
-7 Scan
+7 Clock Tree
+============
+
+One tree runs from clk at the middle of the south edge to every register and
+SRAM. It is built by flow/cts.tcl from the registers up rather than by the
+tree builder, whose tree left the register file's gated write groups over a
+nanosecond late. Every group of at most eight loads (the kit's fanout limit)
+that lie within 120 um of each other gets an sg13g2_buf_8 at its centre, and
+the buffers of each level are grouped again under sg13g2_buf_16 cells, six
+levels in all. New buffers join the region in which they stand.
+
+The clock gates are handled as follows:
+
+* Behind each gate (eight register file write groups, four lanes) a tree of
+  its own is built first, which ends in one buffer next to the gate, because
+  an sg13g2_slgcp_1 is too weak for a long wire.
+* The gate joins the main tree at the level that its own tree and the gate
+  make up, so that gated and ungated registers see the same number of
+  stages.
+* Each SRAM has a leaf buffer of its own and joins two levels up, which
+  clocks it about 0.3 ns ahead of its registers. The SRAM inputs need up to
+  0.9 ns of hold at the slow corner, and the SRAM read data into its read
+  register has the least setup slack of the design, so the advance serves
+  both.
+
+``make clock-report`` gives the arrival, skew and slew at every register and
+SRAM clock pin by unit, one corner a session, and the distance of the
+registers on port paths from the mean flop arrival. The current figures are
+in the run records.
+
+8 Scan
 ======
 
 Every flop is swapped for its scan twin after the floorplan, under its own
@@ -206,7 +256,7 @@ sg13g2_buf_4 with a fanout of 8 at most (1,773 buffers in 4 levels for
 extent. The clock gates take scan_en, or a function of it that is high in
 shift, on their test enable.
 
-8 Checks
+9 Checks
 ========
 
 ``make check-floorplan`` holds the placed DEF and the flow settings to the

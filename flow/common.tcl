@@ -65,6 +65,31 @@ proc report_stage {stage} {
     puts "stage $stage: setup [format %.3f [sta::worst_slack -max]] tns [format %.2f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 }
 
+# ----------------------------------------------------------------------------
+# Cells added after placement
+# ----------------------------------------------------------------------------
+# A new cell joins the region in which it stands, or legal placement would
+# move it out of every region.
+proc region_at {block x y} {
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                return $region
+            }
+        }
+    }
+    return NULL
+}
+
+proc place_buffer {block buffer x y} {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set region [region_at $block $x $y]
+    if {$region ne "NULL"} {
+        $region addInst $buffer
+    }
+}
+
 # Tool-specific additions, kept apart from the flow
 proc run_hook {name} {
     set file $::env(HOOKS)/$name.tcl

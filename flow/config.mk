@@ -84,10 +84,12 @@ export PADDING_SITES  = 1
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER    = 8
 export CTS_LEAF_SPAN  = 120
-export CTS_MACRO_ADVANCE = 2
+export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.0
+export ECO_HOLD_MARGIN = 0.03
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------
 # Routing

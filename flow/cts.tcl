@@ -31,28 +31,6 @@ proc clock_loads {net} {
     return $points
 }
 
-# A new buffer joins the region in which it stands, or legal placement would
-# move it out of every region.
-proc region_at {block x y} {
-    foreach region [$block getRegions] {
-        foreach area [$region getBoundaries] {
-            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
-                return $region
-            }
-        }
-    }
-    return NULL
-}
-
-proc place_buffer {block buffer x y} {
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set region [region_at $block $x $y]
-    if {$region ne "NULL"} {
-        $region addInst $buffer
-    }
-}
-
 # Groups of registers are also kept within a span, so that no leaf wire
 # dulls the edge; the groups above them only count their loads.
 proc leaf_groups {points span} {
@@ -136,7 +114,8 @@ proc build_tree {block points joining limit prefix} {
 # that they are clocked ahead of their registers. Their inputs need up to
 # 0.9 ns of hold at the slow corner, and their read data, which goes
 # straight into a register, has the least setup slack of the design. Each
-# SRAM has a leaf buffer of its own at its clock pin.
+# SRAM has a leaf buffer of its own at its clock pin. Two levels left hold
+# into the SRAMs 0.29 ns short at the fast corner on extracted wires.
 proc clock_sinks {block net joining_var} {
     upvar $joining_var joining
     set points {}
@@ -147,7 +126,7 @@ proc clock_sinks {block net joining_var} {
             set pin [$iterm getBBox]
             set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-            set name "clock_[string map {. _ [ _ ] _} [[$iterm getInst] getName]]"
+            set name "clock_[string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]"
             lassign [buffer_level $block [list [list $x $y $iterm]] $::leaf_buffer $name] leaf
             dict lappend joining [expr {$::env(CTS_MACRO_ADVANCE) + 1}] $leaf
         } elseif {[$master getName] ne $::env(CLOCK_GATE)} {

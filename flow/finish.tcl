@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 load_constraints
 

@@ -12,6 +12,11 @@ options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
 options.lefdef_config.read_lef_with_def = False
+# The technology's map file gives the GDS numbers of shapes, pins (datatype 2)
+# and pin labels (25). A relative path counts from the DEF's folder, where
+# KLayout would not find it.
+options.lefdef_config.map_file = os.path.join(os.path.dirname(os.environ["LAYER_MAP"]),
+                                              options.lefdef_config.map_file)
 
 layout = db.Layout()
 layout.read(os.environ["FINAL_DEF"], options)
@@ -28,11 +33,12 @@ for path in os.environ["CELL_GDS"].split():
         target.clear()
         target.copy_tree(source)
 
-missing = [cell.name for cell in layout.each_cell()
-           if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.child_cells() == 0
-           and not cell.name.startswith("VIA")]
+# Every cell that the layout places must have received its layout; empty
+# cells inside the SRAM's own library are the kit's.
+placed = {instance.cell.name for instance in top.each_inst()}
+missing = [name for name in placed if layout.cell(name).is_empty() and not name.startswith("VIA")]
 if missing:
-    raise SystemExit(f"gds: no layout for {len(missing)} cells, such as {missing[0]}")
+    raise RuntimeError(f"gds: no layout for {len(missing)} cells, such as {missing[0]}")
 
 layout.write(os.environ["FINAL_GDS"])
 print(f"gds: {top.name} written to {os.environ['FINAL_GDS']}")

@@ -41,6 +41,16 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 check_placement
 detailed_route -output_drc $build/reports/route_drc.rpt
+
+# Antennas that detailed routing left: diodes, since a bridge above
+# TopMetal1 is not allowed, then the router again on what they touched
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $build/reports/route_drc.rpt
+    incr round
+}
 check_antennas -report_file $build/reports/antenna.rpt
 
 save_stage route
