@@ -13,3 +13,5 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005b,as 005a with lower layer adjustments,global route,-4.71,,,26% of die over 115% (peak 164%),,
 005c,as 005b with TopMetal1 signals,global route,-5.72,,,25% of die over 115% (peak 159%),,
 006,RTL of the last session (109773 cells),cts,0.061,0.00,0.099,,,2438840
+020,flow run 010 layout (109918 cells),signoff (copies A and B),-1.561,-426.7,-0.016,,0,1893628
+021,CI flow layout of 08e63be (109918 cells),signoff whole,-1.787,-259.4,0.066,,0,1876939

@@ -1,0 +1,94 @@
+# Tandil-PDE
+
+Tandil-PDE is the phase-based distance estimator of a Bluetooth LE
+channel-sounding SoC for an automotive access anchor. It multiplies the
+initiator and reflector phasors of each tone record, transforms each antenna
+path's 72-channel grid into the delay domain in four path lanes, finds the
+first path, and refines its delay from the slope of the channel phases in a
+microcoded engine of three identical A x (B + D) + C units around one
+13-read, 5-write register file. It returns one 64-bit result packet for each
+ranging procedure and forwards every phasor product east at a fixed latency.
+The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
+256x32 SRAMs.
+
+![Layout](doc/layout.png)
+
+## Targets and results
+
+The table compares the specification's targets with the figures of sign-off
+run 021 (runs/021-signoff-ci-layout.rst), a whole run in both modes at all
+three corners on the layout that the full flow of commit 08e63be builds
+(`make ci-flow`). The scan figures come from the scan shift simulation of
+that layout.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | -1.787 ns (855 of 25,318 ends) | slack |
+| Clock tree | port-register skew within 500 ps | latency 1.66 ns, skew 0.77 ns, port skew 0.23 ns | clocks |
+| Hold at every corner | slack >= 0 | +0.066 ns | slack |
+| Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
+| Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | bench, workload run |
+| Standard cells | about 115,000 | 109,918 synthesized, 127,713 placed | size, placement |
+| SRAMs | twelve 256x32 | twelve, BIST tied inactive | macros |
+| Outline | 1.6:1, west to east | die 2,459.52 x 1,538.46 um (1.599) | placement |
+| Utilization | 62% | 62.0% as sized, 66.8% as placed | floorplan, placement |
+| Area as placed, cells and SRAMs | about 2.7 mm2 | 2.47 mm2 | placement |
+| Die | within 7 mm2 | 3.78 mm2 | placement |
+| Layers | Metal1 to TopMetal1 | no wire on TopMetal2 | routing |
+| Router, DRC, LVS | clean | 0, 0, clean | routing, drc, lvs |
+| Static IR drop | 3% per rail | 0.11% (1.32 mV) at 155 mW, fed over the 49 TopMetal1 pin shapes of each rail | power, ir |
+| Scan | 8 chains | 8 chains of 1,550 and 1,551 flops, shifted clean | scan shift simulation |
+| Equivalence | netlist equals RTL | equivalent | equiv, rtl |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.9% branches, 29 of 30 and 18 of 20 mutants | coverage, mutants |
+
+## Status
+
+The design is **not signed off**. The whole sign-off run on the routed
+full-size layout (run 021) passes 27 checks and leaves slack and electrical
+open; every miss stands in signoff/pending with its figure and cause. The RTL is frozen (see doc/specification.rst,
+section 10).
+
+Closed: the specification, the bit-exact model and its vectors, the full RTL
+at LANES = 4, the testbench with coverage and mutants, constraints for both
+modes, the flow from synthesis to GDS and hand-off views, routing with no
+router or DRC violation, LVS, equivalence, scan and the four-state reset
+check.
+
+Open: setup at the slow corner (the engine's register-file read and write
+paths, because the flow's repair after routing timed nets without their
+wires), slew on the tie nets of the SRAMs' unused pins and the flops' reset
+pins, a buffer on result_ready, the placed utilization above 62%, the
+procedure period of 3,919 cycles against the plan's 3,000, and the latency
+limit with LANES = 1 (section 6 of the specification). The static drop is
+measured from the block's own TopMetal1 pins; the SoC grid above them is not
+modelled.
+
+## Use
+
+The sign-off command `signoff` (installed on the build machine) is the
+project's sign-off and is required. The synthesis, layout, simulation and
+equivalence tools and their versions are listed in tools/README.rst; the
+open tools used are Verilator, OpenROAD (pictures) and KLayout.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: model and ROM checks, unit tests, the bench with coverage and mutants, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
+| `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC in build/flow/views |
+| `make signoff` | the whole sign-off run on the layout in build/flow |
+| `make model` | regenerates the microcode ROM and the vectors |
+
+The design is flat, so flat timing across a hierarchy has nothing to join.
+
+## Contents
+
+| Folder | Holds |
+|---|---|
+| doc/ | specification, interface, lane and engine chapters, floorplan, verification, design review |
+| rtl/ | SystemVerilog, one module per file |
+| model/, microcode/ | reference model, vector generator, microcode assembler and program |
+| tb/, tests/ | block testbench, unit tests, own checks, vectors in tests/cases |
+| constraints/ | SDC by mode |
+| flow/, tools/ | layout stages, tool layer |
+| scripts/ | floorplan, reset, flow and netlist checks |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| runs/ | table of runs and a record of each deciding run |
