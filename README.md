@@ -13,6 +13,11 @@ The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
 
 ![Layout](doc/layout.png)
 
+The picture shows the final layout of run 021, made by `make image`: the
+ingress (violet) at the west edge between the turned bank SRAMs, the engine
+(blue) with its register file (red) in the middle, the four lanes (yellow,
+green) along their SRAM rows, and the egress at the east edge.
+
 ## Targets and results
 
 The table compares the specification's targets with the figures of sign-off
