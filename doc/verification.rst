@@ -185,3 +185,36 @@ four build jobs) against the kit's SRAM and cell models, and makes every run
 that the design description lists, or those given on its command line. Each
 run's log stays in the build folder. Option ``-l N`` builds a copy of the top
 with LANES of N, because the bench itself may not override a parameter.
+
+7 Own Checks
+============
+
+The checks below cover what the sign-off command does not. Each one fails
+when it cannot run, and each is run once on a known bad input in CI so that
+its failure is seen. The make targets are listed with them.
+
+========================  ==============================================  =========================================
+Target                    Check                                           Bad input that must fail
+========================  ==============================================  =========================================
+``xcheck``                four-state simulation from an unknown state:    ``xcheck-bad``: the phasor unit's reset
+                          no control output unknown after the minimum     forced off (fwd_valid unknown)
+                          reset, tone_ready rises, one packet leaves
+``reset-check``           no flop of the synthesized or final netlist     ``reset-check-bad``: five pins in
+                          uses an asynchronous set or reset pin           tests/cases/reset_bad.v
+``scan-check``            8 chains traced from scan_in to scan_out, an    ``scan-check-bad``: one flop's clock
+                          alternating and a random pattern shifted        tied low
+                          through each at 40 ns
+``flow-check``            after the last layout stage: unconstrained      ``flow-check-bad``: the forwarded
+                          endpoints, constraints that match nothing,      products' output delays removed and a
+                          placement, supplies, unrouted nets, router      delay on a port that does not exist
+                          violations and slack, against signoff/pending
+``check-floorplan``       outline, utilization, SRAM rows and             ``check-floorplan-bad``: the faulty
+                          orientation, keep-outs, pin sides, layers,      floorplan in tests/cases
+                          scan chains and their balance
+``equivalence``           the final netlist equals the RTL with scan_en   ``equivalence-bad``: one NAND gate of
+                          held at 0                                       the egress turned into a NOR
+========================  ==============================================  =========================================
+
+The equivalence check does not cover shift mode, which the scan shift
+simulation covers for the chains alone. Capture through the chains is not
+simulated.
