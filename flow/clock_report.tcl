@@ -2,8 +2,7 @@
 # clock_report.tcl  Clock arrival, skew and slew at registers and SRAMs
 # ============================================================================
 
-set_thread_count $::env(THREADS)
-set build $::env(BUILD)
+source flow/common.tcl
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 
@@ -23,8 +22,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_SCRIPT)
 set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
-if {[file exists $build/$stage.spef]} {
-    read_spef $build/$stage.spef
+set_via_resistance
+set spef [expr {$stage eq "finish" ? "$build/final.spef" : "$build/$stage.spef"}]
+if {[file exists $spef]} {
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -36,6 +36,31 @@ proc load_constraints {} {
     # The kit's clock wire figure is that of Metal2; the router takes the
     # clock nets to Metal4 and Metal5.
     set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
+    set_via_resistance
+}
+
+# The platform's RC script gives each cut a tenth of the resistance that the
+# technology LEF states (2 against 20 ohm on Via1 to Via4). Estimates and
+# extraction take the LEF's figures, as sign-off does; with the platform's,
+# the register file's read paths came out 0.9 ns better at global route than
+# after extraction.
+proc set_via_resistance {} {
+    foreach {layer ohms} $::env(VIA_RESISTANCE) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+# Extraction that the timer reads: it sees the extracted wires only once the
+# SPEF is read back. Each corner reads it with the capacitance scaled as
+# sign-off scales it (maximum RC at the slow corner, minimum at the fast one).
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach {corner scale} $::env(RC_SPREAD) {
+        exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $spef.$corner
+        read_spef -corner $corner $spef.$corner
+    }
     set_dont_use $::env(LAYOUT_DONT_USE)
 }
 

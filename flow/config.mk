@@ -27,6 +27,8 @@ export TYP_LIBS   = $(KIT_FLOW)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export CELL_GDS   = $(KIT_FLOW)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export RC_SCRIPT  = $(KIT_FLOW)/setRC.tcl
 export RCX_RULES  = $(KIT_FLOW)/IHP_rcx_patterns.rules
+export VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export RC_SPREAD  = slow 1.12 fast 0.88
 export LAYER_MAP  = $(KIT_FLOW)/sg13g2.lyt
 export SRAM_MASTER = $(SRAM)
 
@@ -77,6 +79,10 @@ export PLACE_ROUTABILITY = 1
 export PADDED_CELLS   = u_engine.u_regfile.*
 export PADDED_CONES   = u_engine.u_sequencer.fetched*
 export PADDING_SITES  = 1
+export TIE_HIGH       = sg13g2_tiehi
+export TIE_LOW        = sg13g2_tielo
+export TIE_BUFFERS    = sg13g2_buf_*
+export TIE_INVERTERS  = sg13g2_inv_*
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -88,6 +94,9 @@ export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.0
+# Extraction reads the register file's long paths about a nanosecond worse
+# than the global routes, so repair on global routes aims that far on.
+export ROUTE_SETUP_MARGIN = 0.8
 export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 

@@ -114,8 +114,7 @@ proc build_tree {block points joining limit prefix} {
 # that they are clocked ahead of their registers. Their inputs need up to
 # 0.9 ns of hold at the slow corner, and their read data, which goes
 # straight into a register, has the least setup slack of the design. Each
-# SRAM has a leaf buffer of its own at its clock pin. Two levels left hold
-# into the SRAMs 0.29 ns short at the fast corner on extracted wires.
+# SRAM has a leaf buffer of its own at its clock pin.
 proc clock_sinks {block net joining_var} {
     upvar $joining_var joining
     set points {}

@@ -22,18 +22,18 @@ proc shape_centre {object} {
 # ----------------------------------------------------------------------------
 # Each round times the routed layout on extracted wires, puts a delay cell in
 # front of every end that misses hold (for an output, after the port's
-# driver), sizes cells on failing setup paths, mends antennas that the router
-# left, and routes what changed. Hold
-# repair on this database times the wires by its own estimate, which put the
-# SRAM inputs 0.3 ns better than extraction and left them alone.
+# driver), repairs failing setup paths, mends antennas that the router left,
+# and routes what changed. Hold is mended by hand because hold repair times
+# new and moved nets by its own estimate.
 set margin $::env(ECO_HOLD_MARGIN)
-for {set round 1} {$round <= 3} {incr round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+set setup_margin 0.1
+for {set round 1} {$round <= 6} {incr round} {
+    extract_for_timing $build/eco.spef
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
     puts [format "eco: round %d, setup %.3f hold %.3f, %d antenna nets" $round $setup $hold $antennas]
-    if {$setup >= 0 && $hold >= 0 && $antennas == 0} {
+    if {$setup >= $setup_margin && $hold >= 0 && $antennas == 0} {
         break
     }
     global_route -start_incremental
@@ -85,9 +85,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: round $round, $added hold delay cells"
 
-    # Setup, by sizing alone so that the routes stay
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0.0 -sequence size
+    # Slew, capacitance and fanout, with scan_en free so that its tree is
+    # seen too, then setup
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    if {$setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
 
     detailed_placement
@@ -106,6 +110,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing $build/eco.spef
 report_stage eco
 save_stage eco

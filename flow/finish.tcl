@@ -19,9 +19,8 @@ check_placement
 # ----------------------------------------------------------------------------
 # Extraction and sign-off files
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing $build/final.spef
 report_stage final
-write_spef $build/final.spef
 write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 save_stage finish

@@ -26,7 +26,7 @@ global_route -allow_congestion -congestion_report_file $build/reports/congestion
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_shift_hold $::env(HOLD_MARGIN)
 detailed_placement

@@ -28,7 +28,7 @@ read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
 
-read_spef $build/final.spef
+read_spef $build/final.spef.$corner
 write_timing_model -corner $corner -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
 
 if {$corner eq "slow"} {
