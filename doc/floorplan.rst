@@ -170,6 +170,16 @@ The read cells of the register file and the microcode ROM (every cell in
 front of the sequencer's fetched word) keep one empty site on each side, for
 their many pins. Global placement is routability-driven.
 
+4.2 Port Buffers and Ties
+-------------------------
+
+Every port that switches has a buffer next to it. Every tied pin (the reset
+pins of datapath flops and the SRAMs' BIST and byte-mask inputs) is driven by
+a tie cell at the centre of a group of at most eight neighbouring pins;
+synthesis had driven them through buffer trees across the die. Cells that
+the flow adds after placement join the region of the cell that they drive,
+or the region in which they stand.
+
 5 Pins
 ======
 

@@ -15,3 +15,15 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 006,RTL of the last session (109773 cells),cts,0.061,0.00,0.099,,,2438840
 020,flow run 010 layout (109918 cells),signoff (copies A and B),-1.561,-426.7,-0.016,,0,1893628
 021,CI flow layout of 08e63be (109918 cells),signoff whole,-1.787,-259.4,0.066,,0,1876939
+007a,RTL of the last session (109773 cells),global route,-4.13,,,"195514 tracks (30% over, peak 185%)",,
+007b,RTL of the last session (109773 cells),global route,-2.91,,,"35356 tracks (9.3% over, peak 161%)",,
+007c,RTL of the last session (109773 cells),global route,-2.53,,,"37484 tracks (9.7% over, peak 160%)",,
+007d,RTL of the last session (109773 cells),global route,-2.44,,,"29234 tracks (7.8% over, peak 147%)",,
+007f,RTL of the last session (109773 cells),global route,-1.47,,,"20815 tracks (3.9% over, peak 148%)",,
+007h,RTL of this session (109930 cells),global route,-0.589,-3.66,0.095,"22430 tracks (under 5%)",,
+008,RTL of the last session (109773 cells),cts,0.210,0.00,0.026,,,
+009,RTL of this session (109930 cells),detailed route,-2.717,-73.27,-0.095,"24453 tracks (5% over, peak 150%)",1052,
+010,RTL of this session (109930 cells),detailed route,,,,"22430 tracks",0,
+011,RTL of this session (109930 cells),sign-off,-1.787,-259.4,0.066,,0,
+012,RTL of this session (109930 cells),sign-off,-0.658,-86.94,0.058,,0,
+012b,RTL of this session (109930 cells),sign-off,-0.702,-94.63,0.058,,0,2470177
