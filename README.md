@@ -28,7 +28,7 @@ that layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | -1.787 ns (855 of 25,318 ends) | slack |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | -1.787 ns (855 of 25,318 ends); -0.450 ns (327 ends) with the flow of commit 1ce077c | slack; run 010 for the second figure |
 | Clock tree | port-register skew within 500 ps | latency 1.66 ns, skew 0.77 ns, port skew 0.23 ns | clocks |
 | Hold at every corner | slack >= 0 | +0.066 ns | slack |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
@@ -59,10 +59,13 @@ modes, the flow from synthesis to GDS and hand-off views, routing with no
 router or DRC violation, LVS, equivalence, scan and the four-state reset
 check.
 
-Open: setup at the slow corner (the engine's register-file read and write
-paths, because the flow's repair after routing timed nets without their
-wires), slew on the tie nets of the SRAMs' unused pins and the flops' reset
-pins, a buffer on result_ready, the placed utilization above 62%, the
+Open: setup at the slow corner. Run 021 judged a layout whose repair after
+routing had timed nets without their wires (-1.787 ns, with tie-net slew and
+an unbuffered result_ready). The flow of commit 1ce077c reads its extraction
+back per corner, buffers the ports and splits the tie nets; on its layout
+sign-off's slack and electrical checks give -0.450 ns on the register file's
+read paths, electrical clean (run 010). No whole run has been made on that
+layout yet. Also open: the placed utilization above 62%, the
 procedure period of 3,919 cycles against the plan's 3,000, and the latency
 limit with LANES = 1 (section 6 of the specification). The static drop is
 measured from the block's own TopMetal1 pins; the SoC grid above them is not
