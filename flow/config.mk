@@ -93,10 +93,10 @@ export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
 export HOLD_MARGIN    = 0.1
-export SETUP_MARGIN   = 0.0
+export SETUP_MARGIN   = 0.3
 # Extraction reads the register file's long paths about a nanosecond worse
 # than the global routes, so repair on global routes aims that far on.
-export ROUTE_SETUP_MARGIN = 0.8
+export ROUTE_SETUP_MARGIN = 1.2
 export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 
