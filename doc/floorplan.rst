@@ -48,7 +48,7 @@ Die ratio                                  1.599
 The synthesized netlist still holds about 6,450 buffers of its fan-out
 trees, which placement removes and builds again. Placement then adds the
 scan_en tree and repair buffers, so the placed utilization ends between 62%
-and 66% (64.3% on the first placement).
+and 66% (64.6% on the current placement).
 
 3 SRAM Placement
 ================

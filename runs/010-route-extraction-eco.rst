@@ -21,8 +21,6 @@ Run    Change
 012    cut resistances of the technology LEF, port buffers, tie cells by groups
        of eight, ECO on extracted wires (three rounds)
 012b   ECO also repairs slew and load with scan_en free, four rounds
-013    flow timing reads the extraction scaled by corner as sign-off does
-       (run 011 in section 5)
 =====  ==========================================================================
 
 2 Routing
@@ -58,7 +56,8 @@ difference:
 The flow now writes the extraction and reads it back for each corner, with
 the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
 as sign-off does. On the layout of run 012b this read -0.605 ns against
-sign-off's -0.702 ns, and hold +0.0587 against +0.0583 ns.
+sign-off's -0.702 ns, and hold +0.0587 against +0.0583 ns. Runs from 013 on
+use it (run record 013).
 
 4 Electrical
 ============
@@ -100,7 +99,7 @@ about 40 loads, driven through sg13g2_buf_2 cells into 0.23 to 0.34 pF.
 6 Open
 ======
 
-Setup at the slow corner after sign-off extraction (run 013 below) and the
+Setup at the slow corner after sign-off extraction (run record 013) and the
 pending rows that no longer fail (pde:electrical:slew/* and
 pde:electrical:port_buffers), which the owner of signoff/pending should
 remove.

@@ -27,3 +27,6 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011,RTL of this session (109930 cells),sign-off,-1.787,-259.4,0.066,,0,
 012,RTL of this session (109930 cells),sign-off,-0.658,-86.94,0.058,,0,
 012b,RTL of this session (109930 cells),sign-off,-0.702,-94.63,0.058,,0,2470177
+013,RTL of this session (109930 cells),sign-off,-0.450,-44.96,0.058,,0,
+014,RTL of this session (109930 cells),sign-off,-0.285,-10.55,0.064,,0,
+016,RTL of this session (109930 cells),sign-off,0.120,0.00,0.058,"11756 tracks",0,2502074
