@@ -95,8 +95,21 @@ corner, the register file's write groups 0.1 to 0.35 ns after it, the SRAMs
 
 .. image:: 013-layout.png
 
-5 Unchecked
-===========
+5 Layout Checks
+===============
 
-Only the slack, electrical and clocks checks and the early run were run on
-this layout; DRC, LVS, power, IR drop and the gate-level runs were not.
+The same layout was judged by
+``signoff run signoff/pde.toml --only routing,antenna,placement,macros,grid,drc,lvs``,
+which passed every check: placement (130,609 cells, 67.7% utilization),
+grid, macros, antenna, routing (6 of 6), DRC with the kit's main rules
+(extra rules and density not run, as the configuration states) and LVS (the
+SRAMs as the kit's black boxes).
+
+6 Open
+======
+
+Global routing still reports 11,756 tracks over the adjusted capacity, spread
+over the register file and the bank SRAM channels; detailed routing clears
+them. The flow's extraction reads setup about 0.1 ns better than sign-off's
+on the worst paths. Power, IR drop, the gate-level runs and equivalence were
+not run on this layout.
