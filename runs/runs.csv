@@ -30,3 +30,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 013,RTL of this session (109930 cells),sign-off,-0.450,-44.96,0.058,,0,
 014,RTL of this session (109930 cells),sign-off,-0.285,-10.55,0.064,,0,
 016,RTL of this session (109930 cells),sign-off,0.120,0.00,0.058,"11756 tracks",0,2502074
+022,final layout of run 013 (109918 cells),signoff whole: PASS,0.120,0.00,0.058,,0,1908212
