@@ -19,7 +19,7 @@ SDC_FILES    = constraints/pde_func.sdc constraints/pde_shift.sdc constraints/pd
 LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl)
 STAMP        = flow/stamp.sh
 
-.PHONY: all synth floorplan place cts route eco finish gds views image clock-report check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views image clock-report check-floorplan check-floorplan-final check-floorplan-bad clean-flow FORCE
 all: views
 
 $(BUILD) $(LOGS) $(REPORTS) $(VIEWS):
@@ -96,6 +96,10 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --plan $(BUILD)/floorplan.json
+
+# The final layout against the utilization as placed, and the rest again
+check-floorplan-final: $(BUILD)/finish.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/finish.def --plan $(BUILD)/floorplan.json --final
 
 # A placed DEF with known faults: the check must fail on it.
 check-floorplan-bad: | $(LOGS)

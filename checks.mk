@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad early flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -84,8 +84,21 @@ ci-flow: finish flow-check flow-check-bad check-floorplan check-floorplan-bad ea
 
 ci: ci-function ci-flow
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CFG)
+# The whole sign-off builds the layout and hand-off views from the sources,
+# runs the sign-off command in both modes at every corner, and then the own
+# checks of what the command does not measure. It passes only on SIGNOFF PASS
+# with every own check passed, and runs every part even after a failure.
+SIGNOFF_JOBS ?= 6
+
+signoff: views | $(CHECKS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record > $(CHECKS)/signoff.log 2>&1; \
+	tail -30 $(CHECKS)/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || { echo "sign-off command: not passed"; status=1; }; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-own: check-floorplan-final scan-check xcheck reset-check
 
 # ----------------------------------------------------------------------------
 # Flow gate

@@ -53,6 +53,10 @@ export SYNTH_KEEP = pde_reset pde_ingress pde_phasor pde_forward pde_tone_bank \
 # Floorplan
 # ----------------------------------------------------------------------------
 export UTILIZATION    = 0.62
+# The core is sized for 62% of the cells as placed, estimated as their
+# synthesized area at scan size times this growth. At 1.0 the core is sized
+# from the synthesized area alone.
+export PLACED_GROWTH  = 1.0
 export ASPECT         = 1.6
 export CORE_MARGIN    = 10.08
 export MACRO_HALO     = 6.0

@@ -420,7 +420,8 @@ def main():
     macros = design["macros"]
     macro_area = sum(m["width"] * m["height"] for m in macros)
 
-    die, core = outline(cell_area + macro_area, float(settings["utilization"]),
+    placed_area = cell_area * float(settings["placed_growth"])
+    die, core = outline(placed_area + macro_area, float(settings["utilization"]),
                         float(settings["aspect"]), float(settings["core_margin"]))
     places, gaps, west_banks = macro_rows(macros, lanes, core, float(settings["row_min_width"]), halo)
     width, height = macros[0]["width"], macros[0]["height"]
@@ -437,9 +438,14 @@ def main():
 
     placed_pins = pins(design["ports"], die, core, places, width, height, halo,
                        float(settings["pin_pitch"]), int(settings["scan_chains"]))
+    # Regions hold the cells as placed, so their densities are divided by the
+    # same growth as the core. The register file is flops and multiplexers,
+    # which repair hardly grows, and its size sets the longest write and read
+    # wires, so it keeps its own density.
+    growth = float(settings["placed_growth"])
     region_list = regions(areas, units, core, places, width, height, halo,
-                          float(settings["region_density"]), float(settings["regfile_density"]),
-                          lanes, west_banks)
+                          float(settings["region_density"]) / growth,
+                          float(settings["regfile_density"]), lanes, west_banks)
 
     crowded = [r for r in region_list if r["boxes"] and r["density"] > MAX_REGION_DENSITY]
     if crowded:
@@ -451,7 +457,9 @@ def main():
         "core": core,
         "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1),
-        "utilization": round((cell_area + macro_area) / area_box_area(core), 4),
+        "placed_growth": float(settings["placed_growth"]),
+        "utilization": round((placed_area + macro_area) / area_box_area(core), 4),
+        "synthesized_utilization": round((cell_area + macro_area) / area_box_area(core), 4),
         "west_banks": west_banks,
         "macros": places,
         "keepouts": keepouts,
@@ -486,7 +494,8 @@ def main():
         out.write("}\n")
 
     print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, core {core[2] - core[0]:.2f} x "
-          f"{core[3] - core[1]:.2f} um, utilization {plan['utilization']:.3f}, "
+          f"{core[3] - core[1]:.2f} um, utilization {plan['utilization']:.3f} as placed "
+          f"({plan['synthesized_utilization']:.3f} as synthesized), "
           f"banks {'west' if west_banks else 'in rows'}")
     for r in region_list:
         if not r["boxes"]:

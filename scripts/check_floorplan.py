@@ -13,11 +13,11 @@ import sys
 # Targets
 # ----------------------------------------------------------------------------
 UTILIZATION = 0.62
-# The core is sized for 62% from the synthesized cells at their scan size.
-# Placement then adds the scan_en tree and repair buffers and drops the
-# synthesis buffers, which moves the figure by up to four points.
-UTILIZATION_LOW = 0.60
-UTILIZATION_HIGH = 0.66
+# The final layout must come within two points of 62%. After placement the
+# clock tree, hold cells and the last repair are still to come, so that stage
+# is only held to a wider band.
+UTILIZATION_TOLERANCE = 0.02
+PLACED_UTILIZATION = (0.56, 0.66)
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 SCAN_CHAINS = 8
@@ -150,7 +150,7 @@ def plain(name):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_outline(layout, plan, sizes):
+def check_outline(layout, plan, sizes, final):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check(width > height, f"long axis west to east ({width:.1f} x {height:.1f} um)")
@@ -166,9 +166,17 @@ def check_outline(layout, plan, sizes):
         w, h = sizes[master]
         used += w * h
     utilization = used / core_area
-    check(UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH,
-          f"utilization {utilization:.3f} within {UTILIZATION_LOW:.2f} to {UTILIZATION_HIGH:.2f} "
-          f"of a core sized for {UTILIZATION:.2f}")
+    sized = plan.get("utilization")
+    check(sized is not None and abs(sized - UTILIZATION) <= 0.005,
+          f"core sized for {sized} of the area as placed, {UTILIZATION} wanted")
+    if final:
+        low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+        check(low <= utilization <= high,
+              f"utilization {utilization:.3f} as placed within {low:.2f} to {high:.2f}")
+    else:
+        low, high = PLACED_UTILIZATION
+        check(low <= utilization <= high,
+              f"utilization {utilization:.3f} after placement within {low:.2f} to {high:.2f}")
 
 
 def check_macros(layout, plan, sizes):
@@ -359,6 +367,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--final", action="store_true", help="judge the final layout")
     arguments = parser.parse_args()
 
     kit = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
@@ -371,7 +380,7 @@ def main():
 
     check(settings.get("UTILIZATION") == str(UTILIZATION), f"flow sizes the core for {UTILIZATION}")
     check(settings.get("ASPECT") == str(ASPECT), f"flow sets the outline to {ASPECT}:1")
-    check_outline(layout, plan, sizes)
+    check_outline(layout, plan, sizes, arguments.final)
     check_macros(layout, plan, sizes)
     check_keepouts(layout, plan, sizes)
     check_pins(layout)
