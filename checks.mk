@@ -95,7 +95,7 @@ signoff: views | $(CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record > $(CHECKS)/signoff.log 2>&1; \
 	tail -30 $(CHECKS)/signoff.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || { echo "sign-off command: not passed"; status=1; }; \
-	$(MAKE) signoff-own || status=1; \
+	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
 signoff-own: check-floorplan-final scan-check xcheck reset-check
