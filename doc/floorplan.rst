@@ -46,9 +46,17 @@ Die ratio                                  1.599
 =========================================  ==============
 
 The synthesized netlist still holds about 6,450 buffers of its fan-out
-trees, which placement removes and builds again. Placement then adds the
-scan_en tree and repair buffers, so the placed utilization ends between 62%
-and 66% (64.6% on the current placement).
+trees, which placement removes and builds again. Placement, the clock tree,
+hold cells and repair then add 11.5% to the cell area, so the final layout
+fills 67.7% of this core (run 022), against the specification's 62%.
+
+The flow can size the core for the area as placed instead, as the
+synthesized area at scan size times a growth factor (``PLACED_GROWTH``), and
+size the regions other than the register file by the same factor. At 1.115
+this gives a core of 2,539.68 x 1,580.04 um. On that core the engine's
+scoreboard and operand paths grew longer, and none of eight runs met setup
+(run 023), so the flow keeps a factor of 1.0 and the outline above. The
+miss stands in signoff/pending.
 
 3 SRAM Placement
 ================

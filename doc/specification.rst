@@ -28,10 +28,9 @@ architecture" and "Instruction-level parallelism"): identical units of one
 operation form share a multi-port register file, instructions come from
 microcode with dependency checks, and inversion is a chain of that operation.
 
-The unit algorithms are given in the path lane chapter (lane.rst) and the
-engine chapter (engine.rst). The ports and the behaviour seen at them are given
-in the interface chapter (interface.rst). The floorplan is given in the
-floorplan chapter (floorplan.rst).
+The unit algorithms are given in the Path Lanes and Arithmetic Engine
+chapters. The ports and the behaviour seen at them are given in the Interface
+chapter, and the floorplan in the Floorplan chapter.
 
 2 Data Flow
 ===========
@@ -107,17 +106,17 @@ A configuration record (type 2) writes field ``index`` (bits 61:58) with
 ``value`` (bits 47:0). Bits 57:48 are ignored. An index without a field is
 ignored. The fields and their reset values are listed below.
 
-=====  ==============  =======  ========  ==================================================
-Index  Field           Bits     Reset     Meaning
-=====  ==============  =======  ========  ==================================================
-0      gate_low        47:0     0         bit k gates channel k (0 to 47)
-1      gate_high       23:0     0         bit k gates channel 48 + k (48 to 71)
-2      peak_factor     7:0      64        threshold share of the peak, in 1/256
-2      noise_factor    15:8     64        threshold multiple of the noise floor, in 1/16
-3      min_weight      9:0      16        least weight sum of a path that is used
-4      distance_scale  23:0     15000     distance units in 150 m, see engine.rst
-5      distance_offset 23:0     0         signed offset added to the distance, see engine.rst
-=====  ==============  =======  ========  ==================================================
+=====  ===============  =======  ========  ==========================================================
+Index  Field            Bits     Reset     Meaning
+=====  ===============  =======  ========  ==========================================================
+0      gate_low         47:0     0         bit k gates channel k (0 to 47)
+1      gate_high        23:0     0         bit k gates channel 48 + k (48 to 71)
+2      peak_factor      7:0      64        threshold share of the peak, in 1/256
+2      noise_factor     15:8     64        threshold multiple of the noise floor, in 1/16
+3      min_weight       9:0      16        least weight sum of a path that is used
+4      distance_scale   23:0     15000     distance units in 150 m (Arithmetic Engine, 7.8)
+5      distance_offset  23:0     0         signed offset added to the distance (Arithmetic Engine, 7.8)
+=====  ===============  =======  ========  ==========================================================
 
 Field 2 is written whole: one record sets both factors.
 
@@ -152,8 +151,8 @@ Bits     Name     Meaning
 3.5 Result Packet
 -----------------
 
-result_data is built from four 16-bit slots that the engine emits (section
-engine.rst gives how each is computed).
+result_data is built from four 16-bit slots that the engine emits (the
+Arithmetic Engine chapter, section 7.8, gives how each is computed).
 
 =======  ===============  ===========================================================
 Bits     Name             Meaning
@@ -481,5 +480,8 @@ Die of the current layout                  2,459.52 x 1,538.46 um
 =========================================  ======================
 
 The current core was sized from the synthesized area at 62%, and placement,
-the clock tree and repair then filled it to 67.3%. A core sized from the
-placed area, as in the table, meets 62% as placed.
+the clock tree and repair then filled it to 67.7%. A core sized from the
+placed area, as in the table, would meet 62% as placed. Built at 2,539.68 x
+1,580.04 um in run 023, it lengthened the engine's scoreboard and operand
+paths, and no run on it met setup. The outline of the current layout
+therefore stands, and the utilization target is open.

@@ -31,3 +31,12 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014,RTL of this session (109930 cells),sign-off,-0.285,-10.55,0.064,,0,
 016,RTL of this session (109930 cells),sign-off,0.120,0.00,0.058,"11756 tracks",0,2502074
 022,final layout of run 013 (109918 cells),signoff whole: PASS,0.120,0.00,0.058,,0,1908212
+023a,run 016's netlist (109930 cells) on a core for 62% as placed,detailed route,-2.097,-591.91,0.033,"43988 tracks",0,
+023b,same; regions sized for the area as placed,detailed route,-1.983,-386.29,0.037,"13863 tracks",0,
+023c,same as b; unit registers in strips,tree (stopped in global route),-1.036,-126.96,0.088,"38076 tracks",,
+023d,same as b; repair on routes allowed more area,global route (stopped),-0.793,-15.79,0.055,"24233 tracks",,
+023e,same as b; repair without margin first on global routes,detailed route,-2.953,-610.61,0.058,"24882 tracks",0,
+023f,same as b; units in boxes (0 south, 1 south-west, 2 north),tree (stopped),-1.513,-96.66,0.078,,,
+023g,same as b; engine at density 0.56 and the lanes take the rest,detailed route,-0.989,-274.62,0.061,"24644 tracks",0,
+023h,same as g; register file flush east with a column west of it,detailed route (stopped in ECO),-0.656,-3.08,0.023,"13744 tracks",,
+024,clean make signoff at commit d6257cb (109918 cells),signoff whole: PASS; own floorplan check fails on utilization,0.120,0.00,0.058,,0,1908212
