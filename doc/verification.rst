@@ -193,28 +193,65 @@ The checks below cover what the sign-off command does not. Each one fails
 when it cannot run, and each is run once on a known bad input in CI so that
 its failure is seen. The make targets are listed with them.
 
-========================  ==============================================  =========================================
-Target                    Check                                           Bad input that must fail
-========================  ==============================================  =========================================
-``xcheck``                four-state simulation from an unknown state:    ``xcheck-bad``: the phasor unit's reset
-                          no control output unknown after the minimum     forced off (fwd_valid unknown)
-                          reset, tone_ready rises, one packet leaves
-``reset-check``           no flop of the synthesized or final netlist     ``reset-check-bad``: five pins in
-                          uses an asynchronous set or reset pin           tests/cases/reset_bad.v
-``scan-check``            8 chains traced from scan_in to scan_out, an    ``scan-check-bad``: one flop's clock
-                          alternating and a random pattern shifted        tied low
-                          through each at 40 ns
-``flow-check``            after the last layout stage: unconstrained      ``flow-check-bad``: the forwarded
-                          endpoints, constraints that match nothing,      products' output delays removed and a
-                          placement, supplies, unrouted nets, router      delay on a port that does not exist
-                          violations and slack, against signoff/pending
-``check-floorplan``       outline, utilization, SRAM rows and             ``check-floorplan-bad``: the faulty
-                          orientation, keep-outs, pin sides, layers,      floorplan in tests/cases
-                          scan chains and their balance
-``equivalence``           the final netlist equals the RTL with scan_en   ``equivalence-bad``: one NAND gate of
-                          held at 0                                       the egress turned into a NOR
-========================  ==============================================  =========================================
+==========================  ==============================================  =========================================
+Target                      Check                                           Bad input that must fail
+==========================  ==============================================  =========================================
+``xcheck``                  four-state simulation from an unknown state:    ``xcheck-bad``: the phasor unit's reset
+                            no control output unknown after the minimum     forced off (fwd_valid unknown)
+                            reset, tone_ready rises, one packet leaves
+``reset-check``             no flop of the synthesized or final netlist     ``reset-check-bad``: five pins in
+                            uses an asynchronous set or reset pin           tests/cases/reset_bad.v
+``scan-check``              8 chains traced from scan_in to scan_out, an    ``scan-check-bad``: one flop's clock
+                            alternating and a random pattern shifted        tied low
+                            through each at 40 ns
+``flow-check``              after the last layout stage: unconstrained      ``flow-check-bad``: the forwarded
+                            endpoints, constraints that match nothing,      products' output delays removed and a
+                            placement, supplies, unrouted nets, router      delay on a port that does not exist
+                            violations and slack, against signoff/pending
+``check-floorplan``         outline, utilization, SRAM rows and             ``check-floorplan-bad``: the faulty
+                            orientation, keep-outs, pin sides, layers,      floorplan in tests/cases
+                            scan chains and their balance
+``equivalence``             the final netlist equals the RTL with scan_en   ``equivalence-bad``: one NAND gate of
+                            held at 0                                       the egress turned into a NOR
+``check-floorplan-final``   the same on the final layout, with the          the final layout of run 016 (67.7%,
+                            utilization as placed within 60% to 64%         run 024)
+==========================  ==============================================  =========================================
 
 The equivalence check does not cover shift mode, which the scan shift
 simulation covers for the chains alone. Capture through the chains is not
 simulated.
+
+``make signoff`` builds the layout and views, runs the sign-off command
+whole, and then ``check-floorplan-final``, ``scan-check``, ``xcheck`` and
+``reset-check``. It passes only on SIGNOFF PASS with every own check passed.
+
+8 Surviving Mutants
+===================
+
+The sign-off command's mutant run leaves three mutants alive (run 024). Each
+was traced through the RTL, and each is equivalent at the ports under the
+interface rules, so no test can tell it from the design. They are listed
+below with the reason.
+
+=====  =======================================  =========================================================
+No.    Change                                   Why no port can see it
+=====  =======================================  =========================================================
+25     a unit's negative-digit term ignores     For the digit pattern 111 the magnitude is zero, and a
+       bits 2j+1 and 2j (pde_arith_unit)        negative zero row (all ones plus the +1 of the constant
+                                                row) adds the same 2**(25+2j) as a positive zero row.
+101    an engine start slot copies the          proc_present changes only at an accepted end record.
+       procedure's path mask in every cycle     The slot fires ENGINE_START (1,000) cycles after it is
+       but the arming one (pde_ingress)         armed, and the next end record comes at least the
+                                                admission gap (3,630 cycles or more) later, so the
+                                                copy holds the same mask when it fires.
+105    the queue head writes both banks, not    The other bank is either the bank of the procedure the
+       only its own (pde_tone_bank)             lanes read, which the next procedure's tones reach only
+                                                after the admission gap, when the lanes are done with
+                                                it, or the bank just switched to, whose presence map
+                                                is cleared, so the stray word is never marked present
+                                                and is overwritten before it is marked.
+=====  =======================================  =========================================================
+
+These arguments rest on reading the RTL; no formal proof of equivalence was
+run. A reset, which clears the presence maps and the slots, does not change
+them.

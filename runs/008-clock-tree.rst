@@ -2,9 +2,9 @@
 .. 008-clock-tree.rst  Clock tree built level by level from the registers
 .. ============================================================================
 
-=====================================
+======================================
 Run 008: Clock Tree from the Registers
-=====================================
+======================================
 
 1 Run
 =====

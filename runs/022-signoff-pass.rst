@@ -2,9 +2,9 @@
 .. 022-signoff-pass.rst  Whole sign-off run on the final layout
 .. ============================================================================
 
-=====================================
+===========================================
 Run 022: Whole Sign-off on the Final Layout
-=====================================
+===========================================
 
 1 Run
 =====

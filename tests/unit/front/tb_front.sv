@@ -136,7 +136,7 @@ module tb_front;
         last_end_edge  = -100000;
     endfunction
 
-    // Product of section 4, written out independently of the RTL
+    // Rounded, saturated product, written out independently of the RTL
     function automatic logic [14:0] round_saturate(input longint x);
         longint y;
         y = (x + 256) >>> 9;

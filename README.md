@@ -13,18 +13,19 @@ The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of run 013, made by `make image`: the
+The picture shows the final layout of run 024, which is the layout of run
+016 (runs/013-timing-closure.rst) built again, made by `make image`: the
 ingress (violet) at the west edge between the turned bank SRAMs, the engine
 (blue) with its register file (red) in the middle, the four lanes (yellow,
 green) along their SRAM rows, and the egress at the east edge.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of sign-off
-run 022 (runs/022-signoff-pass.rst), a whole run in both modes at all three
-corners on the final layout of flow run 013, built by the flow of commit
-a3a2457. The scan figures come from the scan shift simulation of CI's layout
-of commit 9a784f0.
+The table compares the specification's targets with the figures of run 024
+(runs/024-clean-make-signoff.rst): `make signoff` from a clean checkout of
+commit d6257cb, which rebuilt the layout and views and ran the sign-off
+command whole in both modes at all three corners, then the own checks. Its
+layout and figures equal those of run 022 to the last digit.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
@@ -36,38 +37,45 @@ of commit 9a784f0.
 | Standard cells | about 115,000 | 109,918 synthesized, 130,609 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | macros |
 | Outline | 1.6:1, west to east | die 2,459.52 x 1,538.46 um (1.599) | placement |
-| Utilization | 62% | 62.0% as sized, **67.7% as placed (missed)** | floorplan, placement |
+| Utilization | 62% | **67.7% as placed (missed)**; eight runs on a core for 62% missed setup (run 023) | own floorplan check |
 | Area as placed, cells and SRAMs | about 2.7 mm2 | 2.50 mm2 | placement |
 | Die | within 7 mm2 | 3.78 mm2 | placement |
 | Layers | Metal1 to TopMetal1 | no wire on TopMetal2 | routing |
 | Router, DRC, LVS | clean | 0, 0, clean | routing, drc, lvs |
 | Electrical | slew, capacitance, fanout | clean | electrical |
 | Static IR drop | 3% per rail | 0.09% (1.07 mV) at 154 mW, fed over the 49 TopMetal1 pin shapes of each rail | power, ir |
-| Scan | 8 chains | 8 chains of 1,550 and 1,551 flops, shifted clean | scan shift simulation |
+| Scan | 8 chains | 8 chains of 1,550 and 1,551 flops, shifted clean | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equiv, rtl |
-| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.9% branches, 29 of 30 and 18 of 20 mutants | coverage, mutants |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.9% branches, 29 of 30 and 18 of 20 mutants (the three survivors are equivalent, doc/verification.rst, section 8) | coverage, mutants |
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the final layout (run 022).
-The design is **not yet signed off** as a whole: that run judged a layout
-built in the shared build folder rather than by `make signoff` from a clean
-checkout, and the utilization target (62% as placed) is missed, which
-signoff/pending lists. The RTL is frozen (doc/specification.rst, section 10).
+`make signoff` from a clean checkout gives **SIGNOFF PASS** (run 024), and
+the scan shift simulation, the four-state reset simulation and the
+reset-structure check pass. The design is **not signed off**, because the
+own check of the final floorplan fails on utilization: the final layout
+fills 67.7% of its core against the specification's 62%. A core sized for
+62% as placed was built in eight runs (run 023), and none met setup, the
+best by 0.99 ns on routed wires. The miss stands in signoff/pending. The
+RTL is frozen (the specification, section 10).
 
 Closed: the specification, the bit-exact model and its vectors, the full RTL
 at LANES = 4, the testbench with coverage and mutants, constraints for both
 modes, the flow from synthesis to GDS and hand-off views, timing at every
 corner and mode, routing with no router or DRC violation, LVS, equivalence,
-scan and the four-state reset check.
+scan, the four-state reset check and a whole sign-off from a clean checkout.
 
-Open: the placed utilization above 62% (a core sized from the placed area is
-derived in section 10 of the specification but not built), a whole sign-off
-from a clean `make signoff`, the procedure period of 3,919 cycles against the
-plan's 3,000, and the latency limit with LANES = 1 (section 6 of the
-specification). The static drop is measured from the block's own TopMetal1
-pins; the SoC grid above them is not modelled. Repeated flow runs differ by
-about 0.1 ns of slack.
+Open: the utilization target, the procedure period of 3,919 cycles against
+the plan's 3,000, and the latency limit with LANES = 1 (the specification,
+section 6). Not checked: the kit's extra DRC rules and density, which the
+sign-off command leaves out above 10,000 cells, and the SRAMs' insides in
+DRC and LVS. The static drop is measured from the block's own TopMetal1
+pins, and the SoC grid above them is not modelled. The netlist check rests
+425 of 39,163 compare points on random simulation rather than a proof. The
+three surviving mutants are equivalent by reading, not by proof. Run 024
+repeated the layout of run 016 to the last digit, but earlier flow runs were
+seen to differ by about 0.1 ns of slack, so signoff/pending keeps the flow
+gate's setup slack listed.
 
 ## Use
 
@@ -80,7 +88,7 @@ open tools used are Verilator, OpenROAD (pictures) and KLayout.
 |---|---|
 | `make ci` | the test command: model and ROM checks, unit tests, the bench with coverage and mutants, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
 | `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC in build/flow/views |
-| `make signoff` | the whole sign-off run on the layout in build/flow |
+| `make signoff` | builds the layout and views, runs the sign-off command whole, then the own floorplan, scan, four-state and reset checks; passes only on SIGNOFF PASS with every own check passed |
 | `make model` | regenerates the microcode ROM and the vectors |
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
