@@ -66,16 +66,16 @@ corner and mode, routing with no router or DRC violation, LVS, equivalence,
 scan, the four-state reset check and a whole sign-off from a clean checkout.
 
 Open: the utilization target, the procedure period of 3,919 cycles against
-the plan's 3,000, and the latency limit with LANES = 1 (the specification,
-section 6). Not checked: the kit's extra DRC rules and density, which the
-sign-off command leaves out above 10,000 cells, and the SRAMs' insides in
-DRC and LVS. The static drop is measured from the block's own TopMetal1
-pins, and the SoC grid above them is not modelled. The netlist check rests
-425 of 39,163 compare points on random simulation rather than a proof. The
-three surviving mutants are equivalent by reading, not by proof. Run 024
-repeated the layout of run 016 to the last digit, but earlier flow runs were
-seen to differ by about 0.1 ns of slack, so signoff/pending keeps the flow
-gate's setup slack listed.
+the plan's 3,000, and the latency limit with LANES = 1 (listed in
+signoff/pending, the specification, section 6). Not checked: the kit's extra
+DRC rules and density, which the sign-off command leaves out above 10,000
+cells, and the SRAMs' insides in DRC and LVS. The static drop is measured
+from the block's own TopMetal1 pins, and the SoC grid above them is not
+modelled. The netlist check rests 425 of 39,163 compare points on random
+simulation rather than a proof. The three surviving mutants are equivalent
+by reading, not by proof. Run 024 repeated the layout of run 016 to the last
+digit, but earlier flow runs were seen to differ by about 0.1 ns of slack,
+so signoff/pending keeps the flow gate's setup slack listed.
 
 ## Use
 
