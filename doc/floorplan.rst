@@ -285,7 +285,9 @@ same check on a small faulty DEF and passes only when the check fails.
 Target                             Held as
 =================================  =============================================
 Outline                            die ratio 1.6 within 0.01, wider than high
-Utilization                        62% to 66% of the core (section 2)
+Utilization                        core sized for 62%; 56% to 66% after placement,
+                                   60% to 64% on the final layout
+                                   (``make check-floorplan-final``)
 SRAM rows                          12 SRAMs, fixed, row SRAMs flush with the core
                                    edge (R0 north, MX south), order of banks and lanes
 Keep-outs                          blockage over every SRAM, no cell inside any
