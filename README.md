@@ -41,7 +41,7 @@ layout and figures equal those of run 022 to the last digit.
 | Area as placed, cells and SRAMs | about 2.7 mm2 | 2.50 mm2 | placement |
 | Die | within 7 mm2 | 3.78 mm2 | placement |
 | Layers | Metal1 to TopMetal1 | no wire on TopMetal2 | routing |
-| Router, DRC, LVS | clean | 0, 0, clean | routing, drc, lvs |
+| Router, DRC, LVS | clean | 0, 0 (main rules), clean; density fails without metal fill (run 025) | routing, drc, lvs; kit density deck |
 | Electrical | slew, capacitance, fanout | clean | electrical |
 | Static IR drop | 3% per rail | 0.09% (1.07 mV) at 154 mW, fed over the 49 TopMetal1 pin shapes of each rail | power, ir |
 | Scan | 8 chains | 8 chains of 1,550 and 1,551 flops, shifted clean | own scan shift simulation |
@@ -65,10 +65,11 @@ modes, the flow from synthesis to GDS and hand-off views, timing at every
 corner and mode, routing with no router or DRC violation, LVS, equivalence,
 scan, the four-state reset check and a whole sign-off from a clean checkout.
 
-Open: the utilization target, the procedure period of 3,919 cycles against
-the plan's 3,000, and the latency limit with LANES = 1 (listed in
-signoff/pending, the specification, section 6). Not checked: the kit's extra
-DRC rules and density, which the sign-off command leaves out above 10,000
+Open, and listed in signoff/pending: the utilization target, the latency
+limit with LANES = 1 (the specification, section 6), and the kit's density
+rules, which fail without metal fill (run 025). The procedure period is
+3,919 cycles against the plan's 3,000, which no limit sets. Not checked: the
+kit's extra DRC rules, which the sign-off command leaves out above 10,000
 cells, and the SRAMs' insides in DRC and LVS. The static drop is measured
 from the block's own TopMetal1 pins, and the SoC grid above them is not
 modelled. The netlist check rests 425 of 39,163 compare points on random
