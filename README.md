@@ -51,14 +51,14 @@ layout and figures equal those of run 022 to the last digit.
 ## Status
 
 `make signoff` from a clean checkout gives **SIGNOFF PASS** (run 024), and
-the scan shift simulation, the four-state reset simulation and the reset-
-structure check pass. The design is **not signed off**, because the own
-check of the final floorplan fails on utilization: the final layout fills
-67.7% of its core against the specification's 62%. A core sized for 62% as
-placed was built in eight runs (run 023), and none met setup, the best by
-0.99 ns on routed wires. The kit's density rules, which the sign-off command
-leaves out at this size, also fail, because no metal fill is built (run
-025). Both misses stand in signoff/pending. The RTL is frozen (the
+the scan shift simulation, the four-state reset simulation and the
+reset-structure check pass. The design is **not signed off**, because the
+own check of the final floorplan fails on utilization: the final layout
+fills 67.7% of its core against the specification's 62%. A core sized for
+62% as placed was built in eight runs (run 023), and none met setup, the
+best by 0.99 ns on routed wires. The kit's density rules, which the sign-off
+command leaves out at this size, also fail, because no metal fill is built
+(run 025). Both misses stand in signoff/pending. The RTL is frozen (the
 specification, section 10).
 
 Closed: the specification, the bit-exact model and its vectors, the full RTL
