@@ -45,9 +45,13 @@ windows, M3Fil.h 14, M4Fil.h 10, M5Fil.h 18).
 3 What follows
 ==============
 
-Metal fill on Metal2 to TopMetal1, on the kit's filler datatype with its
-tile size and spacing, would cover most of the gap. Metal1 has little free
-room outside the cell rows, and TopMetal2 is the SoC's layer, so its density
-can only be met at the top. No fill was built, so the miss stands in
-signoff/pending. Fill would also add coupling that the extraction does not
-see now.
+The routing leaves little room for fill. On Metal2 the area more than 1 um
+from drawn metal is 14.2% of the die, and 38,534 of its 50,738 pieces are
+under 2 um across, the kit's least fill width (measured with KLayout on the
+same GDS). A trial fill with the kit's 5 x 2 um tiles, 1 um from drawn
+metal and outside the SRAMs, added 0.3% to 0.5% of the die on each of
+Metal2 to Metal5. Metal1 fill must keep 1 um from every transistor, and
+TopMetal2 is the SoC's layer, so its density can only be met at the top.
+Meeting the rules would take fill planned with the routing (a lower
+routing density, or fill tracks kept free), which was not tried. No fill
+is built, so the miss stands in signoff/pending.
