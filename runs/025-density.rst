@@ -45,13 +45,25 @@ windows, M3Fil.h 14, M4Fil.h 10, M5Fil.h 18).
 3 What follows
 ==============
 
-The routing leaves little room for fill. On Metal2 the area more than 1 um
-from drawn metal is 14.2% of the die, and 38,534 of its 50,738 pieces are
-under 2 um across, the kit's least fill width (measured with KLayout on the
-same GDS). A trial fill with the kit's 5 x 2 um tiles, 1 um from drawn
-metal and outside the SRAMs, added 0.3% to 0.5% of the die on each of
-Metal2 to Metal5. Metal1 fill must keep 1 um from every transistor, and
-TopMetal2 is the SoC's layer, so its density can only be met at the top.
-Meeting the rules would take fill planned with the routing (a lower
-routing density, or fill tracks kept free), which was not tried. No fill
-is built, so the miss stands in signoff/pending.
+The routing leaves little room for fill. The area more than 1 um from drawn
+metal (3 um on TopMetal1), outside the SRAMs, was measured with KLayout on
+the same GDS, and is given below together with its part in pieces at least
+as wide as the kit's least fill width.
+
+==========  ==========  ================================
+Layer       Free        Free, at least the fill width
+==========  ==========  ================================
+Metal2      14.2%        9.3% (2 um)
+Metal3       9.9%        6.2% (2 um)
+Metal4      17.3%       12.6% (2 um)
+Metal5      11.7%        8.4% (2 um)
+TopMetal1   33.6%       30.7% (5 um)
+==========  ==========  ================================
+
+Tiles cover about half of such room, so fill could lift TopMetal1 above 25%
+but none of Metal2 to Metal5 to 35%. Metal1 fill must keep 1 um from every
+transistor, and TopMetal2 is the SoC's layer, so its density can only be met
+at the top. Meeting the rules on Metal1 to Metal5 would take fill planned
+with the routing (a lower routing density, or room kept free for fill),
+which was not tried. No fill is built, so the miss stands in
+signoff/pending.
