@@ -54,7 +54,7 @@ The flow can size the core for the area as placed instead, as the
 synthesized area at scan size times a growth factor (``PLACED_GROWTH``), and
 size the regions other than the register file by the same factor. At 1.115
 this gives a core of 2,539.68 x 1,580.04 um. On that core the engine's
-scoreboard and operand paths grew longer, and none of nine runs met setup
+scoreboard and operand paths grew longer, and none of ten runs met setup
 (run 023), so the flow keeps a factor of 1.0 and the outline above. The
 miss stands in signoff/pending.
 

@@ -14,7 +14,7 @@ sized from the synthesized area and placement, the clock tree, hold cells and
 repair then added 11.5% to the cell area (1.699 to 1.894 mm2). The flow now
 sizes the core for an estimated growth of the cells as placed
 (``PLACED_GROWTH``). At 1.115 the core becomes 2,539.68 x 1,580.04 um (die
-2,559.84 x 1,602.72 um), which is 62.0% full with the area of run 022. Nine
+2,559.84 x 1,602.72 um), which is 62.0% full with the area of run 022. Ten
 runs were made from the same netlist (109,930 cells) on this core. None met
 timing, and the committed flow keeps ``PLACED_GROWTH = 1.0``, the outline of
 run 016.
@@ -45,6 +45,8 @@ Run    Change                                       Place    Tree     Global rou
        a 150 um column west of it
 023i   g, repeaters on wires over 400 um on                           stopped
        global routes ahead of the repair
+023j   g, repair on routes closes every end                           -1.131        -1.375
+       within reach, not only the worst
 =====  ===========================================  =======  =======  ============  =======
 
 3 Causes
@@ -106,7 +108,7 @@ weak drivers that the stalled repair left on long nets (a nand2_2 driving
 0.33 pF in run g). That added 24,756 buffers in 13,234 nets and took the
 worst path to -6.83 ns before the timing repair, so it was stopped.
 
-Runs d and e changed only the repair on global routes. Neither helped, since
+Runs d, e and j changed only the repair on global routes. Neither helped, since
 the paths that bound were set by placement.
 
 4 Result

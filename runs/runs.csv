@@ -42,3 +42,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 024,clean make signoff at commit d6257cb (109918 cells),signoff whole: PASS; own floorplan check fails on utilization,0.120,0.00,0.058,,0,1908212
 025,final GDS of run 024,kit density rules alone: fail (no metal fill),,,,,,
 023i,same as g; repeaters on wires over 400 um on global routes,global route (stopped),-6.827,-9559.3,,,,
+023j,same as g; repair on routes closes every end within reach,detailed route,-1.375,-361.00,0.061,,0,

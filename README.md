@@ -37,7 +37,7 @@ layout and figures equal those of run 022 to the last digit.
 | Standard cells | about 115,000 | 109,918 synthesized, 130,609 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | macros |
 | Outline | 1.6:1, west to east | die 2,459.52 x 1,538.46 um (1.599) | placement |
-| Utilization | 62% | **67.7% as placed (missed)**; nine runs on a core for 62% missed setup (run 023) | own floorplan check |
+| Utilization | 62% | **67.7% as placed (missed)**; ten runs on a core for 62% missed setup (run 023) | own floorplan check |
 | Area as placed, cells and SRAMs | about 2.7 mm2 | 2.50 mm2 | placement |
 | Die | within 7 mm2 | 3.78 mm2 | placement |
 | Layers | Metal1 to TopMetal1 | no wire on TopMetal2 | routing |
@@ -55,7 +55,7 @@ the scan shift simulation, the four-state reset simulation and the
 reset-structure check pass. The design is **not signed off**, because the
 own check of the final floorplan fails on utilization: the final layout
 fills 67.7% of its core against the specification's 62%. A core sized for
-62% as placed was built in nine runs (run 023), and none met setup, the
+62% as placed was built in ten runs (run 023), and none met setup, the
 best by 0.99 ns on routed wires. The kit's density rules, which the sign-off
 command leaves out at this size, also fail, because no metal fill is built
 (run 025). Both misses stand in signoff/pending. The RTL is frozen (the
