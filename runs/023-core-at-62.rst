@@ -23,7 +23,8 @@ run 016.
 ======
 
 The runs and the flow's own setup slack after each stage (slow corner, ns)
-are listed below. Runs d and e started from the tree of run b.
+are listed below. Runs d and e started from the tree of run b, and run j
+from that of run g.
 
 =====  ===========================================  =======  =======  ============  =======
 Run    Change                                       Place    Tree     Global route  Routed
@@ -108,8 +109,8 @@ weak drivers that the stalled repair left on long nets (a nand2_2 driving
 0.33 pF in run g). That added 24,756 buffers in 13,234 nets and took the
 worst path to -6.83 ns before the timing repair, so it was stopped.
 
-Runs d, e and j changed only the repair on global routes. Neither helped, since
-the paths that bound were set by placement.
+Runs d, e and j changed only the repair on routes. None helped, since the
+paths that bound were set by placement.
 
 4 Result
 ========
