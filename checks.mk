@@ -89,13 +89,16 @@ ci: ci-function ci-flow
 # checks of what the command does not measure. It passes only on SIGNOFF PASS
 # with every own check passed, and runs every part even after a failure.
 SIGNOFF_JOBS ?= 6
+# A recipe line that names MAKE runs even under make -n, which would start
+# the whole sign-off; the own checks are called through a copy of it.
+OWN_MAKE     := $(MAKE)
 
 signoff: views | $(CHECKS)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record > $(CHECKS)/signoff.log 2>&1; \
 	tail -30 $(CHECKS)/signoff.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || { echo "sign-off command: not passed"; status=1; }; \
-	$(MAKE) -k signoff-own || status=1; \
+	$(OWN_MAKE) -k signoff-own || status=1; \
 	exit $$status
 
 signoff-own: check-floorplan-final scan-check xcheck reset-check
