@@ -61,6 +61,16 @@ buffers (4.6 ns of buffer delay)::
     u_engine.gen_unit[0].u_unit.result[4] -> u_engine.u_regfile.gen_group[4]
         .gen_register[16].value[4]   slack -2.171 ns  distance 963 um  buffers 10
 
+The whole sign-off command was also run on run a's final layout (from a
+``make -n signoff`` that still ran the command, since mended). Every check
+passed but slack: setup -1.959 ns at the slow corner, with 910 of 25,318
+endpoints late, and hold +0.054 ns. Cells and SRAMs filled 62.1% of that
+core, so the outline itself meets the target::
+
+    fail setup/func/slow_1p08V_125C: -1.9592 ns (at least 0),
+        u_engine.gen_unit[0].u_unit.digit_two[10] to u_engine.gen_unit[0].u_unit.half_sum[33]
+    SIGNOFF FAIL pde (not signed off): 28 passed; failed: slack
+
 Run b sized every region except the register file for the area as placed
 (density 0.66 / 1.115). Placement and the tree were better than on the
 current core, but on global routes the worst path started at -1.42 ns
