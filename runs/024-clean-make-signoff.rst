@@ -63,7 +63,22 @@ Reset structure                   pass        RESET CHECK PASS (synthesized and
                                               routed netlists)
 ================================  ==========  =====================================
 
-4 What this does and does not show
+4 Repeat
+========
+
+``make signoff`` was run again on a clean clone of commit 929c45a, after the
+target learned to run every own check. It took 41 minutes and gave the same
+layout and sign-off figures. The own checks all ran, and the target failed
+on utilization alone::
+
+    SIGNOFF PASS pde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    FAIL utilization 0.677 as placed within 0.60 to 0.64
+    SCAN PASS 8 chains, each passes an alternating and a random pattern
+    XCHECK PASS
+    RESET CHECK PASS
+    make: *** [checks.mk:97: signoff] Error 1
+
+5 What this does and does not show
 ==================================
 
 The sign-off command passes on a layout that ``make signoff`` rebuilds from

@@ -44,3 +44,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023i,same as g; repeaters on wires over 400 um on global routes,global route (stopped),-6.827,-9559.3,,,,
 023j,same as g; repair on routes closes every end within reach,detailed route,-1.375,-361.00,0.061,,0,
 023a-s,final layout of run 023a,signoff whole: FAIL (slack only),-1.959,-517.2,0.054,,0,1898242
+024b,clean make signoff at commit 929c45a (109918 cells),signoff whole: PASS; own floorplan check fails on utilization,0.120,0.00,0.058,,0,1908212

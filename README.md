@@ -23,9 +23,10 @@ green) along their SRAM rows, and the egress at the east edge.
 
 The table compares the specification's targets with the figures of run 024
 (runs/024-clean-make-signoff.rst): `make signoff` from a clean checkout of
-commit d6257cb, which rebuilt the layout and views and ran the sign-off
-command whole in both modes at all three corners, then the own checks. Its
-layout and figures equal those of run 022 to the last digit.
+commit d6257cb, repeated at commit 929c45a with the same figures, which
+rebuilt the layout and views and ran the sign-off command whole in both
+modes at all three corners, then the own checks. Its layout and figures
+equal those of run 022 to the last digit.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
