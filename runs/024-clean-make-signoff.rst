@@ -85,11 +85,11 @@ The sign-off command passes on a layout that ``make signoff`` rebuilds from
 a clean checkout, and the flow repeats exactly on this machine with the
 thread count pinned. The design is not signed off, because the utilization
 target is missed (run 023), and the kit's density rules, which the command
-leaves out at this size, fail without metal fill (run 025). The lock check is not applicable in a clone
-outside the project's own folder, since it compares with a locked copy that
-only the working checkout sees, and ``signoff lock`` was run there instead.
-The notes of the run name what it left out: the kit's extra DRC rules and
-density (not run above 10,000 cells with ``extra_rules = false``), the SRAMs'
-insides in DRC and LVS, 425 of 39,163 compare points of the netlist check
-that rest on random simulation, and three surviving mutants, each listed in
-doc/verification.rst.
+leaves out at this size, fail without metal fill (run 025). The lock check
+is not applicable in a clone outside the project's own folder, since it
+compares with a locked copy that only the working checkout sees, and
+``signoff lock`` was run there instead. The notes of the run name what it
+left out: the kit's extra DRC rules and density (not run above 10,000 cells
+with ``extra_rules = false``), the SRAMs' insides in DRC and LVS, 425 of
+39,163 compare points of the netlist check that rest on random simulation,
+and three surviving mutants, each listed in doc/verification.rst.
