@@ -92,4 +92,5 @@ compares with a locked copy that only the working checkout sees, and
 left out: the kit's extra DRC rules and density (not run above 10,000 cells
 with ``extra_rules = false``), the SRAMs' insides in DRC and LVS, 425 of
 39,163 compare points of the netlist check that rest on random simulation,
-and three surviving mutants, each listed in doc/verification.rst.
+and three surviving mutants, each listed in the Verification chapter,
+section 8.

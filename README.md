@@ -14,19 +14,19 @@ The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
 ![Layout](doc/layout.png)
 
 The picture shows the final layout of run 024, which is the layout of run
-016 (runs/013-timing-closure.rst) built again, made by `make image`: the
-ingress (violet) at the west edge between the turned bank SRAMs, the engine
-(blue) with its register file (red) in the middle, the four lanes (yellow,
-green) along their SRAM rows, and the egress at the east edge.
+016 (run record 013) built again, made by `make image`: the ingress (violet)
+at the west edge between the turned bank SRAMs, the engine (blue) with its
+register file (red) in the middle, the four lanes (yellow, green) along
+their SRAM rows, and the egress at the east edge.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of run 024
-(runs/024-clean-make-signoff.rst): `make signoff` from a clean checkout of
-commit d6257cb, repeated at commit 929c45a with the same figures, which
-rebuilt the layout and views and ran the sign-off command whole in both
-modes at all three corners, then the own checks. Its layout and figures
-equal those of run 022 to the last digit.
+(run records are in runs/): `make signoff` from a clean checkout of commit
+d6257cb, repeated at commit 929c45a with the same figures, which rebuilt the
+layout and views and ran the sign-off command whole in both modes at all
+three corners, then the own checks. Its layout and figures equal those of
+run 022 to the last digit.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
@@ -47,7 +47,7 @@ equal those of run 022 to the last digit.
 | Static IR drop | 3% per rail | 0.09% (1.07 mV) at 154 mW, fed over the 49 TopMetal1 pin shapes of each rail | power, ir |
 | Scan | 8 chains | 8 chains of 1,550 and 1,551 flops, shifted clean | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equiv, rtl |
-| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.9% branches, 29 of 30 and 18 of 20 mutants (the three survivors are equivalent, doc/verification.rst, section 8) | coverage, mutants |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.9% branches, 29 of 30 and 18 of 20 mutants (the three survivors are equivalent, the Verification chapter, section 8) | coverage, mutants |
 
 ## Status
 
@@ -85,8 +85,10 @@ so signoff/pending keeps the flow gate's setup slack listed.
 
 The sign-off command `signoff` (installed on the build machine) is the
 project's sign-off and is required. The synthesis, layout, simulation and
-equivalence tools and their versions are listed in tools/README.rst; the
-open tools used are Verilator, OpenROAD (pictures) and KLayout.
+equivalence tools and their versions are listed in the README of tools/.
+The open tools used are Verilator (block testbench), KLayout (GDS merge,
+pictures, layout measurements) and OpenROAD (netlists from a DEF for the
+scan check).
 
 | Command | Does |
 |---|---|
