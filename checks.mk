@@ -71,6 +71,27 @@ scan-check-bad: $(BUILD)/finish.odb | $(CHECKS)
 	! $(PYTHON) tests/scan/run_scan.py --fault clock --build $(CHECKS)/scan_bad $(BUILD)/final.v > $(CHECKS)/scan_bad.log 2>&1
 	grep -q "SCAN FAIL 1 faults" $(CHECKS)/scan_bad.log
 
+# Hand-off views against the design and the sign-off report of their layout
+.PHONY: check-views check-views-bad
+SIGNOFF_REPORT ?= build/signoff/$(TOP)
+VIEWS_BAD       = $(CHECKS)/views_bad
+
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_REPORT)
+
+# A copy with tone_valid on TopMetal2 and the fast model in place of the slow
+# one: the check must fail on both.
+check-views-bad: views | $(CHECKS)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	for view in $(TOP).gds $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_fast.lib; do \
+	    ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/$$view; done
+	ln -s $(abspath $(VIEWS))/$(TOP)_fast.lib $(VIEWS_BAD)/$(TOP)_slow.lib
+	sed -e '/^  PIN tone_valid$$/,/^  END tone_valid$$/s/LAYER Metal3 ;/LAYER TopMetal2 ;/' \
+	    $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	! $(PYTHON) scripts/check_views.py --views $(VIEWS_BAD) --signoff $(SIGNOFF_REPORT) > $(CHECKS)/views_bad.log 2>&1
+	grep "FAIL lef pin layers: .*tone_valid on TopMetal2" $(CHECKS)/views_bad.log
+	grep "FAIL lib slow setup" $(CHECKS)/views_bad.log
+
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/place.def --out build/signoff/early
 
@@ -101,7 +122,7 @@ signoff: views | $(CHECKS)
 	$(OWN_MAKE) -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan-final scan-check xcheck reset-check
+signoff-own: check-floorplan-final scan-check xcheck reset-check check-views
 
 # ----------------------------------------------------------------------------
 # Flow gate
