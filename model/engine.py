@@ -95,47 +95,179 @@ def operation(a, b, c, d, k):
 # ----------------------------------------------------------------------------
 
 class LaneTiming:
-    """Edges at which lane stream words are first offered to the load port.
+    """Edges at which lane stream words are first offered to the load port, with four lanes.
 
     The figures are those of the lane chapter, counted from proc_start: the
     weights from 153, one every second cycle, the search words from 2,410,
-    and phase k at 2,141 + 8 k with four lanes (4 k with fewer), its weight
-    in the next cycle. A word is never offered before the word ahead of it
-    was taken, nor before the lane FIFO has room, which is when the word
-    depth places ahead was taken plus the refill delay. With fewer than four
-    lanes a lane starts its next path two cycles after the last word of the
-    path before was taken.
+    and phase k at 2,141 + 8 k, its weight in the next cycle. A word is
+    never offered before the word ahead of it was taken, nor before the lane
+    FIFO has room, which is when the word depth places ahead was taken plus
+    the refill delay.
     """
 
     WEIGHT_FIRST = 153
     WEIGHT_INTERVAL = 2
     SEARCH_FIRST = 2410
     PHASE_FIRST = 2141
+    PHASE_INTERVAL = 8
 
-    def __init__(self, lanes, start=3, depth=8, refill=4):
+    def __init__(self, lanes=4, start=3, depth=8, refill=4):
+        assert lanes == 4, "fewer lanes overlap their paths (OverlapTiming)"
         self.lanes = lanes
         self.start = start
         self.depth = depth
         self.refill = refill
-        self.phase_interval = 8 if lanes == 4 else 4
         offsets = [self.WEIGHT_FIRST + self.WEIGHT_INTERVAL * k for k in range(72)]
         offsets += [self.SEARCH_FIRST + i for i in range(5)]
         for k in range(72):
-            offsets += [self.PHASE_FIRST + self.phase_interval * k, self.PHASE_FIRST + self.phase_interval * k + 1]
+            offsets += [self.PHASE_FIRST + self.PHASE_INTERVAL * k, self.PHASE_FIRST + self.PHASE_INTERVAL * k + 1]
         self.offsets = offsets
 
     def available(self, lane, word, taken):
-        position, index = divmod(word, STREAM_WORDS)
-        if position == 0:
-            origin = self.start
-        else:
-            origin = taken[lane][position * STREAM_WORDS - 1] + 2
-        time = origin + self.offsets[index]
+        time = self.start + self.offsets[word]
         if word >= self.depth:
             time = max(time, taken[lane][word - self.depth] + self.refill)
         if word:
             time = max(time, taken[lane][word - 1] + 1)
         return time
+
+
+class OverlapTiming:
+    """Stream offers of a lane that runs several paths, overlapped.
+
+    Cycles count as in LaneTiming, with proc_start high in cycle start. The
+    lane starts path j + 1 in the first cycle before a read decision that
+    lies at least NEXT_PATH cycles after the search of path j started, and
+    the roles of SRAM A and B alternate from path to path. A search starts
+    at the end of its transform, but not before the last search word of the
+    path before has gone into the FIFO. The stream runs through the paths of
+    the lane in turn. Weights are read from the bank in the decision cycles
+    (every second cycle) that the fill leaves free, search words are pushed
+    once the search is ready, and phases are read from the bank through the
+    CORDIC, one channel every fourth cycle at most, once the search words
+    are in. The next path's weights wait until the last phase word is in.
+    Every source holds while the FIFO lacks room for what it has in flight.
+    Behind the FIFO sit the lane's output register and the two-word buffer
+    of the engine's load port.
+    """
+
+    FILL_REQUESTS = 143             # fill read decisions in cycles start + 1 .. start + 143
+    TRANSFORM_DONE = 2139           # search start after the path start
+    SEARCH_READY = 269              # search words ready after the search start
+    NEXT_PATH = 102                 # next path start after the search start
+    WEIGHT_RETURN = 6               # bank word into the FIFO after its read decision
+    PHASE_RETURN = 23               # bank return, then 17 cycles of CORDIC
+    PHASE_SPACING = 4               # CORDIC input interval
+    BUFFER = 2                      # engine-side stream buffer
+
+    def __init__(self, lanes, start=3, depth=12):
+        self.lanes = lanes
+        self.start = start
+        self.depth = depth
+        self.per_lane = PATHS // lanes
+        self.lane_state = [self._fresh() for _ in range(lanes)]
+
+    @staticmethod
+    def _fresh():
+        return {"push": [], "pop": [], "offer": [], "path_start": [], "search_start": [], "search_pushed": [],
+                "phase_end": [], "decision": None, "phase_decision": None}
+
+    # fixed lane steps
+    def _decide_at_or_after(self, state, cycle):
+        """First read decision cycle at or after cycle that no fill request takes."""
+        if (cycle - self.start) % 2 == 0:
+            cycle += 1
+        moved = True
+        while moved:
+            moved = False
+            for begin in state["path_start"]:
+                if begin + 1 <= cycle <= begin + self.FILL_REQUESTS:
+                    cycle = begin + self.FILL_REQUESTS + 2
+                    moved = True
+        return cycle
+
+    def _path_start(self, state, path):
+        starts = state["path_start"]
+        while len(starts) <= path:
+            number = len(starts)
+            cycle = self.start
+            if number:
+                cycle = self._search_start(state, number - 1) + self.NEXT_PATH
+            if (cycle - self.start) % 2:
+                cycle += 1
+            starts.append(cycle)
+        return starts[path]
+
+    def _search_start(self, state, path):
+        starts = state["search_start"]
+        while len(starts) <= path:
+            number = len(starts)
+            cycle = self._path_start(state, number) + self.TRANSFORM_DONE
+            if number:
+                cycle = max(cycle, state["search_pushed"][number - 1] + 1)
+            starts.append(cycle)
+        return starts[path]
+
+    # FIFO room
+    def _room(self, state, word, size):
+        """First cycle in which the FIFO credit admits size more words from word on."""
+        oldest = word - self.depth + size - 1
+        return state["pop"][oldest] + 1 if oldest >= 0 else 0
+
+    def available(self, lane, word, taken):
+        state = self.lane_state[lane]
+        if word == 0:
+            state.update(self._fresh())
+        assert word == len(state["push"]), "stream words are asked for in order"
+        path, index = divmod(word, STREAM_WORDS)
+        self._path_start(state, min(path + 1, self.per_lane - 1))
+
+        # source
+        if index < 72:
+            begin = self.start if path == 0 else state["phase_end"][path - 1] + 1
+            if index:
+                begin = max(begin, state["decision"] + 2)
+            decision = self._decide_at_or_after(state, max(begin, self._room(state, word, 1)))
+            state["decision"] = decision
+            push = decision + self.WEIGHT_RETURN
+        elif index < 77:
+            ready = self._search_start(state, path) + self.SEARCH_READY
+            push = max(ready, state["push"][-1] + 1, self._room(state, word, 1))
+            if index == 76:
+                state["search_pushed"].append(push)
+        elif (index - 77) % 2 == 0:
+            begin = state["search_pushed"][path] + 1
+            if index > 77:
+                begin = max(begin, state["phase_decision"] + self.PHASE_SPACING)
+            decision = self._decide_at_or_after(state, max(begin, self._room(state, word, 2)))
+            state["phase_decision"] = decision
+            push = decision + self.PHASE_RETURN
+        else:
+            push = state["push"][-1] + 1
+            if index == STREAM_WORDS - 1:
+                state["phase_end"].append(push)
+
+        # FIFO, output register and load port buffer
+        pop = push + 1
+        if word:
+            pop = max(pop, state["offer"][-1])
+        offer = pop + 1
+        if word >= self.BUFFER:
+            offer = max(offer, taken[lane][word - self.BUFFER] + 2)
+        state["push"].append(push)
+        state["pop"].append(pop)
+        state["offer"].append(offer)
+        if word:
+            offer = max(offer, taken[lane][word - 1] + 1)
+        return offer
+
+    def search_edges(self):
+        """Edge at which the last search word of each path is offered when the engine waits for it."""
+        return [start + self.SEARCH_READY + 6 for state in self.lane_state for start in state["search_start"]]
+
+
+def lane_timing(lanes):
+    return LaneTiming(lanes) if lanes == 4 else OverlapTiming(lanes)
 
 
 # ----------------------------------------------------------------------------
@@ -305,12 +437,13 @@ Schedule = namedtuple("Schedule", "lanes engine_start rom_words last_search firs
 
 def schedule(lanes=4, engine_start=1000, timing=None):
     """Cycle figures of the program, in edges after the end record."""
-    timing = timing or LaneTiming(lanes)
+    timing = timing or lane_timing(lanes)
     streams = [[0] * STREAM_WORDS for _ in range(PATHS)]
     run = execute(lane_streams(streams, lanes), (0, 0, 15000, 0), lanes, timing, engine_start)
-    origins = [timing.start if position == 0 else run.taken[lane][position * STREAM_WORDS - 1] + 2
-               for lane in range(lanes) for position in range(len(run.taken[lane]) // STREAM_WORDS)]
-    last_search = max(origins) + timing.SEARCH_FIRST + 4
+    if isinstance(timing, OverlapTiming):
+        last_search = max(timing.search_edges())
+    else:
+        last_search = timing.start + timing.SEARCH_FIRST + 4
     lane_idle = max(run.taken[lane][-1] for lane in range(lanes))
     result = run.emit_cycles[3] + RESULT_DELAY
     return Schedule(lanes, engine_start, len(rom_image(lanes).words), last_search,

@@ -20,7 +20,7 @@ from records import bank_word
 
 METRES_PER_TURN = 149.896229
 ENGINE_START = 1000
-RESULT_EDGE = {4: 3883, 2: 6245, 1: 12185}
+RESULT_EDGE = {4: 3883, 2: 5486, 1: 9946}
 LIMIT = {4: 4500, 2: 6700, 1: 11100}
 
 # Largest difference, in packet units, between the engine and the
@@ -344,17 +344,39 @@ def test_schedule():
               "program %d cycles" % (lanes, figures.rom_words, figures.result, LIMIT[lanes],
                                      figures.lane_idle, figures.length))
         assert figures.result == RESULT_EDGE[lanes], figures
-    assert engine.schedule(4, ENGINE_START).result <= LIMIT[4]
-    assert engine.schedule(2, ENGINE_START).result <= LIMIT[2]
+        assert figures.result <= LIMIT[lanes], figures
 
     # the issue cycles do not depend on the data
     rng = random.Random(6)
-    timing = engine.LaneTiming(4)
-    runs = []
-    for _ in range(2):
-        streams = engine.lane_streams([random_stream(rng) for _ in range(4)], 4)
-        runs.append(engine.execute(streams, (0, 15, 15000, 0), 4, timing, ENGINE_START))
-    assert runs[0].emit_cycles == runs[1].emit_cycles and runs[0].taken == runs[1].taken
+    for lanes in (4, 2, 1):
+        runs = []
+        for _ in range(2):
+            streams = engine.lane_streams([random_stream(rng) for _ in range(4)], lanes)
+            runs.append(engine.execute(streams, (0, 15, 15000, 0), lanes, engine.lane_timing(lanes), ENGINE_START))
+        assert runs[0].emit_cycles == runs[1].emit_cycles and runs[0].taken == runs[1].taken, lanes
+
+
+def test_overlap_schedule():
+    # Path j + 1 starts 2,242 cycles after path j, because its first pass
+    # writes the SRAM that the search of path j reads until 263 cycles
+    # after the search start, and the search words wait for the path before.
+    for lanes in (2, 1):
+        timing = engine.lane_timing(lanes)
+        engine.schedule(lanes, ENGINE_START, timing)
+        for state in timing.lane_state:
+            starts = state["path_start"]
+            assert [later - earlier for earlier, later in zip(starts, starts[1:])] == [2242] * (len(starts) - 1)
+            for path, search in enumerate(state["search_start"]):
+                assert search == starts[path] + timing.TRANSFORM_DONE
+                if path + 1 < len(starts):
+                    assert starts[path + 1] - search >= timing.NEXT_PATH
+                    assert state["search_pushed"][path] < state["search_start"][path + 1]
+
+    # a FIFO of six words holds the phase loop back, and twelve do not
+    for lanes in (2, 1):
+        short = engine.schedule(lanes, ENGINE_START, engine.OverlapTiming(lanes, depth=6)).result
+        deep = engine.schedule(lanes, ENGINE_START, engine.OverlapTiming(lanes, depth=16)).result
+        assert short > RESULT_EDGE[lanes] == deep, (lanes, short, deep)
 
 
 def main():
