@@ -215,6 +215,9 @@ Target                      Check                                           Bad 
                             held at 0                                       the egress turned into a NOR
 ``check-floorplan-final``   the same on the final layout, with the          the final layout of run 016 (67.7%,
                             utilization as placed within 60% to 64%         run 024)
+``check-views``             the hand-off views read back, their pins,       ``check-views-bad``: a pin on TopMetal2,
+                            layers, ports, arcs and port timing             the fast model as the slow one; not in
+                                                                            CI, since it needs the views
 ==========================  ==============================================  =========================================
 
 The equivalence check does not cover shift mode, which the scan shift
