@@ -38,6 +38,8 @@ default_runs=(
     "+test=stalls +seed=2"
     "+test=reset"
     "+test=reset +seed=5 +verilator+rand+reset+2"
+    "+test=reset_traffic"
+    "+test=reset_start +verilator+rand+reset+2"
 )
 period=6.451
 bench_files="tb/pde_tb.sv"
