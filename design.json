@@ -62,7 +62,9 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=reset",
-   "+test=reset +seed=5"
+   "+test=reset +seed=5 +verilator+rand+reset+2",
+   "+test=reset_traffic",
+   "+test=reset_start +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/specification.rst",
