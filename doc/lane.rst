@@ -9,10 +9,11 @@ Path Lanes
 1 Operation
 ===========
 
-Each lane owns two SRAMs (A and B) and processes one antenna path of one
-procedure at a time. With fewer than four lanes, lane l takes paths l,
-l + LANES and so on in turn. The lane takes the gating map, the threshold
-factors and min_weight from the procedure snapshot at its start.
+Each lane owns two SRAMs (A and B). With four lanes each lane processes one
+antenna path of a procedure. With fewer, lane l takes paths l, l + LANES and
+so on in turn, and works on two of them at once (section 8). The lane takes
+the gating map, the threshold factors and min_weight from the procedure
+snapshot at its start.
 
 Every procedure runs all four paths through the lanes, whatever its
 path_present mask, so that the stream lengths and the schedule are fixed. A
@@ -135,10 +136,11 @@ phases     144    phase[k], then w[k], for k = 0 to 71
 Every step of the lane takes a fixed number of cycles. The time at which a
 stream word is first offered therefore depends only on when the engine took
 the words before it, never on the data. The weights are read again from the
-bank, one every second cycle. The phases are computed by the CORDIC into
-SRAM A once the last pass has read it, one every eight cycles with four lanes
-and one every four cycles with fewer, and each phase pair is offered when its
-phase is written.
+bank, one every second cycle. With four lanes the phases are computed by the
+CORDIC into SRAM A once the last pass has read it, one every eight cycles,
+and each phase pair is offered when its phase is written. With fewer lanes
+the phases go from the CORDIC straight into the stream FIFO once the search
+words are in it, at most one channel every four cycles (section 8.6).
 
 The table below counts cycles from the cycle in which proc_start is high
 (cycle 0) for the first path of a lane, with the engine taking every word in
@@ -154,14 +156,293 @@ Last grid value into the first pass     301             301
 Last write of the transform             2,139           2,139
 Search words ready                      2,408           2,408
 Search words offered                    2,410 to 2,414  2,410 to 2,414
-Last word offered                       2,709           2,561
+First phase offered                                     2,438
+Last word offered                       2,709           2,745
 ======================================  ==============  ==============
 
-With fewer than four lanes, a lane starts its next path in the second cycle
-after the last word of the path before has been taken, because that path's
-phases hold SRAM A until then. With the engine taking every word at once,
-path n of a lane is therefore shifted by n x 2,563 cycles. The last search
-words of a lane are offered at cycle 4,977 with two lanes and at cycle 10,103
-with one. A word that the engine takes late delays only the words behind it
-and, with fewer than four lanes, the next path, but never the transform or
-the search of the path in progress.
+With fewer than four lanes, path j of a lane (path l + j LANES) starts at
+cycle 2,242 j, and each event of the table but the weights comes 2,242 j
+cycles later than for path 0. The weights of path j follow the phases of
+path j - 1 in the stream, and with the engine taking every word at once they
+are offered from cycle 2,242 j + 511 to 2,242 j + 653. The last search words
+of a lane are offered at cycle 4,656 with two lanes and at cycle 9,140 with
+one. A word that the engine takes late delays only the words behind it in
+the stream. It delays a later path only if the search words of a path are
+still outside the FIFO when the transform of the next path ends (section
+8.3), which the engine program never causes (Arithmetic Engine chapter,
+section 9).
+
+8 Sequencing with Fewer Lanes
+=============================
+
+8.1 Overlap
+-----------
+
+With fewer than four lanes a lane transforms path j + 1 while the engine
+takes the search words and phases of path j. Path j + 1 starts 102 or 103
+cycles after the search of path j, so its fill runs beside that search, and
+its first pass writes the SRAM that the search has just finished scanning.
+The phases of path j are read from the bank through the CORDIC into the
+stream FIFO as the engine takes them, and no phase is kept in an SRAM. The
+algorithms of sections 2 to 6 and the stream order are unchanged.
+
+This section applies with LANES of 2 and 1. With four lanes each lane has one
+path, and it is built as in sections 2 to 7.
+
+8.2 SRAM Roles
+--------------
+
+The roles of SRAM A and B alternate from path to path. The table below gives
+them for path j of the lane, with j counted from 0 in each procedure. The
+passes between pass 0 and pass 7 alternate between the two SRAMs as in
+section 3.
+
+=========================================  ==========  ==========
+Use                                        j even      j odd
+=========================================  ==========  ==========
+Fill scratch (first and second sweep)      B           A
+Pass 0 output, pass 7 input                A           B
+Pass 7 output (m[n]), search scan          B           A
+=========================================  ==========  ==========
+
+The scratch of path j + 1 is therefore the SRAM that pass 7 of path j has
+read, and its pass 0 writes the SRAM that the search of path j scans. The
+fill, the transform and the search each take the role bit (j modulo 2) at
+their start and exchange their own A and B requests and read data by it.
+
+The accesses that set the start of path j + 1 are listed below. Q is the
+cycle in which the search of path j starts, so that its count 0 falls in
+cycle Q + 1, and P is the cycle in which path_start of path j + 1 is high. An
+SRAM cycle is the cycle in which a request sits in the SRAM input register.
+
+=========================================  ====================
+Access                                     SRAM cycles
+=========================================  ====================
+Last pass-7 read of path j                 Q - 6 at the latest
+Search scan of path j                      Q + 6 to Q + 263
+First-sweep writes of path j + 1           from P + 8
+Pass-0 writes of path j + 1                P + 162 to P + 305
+=========================================  ====================
+
+P must therefore be at least Q + 102. pde_search gives a one-cycle release
+at count 99 of the search (cycle Q + 100), and the lane raises path_start in
+the first cycle from Q + 102 on in which beat_q is low, so that the fill's
+requests fall on decision cycles. P is Q + 102 or Q + 103. In the schedule
+a search starts 2,139 cycles after its path, and P follows the start of path
+j by 2,242.
+
+8.3 Search
+----------
+
+A search starts when its transform is done and the search words of the path
+before have gone into the FIFO. Until then the transform's done is kept as a
+pending start. The ready flag is set as before and cleared by the stream's
+push of the fifth search word, no longer at the next path_start. The gate
+takes weight_sum >= min_weight at the start of the search, because the next
+fill clears weight_sum from cycle Q + 102 on. The peak and the total are
+still cleared at path_start, which comes after the threshold has been formed
+at counts 1 to 9. The pending start never waits in the engine's schedule, but
+it keeps the search words of a path whole while the engine holds the stream.
+
+8.4 Zero Bins
+-------------
+
+The fill writes no zeros into bins 72 to 127 and 200 to 255, because with
+exchanged roles the SRAM of pass 0 is still being scanned during the fill.
+Pass 1 reads those bins as zero instead. A flag set for each pass-1 read
+whose address has bits 6:0 at 72 or above travels with the read for three
+cycles and forces the read data to zero where pass 1 takes it. Pass 0 would
+have written zero to those bins, so the transform is unchanged, and the
+stale words left there are never used.
+
+8.5 Bank Reads
+--------------
+
+The read port of a lane has three owners, in this order of priority: the
+fill, the phase step and the stream's weight reads. The fill takes the
+decision cycles of its 72 requests at their fixed counts, and the others take
+the decision cycles that it leaves. The phase step and the weight reads never
+ask together, because the stream works on one part of one path at a time.
+read_path is a register, loaded at each granted decision with the path of its
+owner: the fill's path, or the stream's path for the phase step and the
+weight reads.
+
+With two lanes both paths of a lane have the parity of its index, so
+read_slot keeps its meaning. With one lane the paths alternate in parity from
+one request to the next, and a request whose parity differs from the last
+could miss both cycles of its window. The tone bank therefore holds
+read_slot high in every cycle with one lane, where no other lane can meet the
+lane on an SRAM.
+
+8.6 Stream
+----------
+
+The stream runs through the paths of the lane on its own path counter, from
+proc_start to the last word of the last path, independently of the path
+that the fill and the transform work on. Its parts follow section 6, in turn
+for each path, as listed below.
+
+=========  ====================================================================
+Part       Source and next part
+=========  ====================================================================
+WEIGHTS    one bank read per granted decision while the FIFO has room for one
+           more word; SEARCH after the 72nd return
+SEARCH     one search word per cycle while the search is ready and the FIFO
+           has room; the fifth push clears ready, starts the phase step and
+           moves to PHASES
+PHASES     the phase step's words; after the 144th push, WEIGHTS of the next
+           path, or DONE after the last path
+DONE       finished once the FIFO and the output register are empty
+=========  ====================================================================
+
+The phase step reads channel k of the stream's path from the bank in a
+decision cycle in which the FIFO has room for two more words, and never in
+the decision cycle after its last read, because the CORDIC takes a word
+every fourth cycle. The phase is pushed into the FIFO 23 cycles after the
+decision, and the channel's weight in the next cycle. A word without
+presence has phase 0, as in section 5. The credit counts each word from its
+read decision or push until it leaves the FIFO, so no source overfills the
+FIFO however the engine takes the words.
+
+The FIFO holds 12 words with fewer lanes. The phase words of a channel are
+offered 25 cycles after its read decision at the earliest, and the engine's
+phase loop takes two words of a lane every 6 cycles. With 10 entries the
+credit just covers that loop, and 12 keep it fed with a phase return up to
+10 cycles later than planned. With 8 entries the result would come about 30
+cycles later, and with 6 entries about 180, by the engine model.
+
+8.7 RTL Changes
+---------------
+
+The changes below apply with LANES of 2 and 1. Every one of them is left out
+at elaboration with LANES = 4 (OVERLAP = LANES < 4 in pde_lane, passed to the
+units), so the LANES = 4 design is the frozen one, and its synthesized
+netlist must be equivalent to the frozen netlist.
+
+==================  ===========================================================
+Module              Change
+==================  ===========================================================
+pde_lane            read_path becomes a register, loaded at each granted
+                    decision with the owner's path, and reset to INDEX
+pde_lane            read priority fill, phase step, stream
+pde_lane            release_q is set by the search's release and cleared at
+                    path_start
+pde_lane            next_path_q is set in a cycle with release_q and beat_q
+                    high while paths are left, and busy_q falls when the
+                    stream has finished its last path
+pde_lane            the role bit path_q[0] goes to the fill and the transform,
+                    and to the search
+pde_lane            tap_valid_q is set by a pass-7 write to A or B, and
+                    tap_value comes from the input register of that SRAM
+pde_lane            the phase step is started by the stream and feeds it
+pde_lane            stream DEPTH is 12
+pde_lane            an assertion checks that at most one of the fill, the
+                    transform and the search requests each SRAM in a cycle
+pde_lane_fill       a swap input sends the scratch requests to A and takes
+                    their read data from A (a_read_data input added)
+pde_lane_fill       no zero writes
+pde_fft             a swap input, registered at start, sets from_a_q at start,
+                    and each pass end sets from_a_q to !pass_q[0] ^ swap
+pde_fft             a zero flag of three stages for pass-1 reads of bins 72 to
+                    127 and 200 to 255 forces source_data to zero
+pde_search          a swap input, registered at the search start, sends the
+                    scan to an A port (a_enable, a_address, a_read_data)
+pde_search          start_pending_q holds a start while ready is high
+pde_search          a taken input clears ready, and path_start no longer does
+pde_search          weight_ok_q is registered at the search start
+pde_search          a release output pulses at count 99
+pde_lane_phase      it is started by the stream
+pde_lane_phase      a request needs the stream's room, a decision cycle that the
+                    fill leaves free and no request at the decision before
+pde_lane_phase      the CORDIC result (24-bit phase, 3-bit weight) goes to the
+                    stream instead of SRAM A
+pde_lane_stream     only proc_start starts it
+pde_lane_stream     a stream path counter of 2 bits is an output for read_path
+pde_lane_stream     the credit adds 2 for each phase read, and a room output is
+                    high while the credit is below DEPTH - 1
+pde_lane_stream     PHASES pushes the phase step's words and counts 144, then
+                    moves to WEIGHTS of the next path, or to DONE
+pde_lane_stream     a search_taken pulse marks the fifth search push
+pde_tone_bank       read_slot is held high with LANES = 1
+pde_pkg             gap_cycles of LANES 2 and 1 lie about 10 cycles after the
+                    RTL's every-lane-idle edge
+block testbench     latency and gap references of LANES 2 and 1
+lane unit test      the dumps of the pass-0 and pass-6 outputs and of m[n] read
+                    the SRAM of the path's role, and the pass-0 dump covers
+                    addresses 0 to 71 and 128 to 199
+==================  ===========================================================
+
+The engine, its unit latency of 5, its issue rules and the microcode images
+are unchanged.
+
+8.8 Hazards
+-----------
+
+The hazards below were worked through for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Hazard
+     - Case
+     - Cover
+   * - one SRAM, two paths
+     - The fill of path j + 1 meets pass 7 or the search of path j.
+     - The roles alternate (section 8.2), and P is at least Q + 102. An
+       assertion in pde_lane checks every cycle.
+   * - unwritten SRAM words
+     - Pass 1 reads bins 72 to 127 and 200 to 255, which the fill no longer
+       writes.
+     - Pass 1 takes them as zero (section 8.4).
+   * - bank read port
+     - The fill of path j + 1 asks while the stream still reads path j, with
+       the engine held.
+     - The fill has priority at its fixed counts, and the other owners wait,
+       at times that do not depend on the data.
+   * - slot parity
+     - One lane alternates the parity of its paths from request to request.
+     - read_slot is held high with one lane. With two lanes the parity of a
+       lane is fixed.
+   * - stream order
+     - A weight read of path j + 1 returns ahead of the last phase of path j.
+     - A part starts only after the last push of the part before, and the
+       CORDIC pushes at least 4 cycles apart.
+   * - FIFO overflow
+     - The engine stops taking words.
+     - The credit counts every word from its decision to its pop, and each
+       source checks room for its 1 or 2 words.
+   * - search words
+     - The scan of path j + 1 would start before the words of path j are
+       pushed.
+     - The search start waits while ready is high (section 8.3).
+   * - gate and threshold
+     - The fill of path j + 1 clears weight_sum, and its path_start clears
+       the peak and the total.
+     - weight_ok is taken at the search start, and the clear comes after
+       counts 1 to 9.
+   * - decision grid
+     - A path start that realigned beat_q would cut a read window.
+     - Later paths start only in a cycle with beat_q low, so beat_q runs on
+       unchanged.
+   * - fixed cycle count
+     - A wait follows the data.
+     - Every condition is a fixed count or the progress of the stream. The
+       engine model's test compares the issue cycles of random streams for
+       each LANES value.
+   * - admission gap
+     - The lanes are idle earlier, and a bank is read until the last phase of
+       the last path.
+     - GAP follows the new every-lane-idle edge by about 10 cycles, and no
+       bank read comes later than that edge.
+   * - reset
+     - Reset comes with two paths in work, or with a bank read or a CORDIC
+       word in flight.
+     - Every new control register is reset (read_path, release_q, the pending
+       start, ready, the stream path, part and credit, the FIFO pointers and
+       the phase step's state). Returns in flight are dropped with
+       window_pipe_q and the CORDIC's valid flags.
+   * - four lanes
+     - The frozen design would change.
+     - Every change is under generate on OVERLAP, and the LANES = 4 netlist
+       is checked equivalent to the frozen one.
