@@ -13,8 +13,8 @@ module tb_arith_unit;
     logic [3:0][23:0] file_operand;
     logic [3:0][2:0]  bypass_select;
     logic [2:0][23:0] bypass_result;
-    logic             next_valid;
-    logic [4:0]       next_dst;
+    logic             early_valid;
+    logic [4:0]       early_dst;
     logic             result_valid;
     logic [4:0]       result_dst;
     logic [31:0]      result;
@@ -29,8 +29,8 @@ module tb_arith_unit;
         .file_operand  (file_operand),
         .bypass_select (bypass_select),
         .bypass_result (bypass_result),
-        .next_valid    (next_valid),
-        .next_dst      (next_dst),
+        .early_valid   (early_valid),
+        .early_dst     (early_dst),
         .result_valid  (result_valid),
         .result_dst    (result_dst),
         .result        (result)
