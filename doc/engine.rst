@@ -45,6 +45,28 @@ a unit operation is available by bypass to a microword that issues in cycle
 t + L and is in the register file from cycle t + L + 1. The unit latency L is
 5.
 
+The registers of a unit stand as listed below, with the edges counted from
+the start of the issue cycle t.
+
+=======  =====  ==============================================================
+Stage    Edge   Work ahead of the register
+=======  =====  ==============================================================
+capture  t + 1  operands from the register file or the bypass, shift,
+                destination
+1        t + 2  B + D, its radix-4 Booth digits, and the twelve partial-product
+                rows selected from A
+2        t + 3  carry-save reduction of the rows and the bias row to two words
+3        t + 4  carry-propagate sum and rounded shift
+4        t + 5  C and the rounding bit added, saturation; the result register
+=======  =====  ==============================================================
+
+The partial products are selected in stage 1 rather than 2. Each digit
+drives 26 row bits and each bit of A drives 24, and that fan-out together
+with the reduction tree missed the clock by 1.96 ns at sign-off on the
+larger core of run 023a, while stage 1 had room. The destination of an
+operation leaves stage 2 one cycle ahead of its result, which the scoreboard
+uses (section 5).
+
 4 Microword
 ===========
 
@@ -111,6 +133,17 @@ constant can still meet a unit result on one register in one cycle, because
 the pending bit clears in the cycle in which the result lands. The load or
 constant then wins, being the younger write, so the register file always
 holds the value of program order.
+
+The scoreboard works one cycle ahead of the results. Each unit hands the
+sequencer the valid bit and destination of the operation in its stage 2. The
+sequencer registers them as a local copy of the unit's stage 3 and as a
+one-hot mask over registers 1 to 31. In the next cycle, in which stage 4
+forms that result, the masks clear the pending bits and the copies steer the
+bypass compares, so neither starts from a wire out of the units. The hazard
+of a microword is formed as the AND of the pending bits with the word's
+register mask, the one-hot set over registers 1 to 31 of every source and
+destination that its enabled fields name, followed by one OR. The stalls and
+issue cycles are those of the rules above.
 
 6 Microword Packing
 ===================

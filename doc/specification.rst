@@ -485,3 +485,21 @@ placed area, as in the table, would meet 62% as placed. Built at 2,539.68 x
 1,580.04 um in run 023, it lengthened the engine's scoreboard and operand
 paths, and no run on it met setup. The outline of the current layout
 therefore stands, and the utilization target is open.
+
+10.1 Changes after Freeze
+-------------------------
+
+The changes below were made to the frozen RTL for timing alone, each because
+a report of run 023 showed the path class that it shortens. None changes a
+result, a cycle count or an issue rule, so the model, the microcode and the
+bench vectors stand as they were.
+
+==========================  ==================================================  ==========================================
+Change                      Report line that called for it                      Effect
+==========================  ==================================================  ==========================================
+Partial products in stage   ``digit_two[10]`` to ``half_sum[33]``, -1.959 ns    stage 2 holds the carry-save tree alone;
+1 of the arithmetic unit    at sign-off on the layout of run 023a               +264 registers in each unit
+Result masks in the         ``quotient_dst[3]`` to ``hazard``, -0.99 ns on      the hazard is a mask AND and one OR, and
+sequencer                   the routed layout of run 023g (27 cells deep)       the bypass compares read local copies;
+                                                                                +111 registers
+==========================  ==================================================  ==========================================
