@@ -10,7 +10,9 @@ Design Review
 ==========
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, and a second time later on the same basis. Each
+requirements and the plan, and a second time later on the same basis. The
+changes after freeze (specification, section 10.1) were reviewed the same
+way before their RTL was committed, findings 14 to 16. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -131,3 +133,30 @@ it. The tests are described in the verification chapter.
      - After the gap, tone_ready stays low until at most one procedure holds a
        place in the result path, so the queue always has room.
      - stalls run with result_ready held low over several procedures
+   * - 14
+     - The retiming of the engine for the larger core (Arithmetic Engine,
+       sections 3 and 5) first formed each bypass select as a lookup in a
+       31-bit result mask. Each issue decoder then grew from 18,136 to
+       25,182 um2, and with the new registers the engine gained about 4% of
+       the cell area, which the outline has to carry.
+     - medium
+     - The masks only clear the pending bits. The bypass compares read local
+       copies of each unit's stage-3 valid bit and destination, 18 registers,
+       with the 5-bit compares as before.
+     - synthesis area report; final floorplan check (utilization as placed)
+   * - 15
+     - The engine chapter stated that the old stage 2 did not fit the clock
+       on the full-size layout without naming a run, although the current
+       layout meets it and only the larger core of run 023a missed it.
+     - low
+     - The chapter names run 023a and its figure.
+     - run record of the first layout with the retimed engine
+   * - 16
+     - A result mask that includes register 0 bypasses a unit result written
+       to register 0 into any operand that names register 0 five cycles
+       later, which must read zero.
+     - low
+     - The masks and the hazard mask cover registers 1 to 31, as section 5
+       of the engine chapter states; register 0's lookup is tied to zero.
+     - engine unit test with random programs (fails 43 of 120 runs on the
+       variant with register 0 in the mask)
