@@ -447,12 +447,16 @@ Slot  Value
 
 The generator builds one image for each LANES value, and the ROM module
 selects it by the parameter. With four lanes every weight is taken first, so
-that both pairs are prepared before the search words arrive. With two lanes
-each pair's weights, setup, search words and loop follow in turn, because the
-lane sends path 2 after path 0, and the distances of the first pair are formed
-while the lanes transform the next paths. With one lane each path is a group
-of its own. Every path goes through the same operations for each LANES
-value, so the packet is the same for every LANES value.
+that both pairs are prepared before the search words arrive. With fewer
+lanes a lane sends its paths in turn, each with its weights, search words and
+phases, and transforms the next path while the engine works on the one before
+(Path Lanes chapter, section 8). With two lanes each pair's weights, setup,
+search words, loop and distances follow in turn, because the lane sends path
+2 after path 0. With one lane each path is a group of its own. The weights of
+a group arrive right behind the phases of the group before, and their sums
+and the division setup end long before the group's search words, so the
+engine keeps pace with the lanes. Every path goes through the same operations
+for each LANES value, so the packet is the same for every LANES value.
 
 The images hold 387 words (LANES = 4), 403 (2) and 624 (1).
 
@@ -520,42 +524,49 @@ and the final rounding adds 0.5 unit.
 The program has no data-dependent branch, and its loops have fixed counts,
 so its issue cycles depend only on the times at which the lanes offer their
 words. The engine model takes those times from the lane chapter's schedule
-(weights from 153 after proc_start, search words from 2,410, phase k at
-2,141 + 8 k with four lanes and 2,141 + 4 k with fewer, an eight-word
-FIFO) and counts from the end record. The table below gives the figures with
-ENGINE_START at 1,000.
+and counts from the end record. With four lanes the weights come from 153
+after proc_start, the search words from 2,410 and phase k at 2,141 + 8 k,
+behind an eight-word FIFO. With fewer lanes the model follows the overlapped
+sequencing of the lane chapter (section 8) word by word: path j of a lane
+starts 2,242 cycles after path j - 1, each source holds while the 12-word
+FIFO lacks room, and the phases are read through the CORDIC, at most one
+channel every four cycles, once the search words are in. The table below
+gives the figures with ENGINE_START at 1,000.
 
 =====================================  ==========  ==========  ==========
 Figure                                 LANES = 4   LANES = 2   LANES = 1
 =====================================  ==========  ==========  ==========
 ENGINE_START                           1,000       1,000       1,000
-Latest ENGINE_START, same result       1,561       1,764       1,772
-Search words ready, last path          2,417       5,419       11,382
-Last lane word taken                   3,619       6,004       11,951
-Slot 3 emitted                         3,881       6,243       12,183
-Program end                            3,882       6,244       12,184
-Result on result_data                  3,883       6,245       12,185
+Latest ENGINE_START, same result       1,561       2,650       4,004
+Search words ready, last path          2,417       4,659       9,143
+Last lane word taken                   3,619       5,245       9,712
+Slot 3 emitted                         3,881       5,484       9,944
+Program end                            3,882       5,485       9,945
+Result on result_data                  3,883       5,486       9,946
 Latency limit                          4,500       6,700       11,100
-Program length, start to end           2,882       5,244       11,184
-GAP at least                           3,618       6,003       11,950
+Program length, start to end           2,882       4,485       8,945
+GAP at least                           3,618       5,244       9,711
 =====================================  ==========  ==========  ==========
 
 ENGINE_START must not be later than the figure in the second row, and the
 program must end before the next engine_start, so ENGINE_START must also be
 at least the program end less GAP (264, 241 and 234 with the GAP values of
 the last row). With four lanes, the weight sums and the division setup of
-both pairs, 846 cycles, must end before the search words. With fewer lanes,
-a lane starts its next path only when the engine has taken the last word of
-the path before.
+both pairs, 846 cycles, must end before the search words. With fewer lanes
+the engine takes the search words and phases of a path while the lane
+transforms the next one, and the sums and setup of that next path end before
+its search words come.
 
 The second pair's loop takes the phase words of lanes 2 and 3 until edge
 3,619 with four lanes, so those lanes are not idle before then, and GAP must
-be at least 3,618. The figures for LANES = 1 miss the latency limit by 1,085
-cycles. Each path's phase words are taken by a loop of 445 cycles after its
-tail, because the offset tracking of one path is a chain of one operation
-per channel and the loop runs at 6 cycles per channel, and the lane does
-not start the next path until they are taken. A loop of one path cannot run
-faster than 5 cycles per channel, which would still miss the limit.
+be at least 3,618. With fewer lanes the last path of a lane starts at edge
+3 + 2,242 (4 / LANES - 1), its last search word is offered 2,414 cycles
+later, and the engine needs 827 (LANES = 2) and 803 (LANES = 1) cycles after
+it for the tail, the phase loop, the distances and the combination. The path
+period of 2,242 cycles lies 42 above the limit's transform share of 2,200,
+because the first pass of a path waits until the search of the path before
+has scanned its SRAM. Both results are within their limits, by 1,214 and
+1,154 cycles.
 
 10 Accuracy
 ===========
