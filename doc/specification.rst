@@ -503,3 +503,23 @@ Result masks in the         ``quotient_dst[3]`` to ``hazard``, -0.99 ns on      
 sequencer                   the routed layout of run 023g (27 cells deep)       the bypass compares read local copies;
                                                                                 +111 registers
 ==========================  ==================================================  ==========================================
+
+10.2 Lane Sequencing after Freeze
+---------------------------------
+
+This change alters cycle counts, and only with two lanes or one. The frozen
+RTL built with LANES = 1 returns its result 12,175 cycles after the end
+record, against the limit of 11,100 (lanes1_result_latency in the sign-off
+pending list), because a lane starts its next path only once the engine has
+taken the last phase word of the path before. With the change a lane
+transforms its next path while the engine takes the search words and phases of
+the path before. The Path Lanes chapter (section 8) gives the sequencing, the
+RTL changes by module and the hazards, and the Arithmetic Engine chapter
+(section 9) the figures of the engine model, 9,946 cycles with one lane and
+5,486 with two.
+
+With LANES = 4 every part of the change is left out at elaboration, so the
+frozen netlist, the microcode images, the cycle counts and the results stand,
+and no ECO of the layout follows. The LANES = 2 and 1 columns of section 6
+and the read_slot rule of section 9.3 describe the frozen RTL until the
+changed RTL is built and measured.
