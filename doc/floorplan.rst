@@ -61,8 +61,9 @@ miss stands in signoff/pending.
 3 SRAM Placement
 ================
 
-Six SRAMs of 416.64 um with five channels need a core of at least 2,540 um.
-The first synthesis gives 2,427 um, so the bank SRAMs stand at the west edge
+Six SRAMs of 416.64 um with five channels of 28.8 um, as wide as those of
+the lane rows, need a core of at least 2,644 um. The cores of this design are
+narrower, so the bank SRAMs stand at the west edge
 and the rows hold the lane SRAMs only. The rows are packed to the east, so
 the west end of the core stays free for the ingress and the engine.
 
@@ -85,7 +86,7 @@ across a channel of 99.84 um that holds their read registers, R90 with its
 pins east and R270 with its pins west. The ingress lies between the two
 corners at the west edge.
 
-Where the core is 2,540 um or wider, the bank SRAMs take the first two places
+Where the core is 2,644 um or wider, the bank SRAMs take the first two places
 of each row (paths 0 and 1 north, paths 2 and 3 south), and the six SRAMs of
 a row spread over the full core width with even channels.
 

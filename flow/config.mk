@@ -52,19 +52,24 @@ export SYNTH_KEEP = pde_reset pde_ingress pde_phasor pde_forward pde_tone_bank \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export UTILIZATION    = 0.62
-# The core is sized for 62% of the cells as placed, estimated as their
-# synthesized area at scan size times this growth. At 1.0 the core is sized
-# from the synthesized area alone.
-export PLACED_GROWTH  = 1.0
+# The core is sized for 63% of the cells as placed, estimated as their
+# synthesized area at scan size times this growth, which run 027 measured
+# (placement, the clock tree, hold cells and repair). The die goal of at most
+# 4.24 mm2 holds the retimed engine's larger area to 62.3% or more.
+export UTILIZATION    = 0.63
+export PLACED_GROWTH  = 1.13
 export ASPECT         = 1.6
 export CORE_MARGIN    = 10.08
 export MACRO_HALO     = 6.0
-export ROW_MIN_WIDTH  = 2540
+export ROW_MIN_WIDTH  = 2644
 export REGION_DENSITY = 0.66
 # The register file's bit columns; the engine takes what the lanes and the
 # register file leave.
 export REGFILE_DENSITY = 0.45
+# The engine is one block over the band between the SRAM rows, at the
+# density of the compact layout of run 016, and the lanes share what it
+# leaves. At zero it takes whatever the lanes leave.
+export ENGINE_DENSITY = 0.56
 export PIN_PITCH      = 5.04
 
 # ----------------------------------------------------------------------------

@@ -274,7 +274,7 @@ def regfile_bands(cells):
 # Regions
 # ----------------------------------------------------------------------------
 def regions(areas, units, core, places, macro_width, macro_height, halo, density,
-            regfile_density, lanes, west_banks):
+            regfile_density, engine_density, lanes, west_banks):
     band = (core[1] + macro_height + halo + WRAPPER_STRIP, core[3] - macro_height - halo - WRAPPER_STRIP)
     east = core[2]
     middle = (band[0] + band[1]) / 2
@@ -311,16 +311,31 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
         own = [p for p in places if p["name"].startswith(f"g_lane[{lane}].")]
         row_of[lane] = own[0]["row"]
         rows.setdefault(row_of[lane], []).append((min(p["x"] for p in own), lane))
+    bands = sorted(name for name in areas if name.startswith("regfile_band"))
+    columns = bands[:len(bands) // 2] + ["regfile"] + bands[len(bands) // 2:]
+    regfile_area = sum(areas[name] for name in columns) / regfile_density
     spans = {}
-    for row, members in rows.items():
-        right = east - egress_width
-        for _, lane in sorted(members, reverse=True):
-            width = areas[f"lane{lane}"] / density / half
-            spans[lane] = [right - width, right]
-            right -= width
-    engine_right = min(span[0] for span in spans.values()) if spans else east - egress_width
-    for row, members in rows.items():
-        spans[min(members)[1]][0] = engine_right
+    if engine_density > 0:
+        # The engine is one block over the band's height, sized for its own
+        # density, and the lanes share the rest of the row evenly.
+        engine_x = max(core[0] + areas["ingress"] / density / (gap[1] - gap[0]), bank_east)
+        engine_right = engine_x + (areas["engine"] / engine_density + regfile_area) / (band[1] - band[0])
+        for row, members in rows.items():
+            right = east - egress_width
+            width = (right - engine_right) / len(members)
+            for _, lane in sorted(members, reverse=True):
+                spans[lane] = [right - width, right]
+                right -= width
+    else:
+        for row, members in rows.items():
+            right = east - egress_width
+            for _, lane in sorted(members, reverse=True):
+                width = areas[f"lane{lane}"] / density / half
+                spans[lane] = [right - width, right]
+                right -= width
+        engine_right = min(span[0] for span in spans.values()) if spans else east - egress_width
+        for row, members in rows.items():
+            spans[min(members)[1]][0] = engine_right
     for lane, (x1, x2) in spans.items():
         if row_of[lane] == "north":
             derived[f"lane{lane}"] = [box(x1, band[1] - half, x2, band[1])]
@@ -333,19 +348,19 @@ def regions(areas, units, core, places, macro_width, macro_height, halo, density
     engine_x = max(ingress_x, bank_east)
     if engine_right <= engine_x:
         sys.exit("floorplan: the lanes leave the engine no room")
-    derived["engine"] = [box(engine_x, core[1], min(lane_x, engine_right), core[3])]
-    if engine_right > lane_x:
-        derived["engine"].append(box(lane_x, band[0], engine_right, band[1]))
-    if west_banks and ingress_x > bank_east:
+    if engine_density > 0:
+        derived["engine"] = [box(engine_x, band[0], engine_right, band[1])]
+    else:
+        derived["engine"] = [box(engine_x, core[1], min(lane_x, engine_right), core[3])]
+        if engine_right > lane_x:
+            derived["engine"].append(box(lane_x, band[0], engine_right, band[1]))
+    if west_banks and ingress_x > bank_east and engine_density <= 0:
         derived["engine"] += [box(bank_east, core[1], ingress_x, gap[0]),
                               box(bank_east, gap[1], ingress_x, core[3])]
 
     # Register file: a box in the middle of the engine. Its register groups
     # stand in bands above and below a middle band, which holds the cells
     # that join groups (the tops of the read trees, write decode).
-    bands = sorted(name for name in areas if name.startswith("regfile_band"))
-    columns = bands[:len(bands) // 2] + ["regfile"] + bands[len(bands) // 2:]
-    regfile_area = sum(areas[name] for name in columns) / regfile_density
     span = engine_right - engine_x
     regfile_width = min(span * REGFILE_SHARE, math.sqrt(regfile_area))
     regfile_height = regfile_area / regfile_width
@@ -445,7 +460,8 @@ def main():
     growth = float(settings["placed_growth"])
     region_list = regions(areas, units, core, places, width, height, halo,
                           float(settings["region_density"]) / growth,
-                          float(settings["regfile_density"]), lanes, west_banks)
+                          float(settings["regfile_density"]), float(settings.get("engine_density", 0)),
+                          lanes, west_banks)
 
     crowded = [r for r in region_list if r["boxes"] and r["density"] > MAX_REGION_DENSITY]
     if crowded:

@@ -114,7 +114,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set settings {}
-foreach key {lanes utilization placed_growth aspect core_margin macro_halo row_min_width region_density regfile_density pin_pitch scan_chains} {
+foreach key {lanes utilization placed_growth aspect core_margin macro_halo row_min_width region_density regfile_density engine_density pin_pitch scan_chains} {
     lappend settings [format {"%s": "%s"} $key $::env([string toupper $key])]
 }
 set file [open $build/floorplan_input.json w]
