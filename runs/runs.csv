@@ -45,3 +45,6 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023j,same as g; repair on routes closes every end within reach,detailed route,-1.375,-361.00,0.061,,0,
 023a-s,final layout of run 023a,signoff whole: FAIL (slack only),-1.959,-517.2,0.054,,0,1898242
 024b,clean make signoff at commit 929c45a (109918 cells),signoff whole: PASS; own floorplan check fails on utilization,0.120,0.00,0.058,,0,1908212
+027a,frozen RTL (109930 cells); engine one block at 0.56 on a core for 62% as placed,detailed route,0.107,0.00,0.058,"17569 tracks",0,2518304
+027,retimed engine (111565 cells); engine block; core planned at 63% as placed,detailed route,0.082,0.00,0.069,"21349 tracks",0,2572476
+027-s,final layout of run 027,signoff slack and electrical: PASS,0.130,0.00,0.042,,,
