@@ -24,39 +24,40 @@ the current synthesis of the full RTL at LANES = 4 and change with the netlist.
 2 Outline
 =========
 
-The core is sized so that the cells at their scan size and the SRAMs fill
-62% of it. Each flop is counted at the area of its scan twin, because the
-swap follows the floorplan. The die is 1.6 times as wide as it is high, with
-a margin of 10.08 um (x) and 11.34 um (y) around the core. The sizing is
-given in the table below.
+The core is sized so that the cells as placed and the SRAMs fill 63% of it.
+The cells as placed are estimated as the synthesized area, with each flop at
+the size of its scan twin (the swap follows the floorplan), times a growth of
+1.13 for placement, the clock tree, hold cells and repair, which the first
+layout on this outline measured (run 027a). The specification asks for 62%,
+and its die goal of 3.98 to 4.24 mm2 holds the as-placed utilization to 60%
+to 64% for the area of the RTL frozen first. The retimed engine (the
+specification, section 10.1) added 2.2% of area, so a core at 62% would give
+a die of 4.245 mm2, and the plan takes 63%. The die is 1.6 times as wide as it
+is high, with a margin of 10.08 um (x) and 11.34 um (y) around the core. The
+sizing is given in the table below.
 
 =========================================  ==============
 Figure                                     Value
 =========================================  ==============
-Synthesized cells                          109,930
-Registers                                  12,401
-Standard-cell area, as synthesized         1.518 mm2
-Added by the scan twins                    0.181 mm2
+Synthesized cells                          111,565
+Registers                                  13,304
+Standard-cell area, as synthesized         1.565 mm2
+Added by the scan twins                    0.194 mm2
+Growth to the layout                       1.13
 SRAM area (12 x 416.64 x 118.78 um)        0.594 mm2
-Cells and SRAMs                            2.292 mm2
-Core at 62%                                3.697 mm2
-Core                                       2,439.36 x 1,515.78 um
-Die                                        2,459.52 x 1,538.46 um
-Die ratio                                  1.599
+Cells as placed and SRAMs, estimated       2.581 mm2
+Core at 63%                                4.097 mm2
+Core                                       2,568.48 x 1,595.16 um
+Die                                        2,588.64 x 1,617.84 um
+Die area                                   4.188 mm2
+Die ratio                                  1.600
 =========================================  ==============
 
-The synthesized netlist still holds about 6,450 buffers of its fan-out
-trees, which placement removes and builds again. Placement, the clock tree,
-hold cells and repair then add 11.5% to the cell area, so the final layout
-fills 67.7% of this core (run 022), against the specification's 62%.
-
-The flow can size the core for the area as placed instead, as the
-synthesized area at scan size times a growth factor (``PLACED_GROWTH``), and
-size the regions other than the register file by the same factor. At 1.115
-this gives a core of 2,539.68 x 1,580.04 um. On that core the engine's
-scoreboard and operand paths grew longer, and none of ten runs met setup
-(run 023), so the flow keeps a factor of 1.0 and the outline above. The
-miss stands in signoff/pending.
+The final layout of run 027 fills 62.8% of this core as placed. The regions
+other than the register file are sized for the area as placed by the same
+growth. The register file is flops and multiplexers, which repair hardly
+grows, and its size sets the longest write and read wires, so it keeps its
+own density.
 
 3 SRAM Placement
 ================
@@ -103,7 +104,7 @@ region in which they are placed. A region's size is the unit's cell area at
 its scan size over its density, and cells are assigned by the path that
 synthesis keeps in their names (each unit keeps its module border). The
 rows, their keep-outs and the wrapper strips leave a central band from
-y = 160.1 um to y = 1,378.3 um. The regions are derived in this order:
+y = 160.1 um to y = 1,457.7 um. The regions are derived in this order:
 
 1. Each SRAM wrapper (its read register and read flag) gets a strip of 24 um
    directly in front of its macro's pins. The SRAM's clock-to-output takes
@@ -116,26 +117,30 @@ y = 160.1 um to y = 1,378.3 um. The regions are derived in this order:
 4. Each lane takes the half of the band on its own SRAM row, from the band's
    edge to a channel of 30 um on the centre line, which the forward stages
    use. Lanes 1 and 3 stand at the east end, next to the egress, and lanes 0
-   and 2 west of them. Both rows end on one line, the engine's east edge.
-5. The engine takes the rest of the centre: the core's full height west of
-   the SRAM rows, the band up to the lanes, and the room beside the ingress
-   east of the bank SRAMs.
+   and 2 west of them.
+5. The engine is one block over the band, from the ingress to the lanes,
+   sized for its cells at 0.56, the density at which the compact layout of
+   run 016 met timing, with the register file box inside it. The lanes
+   share the rest of each row evenly. The corners west of the lane SRAMs,
+   above and below the block, hold no engine cells, because an engine that
+   spread into them pushed the sequencer apart and missed setup (run 023g).
 6. The register file stands in the middle of the engine, 95% of its width at
    most, in register-group bands (section 4.1).
 
-The regions of the current synthesis (109,930 cells) are listed below.
+The regions of the current synthesis (111,565 cells) are listed below.
 
 ============  ==============================  ===========  ================  ========
 Region        Members                         Cell area    Box               Density
 ============  ==============================  ===========  ================  ========
-ingress       u_reset, u_ingress, u_phasor,   0.195 mm2    440.9 x 670.5 um  0.66
+ingress       u_reset, u_ingress, u_phasor,   0.194 mm2    443.2 x 749.9 um  0.58
               u_tone_bank
-engine        u_engine but the register file  0.346 mm2    4 boxes           0.56
-regfile       u_engine.u_regfile, read and    0.225 mm2    707.7 x 707.7 um  0.45
+engine        u_engine but the register file  0.409 mm2    944.3 x 1297.6    0.56
+                                                           um
+regfile       u_engine.u_regfile, read and    0.222 mm2    703.5 x 703.5 um  0.45
               egress selects
-lane0 to 3    g_lane[l].u_lane                0.220 mm2    562 x 594 um      0.66
+lane0 to 3    g_lane[l].u_lane                0.221 mm2    547.6 x 633.8 um  0.64
                                               each         each
-egress        u_egress, last forward stage    0.017 mm2    80.9 x 323.6 um   0.66
+egress        u_egress, last forward stage    0.017 mm2    85.7 x 342.7 um   0.58
 SRAM          each SRAM wrapper               0.002 mm2    416.6 x 24.0 um   0.20
 wrappers
 ============  ==============================  ===========  ================  ========
