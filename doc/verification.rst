@@ -25,6 +25,9 @@ place at the next rising edge, and every latency is counted in rising edges.
 Each run starts with rst_n held low for 16 cycles, the specification's
 minimum, and every later reset has the same length. scan_en and scan_in are
 held at 0, and scan_out is not checked, because scan insertion changes it.
+The design's own assertions are switched off for the first two edges of a
+run, because the reset tree's registers may still hold their start values
+there and the assertions would judge a state that no reset has reached.
 
 2 Vectors
 =========
@@ -51,9 +54,10 @@ of the specification (section 4), and that the counts of the three files agree.
 3 Checks in Every Run
 =====================
 
-The checks below apply in every run. The reset window of a reset whose first
-low sample is at edge r lasts from r + 4 until the first edge at which rst_n is
-high again, because rst_n passes through registers before it acts.
+The checks below apply in every run. The reset windows follow the two levels
+of the reset tree (specification, section 9.7). For a reset whose first low
+sample of rst_n is at edge r and whose first high sample is at edge s, the
+port window lasts from r + 1 to s and the unit window from r + 2 to s + 1.
 
 =================================  ==================================================================
 Check                              Rule
@@ -71,8 +75,13 @@ Admission gap                      tone_ready stays low for GAP cycles after eac
                                    low whenever two procedures wait for their packets
 Admission                          tone_ready is high in every other cycle, from 4 cycles after rst_n
                                    rises and from 8 cycles after a packet frees a place
-Reset                              tone_ready, fwd_valid and result_valid are low and not unknown in
-                                   the reset window, and never unknown after it
+Reset at the ports                 tone_ready and result_valid are low in the port window, so no record
+                                   is accepted and result_ready has no effect there
+Reset of the units                 fwd_valid is low in the unit window; a product due by edge r + 1
+                                   must appear, and later ones are lost
+Reset losses                       a procedure whose packet has not moved by edge r + 1 gives no packet
+Unknown outputs                    tone_ready, fwd_valid and result_valid are never unknown from the
+                                   first port window on
 Watchdog                           the run fails when no record, product or packet has moved for
                                    20,000 cycles
 =================================  ==================================================================
@@ -81,10 +90,11 @@ LATENCY and GAP are the values of the specification (section 6) for the LANES
 value that ``+lanes`` gives (4 by default). ``+latency=N`` and ``+gap=N``
 replace them while the schedule is being changed.
 
-No record is presented in the first four cycles of a reset, because the design
-may still accept one there before its reset acts. From the fifth cycle on the
-next record is presented and held, so that it waits in the first cycle after
-the reset ends. It must not be accepted before tone_ready rises.
+From edge r + 2 on the next record is presented and held, so that it waits
+in the first cycle after the reset ends and is accepted at the first edge at
+which tone_ready is high. The design may still accept a record at edges r
+and r + 1, before its port registers are reset, and such a record belongs to
+the procedure that the reset ends.
 
 4 Runs
 ======
@@ -93,41 +103,52 @@ The bench has the runs below. Every run but stalls presents records at the
 full rate (tone_valid high whenever a record is waiting) and holds
 result_ready high.
 
-===========================================  ==========  ============================================================
-Plusargs                                     Case        Content
-===========================================  ==========  ============================================================
-``+test=smoke``                              smoke       two 4-path procedures
-``+test=workload``                           workload    eight 4-path procedures back to back at the full record
-                                                         rate, result_ready always high; prints the figures
-``+test=config``                             config      every configuration field, two writes to one field,
-                                                         records in mid procedure and between procedures, an end
-                                                         record alone
-``+test=gaps``                               gaps        missing and gated channels, a missing tone in the first
-                                                         procedure after reset, channels above 71, a repeated tone
-``+test=fewpaths``                           fewpaths    procedures of one to three paths in a bank that held four,
-                                                         an end record with no tones
-``+test=saturation``                         saturation  saturating and full-scale terms, rounding ties, full-scale
-                                                         single paths with full-quality weights
-``+test=stalls +seed=1``, ``+seed=2``        workload    random idle cycles on tone_valid and random stalls on
-                                                         result_ready; the second packet is held until the third
-                                                         has joined it in the queue and admission has been held off
-``+test=reset``                              reset       resets after a packet has left, in mid procedure and in mid
-                                                         processing, with result_ready high throughout, each followed
-                                                         by a record presented from the first cycle
-``+test=reset +seed=5``                      reset       the same with each reset moved by 0 to 255 cycles and
-                                                         result_ready low from the reset marker to the end of the
-                                                         reset, so that a finished packet waits in the queue when
-                                                         the reset comes
-===========================================  ==========  ============================================================
+===============================================  ==========  ============================================================
+Plusargs                                         Case        Content
+===============================================  ==========  ============================================================
+``+test=smoke``                                  smoke       two 4-path procedures
+``+test=workload``                               workload    eight 4-path procedures back to back at the full record
+                                                             rate, result_ready always high; prints the figures
+``+test=config``                                 config      every configuration field, two writes to one field,
+                                                             records in mid procedure and between procedures, an end
+                                                             record alone
+``+test=gaps``                                   gaps        missing and gated channels, a missing tone in the first
+                                                             procedure after reset, channels above 71, a repeated tone
+``+test=fewpaths``                               fewpaths    procedures of one to three paths in a bank that held four,
+                                                             an end record with no tones
+``+test=saturation``                             saturation  saturating and full-scale terms, rounding ties, full-scale
+                                                             single paths with full-quality weights
+``+test=stalls +seed=1``, ``+seed=2``            workload    random idle cycles on tone_valid and random stalls on
+                                                             result_ready; the second packet is held until the third
+                                                             has joined it in the queue and admission has been held off
+``+test=reset``                                  reset       resets after a packet has left, in mid procedure and in mid
+                                                             processing, with result_ready high throughout, each followed
+                                                             by a record presented from the first cycle
+``+test=reset +seed=5 +verilator+rand+reset+2``  reset       the same from a random start state, with each reset moved
+                                                             by 0 to 255 cycles and result_ready low from the reset
+                                                             marker to the end of the reset, so that a finished packet
+                                                             waits in the queue when the reset comes
+``+test=reset_traffic``                          reset       resets in mid traffic: the reset in mid procedure falls
+                                                             inside the procedure's record stream, a finished packet
+                                                             waits with result_ready low when two of the others come,
+                                                             and result_ready toggles during every reset
+``+test=reset_start +verilator+rand+reset+2``    gaps        the gaps case after the first reset alone, from a random
+                                                             start state of every register and SRAM word
+===============================================  ==========  ============================================================
 
-Runs from a random register and memory state are left to the gate-level
-runs of sign-off, which start each run from random and all-ones states. In
-the RTL the reset tree's registers are still random for the first two edges,
-where the units' assertions would judge an unreset state.
+The runs with ``+verilator+rand+reset+2`` start from the simulator's random
+two-state values in every register, memory word and SRAM word. The gate-level
+runs of sign-off also start every run from random and all-ones states.
 
 The stalls run fails unless it has seen two packets wait in the queue together,
 admission held off by the full queue with a record waiting, and packets moving
 at two consecutive edges. The reset run fails unless its case holds a reset.
+The reset runs fail unless tone_valid and result_ready are high in the first
+cycle after every reset. The reset_traffic run fails unless rst_n has fallen
+right after a record was accepted, a reset has come with forwarded products in
+flight and with a packet waiting, and result_ready has been high during a
+reset. The reset_start run fails if fwd_data or result_data is 0 after the
+first edge, which shows that the start state was not random.
 Any other ``+test=NAME`` runs case NAME at the full record rate.
 ``+case=NAME`` runs a run on another case, ``+lanes=N`` selects the schedule
 and the latency limit of a design built with N lanes, and ``+verbose`` prints
@@ -258,3 +279,57 @@ No.    Change                                   Why no port can see it
 These arguments rest on reading the RTL; no formal proof of equivalence was
 run. A reset, which clears the presence maps and the slots, does not change
 them.
+
+9 Reset Cover
+=============
+
+The block has one clock and one reset, rst_n, so every reset is the whole
+block's, and a reset alone and all resets together are the same case. No
+transfer crosses between clocks, so the case of a reset in each cycle of such
+a transfer does not arise. Every reset of every run holds rst_n low for
+exactly the minimum of 16 cycles. The reset cases are covered by the runs
+below.
+
+==========================================  ===============================================================
+Case                                        Runs
+==========================================  ===============================================================
+Reset in mid procedure, records streaming   reset_traffic: rst_n falls right after a record is accepted,
+at the tone port                            records stay presented through the reset, and none is accepted
+                                            in the port window
+Forwarded products in flight                reset_traffic: the six tones accepted from edge r - 4 on give no
+                                            product, earlier ones appear at t + 6; reset: the reset right
+                                            after the last record of a procedure
+Finished packet waiting, result_ready low   reset_traffic (two resets), reset +seed=5: result_valid falls
+                                            at r + 1 and the packet never appears again
+result_ready high during the reset          reset_traffic (toggling), reset (high throughout): no packet
+                                            moves
+Reset in mid processing                     reset and reset_traffic: 100 cycles after an end record (lanes
+                                            filling) and 2,000 cycles after one (transform and engine)
+Access in the first cycle after the reset   every reset of reset, reset +seed=5, reset_traffic and
+                                            reset_start: a record is waiting and result_ready is high; the
+                                            record is accepted at the first edge with tone_ready high (two
+                                            edges after rst_n is sampled high in each of these runs) and
+                                            processed bit-exact
+Minimum length from a random start state    reset_start (13 procedures of the gaps case bit-exact after the
+                                            first reset), reset +seed=5
+Configuration and sequence after reset      reset: procedures after a reset carry sequence 0 and the reset
+                                            configuration, bit-exact
+Reset of one clock domain alone             one clock: the same as the block's reset
+A reset in each cycle of a transfer         does not arise: no transfer crosses between clocks
+between clocks
+==========================================  ===============================================================
+
+Each reset check was seen to fail on a copy of the RTL with one fault, listed
+below. The bench before these checks passed the first fault.
+
+=========================================================  ===========================================================
+Fault                                                      First failure
+=========================================================  ===========================================================
+tone_ready and result_valid on the unit level of the       reset runs: port output high 1 cycle after rst_n was
+reset tree                                                 sampled low
+forward path without reset                                 reset runs: fwd_valid high 2 cycles after rst_n was
+                                                           sampled low
+admission gap counter loaded with 6 at reset               every run: tone_ready low 5 cycles after rst_n rose
+start state of zeros (no ``+verilator+rand+reset+2``)      reset_start: the run does not start from a random state
+=========================================================  ===========================================================
+
