@@ -254,7 +254,7 @@ The clock gates are handled as follows:
   make up, so that gated and ungated registers see the same number of
   stages.
 * Each SRAM has a leaf buffer of its own and joins two levels up, which
-  clocks it about 0.3 ns ahead of its registers. The SRAM inputs need up to
+  clocks it ahead of its registers (about 0.6 ns at the slow corner). The SRAM inputs need up to
   0.9 ns of hold at the slow corner, and the SRAM read data into its read
   register has the least setup slack of the design, so the advance serves
   both.
@@ -269,14 +269,14 @@ in the run records.
 
 Every flop is swapped for its scan twin after the floorplan, under its own
 name. After the first global placement the flops are sorted by x into eight
-strips of equal count (1,550 or 1,549 flops). Each chain runs north through
+strips of equal count (1,663 flops each in run 028). Each chain runs north through
 the west half of its strip and back south through the east half, in rows of
 20 um of alternating direction, so both ends lie near the south edge. A
 buffer drives each scan_out port from the last flop.
 
 scan_en drives every SCE pin and the rest of its loads through a tree of
-sg13g2_buf_4 with a fanout of 8 at most (1,773 buffers in 4 levels for
-12,400 sinks), built by splitting the sinks at the median of their wider
+sg13g2_buf_4 with a fanout of 8 at most (1,902 buffers in 4 levels for
+13,305 sinks in run 028), built by splitting the sinks at the median of their wider
 extent. The clock gates take scan_en, or a function of it that is high in
 shift, on their test enable.
 
