@@ -48,3 +48,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027a,frozen RTL (109930 cells); engine one block at 0.56 on a core for 62% as placed,detailed route,0.107,0.00,0.058,"17569 tracks",0,2518304
 027,retimed engine (111565 cells); engine block; core planned at 63% as placed,detailed route,0.082,0.00,0.069,"21349 tracks",0,2572476
 027-s,final layout of run 027,signoff slack and electrical: PASS,0.130,0.00,0.042,,,
+028,clean make signoff at commit c251597 (111553 cells),signoff whole: FAIL on a stale pending row alone (goals); own checks pass,0.130,0.00,0.042,,0,2572476
