@@ -120,3 +120,16 @@ export CLOCK_ESTIMATE_LAYER = Metal4
 # Finish
 # ----------------------------------------------------------------------------
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill keeps this far from drawn metal (um). Metal2 and Metal3 need the kit's
+# least clearance to reach 35% density; the other layers keep it farther, to
+# limit the coupling that extraction does not see.
+export FILL_LAYERS        = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+export FILL_CLEARANCE     = Metal1 1.0 Metal2 0.42 Metal3 0.42 Metal4 0.8 Metal5 0.6 TopMetal1 3.0
+export FILL_DATATYPE      = 22
+# The SRAMs' own layers stay free of fill over the macros.
+export FILL_MACRO_KEEPOUT = Metal1 Metal2 Metal3 Metal4
+export FILL_WORKERS       = 4
