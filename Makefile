@@ -67,8 +67,17 @@ $(eval $(call stage,finish,$(BUILD)/eco.odb,))
 # ----------------------------------------------------------------------------
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/finish.odb flow/gds.py
+# The merge writes the layout without fill, and the fill stage writes the GDS
+# that sign-off and the views read.
+$(BUILD)/merged.gds: $(BUILD)/finish.odb flow/gds.py
 	FINAL_DEF=$(BUILD)/finish.def FINAL_GDS=$@ klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+$(BUILD)/fill.stamp: FORCE | $(LOGS)
+	@$(STAMP) $@ flow/fill.py "$(FILL_LAYERS)" "$(FILL_CLEARANCE)" "$(FILL_DATATYPE)" "$(FILL_MACRO_KEEPOUT)"
+
+$(BUILD)/final.gds: $(BUILD)/merged.gds $(BUILD)/fill.stamp
+	UNFILLED_GDS=$< FINAL_GDS=$@ python3 flow/fill.py > $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }
+	@grep "^fill:" $(LOGS)/fill.log
 
 views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds
 
