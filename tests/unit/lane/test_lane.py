@@ -15,6 +15,7 @@ ROOT = HERE.parents[2]
 RTL = ROOT / "rtl"
 sys.path.insert(0, str(ROOT / "model"))
 
+import engine  # noqa: E402
 import lane  # noqa: E402
 from records import bank_word, to_unsigned  # noqa: E402
 
@@ -23,23 +24,24 @@ PDK_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.r
 THREADS = "4"
 CHANNELS = lane.CHANNELS
 
-SOURCES = [
-    RTL / "pde_clock_gate.sv",
-    RTL / "pde_sram.sv",
-    RTL / "pde_twiddle_rom.sv",
-    RTL / "pde_recip_rom.sv",
-    RTL / "pde_cordic.sv",
-    RTL / "pde_lane_fill.sv",
-    RTL / "pde_fft.sv",
-    RTL / "pde_search.sv",
-    RTL / "pde_lane_phase.sv",
-    RTL / "pde_lane_stream.sv",
-    RTL / "pde_lane.sv",
-    ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
-    PDK_SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    PDK_SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-    HERE / "tb_lane.sv",
-]
+def sources(rtl):
+    return [
+        rtl / "pde_clock_gate.sv",
+        rtl / "pde_sram.sv",
+        rtl / "pde_twiddle_rom.sv",
+        rtl / "pde_recip_rom.sv",
+        rtl / "pde_cordic.sv",
+        rtl / "pde_lane_fill.sv",
+        rtl / "pde_fft.sv",
+        rtl / "pde_search.sv",
+        rtl / "pde_lane_phase.sv",
+        rtl / "pde_lane_stream.sv",
+        rtl / "pde_lane.sv",
+        ROOT / "tests" / "models" / "sg13g2_slgcp_1.v",
+        PDK_SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        PDK_SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+        HERE / "tb_lane.sv",
+    ]
 
 
 # ----------------------------------------------------------------------------
@@ -74,13 +76,21 @@ def mask(flags):
     return sum(1 << k for k, flag in enumerate(flags) if flag)
 
 
-def make_cases(seed, count):
+# With fewer lanes path j + 1 starts 2,242 cycles after path j and ends its
+# transform 2,139 cycles after its start; the weights of path 0 are offered
+# from cycle 153.
+PATH_PERIOD = 2242
+TRANSFORM_END = 2139
+
+
+def make_cases(seed, count, lanes):
     rng = random.Random(seed)
     every = (1 << CHANNELS) - 1
     quality = lambda: [rng.randint(0, 3) for _ in range(CHANNELS)]  # noqa: E731
     cases = []
 
-    def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100, reset_at=0, runs=1):
+    def add(name, products, present, gate, factors=(64, 64), min_weight=16, ready=100, reset_at=0, runs=1,
+            hold=(0, 0)):
         # The other three paths are random, so that lanes with several paths
         # see a different path after the named one.
         paths = [Path_(products, quality(), present, gate)]
@@ -99,6 +109,7 @@ def make_cases(seed, count):
             "seed": rng.randint(1, 2 ** 31),
             "reset_at": reset_at,
             "runs": runs,
+            "hold": hold,
         })
 
     add("all valid", random_products(rng), every, 0)
@@ -121,13 +132,31 @@ def make_cases(seed, count):
     add("reset in the stream", random_products(rng), every, 0, reset_at=rng.randint(2100, 2700), ready=15)
     add("two procedures", random_products(rng), every, mask(rng.random() < 0.2 for _ in range(CHANNELS)),
         runs=2, ready=60)
+
+    # The engine holds the stream from the weights of path 0 until after the
+    # transform of the next path, so that the next search start waits for the
+    # search words of path 0; or until the next fill, so that the fill's
+    # fixed decisions meet waiting weight reads.
+    after_next = PATH_PERIOD + TRANSFORM_END + 120
+    add("hold across the next transform", random_products(rng), every, 0, hold=(200, after_next))
+    add("hold into the next fill", random_products(rng), every, 0, hold=(200, PATH_PERIOD + 60))
+    add("reset in the pending wait", random_products(rng), every, 0, hold=(200, after_next),
+        reset_at=after_next - 60)
+    if lanes == 1:
+        add("hold across the last transform", random_products(rng), every, 0,
+            hold=(2 * PATH_PERIOD + 560, 3 * PATH_PERIOD + TRANSFORM_END + 120))
+    add("slow engine 2 %", random_products(rng), every, mask(rng.random() < 0.1 for _ in range(CHANNELS)), ready=2)
+    add("slow engine 5 %", random_products(rng), mask(rng.random() < 0.7 for _ in range(CHANNELS)), 0, ready=5,
+        runs=2)
     while len(cases) < count:
         present = mask(rng.random() < rng.choice((0.3, 0.7, 0.95)) for _ in range(CHANNELS))
         gate = mask(rng.random() < rng.choice((0.0, 0.1, 0.4)) for _ in range(CHANNELS))
+        hold_start = rng.randint(100, PATH_PERIOD * 4 // lanes)
         add(f"random {len(cases)}", random_products(rng, rng.choice((16383, 4000, 300))), present, gate,
             factors=(rng.randint(0, 255), rng.randint(0, 255)), min_weight=rng.randint(0, 300),
             ready=rng.choice((100, 100, 60, 15)), reset_at=rng.choice((0, 0, 0, rng.randint(1, 2800))),
-            runs=rng.choice((1, 1, 2)))
+            runs=rng.choice((1, 1, 2)),
+            hold=rng.choice(((0, 0), (0, 0), (hold_start, hold_start + rng.randint(200, 3000)))))
     return cases[:count]
 
 
@@ -147,6 +176,8 @@ def write_case(case, file_name):
     memory[520] = case["seed"]
     memory[521] = case["reset_at"]
     memory[522] = case["runs"]
+    memory[523] = case["hold"][0]
+    memory[524] = case["hold"][1]
     with open(file_name, "w") as handle:
         handle.write("\n".join(f"{value:08x}" for value in memory) + "\n")
 
@@ -165,13 +196,13 @@ def expected(case, number):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def build(build_dir, lanes, lane_index, simulator):
+def build(build_dir, lanes, lane_index, simulator, rtl):
     top = "tb_lane"
     target = build_dir / f"{simulator}_lanes{lanes}_lane{lane_index}"
     target.mkdir(parents=True, exist_ok=True)
     if simulator == "four-state":
         file_list = target / "files.f"
-        file_list.write_text("".join(f"{source}\n" for source in SOURCES))
+        file_list.write_text("".join(f"{source}\n" for source in sources(rtl)))
         return [str(ROOT / "tools" / "simulate.sh"), str(target), str(file_list), top, "1",
                 "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}"]
     command = [
@@ -179,41 +210,50 @@ def build(build_dir, lanes, lane_index, simulator):
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-DFUNCTIONAL", f"-GLANES={lanes}", f"-GINDEX={lane_index}",
         "--top-module", top, "--Mdir", str(target), "-o", top,
-    ] + [str(source) for source in SOURCES]
+    ] + [str(source) for source in sources(rtl)]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return [str(target / top)]
+
+
+class SimulationError(Exception):
+    pass
 
 
 def run(simulation, case, work):
     case_file = work / "case.hex"
     result_file = work / "result.txt"
     write_case(case, case_file)
-    subprocess.run(simulation + [f"+case={case_file}", f"+result={result_file}"], check=True,
-                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-    paths = []
-    parsed = None
+    finished = subprocess.run(simulation + [f"+case={case_file}", f"+result={result_file}"],
+                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if finished.returncode != 0:
+        lines = [line for line in finished.stdout.splitlines() if "%Error" in line or "Assertion" in line]
+        raise SimulationError(lines[0] if lines else f"simulation exited {finished.returncode}")
+    paths = {}
     stream = []
     events = {}
+
+    def path(number):
+        return paths.setdefault(int(number), {"grid": {}, "first": {}, "seventh": {}, "final": {}, "event": {}})
+
     for line in result_file.read_text().splitlines():
         fields = line.split()
         kind = fields[0]
         if kind == "restart":
-            paths = []
+            paths = {}
             stream = []
         elif kind == "path":
-            parsed = {"grid": {}, "first": {}, "seventh": {}, "final": {}, "event": {}}
-            paths.append(parsed)
+            path(fields[1])
         elif kind == "stream":
             stream.append((int(fields[2], 16), int(fields[3])))
-        elif kind == "event" and fields[1] in ("idle", "bank_errors"):
-            events[fields[1]] = [int(value) for value in fields[2:]]
-        elif kind == "grid":
-            parsed["grid"][int(fields[1])] = (int(fields[2], 16), int(fields[3], 16))
-        elif kind in ("first", "seventh", "final"):
-            parsed[kind][int(fields[1])] = int(fields[2], 16)
+        elif kind == "event" and len(fields) == 3:
+            events[fields[1]] = [int(fields[2])]
         elif kind == "event":
-            parsed["event"].setdefault(fields[1], [int(value) for value in fields[2:]])
-    return paths, stream, events
+            path(fields[1])["event"].setdefault(fields[2], [int(value) for value in fields[3:]])
+        elif kind == "grid":
+            path(fields[1])["grid"][int(fields[2])] = (int(fields[3], 16), int(fields[4], 16))
+        elif kind in ("first", "seventh", "final"):
+            path(fields[1])[kind][int(fields[2])] = int(fields[3], 16)
+    return [paths[number] for number in sorted(paths)], stream, events
 
 
 def compare(case, lanes, index, paths, stream, events):
@@ -225,7 +265,8 @@ def compare(case, lanes, index, paths, stream, events):
     for number, parsed in zip(numbers, paths):
         result, first, seventh, magnitudes = expected(case, number)
         want_stream += result.stream
-        errors += [f"path {number}: {error}" for error in compare_path(parsed, result, first, seventh, magnitudes)]
+        errors += [f"path {number}: {error}"
+                   for error in compare_path(parsed, result, first, seventh, magnitudes, lanes)]
     words = [word for word, _ in stream]
     if len(words) != len(want_stream):
         errors.append(f"stream has {len(words)} words")
@@ -239,14 +280,18 @@ def compare(case, lanes, index, paths, stream, events):
     return errors
 
 
-def compare_path(parsed, result, first, seventh, magnitudes):
+def compare_path(parsed, result, first, seventh, magnitudes, lanes):
     errors = []
     for k in range(CHANNELS):
         want = tuple(to_unsigned(value, 16) for value in result.grid[k])
         if parsed["grid"].get(k) != want:
             errors.append(f"grid[{k}] {parsed['grid'].get(k)} != {want}")
-    for name, table in (("first", first), ("seventh", seventh), ("final", magnitudes)):
-        for address in range(256):
+    # With overlapped paths pass 0 writes only the bins that pass 1 reads
+    # from the SRAM; it takes the others as zero.
+    written = [address for address in range(256) if lanes == 4 or address % 128 < CHANNELS]
+    for name, table, addresses in (("first", first, written), ("seventh", seventh, range(256)),
+                                   ("final", magnitudes, range(256))):
+        for address in addresses:
             if parsed[name].get(address) != table[address]:
                 errors.append(f"{name}[{address}] {parsed[name].get(address)} != {table[address]:08x}")
     return errors
@@ -270,6 +315,19 @@ def schedule(paths, stream, lanes):
     return timing
 
 
+def model_cycles(lanes):
+    """Cycle after proc_start in which each stream word of a lane is taken by
+    an engine that takes every word at once, by the engine model's lane
+    timing for fewer lanes. The lane's output register offers a word one
+    cycle after its pop, and the unit bench takes it there."""
+    timing = engine.OverlapTiming(lanes, start=0)
+    taken = [[]]
+    for word in range(lane.STREAM_WORDS * (4 // lanes)):
+        timing.available(0, word, taken)
+        taken[0].append(timing.lane_state[0]["pop"][word] + 1)
+    return taken[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lane unit test against model/lane.py")
     parser.add_argument("--cases", type=int, default=24)
@@ -278,22 +336,38 @@ def main():
     parser.add_argument("--lanes", type=int, default=4, choices=(1, 2, 4))
     parser.add_argument("--index", type=int, default=0)
     parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
+    parser.add_argument("--rtl", type=Path, default=RTL, help="folder of the lane sources (a changed copy)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
-    simulation = build(args.build, args.lanes, args.index, args.simulator)
+    simulation = build(args.build, args.lanes, args.index, args.simulator, args.rtl)
     work = args.build / f"work_{args.simulator}"
     work.mkdir(parents=True, exist_ok=True)
 
     passed = 0
     failed = 0
     timings = set()
-    for case in make_cases(args.seed, args.cases):
-        paths, stream, events = run(simulation, case, work)
+    covers = {"pending_starts": 0, "pending_resets": 0, "fill_over_waiting": 0}
+    model = model_cycles(args.lanes) if args.lanes < 4 else None
+    for case in make_cases(args.seed, args.cases, args.lanes):
+        try:
+            paths, stream, events = run(simulation, case, work)
+        except SimulationError as error:
+            failed += 1
+            print(f"FAIL {case['name']}: {error}")
+            continue
         errors = compare(case, args.lanes, args.index, paths, stream, events)
         timing = schedule(paths, stream, args.lanes)
-        if case["ready"] == 100:
+        steady = case["ready"] == 100 and case["hold"] == (0, 0)
+        if steady:
             timings.add(tuple(sorted(timing.items())))
+        if steady and model is not None:
+            cycles = [cycle for _, cycle in stream][:len(model)]
+            late = [(word, got, want) for word, (got, want) in enumerate(zip(cycles, model)) if got != want]
+            for word, got, want in late[:4]:
+                errors.append(f"stream[{word}] taken at {got}, the lane model gives {want}")
+        for name in covers:
+            covers[name] += events.get(name, [0])[0]
         if errors:
             failed += 1
             print(f"FAIL {case['name']}: {len(errors)} mismatches")
@@ -309,6 +383,15 @@ def main():
         print(f"FAIL schedule differs between cases: {sorted(timings)}")
     else:
         print("schedule " + ", ".join(f"{name} {cycle}" for name, cycle in next(iter(timings))))
+
+    # With overlapped paths the cases must reach the pending search start, a
+    # reset while it waits and the fill's priority over a waiting read
+    if args.lanes < 4:
+        print("covers " + ", ".join(f"{name} {count}" for name, count in covers.items()))
+        for name, count in covers.items():
+            if count == 0:
+                failed += 1
+                print(f"FAIL cover {name} not hit")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
