@@ -45,6 +45,15 @@ bench:
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Smoke and workload runs with two lanes and one. The bench's own latency and
+# gap references for them are set here from the measured RTL.
+.PHONY: bench-lanes
+bench-lanes: | $(CHECKS)
+	tests/run_bench.sh -l 2 -b $(CHECKS)/bench_lanes2 "+test=smoke +lanes=2 +latency=5488 +gap=5256" \
+	    "+test=workload +lanes=2 +latency=5488 +gap=5256"
+	tests/run_bench.sh -l 1 -b $(CHECKS)/bench_lanes1 "+test=smoke +lanes=1 +latency=9948 +gap=9723" \
+	    "+test=workload +lanes=1 +latency=9948 +gap=9723"
+
 xcheck: | $(CHECKS)
 	tests/xcheck/run_xcheck.sh -b $(CHECKS)/xcheck
 
@@ -98,7 +107,7 @@ early: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-ci-function: model-check unit bench-signoff xcheck xcheck-bad reset-check-bad
+ci-function: model-check unit bench-signoff bench-lanes xcheck xcheck-bad reset-check-bad
 
 ci-flow: finish flow-check flow-check-bad check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
          equivalence equivalence-bad
