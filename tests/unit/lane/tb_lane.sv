@@ -325,6 +325,7 @@ module tb_lane;
         $fdisplay(result_file, "event pending_starts %0d", pending_starts);
         $fdisplay(result_file, "event pending_resets %0d", pending_resets);
         $fdisplay(result_file, "event fill_over_waiting %0d", fill_over_waiting);
+        $fdisplay(result_file, "event depth %0d", dut.u_stream.DEPTH);
         $fclose(result_file);
         $finish;
     end

@@ -277,6 +277,9 @@ def compare(case, lanes, index, paths, stream, events):
         errors.append("read outside a slot")
     if events.get("idle") != [1]:
         errors.append("lane still busy at the end")
+    if lanes < 4 and events.get("depth") != [engine.OverlapTiming(lanes).depth]:
+        errors.append(f"stream FIFO of {events.get('depth')} words, the lane model has "
+                      f"{engine.OverlapTiming(lanes).depth}")
     return errors
 
 
