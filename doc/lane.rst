@@ -207,8 +207,10 @@ Pass 7 output (m[n]), search scan          B           A
 
 The scratch of path j + 1 is therefore the SRAM that pass 7 of path j has
 read, and its pass 0 writes the SRAM that the search of path j scans. The
-fill, the transform and the search each take the role bit (j modulo 2) at
-their start and exchange their own A and B requests and read data by it.
+role bit is j modulo 2 (path_q[0] of the lane). The fill reads it from
+path_q, which holds through the fill, and the transform and the search
+register it at their start. Each exchanges its own A and B requests and read
+data by it.
 
 The accesses that set the start of path j + 1 are listed below. Q is the
 cycle in which the search of path j starts, so that its count 0 falls in
@@ -299,8 +301,10 @@ The phase step reads channel k of the stream's path from the bank in a
 decision cycle in which the FIFO has room for two more words, and never in
 the decision cycle after its last read, because the CORDIC takes a word
 every fourth cycle. The phase is pushed into the FIFO 23 cycles after the
-decision, and the channel's weight in the next cycle. A word without
-presence has phase 0, as in section 5. The credit counts each word from its
+decision, and the channel's weight in the next cycle. The phase step holds
+the weight in a register for that push, because with inputs four cycles
+apart the CORDIC's tag output already belongs to the next channel then. A
+word without presence has phase 0, as in section 5. The credit counts each word from its
 read decision or push until it leaves the FIFO, so no source overfills the
 FIFO however the engine takes the words.
 
@@ -316,8 +320,9 @@ cycles later, and with 6 entries about 180, by the engine model.
 
 The changes below apply with LANES of 2 and 1. Every one of them is left out
 at elaboration with LANES = 4 (OVERLAP = LANES < 4 in pde_lane, passed to the
-units), so the LANES = 4 design is the frozen one, and its synthesized
-netlist must be equivalent to the frozen netlist.
+units), so the LANES = 4 design is the frozen one. The ports that the units
+gain are tied off with four lanes, and the synthesized LANES = 4 netlist is
+identical to that of the frozen RTL.
 
 ==================  ===========================================================
 Module              Change
@@ -336,8 +341,10 @@ pde_lane            tap_valid_q is set by a pass-7 write to A or B, and
                     tap_value comes from the input register of that SRAM
 pde_lane            the phase step is started by the stream and feeds it
 pde_lane            stream DEPTH is 12
-pde_lane            an assertion checks that at most one of the fill, the
+pde_lane            assertions check that at most one of the fill, the
                     transform and the search requests each SRAM in a cycle
+pde_lane            a cover property (fill_over_waiting) marks a fill decision
+                    taken while a phase or weight read waits
 pde_lane_fill       a swap input sends the scratch requests to A and takes
                     their read data from A (a_read_data input added)
 pde_lane_fill       no zero writes
@@ -350,26 +357,34 @@ pde_search          a swap input, registered at the search start, sends the
 pde_search          start_pending_q holds a start while ready is high
 pde_search          a taken input clears ready, and path_start no longer does
 pde_search          weight_ok_q is registered at the search start
-pde_search          a release output pulses at count 99
+pde_search          a path_release output pulses at count 99
+pde_search          a cover property (pending_start_taken) marks a start that
+                    was kept pending
 pde_lane_phase      it is started by the stream
 pde_lane_phase      a request needs the stream's room, a decision cycle that the
                     fill leaves free and no request at the decision before
 pde_lane_phase      the CORDIC result (24-bit phase, 3-bit weight) goes to the
-                    stream instead of SRAM A
+                    stream instead of SRAM A, the weight from a register
 pde_lane_stream     only proc_start starts it
 pde_lane_stream     a stream path counter of 2 bits is an output for read_path
 pde_lane_stream     the credit adds 2 for each phase read, and a room output is
                     high while the credit is below DEPTH - 1
-pde_lane_stream     PHASES pushes the phase step's words and counts 144, then
-                    moves to WEIGHTS of the next path, or to DONE
+pde_lane_stream     PHASES pushes the phase step's words and counts 72 pairs,
+                    then moves to WEIGHTS of the next path, or to DONE
 pde_lane_stream     a search_taken pulse marks the fifth search push
 pde_tone_bank       read_slot is held high with LANES = 1
-pde_pkg             gap_cycles of LANES 2 and 1 lie about 10 cycles after the
-                    RTL's every-lane-idle edge
-block testbench     latency and gap references of LANES 2 and 1
+pde_pkg             gap_cycles of LANES 2 and 1 are 5,256 and 9,723, 10 cycles
+                    after the every-lane-idle edge
+block testbench     latency and gap references of LANES 2 and 1, given to it
+                    as plusargs by the CI target bench-lanes
 lane unit test      the dumps of the pass-0 and pass-6 outputs and of m[n] read
                     the SRAM of the path's role, and the pass-0 dump covers
                     addresses 0 to 71 and 128 to 199
+lane unit test      cases that hold stream_ready low, with a reset in the
+                    pending wait, and at take rates of 2 and 5 %; the covers
+                    above must be hit, the steady schedule must equal the
+                    engine model's lane timing word by word, and the stream
+                    FIFO must have the model's depth
 ==================  ===========================================================
 
 The engine, its unit latency of 5, its issue rules and the microcode images
@@ -389,17 +404,21 @@ The hazards below were worked through for the change.
      - Cover
    * - one SRAM, two paths
      - The fill of path j + 1 meets pass 7 or the search of path j.
-     - The roles alternate (section 8.2), and P is at least Q + 102. An
-       assertion in pde_lane checks every cycle.
+     - The roles alternate (section 8.2), and P is at least Q + 102. The
+       assertions in pde_lane check every cycle of the lane unit test.
    * - unwritten SRAM words
      - Pass 1 reads bins 72 to 127 and 200 to 255, which the fill no longer
        writes.
-     - Pass 1 takes them as zero (section 8.4).
+     - Pass 1 takes them as zero (section 8.4). The lane unit test compares
+       every output of pass 6 and every m[n] with the lane model.
    * - bank read port
      - The fill of path j + 1 asks while the stream still reads path j, with
        the engine held.
      - The fill has priority at its fixed counts, and the other owners wait,
-       at times that do not depend on the data.
+       at times that do not depend on the data. The lane unit cases that hold
+       the stream into the next fill or take 2 or 5 % of the words must hit
+       fill_over_waiting, and they fail on a copy in which the fill loses the
+       port.
    * - slot parity
      - One lane alternates the parity of its paths from request to request.
      - read_slot is held high with one lane. With two lanes the parity of a
@@ -415,7 +434,10 @@ The hazards below were worked through for the change.
    * - search words
      - The scan of path j + 1 would start before the words of path j are
        pushed.
-     - The search start waits while ready is high (section 8.3).
+     - The search start waits while ready is high (section 8.3). The lane
+       unit cases that hold the stream across the next transform must hit
+       pending_start_taken, and they fail on a copy without the pending
+       start.
    * - gate and threshold
      - The fill of path j + 1 clears weight_sum, and its path_start clears
        the peak and the total.
@@ -428,21 +450,27 @@ The hazards below were worked through for the change.
    * - fixed cycle count
      - A wait follows the data.
      - Every condition is a fixed count or the progress of the stream. The
-       engine model's test compares the issue cycles of random streams for
-       each LANES value.
+       lane unit test with LANES of 2 and 1 requires the same schedule of
+       every path in each case that takes every word at once, equal word by
+       word to the engine model's lane timing, and fails on a copy whose phase
+       step waits after a channel without presence. The block testbench's
+       workload runs with LANES of 2 and 1 (bench-lanes) require the same
+       result latency for every procedure.
    * - admission gap
      - The lanes are idle earlier, and a bank is read until the last phase of
        the last path.
-     - GAP follows the new every-lane-idle edge by about 10 cycles, and no
-       bank read comes later than that edge.
+     - GAP follows the new every-lane-idle edge by 10 cycles, and no bank
+       read comes later than that edge.
    * - reset
      - Reset comes with two paths in work, or with a bank read or a CORDIC
        word in flight.
      - Every new control register is reset (read_path, release_q, the pending
        start, ready, the stream path, part and credit, the FIFO pointers and
        the phase step's state). Returns in flight are dropped with
-       window_pipe_q and the CORDIC's valid flags.
+       window_pipe_q and the CORDIC's valid flags. The lane unit test resets
+       in the fill, the transform, the stream and the pending wait, and
+       starts a procedure in the first cycle after each reset.
    * - four lanes
      - The frozen design would change.
-     - Every change is under generate on OVERLAP, and the LANES = 4 netlist
-       is checked equivalent to the frozen one.
+     - Every change is under generate on OVERLAP, and the synthesized
+       LANES = 4 netlist is identical to the frozen one.
