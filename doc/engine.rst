@@ -525,13 +525,17 @@ The program has no data-dependent branch, and its loops have fixed counts,
 so its issue cycles depend only on the times at which the lanes offer their
 words. The engine model takes those times from the lane chapter's schedule
 and counts from the end record. With four lanes the weights come from 153
-after proc_start, the search words from 2,410 and phase k at 2,141 + 8 k,
-behind an eight-word FIFO. With fewer lanes the model follows the overlapped
+after proc_start, the search words from 2,410 and phase k at 2,141 + 8 k. A
+word is then offered no earlier than 4 cycles after the engine took the word
+eight places ahead. Eight is the model's effective depth of the lane's
+four-word FIFO (DEPTH in pde_lane), its output register and the engine's
+two-word load buffer. With fewer lanes the model follows the overlapped
 sequencing of the lane chapter (section 8) word by word: path j of a lane
-starts 2,242 cycles after path j - 1, each source holds while the 12-word
-FIFO lacks room, and the phases are read through the CORDIC, at most one
-channel every four cycles, once the search words are in. The table below
-gives the figures with ENGINE_START at 1,000.
+starts 2,242 cycles after path j - 1, each source holds while the lane's
+FIFO of 12 words (DEPTH in pde_lane) lacks room, the output register and the
+load buffer are modelled behind that FIFO, and the phases are read through
+the CORDIC, at most one channel every four cycles, once the search words are
+in. The table below gives the figures with ENGINE_START at 1,000.
 
 =====================================  ==========  ==========  ==========
 Figure                                 LANES = 4   LANES = 2   LANES = 1
