@@ -64,7 +64,9 @@ Each procedure gives exactly one packet, in the order of the end records. The
 packet of a procedure whose end record is accepted at edge t is first presented
 (result_valid rises) at edge t + LATENCY, with LATENCY the same for every
 procedure, provided that the previous packet has moved by then. The value of
-LATENCY is given in the specification, section 6, and is at most 4,500.
+LATENCY for each LANES value is given in the specification, section 6. It is
+at most 4,500 + (4 / LANES - 1) x 2,200 cycles, which is 4,500 with four
+lanes, 6,700 with two and 11,100 with one.
 
 result_ready takes effect in the cycle in which it is high: a packet is popped
 at the edge where result_valid and result_ready are both high, and the next
