@@ -160,3 +160,52 @@ it. The tests are described in the verification chapter.
        of the engine chapter states; register 0's lookup is tied to zero.
      - engine unit test with random programs (fails 43 of 120 runs on the
        variant with register 0 in the mask)
+   * - 17
+     - With fewer lanes no planned test reached the logic that protects
+       overlapped paths. The lane unit cases took words at 100, 60 or 15 %,
+       so the search words of a path were in the FIFO long before the next
+       transform ended, and the block bench's program never waits. A lane
+       without the pending search start, whose next scan overwrites the
+       search words still waiting, passed every test.
+     - medium
+     - Lane unit cases with LANES of 2 and 1 hold stream_ready low from the
+       weights of path 0 across the next transform and into the next fill,
+       reset inside the pending wait, and take words at 2 and 5 %. The covers
+       pending_start_taken, a reset during the wait, and fill_over_waiting
+       must be hit (Path Lanes, section 8.8).
+     - lane unit test with LANES of 1 and 2: fails 5 cases with LANES 1 and 3
+       checks with LANES 2 on a copy without the pending start, and every case
+       on a copy in which the fill loses the bank port
+   * - 18
+     - The hazard table of the lane chapter covered the fixed cycle count with
+       fewer lanes by the engine model's comparison of issue cycles, which
+       never sees the lane's data. A phase step that waited after a channel
+       without presence would pass it.
+     - low
+     - The table names the real covers: the lane unit test compares the
+       schedule of every path, word by word, with the engine model's lane
+       timing, and the block bench's workload runs with LANES of 2 and 1
+       require one result latency for every procedure.
+     - lane unit test with LANES of 1 and 2 (fails on a copy whose phase step
+       waits after a channel without presence); bench-lanes workload runs,
+       result_latency_spread 0
+   * - 19
+     - The interface chapter gave LATENCY as at most 4,500, which holds only
+       with four lanes. A testbench written from that chapter fails every
+       build with two lanes or one.
+     - low
+     - The chapter gives the limit as 4,500 + (4 / LANES - 1) x 2,200 and
+       refers to the specification, section 6, for the value.
+     - bench-lanes runs, whose limit follows the same formula
+   * - 20
+     - The engine chapter's schedule section called the four-lane lane FIFO
+       eight words deep and the fewer-lane FIFO 12 words deep. The first is
+       the model's effective depth up to the engine's take, the second the
+       FIFO's own entries, while the FIFO built with four lanes holds 4.
+     - low
+     - The section states the model's effective depth of 8 for the four-word
+       FIFO, its output register and the load buffer, and the 12 entries of
+       the FIFO with fewer lanes, with the output register and the load
+       buffer modelled behind it.
+     - lane unit test with LANES of 1 and 2: the stream FIFO must have the
+       model's depth (fails on a copy with 10 entries)
