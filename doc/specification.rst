@@ -271,20 +271,19 @@ engine model's cycle count, which agrees with the RTL within 2 cycles.
 =====================================  ==========  ==========  ==========
 Figure                                 LANES = 4   LANES = 2   LANES = 1
 =====================================  ==========  ==========  ==========
-Every lane idle, from edge             t + 3,620   t + 6,005   t + 11,952
-Engine program ended, from edge        t + 3,884   t + 6,242   t + 12,174
-LATENCY (result_valid rises)           3,885       6,243       12,175
+Every lane idle, from edge             t + 3,620   t + 5,246   t + 9,713
+Engine program ended, from edge        t + 3,884   t + 5,487   t + 9,947
+LATENCY (result_valid rises)           3,885       5,488       9,948
 Latency limit                          4,500       6,700       11,100
-GAP                                    3,630       6,015       11,960
-Shortest procedure period              3,919       6,304       12,249
+GAP                                    3,630       5,256       9,723
+Shortest procedure period              3,919       5,545       10,012
 =====================================  ==========  ==========  ==========
 
 GAP lets the next proc_start come about 10 cycles after the last lane is
 idle. The shortest procedure period is the distance between the end records
 of 4-path procedures of 288 tones at the full record rate (GAP + 289). With
-LANES = 1 the result latency is above its limit, because a lane starts its
-next path only once the engine has taken the last phase word of the path
-before.
+fewer than four lanes a lane transforms its next path while the engine takes
+the search words and phases of the one before (Path Lanes, section 8).
 
 The steps of a procedure with LANES = 4 end at the edges below.
 
@@ -395,9 +394,10 @@ by proc_bank at the last proc_start.
 
 read_slot is a register. A slot phase alternates in every cycle, and read_slot
 is high in cycle c when the path that read_path showed in cycle c - 1 has the
-parity of the phase of cycle c. A lane that changes read_path to a path of the
-other parity (only with LANES = 1) must therefore let one cycle pass before it
-relies on read_slot.
+parity of the phase of cycle c. With LANES = 1 the single lane alternates the
+parity of its paths from one request to the next and could miss both cycles
+of a window, so its read_slot is high in every cycle, since no other lane
+shares the SRAMs.
 
 The stages of a read are listed below, for a request in cycle c.
 
@@ -519,7 +519,8 @@ RTL changes by module and the hazards, and the Arithmetic Engine chapter
 5,486 with two.
 
 With LANES = 4 every part of the change is left out at elaboration, so the
-frozen netlist, the microcode images, the cycle counts and the results stand,
-and no ECO of the layout follows. The LANES = 2 and 1 columns of section 6
-and the read_slot rule of section 9.3 describe the frozen RTL until the
-changed RTL is built and measured.
+microcode images, the cycle counts and the results stand, the synthesized
+netlist is identical byte for byte to that of the frozen RTL, and no ECO of
+the layout follows. Built and measured by the block testbench, the result
+comes 9,948 cycles after the end record with one lane and 5,488 with two,
+2 cycles after the model's figures, with a spread of 0 (section 6).
