@@ -37,6 +37,8 @@ model-check: | $(CHECKS)
 unit:
 	$(PYTHON) tests/unit/engine/test_engine.py
 	$(PYTHON) tests/unit/lane/test_lane.py --cases 40
+	$(PYTHON) tests/unit/lane/test_lane.py --cases 40 --lanes 2 --build $(CHECKS)/lane2
+	$(PYTHON) tests/unit/lane/test_lane.py --cases 40 --lanes 1 --build $(CHECKS)/lane1
 	$(PYTHON) tests/unit/front/test_front.py
 
 bench:
