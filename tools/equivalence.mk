@@ -15,7 +15,7 @@ EQUIVALENCE_WALL    ?= 1200
 EQUIVALENCE_CHECK    = $(PYTHON) tools/eqcheck.py --hints $(BUILD)/stages \
                        --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL)
 
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad mutant-equivalence
 
 # The finish stage writes final.v beside its database.
 $(BUILD)/final.v: $(BUILD)/finish.odb ;
@@ -31,3 +31,15 @@ equivalence-bad: $(EQUIVALENCE_NETLIST)
 	! $(EQUIVALENCE_CHECK) --work $(EQUIVALENCE_BAD) $(EQUIVALENCE_BAD)/mutant.v > $(EQUIVALENCE_BAD)/check.log 2>&1
 	-grep -m 1 "suspect: " $(EQUIVALENCE_BAD)/check.log
 	grep "exited 1 (not equivalent)" $(EQUIVALENCE_BAD)/check.log
+
+# Surviving mutants against the unmutated RTL, outside CI, since a job that
+# finds no relation runs to its budget. Each job prints its verdict, and the
+# target fails unless every one is proved.
+MUTANT_PATCHES ?= $(wildcard tests/mutants/*.patch)
+MUTANT_WALL    ?= 900
+
+mutant-equivalence:
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	    $(PYTHON) tools/mutant_equivalence.py --threads $(EQUIVALENCE_THREADS) --wall $(MUTANT_WALL) $$patch || status=1; \
+	done; exit $$status
+
