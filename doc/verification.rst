@@ -252,33 +252,70 @@ whole, and then ``check-floorplan-final``, ``scan-check``, ``xcheck`` and
 8 Surviving Mutants
 ===================
 
-The sign-off command's mutant run leaves three mutants alive (run 024). Each
-was traced through the RTL, and each is equivalent at the ports under the
-interface rules, so no test can tell it from the design. They are listed
-below with the reason.
+The sign-off command's mutant run on the RTL with the retimed engine and the
+overlapped lanes (commit 1b19cb3) catches 30 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic. The draw follows each
+expression's text, so a change elsewhere in a file can renumber the mutants.
+They are therefore named below by their edit, and the number is the one of
+that run. Each edit is kept as a patch in ``tests/mutants``, and ``make
+mutant-equivalence`` has the equivalence tool compare the patched RTL with a
+netlist synthesized from the unpatched RTL, from a reset of 16 cycles.
+
+The two survivors are listed below with the reason why no port can see them.
 
 =====  =======================================  =========================================================
-No.    Change                                   Why no port can see it
+No.    Edit                                     Why no port can see it
 =====  =======================================  =========================================================
-25     a unit's negative-digit term ignores     For the digit pattern 111 the magnitude is zero, and a
-       bits 2j+1 and 2j (pde_arith_unit)        negative zero row (all ones plus the +1 of the constant
-                                                row) adds the same 2**(25+2j) as a positive zero row.
-101    an engine start slot copies the          proc_present changes only at an accepted end record.
-       procedure's path mask in every cycle     The slot fires ENGINE_START (1,000) cycles after it is
-       but the arming one (pde_ingress)         armed, and the next end record comes at least the
-                                                admission gap (3,630 cycles or more) later, so the
-                                                copy holds the same mask when it fires.
-105    the queue head writes both banks, not    The other bank is either the bank of the procedure the
-       only its own (pde_tone_bank)             lanes read, which the next procedure's tones reach only
-                                                after the admission gap, when the lanes are done with
-                                                it, or the bank just switched to, whose presence map
+102    pde_ingress, line 299: the condition     proc_present changes only at an accepted end record.
+       ``proc_start && arm_slot == s[0]``       The slot fires ENGINE_START (1,000) cycles after it is
+       inverted for slot_present alone, so a    armed, and the next end record comes at least the
+       slot copies the procedure's path mask    admission gap (3,630 cycles or more) later, so the
+       in every cycle but the arming one        copy holds the same mask when it fires.
+106    pde_tone_bank, line 204:                 The other bank is either the bank of the procedure the
+       ``queue_bank[0] == b[0]`` stuck at 1     lanes read, which the next procedure's tones reach only
+       in write_hit, so the queue head writes   after the admission gap, when the lanes are done with
+       its SRAM in both banks                   it, or the bank just switched to, whose presence map
                                                 is cleared, so the stray word is never marked present
                                                 and is overwritten before it is marked.
 =====  =======================================  =========================================================
 
-These arguments rest on reading the RTL; no formal proof of equivalence was
-run. A reset, which clears the presence maps and the slots, does not change
-them.
+Both arguments hold for every input sequence, because the design enforces the
+admission gap itself, so no test at the ports can kill these mutants.
+
+The negative zero digit (pde_arith_unit: the term ``sum_window[2 * j + 1] &
+sum_window[2 * j]`` stuck at 0 in ``digit_negative``) survived as mutant 25
+in the run of run 024 and is no longer drawn after the engine retiming,
+though the expression is unchanged. For the pattern 111 the magnitude is
+zero, and a negative zero row (all ones plus the +1 of the constant row) adds
+the same 2**(25+2j) as a positive zero row, so it too is invisible at every
+port.
+
+The equivalence tool gave the results below for the three patches, so none
+of them is proved.
+
+===================  ===========  =========  ===============================================================
+Patch                Compared     Budget     Result
+===================  ===========  =========  ===============================================================
+slot_present         ingress      900 s      no answer: no relation between the registers found (580 s)
+slot_present         block        1,200 s    no answer: no relation between the registers found (1,077 s)
+write_both_banks     block        600 s      not equivalent at the SRAM pins: the write enable of the other
+                                             bank's SRAM differs 46 cycles into the trace
+negative_zero_digit  unit         900 s      no answer: no relation between the registers found (834 s)
+===================  ===========  =========  ===============================================================
+
+The slot mutant needs an invariant that ties the slot timers to the admission
+gap counter, which the tool's search for relations between registers does not
+find. The bank mutant does change the SRAM pins, which the tool compares as
+the ports of a black box, and its equivalence rests on the presence maps and
+on SRAM contents that the tool does not model. In the arithmetic unit the
+registered rows differ and only their sums agree. The two drawn mutants
+therefore remain survivors, within the command's bar of 14 of 20 in control
+logic. The block job of slot_present was run by hand on commit 1f53c9d, with
+the job of ``make equivalence`` and the patched RTL as the reference, and the
+others with the script of ``make mutant-equivalence`` on commit 1b19cb3.
+
+A reset, which clears the presence maps and the slots, does not change these
+arguments.
 
 9 Reset Cover
 =============
@@ -332,4 +369,41 @@ forward path without reset                                 reset runs: fwd_valid
 admission gap counter loaded with 6 at reset               every run: tone_ready low 5 cycles after rst_n rose
 start state of zeros (no ``+verilator+rand+reset+2``)      reset_start: the run does not start from a random state
 =========================================================  ===========================================================
+
+10 Netlist Points on Random Runs
+================================
+
+The sign-off command's netlist check compares the final netlist with the RTL
+register by register. On the layout of run 024 it proved the next state of
+11,980 of 12,405 registers and rested the other 425 on 64 random runs of
+20,000 cycles, which found no difference. All 425 lie in the multipliers of
+the four path lanes, as listed below (bits over all lanes).
+
+==============================  =====  ===================================================
+Register                        Bits   Holds
+==============================  =====  ===================================================
+u_fft.re_second_q               104    product of the transform's multiplier, real part
+u_fft.im_second_q               104    product of the transform's multiplier, imaginary
+                                       part
+u_fft.multiplicand_re_q         39     multiplier operands, among them a difference
+u_fft.multiplicand_im_q         38     scaled by a constant product (times 32,767)
+u_fft.multiplier_re_q           36
+u_fft.multiplier_im_q           36
+u_fill.product_q                68     interpolation product of the grid fill
+==============================  =====  ===================================================
+
+Each of them is a product, or takes one in its next state, and synthesis
+rebuilt the products as trees of its own, which the check's SAT sweep of 3,000
+conflicts a point does not decide.
+
+The equivalence tool proves the same final netlist equal to the RTL at all
+108 outputs and at the 1,848 SRAM input pins, from a reset of 16 cycles with
+scan_en at 0 (``make equivalence``, 116 s on the netlist of run 024, a
+certificate that the tool's checker accepted, and none of its 77,292 goals
+left open). That proof covers every effect of these registers that an output
+or an SRAM can see, and CI repeats it on the last netlist of every flow run.
+It is not a proof of each register. A run that pairs the registers one to one
+stops because 445 registers of the RTL have no partner in the netlist, where
+synthesis removed constant and unread ones, and the register-by-register
+claim for the 425 points therefore still rests on the random runs.
 
