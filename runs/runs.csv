@@ -49,3 +49,5 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027,retimed engine (111565 cells); engine block; core planned at 63% as placed,detailed route,0.082,0.00,0.069,"21349 tracks",0,2572476
 027-s,final layout of run 027,signoff slack and electrical: PASS,0.130,0.00,0.042,,,
 028,clean make signoff at commit c251597 (111553 cells),signoff whole: FAIL on a stale pending row alone (goals); own checks pass,0.130,0.00,0.042,,0,2572476
+029a,final GDS of run 024b,signoff drc with the kit extra rules: PASS,,,,,0,
+029b,final GDS of run 028 (unfilled),signoff drc with the kit extra rules: PASS,,,,,0,
