@@ -184,9 +184,9 @@ No.  Finding                                            Cover
                                                         records in mid procedure
 3    Stale or uninitialized bank words and channels     fewpaths: fewer paths in a bank that held four; gaps: a
      above 71 are read as data                          missing tone in the first procedure after reset and channels
-                                                        above 71; reset_start: the gaps case and seeded reset run
-                                                        from random memory contents; gate-level runs of sign-off
-                                                        from random memory contents
+                                                        above 71; reset_start (the gaps case) and the seeded reset
+                                                        run from random memory contents; gate-level runs of
+                                                        sign-off from random memory contents
 4    Large powers and the regression's determinant      saturation: full-scale single paths with full-quality
      wrap as 24-bit operands                            weights, bit-exact against the model
 5    A registered result_ready moves a packet twice     stalls: random stalls, and two packets moving at consecutive
