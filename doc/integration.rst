@@ -47,7 +47,7 @@ first builds the layout from the RTL where it is out of date.
 View       File                         Content
 =========  ===========================  =================================================
 GDS        pde.gds                      final layout merged with the kit's cell and SRAM
-                                        layouts, without metal fill
+                                        layouts, with the block's metal fill
 LEF        pde.lef                      outline, signal and supply pins with their
                                         antenna figures, obstructions over the whole die
                                         on every layer that the block uses
@@ -490,20 +490,41 @@ BIST. The SRAMs are on no chain, while their read registers are.
 10 Fill and Density
 ===================
 
-The block carries no metal fill yet. The kit's density rules, run apart on the
-final GDS of run 024 (run 025), fail inside the outline, and were not run on
-that of run 028. Metal1 to Metal5 stand at 16.4% to 30.5% against 35%,
-TopMetal1 at 18.4% against 25% and TopMetal2 at 0% against 25%, and 60 windows
-of 800 um fail on Metal2 to Metal5. A fill stage for the block is being added,
-and the figures of the block's own fill will be given here once it is built.
+The block carries its own metal fill on Metal1 to TopMetal1, in its top cell
+on each layer's fill datatype, added by the flow's fill stage after the GDS
+merge. Tiles keep a set clearance from every drawn shape (Metal1 1.0 um,
+Metal2 and Metal3 0.42 um, Metal4 0.8 um, Metal5 0.6 um, TopMetal1 3.0 um),
+and none lies over the SRAMs on Metal1 to Metal4. The densities of the
+release layout with its fill are given below, as the fill stage measured them
+on the layout of run 028; on run 024 the same measurement matched the kit's
+density deck to the last digit (run 026).
+
+==========  ========  ========  ========
+Layer       Drawn     Fill      Total
+==========  ========  ========  ========
+Metal1      29.13%     7.27%    36.41%
+Metal2      15.65%    22.01%    37.66%
+Metal3      20.95%    17.85%    38.80%
+Metal4      20.86%    18.66%    39.51%
+Metal5      16.48%    30.18%    46.66%
+TopMetal1   18.16%    19.68%    37.84%
+TopMetal2    0%        0%        0%
+==========  ========  ========  ========
+
+With this fill the kit's density deck passed every rule on Metal1 to
+TopMetal1, the windows of 800 um included, on the layout of run 024 (run
+026). Its only marker is TM2.c, because TopMetal2 is left empty. Extraction
+reads the DEF and does not see the fill. Its added coupling was estimated
+from the kit's extraction patterns at 4% of the wire capacitance on average,
+which takes at most about 0.03 ns of setup slack at the slow corner (run
+026). This is an estimate, not an extraction with fill.
 
 The SoC fill must place nothing on Metal1 to TopMetal1 inside the block's
 outline, which the LEF obstructs and the block fills itself. It must fill
 TopMetal2 over the block, together with the SoC's straps, to the kit's
 TopMetal2 density of 25% to 70% (TM2.c), keeping the 5 um of TM2.bR against
 wide straps. Density windows across the block's edge take their share from
-the SoC's side. Until the block's own fill is built, a chip density check
-will fail inside the outline on Metal1 to TopMetal1.
+the SoC's side.
 
 11 Checks of the Views
 ======================
@@ -575,7 +596,12 @@ Models                  functional mode only, with no shift-mode model, and the 
 Model against sign-off  held to 0.25 ns, with up to 0.17 ns seen on the outputs, from the
                         lumped drivers and the clock reconvergence credit
 Clock report at slow    read with the nominal extraction, not with the scaled one of sign-off
-Kit rules               the extra DRC rules and density were left out of sign-off at this
-                        size, and the SRAMs' insides are not checked in DRC or LVS
+Kit rules               the extra DRC rules and density are left out of sign-off at this
+                        size; the extra rules passed apart on the unfilled GDS of run 028
+                        (run 029) and on windows of the filled one (run 026), and density
+                        passed on the filled GDS of run 024 but for TopMetal2 (run 026);
+                        the SRAMs' insides are not checked in DRC or LVS
+Fill timing             the coupling of the fill is an estimate from pattern tables, since
+                        extraction does not see it
 Netlist check           425 of 41,872 compare points rest on random simulation
 ======================  ======================================================================
