@@ -154,6 +154,13 @@ Any other ``+test=NAME`` runs case NAME at the full record rate.
 and the latency limit of a design built with N lanes, and ``+verbose`` prints
 the edge of every end record, packet, reopened admission and reset.
 
+The bench is also built with fewer lanes. ``make bench-lanes``, in CI, runs
+the smoke and workload cases with LANES = 2 and 1, which give a result
+latency of 5,488 and 9,948 cycles against limits of 6,700 and 11,100, with a
+spread of 0. The lane unit test runs its cases with overlapped paths at
+LANES = 2 and 1 in CI as well (``make unit``), and fails on a copy of the
+lane without the pending search start (Path Lanes, section 8).
+
 The workload run prints the figures below, which the sign-off limits bound.
 
 ==================================  =========================================================  =====
@@ -246,9 +253,10 @@ The equivalence check does not cover shift mode, which the scan shift
 simulation covers for the chains alone. Capture through the chains is not
 simulated.
 
-``make signoff`` builds the layout and views, runs the sign-off command
-whole, and then ``check-floorplan-final``, ``scan-check``, ``xcheck`` and
-``reset-check``. It passes only on SIGNOFF PASS with every own check passed.
+``make signoff`` builds the layout, its metal fill and the views, runs the
+sign-off command whole, and then ``check-floorplan-final``, ``scan-check``,
+``xcheck``, ``reset-check`` and ``check-views``. It passes only on SIGNOFF
+PASS with every own check passed.
 
 8 Surviving Mutants
 ===================
