@@ -13,17 +13,20 @@ The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of run 028, made by `make image`: the
-ingress (violet) at the west edge between the turned bank SRAMs, the engine
-(blue) as one block with its register file (red) in the middle, the four
-lanes (yellow, green) along their SRAM rows, and the egress at the east edge.
+The picture shows the final layout of runs 028 and 030 (the same layout),
+made by `make image`: the ingress (violet) at the west edge between the
+turned bank SRAMs, the engine (blue) as one block with its register file
+(red) in the middle, the four lanes (yellow, green) along their SRAM rows,
+and the egress at the east edge. The metal fill is in the GDS alone and is
+not drawn.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 028
+The table compares the specification's targets with the figures of run 030
 (run records are in runs/): `make signoff` from a clean checkout of commit
-c251597, which rebuilt the layout and views and ran the sign-off command
-whole in both modes at all three corners, then the own checks.
+0317483 in an empty HOME, which rebuilt the layout, its metal fill and the
+views, ran the sign-off command whole in both modes at all three corners,
+and then the own checks.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
@@ -31,49 +34,60 @@ whole in both modes at all three corners, then the own checks.
 | Hold at every corner | slack >= 0 | +0.042 ns (fast) | slack |
 | Clock tree | port-register skew within 500 ps | latency 1.67 ns, skew 0.64 ns, port skew 0.24 ns, slew 68 ps | clocks |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
+| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948 cycles, spread 0 | bench-lanes (RTL) |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | bench, workload run |
 | Standard cells | about 115,000 | 111,553 synthesized, 133,208 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | macros |
 | Outline | 1.6:1, west to east | die 2,588.64 x 1,617.84 um (1.600) | placement |
-| Utilization | 62% (die 3.98 to 4.24 mm2) | 62.8% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 62.8% as placed, die 4.188 mm2 | own floorplan check, goals |
 | Area as placed, cells and SRAMs | about 2.7 mm2 | 2.57 mm2 | placement |
 | Die | within 7 mm2 | 4.19 mm2 | placement |
-| Layers | Metal1 to TopMetal1 | no wire on TopMetal2 | routing |
-| Router, DRC, LVS | clean | 0, 0 (main rules), clean | routing, drc, lvs |
+| Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | routing, own floorplan check |
+| Router, DRC, LVS | clean | 0, 0 (main rules, filled GDS), clean; extra rules clean on the unfilled GDS (run 029) | routing, drc, lvs |
+| Density | the kit's rules | Metal1 to TopMetal1 pass with fill (run 026); TopMetal2 is the SoC's | kit density deck, apart |
 | Electrical | slew, capacitance, fanout | clean | electrical |
 | Static IR drop | 3% per rail | 0.10% (1.25 mV) at 163 mW, fed over the TopMetal1 pin shapes of each rail | power, ir |
 | Scan | 8 chains | 8 chains of 1,663 flops, shifted clean | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equiv, rtl |
-| Coverage, mutants | 90% lines and branches | 99.3% lines, 99.2% branches, mutants passed with two survivors | coverage, mutants |
+| Coverage, mutants | 90% lines and branches | 99.3% lines, 99.2% branches, 30 of 30 mutants and 18 of 20 in control logic | coverage, mutants |
 
 ## Status
 
-`make signoff` from a clean checkout of commit c251597 (run 028) passed
-every check of the sign-off command but one, and every own check. The one
-failure was a pending row for the die-area goal, which the layout meets; the
-rows for the die area, utilization and the flow's setup slack were removed
-afterwards (commit a30f729), since nothing fails under them. The design is
-therefore **not yet signed off**: a clean run of the current commit has to
-give SIGNOFF PASS.
+`make signoff` from a clean checkout of commit 0317483 gives **SIGNOFF
+PASS** (run 030, 28 checks passed), and every own check passes: the final
+floorplan with 62.8% utilization as placed, the scan shift through all 8
+chains, the four-state reset simulation, the reset structure and the
+hand-off views. The block is signed off at that commit. The commits after it
+change only documents, run records and the wording of the density row in
+signoff/pending.
+
+Release 1.0 is commit 0317483. The sign-off command's release run on the
+layout of run 030 is recorded in runs/ (run 031), with the items it lists.
 
 Closed: the specification, the bit-exact model and its vectors, the full RTL
-at LANES = 4 with the engine retimed for the larger outline (the
-specification, section 10.1), the testbench with coverage and mutants,
-constraints for both modes, the flow from synthesis to GDS and hand-off
-views, timing at every corner and mode on the outline at 62.8% as placed,
-routing with no router or DRC violation, LVS, equivalence, scan, the
-four-state reset check, the integration chapter and the own check of the
-hand-off views.
+at LANES = 4 with the engine retimed for the outline (the specification,
+section 10.1), the lanes' overlapped paths with fewer lanes (section 10.2),
+the testbench with coverage, mutants and the reset runs, constraints for
+both modes, the flow from synthesis to the filled GDS and the hand-off views,
+timing at every corner and mode on the outline at 62.8%, routing with no
+router or DRC violation, LVS, equivalence, scan, the four-state reset check,
+the kit's extra DRC rules (run 029), the integration chapter and the own
+check of the hand-off views.
 
-Open, and listed in signoff/pending: the latency limit with LANES = 1 (the
-specification, section 6), and the kit's density rules, which fail without
-metal fill (run 025). The procedure period is 3,919 cycles against the
-plan's 3,000, which no limit sets. Not checked: the SRAMs' insides in DRC and
-LVS. The kit's extra DRC rules passed on the GDS of run 024 and are being run
-on that of run 028. The static drop is measured from the block's own
-TopMetal1 pins, and the SoC grid above them is not modelled. The netlist
-check rests 425 of 41,872 compare points on random simulation rather than a
-proof. Two mutants survive (101 and 105), argued equivalent by reading.
+Open: the kit's density rule for TopMetal2 (TM2.c), which the block leaves
+empty for the SoC, stays listed in signoff/pending; the sign-off
+configuration keeps density off. The procedure period is 3,919 cycles
+against the plan's 3,000, which no limit sets. Not checked: the SRAMs'
+insides in DRC and LVS, the kit's extra rules on the filled GDS (only on two
+windows of it, run 026), and the timing effect of the fill, which extraction
+does not see and which was estimated at 0.03 ns at most (run 026). The
+static drop is measured from the block's own TopMetal1 pins, and the SoC grid
+above them is not modelled. The netlist check rests 426 of 41,872 compare
+points on random simulation, all in the lanes' multipliers; the equivalence
+tool proves the routed netlist equal to the RTL at every output and SRAM
+pin. Two mutants survive (102 in the ingress and 106 in the tone bank), for
+which the equivalence tool gave no proof, and which the Verification
+chapter, section 8, argues no port can see.
 
 ## Use
 
