@@ -30,11 +30,9 @@ later layout the generated tables are refreshed by::
 
     python3 scripts/integration_tables.py --source "run NNN (commit XXXXXXX)"
 
-The design is not yet signed off. The layout of run 028 carries no metal
-fill, and the kit's density rules fail without it (section 10). A clean run
-of the final commit has also still to pass sign-off. Run 028 passed every
-check of the sign-off command but one, a pending row for the die-area goal
-that the layout meets, and that row was removed afterwards.
+The same layout, with its metal fill (section 10), was built again from a
+clean checkout of commit 0317483 in run 030, which gave SIGNOFF PASS with
+every own check passed, with the same figures. Commit 0317483 is release 1.0.
 
 2 Views
 =======
@@ -580,8 +578,8 @@ The figures and rules below rest on an estimate or were not checked.
 ======================  ======================================================================
 Item                    Status
 ======================  ======================================================================
-Sign-off                not signed off, because the kit's density rules fail without metal
-                        fill and a clean run of the final commit has still to pass
+Sign-off                SIGNOFF PASS at commit 0317483 (run 030); density stays outside
+                        sign-off, and TopMetal2's density is the SoC's (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell
                         delays and the kit's SRAM model
 Drop shares             the 0.5% and 2.5% are this chapter's allocation, which the block's
