@@ -462,29 +462,32 @@ record accepted at s + 2 is processed normally.
 
 The RTL is frozen at LANES = 4. From here on a change to the function is made
 as an ECO, with its RTL change as a patch beside the frozen design. The
-figures below come from the first whole sign-off run on the routed full-size
-layout (flow run 010). They set the outline for the sign-off limits.
+first column below comes from the first whole sign-off run on the routed
+full-size layout (flow run 010), and set the outline for the sign-off limits.
+The second comes from run 030, after the changes of section 10.1, on the
+outline that the flow now builds.
 
-=========================================  ======================
-Figure                                     Value
-=========================================  ======================
-Synthesized cells                          109,918
-Placed cells (no fill)                     130,039
-Placed standard-cell area                  1.894 mm2
-SRAM area (12 x 416.64 x 118.78 um)        0.594 mm2
-Cells and SRAMs as placed                  2.488 mm2
-Core at 62% of the placed area             4.013 mm2
-Core at 1.6:1                              2,534 x 1,584 um
-Core of the current layout                 2,439.36 x 1,515.78 um
-Die of the current layout                  2,459.52 x 1,538.46 um
-=========================================  ======================
+=========================================  ======================  ======================
+Figure                                     At freeze               Run 030
+=========================================  ======================  ======================
+Synthesized cells                          109,918                 111,553
+Placed cells (no fill)                     130,039                 133,208
+Placed standard-cell area                  1.894 mm2               1.979 mm2
+SRAM area (12 x 416.64 x 118.78 um)        0.594 mm2               0.594 mm2
+Cells and SRAMs as placed                  2.488 mm2               2.573 mm2
+Core at 62% of the placed area             4.013 mm2               4.149 mm2
+Core of the layout                         2,439.36 x 1,515.78 um  2,568.48 x 1,595.16 um
+Die of the layout                          2,459.52 x 1,538.46 um  2,588.64 x 1,617.84 um
+Utilization as placed                      67.7%                   62.8%
+=========================================  ======================  ======================
 
-The current core was sized from the synthesized area at 62%, and placement,
-the clock tree and repair then filled it to 67.7%. A core sized from the
-placed area, as in the table, would meet 62% as placed. Built at 2,539.68 x
-1,580.04 um in run 023, it lengthened the engine's scoreboard and operand
-paths, and no run on it met setup. The outline of the current layout
-therefore stands, and the utilization target is open.
+The first core was sized from the synthesized area at 62%, and placement,
+the clock tree and repair then filled it to 67.7%. The outline joined the
+sign-off limits as a die of 3.98 to 4.24 mm2, 60% to 64% of the area as
+placed at freeze. The retimed engine added 3.4% of placed area, so a core at
+62% would give a die of about 4.24 mm2, at the goal's upper bound, and the
+flow plans the core at 63% (Floorplan, section 2). The layout of run 030 has
+a die of 4.188 mm2 at 62.8%.
 
 10.1 Changes after Freeze
 -------------------------
