@@ -95,15 +95,16 @@ The sign-off command `signoff` (installed on the build machine) is the
 project's sign-off and is required. The synthesis, layout, simulation and
 equivalence tools and their versions are listed in the README of tools/.
 The open tools used are Verilator (block testbench), KLayout (GDS merge,
-pictures, layout measurements) and OpenROAD (netlists from a DEF for the
-scan check).
+metal fill, pictures, layout measurements) and OpenROAD (netlists from a DEF
+for the scan check).
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and ROM checks, unit tests, the bench with coverage and mutants, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
-| `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC in build/flow/views |
+| `make ci` | the test command: model and ROM checks, unit tests (lanes also at LANES 2 and 1), the bench with coverage and mutants, short bench runs at LANES 2 and 1, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
+| `make views` | GDS with metal fill, LEF, Liberty at slow and fast, netlist, SPEF and SDC in build/flow/views |
 | `make signoff` | builds the layout and views, runs the sign-off command whole, then the own floorplan, scan, four-state, reset and view checks; passes only on SIGNOFF PASS with every own check passed |
 | `make model` | regenerates the microcode ROM and the vectors |
+| `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
@@ -117,6 +118,6 @@ The design is flat, so flat timing across a hierarchy has nothing to join.
 | tb/, tests/ | block testbench, unit tests, own checks, vectors in tests/cases |
 | constraints/ | SDC by mode |
 | flow/, tools/ | layout stages, tool layer |
-| scripts/ | floorplan, reset, flow and netlist checks |
+| scripts/ | floorplan, reset, flow, netlist and view checks, integration tables |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of runs and a record of each deciding run |
