@@ -62,7 +62,10 @@ change only documents, run records and the wording of the density row in
 signoff/pending.
 
 Release 1.0 is commit 0317483. The sign-off command's release run on the
-layout of run 030 is recorded in runs/ (run 031), with the items it lists.
+layout of run 030 gave **SIGNOFF PASS** with 30 checks, the lock and record
+checks included (run 031). Its release notes list what stays outside the
+release bars: TopMetal2's density, the extra DRC rules on the filled GDS, the
+two surviving mutants and the estimated timing effect of the fill.
 
 Closed: the specification, the bit-exact model and its vectors, the full RTL
 at LANES = 4 with the engine retimed for the outline (the specification,
