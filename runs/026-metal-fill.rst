@@ -111,12 +111,18 @@ KLayout's layout comparison finds no difference once the six fill layers are
 removed, and every fill shape lies in the top cell.
 
 The kit's extra rules hold the fill's least width (M1Fil.a1 to M5Fil.a1,
-TM1Fil.a), spacing (MxFil.b, TM1Fil.b) and distance to TRANS, and take over
-an hour on the whole die. They were run with the main deck on two windows of
-the filled GDS and of the merged one. Window A (x = 1,050 to 1,450 um, y =
-1,250 um to the north edge) holds the ends of two SRAMs and the die edge, and
-window B (x = 1,000 to 1,300 um, y = 600 to 900 um) cell rows of the core.
-Their markers are counted below.
+TM1Fil.a), spacing (MxFil.b, TM1Fil.b) and distance to TRANS. With them
+switched on in a copy of the configuration, as in run 029, the same check on
+the whole filled GDS passed in 56 minutes with no marker::
+
+    deck       pass  ran 862 KLayout rules; markers in <out>/drc
+    PASS  drc          3 of 3 items passed, 3353 s
+
+Before that, the kit's own script had run the main and extra rules on two
+windows of the filled GDS and of the merged one. Window A (x = 1,050 to
+1,450 um, y = 1,250 um to the north edge) holds the ends of two SRAMs and the
+die edge, and window B (x = 1,000 to 1,300 um, y = 600 to 900 um) cell rows
+of the core. Their markers are counted below.
 
 ======  ==============  ====================  ====================
 Window  Inside          At the cut, filled    At the cut, merged
@@ -194,6 +200,5 @@ TopMetal1   18.16%    19.68%    37.84%
 
 The fill was checked on the layout of run 024 alone. The stage ran through
 ``make gds`` with the merge taken as done, and the checks above read the GDS
-that it wrote. The whole sign-off command was not run on it, and the
-extra rules were run on two windows only. The timing effect is an estimate
-from pattern tables, not an extraction with fill.
+that it wrote. The whole sign-off command was not run on it. The timing
+effect is an estimate from pattern tables, not an extraction with fill.
