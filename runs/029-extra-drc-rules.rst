@@ -37,6 +37,7 @@ nine holds a marker.
 2 Not Run
 =========
 
-The extra rules were not run on the GDS with metal fill. The SRAMs are black
+On the GDS with metal fill the extra rules were run on the layout of run 024
+(run 026, pass), not on that of run 028. The SRAMs are black
 boxes to the deck, so their insides are not checked. Density is checked apart
 (runs 025 and 026).
