@@ -494,8 +494,7 @@ merge. Tiles keep a set clearance from every drawn shape (Metal1 1.0 um,
 Metal2 and Metal3 0.42 um, Metal4 0.8 um, Metal5 0.6 um, TopMetal1 3.0 um),
 and none lies over the SRAMs on Metal1 to Metal4. The densities of the
 release layout with its fill are given below, as the fill stage measured them
-on the layout of run 028; on run 024 the same measurement matched the kit's
-density deck to the last digit (run 026).
+and as the kit's density deck gave them to the last digit (run 030).
 
 ==========  ========  ========  ========
 Layer       Drawn     Fill      Total
@@ -510,8 +509,9 @@ TopMetal2    0%        0%        0%
 ==========  ========  ========  ========
 
 With this fill the kit's density deck passed every rule on Metal1 to
-TopMetal1, the windows of 800 um included, on the layout of run 024 (run
-026). Its only marker is TM2.c, because TopMetal2 is left empty. Extraction
+TopMetal1, the windows of 800 um included, on the release GDS (run 030) and
+on that of run 024 (run 026). Its only marker is TM2.c, because TopMetal2 is
+left empty. Extraction
 reads the DEF and does not see the fill. Its added coupling was estimated
 from the kit's extraction patterns at 4% of the wire capacitance on average,
 which takes at most about 0.03 ns of setup slack at the slow corner (run

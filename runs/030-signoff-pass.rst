@@ -52,9 +52,26 @@ placed cells, die 4.188 mm2 at 62.8% as placed, 162.9 mW, a static drop of
 of 41,872 compare points on random simulation (425 in run 028; the points
 that the random runs settle vary).
 
-3 Not Checked
+3 Density
+=========
+
+The sign-off command leaves density out at this size, so the kit's density
+deck was run apart on the final GDS of this run, with its fill, as in run
+026 (``run_drc.py --density_only --density_thr=3``, 11 minutes). Every rule
+passed but TM2.c, since TopMetal2 is the SoC's layer::
+
+    Metal1     Density % = 36.41%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 37.66%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 38.80%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 39.51%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 46.66%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 37.84%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    Violated rules are : {'TM2.c'}
+
+4 Not Checked
 =============
 
 The drc check read the filled GDS with the kit's main rules. The extra rules
-and the density rules are left out at this size; they were run apart (runs
-029 and 026). The fill's effect on timing is an estimate (run 026).
+are left out at this size and were run apart (runs 029 and 026). The fill's
+effect on timing is an estimate (run 026).

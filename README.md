@@ -44,7 +44,7 @@ and then the own checks.
 | Die | within 7 mm2 | 4.19 mm2 | placement |
 | Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | routing, own floorplan check |
 | Router, DRC, LVS | clean | 0, 0 (main rules, filled GDS), clean; extra rules clean on the unfilled GDS of run 028 (run 029) and on the filled GDS of run 024 (run 026) | routing, drc, lvs |
-| Density | the kit's rules | Metal1 to TopMetal1 pass with fill (run 026); TopMetal2 is the SoC's | kit density deck, apart |
+| Density | the kit's rules | Metal1 to TopMetal1 at 36.4% to 46.7% with fill, every rule passes; TopMetal2 (TM2.c) is the SoC's | kit density deck, apart (run 030) |
 | Electrical | slew, capacitance, fanout | clean | electrical |
 | Static IR drop | 3% per rail | 0.10% (1.25 mV) at 163 mW, fed over the TopMetal1 pin shapes of each rail | power, ir |
 | Scan | 8 chains | 8 chains of 1,663 flops, shifted clean | own scan shift simulation |
