@@ -34,7 +34,7 @@ and then the own checks.
 | Hold at every corner | slack >= 0 | +0.042 ns (fast) | slack |
 | Clock tree | port-register skew within 500 ps | latency 1.67 ns, skew 0.64 ns, port skew 0.24 ns, slew 68 ps | clocks |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
-| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948 cycles, spread 0 | bench-lanes (RTL) |
+| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948 cycles, spread 0 | bench-lanes on the RTL, in the CI run of commit ce3ab02 |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | bench, workload run |
 | Standard cells | about 115,000 | 111,553 synthesized, 133,208 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | macros |
