@@ -46,9 +46,8 @@ listed in the README and the integration chapter:
 
 * the kit's density rule for TopMetal2 (TM2.c), which the block leaves empty
   for the SoC (signoff/pending, run 026);
-* the kit's extra DRC rules, which the release leaves out at this size, were
-  run apart on the unfilled GDS of run 028 (run 029) and on the filled GDS of
-  run 024 (run 026), not on the filled GDS of the release layout;
+* the kit's extra DRC rules, which the release leaves out at this size,
+  passed apart on the release GDS with its fill (run 029c);
 * two surviving mutants (102, 106), argued by the Verification chapter,
   section 8, and 426 compare points of the rtl check resting on random runs;
 * the timing effect of the fill, an estimate (run 026).

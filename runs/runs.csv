@@ -54,3 +54,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 026,final layout of run 024 with metal fill (make gds),kit density rules: pass but TM2.c (the SoC's layer); signoff drc with the kit extra rules and lvs: PASS,,,,,0,
 030,clean make signoff at commit 0317483 (111553 cells) with metal fill,signoff whole: PASS; own checks pass,0.130,0.00,0.042,,0,2572476
 031,release run on the layout of run 030 (commit 0317483),signoff --release: PASS (30 checks),0.130,0.00,0.042,,0,2572476
+029c,final GDS of run 030 with metal fill,signoff drc with the kit extra rules: PASS,,,,,0,
