@@ -135,4 +135,5 @@ clean-flow:
 # ============================================================================
 
 include checks.mk
+include eco.mk
 include tools/equivalence.mk
