@@ -24,6 +24,7 @@ UNITS = [
     ("other", r"", 0xc8c8c8),
 ]
 MACRO_COLOUR = 0x303030
+HIGHLIGHT_COLOUR = 0xff00c0
 FILL_CELLS = ("sg13g2_fill", "sg13g2_decap")
 
 
@@ -79,8 +80,19 @@ patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
 macro_layer = layout.layer(100, 0)
 top.shapes(layers[-1]).insert(db.DBox(die[0], die[1], die[2], die[3]))
 
+# Cells named in IMAGE_HIGHLIGHT are drawn on top, at least this size (um)
+highlight_layer = layout.layer(101, 0)
+highlighted = set()
+if os.environ.get("IMAGE_HIGHLIGHT"):
+    highlighted = set(open(os.environ["IMAGE_HIGHLIGHT"]).read().replace("\\", "").split())
+HIGHLIGHT_SIZE = 6.0
+
 for name, master, x, y, orient in cells:
     if master.startswith(FILL_CELLS) or master not in sizes:
+        continue
+    if name in highlighted:
+        width, height = (max(size, HIGHLIGHT_SIZE) for size in sizes[master])
+        top.shapes(highlight_layer).insert(db.DBox(x, y, x + width, y + height))
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -111,7 +123,8 @@ for index, (label, _, colour) in enumerate(UNITS):
     node.width = 0
     node.name = label
     view.insert_layer(view.end_layers(), node)
-for source, colour, pattern in ((f"{len(UNITS)}/0", 0x000000, 1), ("100/0", MACRO_COLOUR, 0)):
+for source, colour, pattern in ((f"{len(UNITS)}/0", 0x000000, 1), ("100/0", MACRO_COLOUR, 0),
+                                ("101/0", HIGHLIGHT_COLOUR, 0)):
     node = lay.LayerPropertiesNode()
     node.source = source
     node.fill_color = colour

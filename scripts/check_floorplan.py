@@ -294,7 +294,7 @@ def check_layers(layout, settings):
     check(not routed, "no wire on TopMetal2")
 
 
-def check_scan(layout, settings):
+def check_scan(layout, settings, spread):
     check(settings.get("SCAN_CHAINS") == str(SCAN_CHAINS), f"flow sets {SCAN_CHAINS} scan chains")
     components = layout["components"]
     loads = {}
@@ -359,8 +359,8 @@ def check_scan(layout, settings):
               f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] ({length} flops)")
         lengths.append(length)
     check(seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
-    check(lengths and max(lengths) - min(lengths) <= 1,
-          f"chains balanced within one flop ({min(lengths, default=0)} to {max(lengths, default=0)})")
+    check(lengths and max(lengths) - min(lengths) <= spread,
+          f"chains balanced within {spread} flop{'s' if spread > 1 else ''} ({min(lengths, default=0)} to {max(lengths, default=0)})")
 
 
 def main():
@@ -369,6 +369,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--final", action="store_true", help="judge the final layout")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="allowed difference of chain lengths (an ECO adds flops to the nearest chains)")
     arguments = parser.parse_args()
 
     kit = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
@@ -388,7 +390,7 @@ def main():
     check_keepouts(layout, plan, sizes)
     check_pins(layout)
     check_layers(layout, settings)
-    check_scan(layout, settings)
+    check_scan(layout, settings, arguments.chain_spread)
 
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)
