@@ -174,7 +174,7 @@ def parse_constant(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Proves a netlist with scan equal to the RTL of design.json.")
+    parser = argparse.ArgumentParser(description="Proves a netlist with scan equal to the RTL of a design file.")
     parser.add_argument("netlist", help="synthesized or layout netlist (Verilog)")
     parser.add_argument("--work", default="/var/cache/pde-build/eqcheck/run",
                         help="scratch folder; its in/ folder is written anew")
@@ -184,6 +184,7 @@ def main():
                         help="Liberty files (default: $SLOW_LIBS)")
     parser.add_argument("--lanes", default=os.environ.get("LANES"),
                         help="LANES of the build (default: $LANES)")
+    parser.add_argument("--design", default="design.json", help="design file with the RTL to compare against")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="eqcheck's wall budget in seconds")
     parser.add_argument("--reset-cycles", type=int, default=16)
@@ -197,7 +198,7 @@ def main():
     started = time.monotonic()
 
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         if not args.lanes:
             raise CheckError("LANES is not set; give --lanes or run from make")
         if not args.hints:
