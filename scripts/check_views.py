@@ -27,6 +27,15 @@ SUPPLY_LAYER = "TopMetal1"
 # model and sign-off slacks are held to agree within this band (ns).
 TOLERANCE = 0.25
 
+# Scan ports of the shift-mode models, with the arcs that each must carry
+SCAN_ARCS = {"scan_en": ("input", ["setup_rising", "hold_rising"]),
+             "scan_in": ("input", ["setup_rising", "hold_rising"]),
+             "scan_out": ("output", ["rising_edge"])}
+
+# Slews (ns) and load (pF) at which the two corners' models are compared
+SPEED_POINT = {"related_pin_transition": 0.1, "constrained_pin_transition": 0.1,
+               "input_net_transition": 0.1, "total_output_net_capacitance": 0.01}
+
 failures = []
 
 
@@ -766,6 +775,75 @@ def check_signoff_layout(signoff, gds):
 
 
 # ----------------------------------------------------------------------------
+# Shift-mode models
+# ----------------------------------------------------------------------------
+def check_scan_arcs(corner, pins, signals):
+    found = {name: 0 for name in SCAN_ARCS}
+    faults = []
+    for name in sorted(signals):
+        if base(name) not in SCAN_ARCS:
+            continue
+        direction, needed = SCAN_ARCS[base(name)]
+        pin = pins.get(name)
+        if pin is None:
+            faults.append(f"{name} absent")
+            continue
+        if pin.attributes.get("direction") != direction:
+            faults.append(f"{name} is {pin.attributes.get('direction')}, not {direction}")
+        missing = [kind for kind in needed if not arcs(pin, kind)]
+        if missing:
+            faults.append(f"{name} without {' or '.join(missing)} from clk")
+        else:
+            found[base(name)] += 1
+    faults += [f"no {name} pin in the LEF" for name in SCAN_ARCS if not any(base(pin) == name for pin in signals)]
+    check(not faults, f"lib {corner} scan",
+          f"{found['scan_en']} scan_en and {found['scan_in']} scan_in with setup and hold to clk, "
+          f"{found['scan_out']} scan_out with clock-to-output from clk"
+          + (f"; {len(faults)} faults: {faults[:4]}" if faults else ""))
+
+
+def port_times(library, pins):
+    """Clock insertion, each input's setup plus insertion and each output's clock-to-output, at SPEED_POINT."""
+    def worst(name, timing_type, kinds):
+        values = [lookup(library, table, SPEED_POINT) for timing in arcs(pins[name], timing_type)
+                  for table in timing.groups if table.kind in kinds]
+        if not values:
+            raise ViewError(f"{library.arguments[0]}: {name} has no {timing_type} arc")
+        return max(values)
+
+    insertion = worst("clk", "max_clock_tree_path", ("cell_rise", "cell_fall"))
+    times = {"clk": insertion}
+    for name, pin in pins.items():
+        if name == "clk":
+            continue
+        if pin.attributes.get("direction") == "input":
+            times[name] = worst(name, "setup_rising", ("rise_constraint", "fall_constraint")) + insertion
+        else:
+            times[name] = worst(name, "rising_edge", ("cell_rise", "cell_fall"))
+    return times
+
+
+# The setup figure of an input is taken with the clock insertion added,
+# because a setup time alone can fall at the slow corner where the clock
+# tree slows more than the data path.
+def check_speed(slow, fast):
+    slow_times = port_times(*slow)
+    fast_times = port_times(*fast)
+    common = sorted(set(slow_times) & set(fast_times))
+    ratios = sorted((slow_times[name] / fast_times[name], name) for name in common if fast_times[name] > 0)
+    faster = [f"{name} {slow_times[name]:.3f} against {fast_times[name]:.3f} ns" for name in common
+              if slow_times[name] <= fast_times[name]]
+    unmatched = sorted(set(slow_times) ^ set(fast_times))
+    if not ratios:
+        raise ViewError("no port timed in both models")
+    check(not faster and not unmatched, "lib shift speed",
+          f"slow over fast {ratios[0][0]:.2f} ({ratios[0][1]}) to {ratios[-1][0]:.2f} ({ratios[-1][1]}) on "
+          f"{len(common)} ports, clock insertion, setup with insertion and clock-to-output"
+          + (f"; {len(faster)} not slower at slow: {faster[:4]}" if faster else "")
+          + (f"; {len(unmatched)} in one model only: {unmatched[:4]}" if unmatched else ""))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -775,6 +853,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--boundary", default="constraints/pde_boundary.sdc")
+    parser.add_argument("--shift-slow", help="shift-mode model at the slow corner, read with --shift-fast")
+    parser.add_argument("--shift-fast", help="shift-mode model at the fast corner, read with --shift-slow")
     arguments = parser.parse_args()
 
     paths = {kind: os.path.join(arguments.views, f"{TOP}{'_' if kind.endswith('.lib') else '.'}{kind}")
@@ -825,6 +905,30 @@ def main():
         if pins:
             attempt(f"lib {corner} budgets", check_budgets, corner, library, pins, constraints, arguments.signoff,
                     arguments.boundary, libraries, cache)
+
+    # Shift-mode models, where given: every port timed, since the shift
+    # constraints hold no port by case analysis
+    shift = {corner: path for corner, path in (("slow", arguments.shift_slow), ("fast", arguments.shift_fast)) if path}
+    if shift and len(shift) != 2:
+        check(False, "lib shift", "both --shift-slow and --shift-fast are needed")
+    elif shift:
+        models = {}
+        for corner, path in shift.items():
+            present = os.path.isfile(path) and os.path.getsize(path) > 0
+            check(present, f"file {os.path.basename(path)}",
+                  f"{os.path.getsize(path):,} bytes" if present else f"{path} is missing or empty")
+            library = attempt(f"lib shift {corner} read", read_liberty, path) if present else None
+            if library is None or lef is None:
+                check(False, f"lib shift {corner}", "model or LEF not read")
+                continue
+            pins = attempt(f"lib shift {corner} ports", check_liberty_ports, f"shift {corner}", library, lef, set())
+            if pins:
+                check_scan_arcs(f"shift {corner}", pins, signal_pins(lef))
+                models[corner] = (library, pins)
+        if len(models) == 2:
+            attempt("lib shift speed", check_speed, models["slow"], models["fast"])
+        else:
+            check(False, "lib shift speed", "slow and fast models not both read")
 
     print(f"{len(failures)} failed" if failures else "VIEWS PASS")
     return 1 if failures else 0
