@@ -12,7 +12,7 @@ from collections import Counter
 
 from netlist import DEFAULT_LIBERTY, CheckError, Design
 
-WORDS = 64
+WORDS = 128
 WIDTH = 64 * WORDS
 MASK = (1 << WIDTH) - 1
 
@@ -149,8 +149,39 @@ def is_constant(value):
     return value in (0, MASK)
 
 
+def reached_from(signed, leaves):
+    """Nets that a combinational path joins to an output of the named leaf cells."""
+    reached = set()
+    stack = []
+    for leaf in signed.design.leaves:
+        if base_name(leaf[0]) in leaves:
+            for pin in signed.cells[leaf[1]].outputs:
+                if pin in leaf[2]:
+                    stack.extend(signed.design.nets.find(node) for node in leaf[2][pin])
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for leaf, pin in signed.design.loads.get(net, []):
+            if signed.is_leaf_cell(leaf[1]):
+                continue
+            for output in signed.cells[leaf[1]].outputs:
+                if output in leaf[2]:
+                    stack.extend(signed.design.nets.find(node) for node in leaf[2][output])
+    return reached
+
+
 def compare(old, new, layout_cells):
     """Registers that changed, and the cells and nets that bring the change in."""
+    # A register reads new logic if a path joins it to a register that only
+    # one netlist holds. Random values can miss a change behind a rare
+    # condition, so such a register counts as changed whatever its signature.
+    only_new = set(new.registers) - set(old.registers)
+    only_old = set(old.registers) - set(new.registers)
+    new_reach = reached_from(new, only_new)
+    old_reach = reached_from(old, only_old)
+
     # Old nets by signature, driven from a cell that the layout still holds
     reuse = {}
     for net, drivers in old.design.drivers.items():
@@ -173,7 +204,8 @@ def compare(old, new, layout_cells):
         for pin in data_pins(new, leaf):
             net_new = new.pin_net(leaf, pin)
             net_old = old.pin_net(before, pin)
-            if net_new is None or net_old is None or new.value(net_new) != old.value(net_old):
+            if (net_new is None or net_old is None or net_new in new_reach or net_old in old_reach
+                    or new.value(net_new) != old.value(net_old)):
                 differing.append(pin)
         if differing:
             changed.append(name)
@@ -217,7 +249,7 @@ def compare(old, new, layout_cells):
                 references[net] = {"net": register_net(register, pin), "driver": [instance, pin]}
             return references[net]
         value = new.value(net)
-        if value in reuse and not is_constant(value):
+        if value in reuse and not is_constant(value) and net not in new_reach:
             references[net] = {"tap": list(reuse[value])}
             return references[net]
         name = f"eco_net_{len(references)}"
