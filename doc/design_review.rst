@@ -12,7 +12,10 @@ Design Review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later on the same basis. The
 changes after freeze (specification, section 10.1) were reviewed the same
-way before their RTL was committed, findings 14 to 16. Each
+way before their RTL was committed, findings 14 to 16. The functional change
+of release 1.1 (specification, section 3.5) was reviewed against the
+requirements and the released RTL before its patch was written, findings 21
+to 24. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -209,3 +212,49 @@ it. The tests are described in the verification chapter.
        buffer modelled behind it.
      - lane unit test with LANES of 1 and 2: the stream FIFO must have the
        model's depth (fails on a copy with 10 entries)
+   * - 21
+     - Release 1.1, proposed count: the presence-bit lookup of the write
+       queue's head (a 576-input select of both presence maps), the AND with
+       the pop and the count increment shared one cycle. Trial synthesis gave
+       the path 0.53 ns of estimated slack, and the released lanes' presence
+       lookup, a smaller select, lost 2.1 ns from its estimate to the routed
+       layout; the same loss would miss by about 1.6 ns.
+     - medium
+     - The lookup takes two registered steps (the channel's bit of each of the
+       eight bank and path rows, then the row), and the count follows a cycle
+       later, so the count of a closed bank is final at t + 7, long before
+       engine_start at t + 1,000 (specification, section 3.5).
+     - ECO sign-off at the slow corner; patched bench, all twelve runs, with
+       back-to-back repeats of one position in the gaps and workload cases
+   * - 22
+     - Release 1.1, proposed change: the reference model, the vectors, the
+       front unit bench and the documents were left out. The block bench
+       fails in the gaps case (expects 00 in bits 7:0, sees 11), and even with
+       regenerated vectors no case reached the saturation at 255, so a
+       mutant of the clamp would survive.
+     - medium
+     - The model gives bits 7:0, the vectors are generated from it, the cases
+       gain repeats, gated and out-of-range channels, a path with only
+       channels above 71, one tone on each of four paths (284, read 255), 33,
+       32 and 34 positions (255, 255, 254), an end record alone after the gap
+       and a reset before engine_start; the front unit bench expects the
+       count; the specification and interface chapters give the field.
+     - patched bench (twelve runs); model test of missing_count; front unit
+       bench on the patched copy; mutants on the patched RTL
+   * - 23
+     - Release 1.1, proposed change text: proc_present was said to reach the
+       lanes and the engine (it reaches neither; the engine takes path_present
+       from engine_params), registers taking proc_start were said to change at
+       t + 3 (they change at t + 4), and the closed bank was said to be
+       cleared by the end record after next (it is the next one).
+     - low
+     - The specification, section 3.5, states the count's timing from the
+       RTL; the figures of the proposal were right.
+     - none needed
+   * - 24
+     - Release 1.1, proposed ECO: the 38 new flops were plain flops, which the
+       scan check refuses, and would break full scan in 8 chains.
+     - low
+     - The ECO stage builds each new flop on its scan twin and stitches it in
+       front of the nearest flop of an existing chain.
+     - scan shift simulation through all 8 chains of the 1.1 layout

@@ -68,6 +68,10 @@ LATENCY for each LANES value is given in the specification, section 6. It is
 at most 4,500 + (4 / LANES - 1) x 2,200 cycles, which is 4,500 with four
 lanes, 6,700 with two and 11,100 with one.
 
+The packet's fields are given in the specification, section 3.5. In release
+1.1 bits 7:0 carry missing_count, the tone positions of the present paths
+that the procedure left empty, saturating at 255; in release 1.0 they are 0.
+
 result_ready takes effect in the cycle in which it is high: a packet is popped
 at the edge where result_valid and result_ready are both high, and the next
 packet, if any, is presented from that edge. A packet is never presented
@@ -102,9 +106,11 @@ Case                              Outcome
 ================================  ===============================================================
 Bank write against bank read      never on one bank: the lanes read only the closed bank, and the
                                   gap keeps a bank closed until its reads are done
-Repeated tone (same channel and   the later tone's product is used; both are forwarded
-path in one procedure)
-Tone with channel above 71        forwarded, not stored; the channel counts as missing
+Repeated tone (same channel and   the later tone's product is used; both are forwarded; the
+path in one procedure)            position counts once in missing_count (release 1.1)
+Tone with channel above 71        forwarded, not stored; the channel counts as missing, and its
+                                  path counts in path_present and so in missing_count
+Tone on a gated channel           stored, and fills its position in missing_count
 Configuration record during a     takes effect from the next procedure; the open procedure keeps
 procedure                         the snapshot taken at its first tone
 Configuration record between      takes effect from the next procedure's first tone

@@ -164,8 +164,33 @@ Bits     Name             Meaning
 15:12    path_used        bit p: path p passed gating
 11:8     path_present     bit p: the procedure held at least one tone of path p,
                           whatever its channel
-7:0      spare            0
+7:0      missing_count    tone positions of the present paths that the procedure
+                          left empty, saturating at 255 (release 1.1; 0 in 1.0)
 =======  ===============  ===========================================================
+
+The engine emits slots 0 to 3, and the egress puts the missing count in bits
+7:0 of slot 3, which the engine's microcode leaves at 0.
+
+A tone position is one path (0 to 3) and channel (0 to 71) of the procedure's
+bank. missing_count is 72 times the number of paths in path_present, less the
+number of distinct positions that the procedure wrote, and saturates at 255.
+A complete procedure and a procedure with no tone read 0. A position written
+twice counts once. A tone whose channel is above 71 writes no position, but
+its path counts in path_present, so a path that holds only such tones reads
+72 missing. A tone on a gated channel is stored and fills its position.
+Configuration, end and reserved records count nothing. The count belongs to
+the procedure, as its sequence number and path_present do.
+
+Each bank counts the positions that its presence map marks. A write counts
+when it sets a clear bit of the map. The lookup of the bit takes two
+registered steps and the count follows a cycle later, so the count of a
+procedure whose end record is accepted at edge t is final from edge t + 7.
+It is cleared with the map when the bank starts filling again, at the next
+end record. The tone bank computes the missing count from the count of the
+read bank and from path_present, which it takes at proc_start, and the egress
+takes it at engine_start (t + 1,000), long before the packet is assembled at
+t + LATENCY - 2 and before the next engine_start. The count changes no cycle
+count.
 
 4 Phasor Product
 ================
