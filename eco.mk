@@ -65,7 +65,7 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 # ----------------------------------------------------------------------------
 # A new flop joins a leaf of its clock or scan enable tree within this
 # reach (um).
-export ECO_TREE_REACH   = 400
+export ECO_TREE_REACH   = 500
 export ECO_SETUP_MARGIN = 0.1
 export ECO_ROUNDS       = 4
 

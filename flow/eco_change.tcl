@@ -144,7 +144,15 @@ proc connect_pin {inst pin ref} {
     touch $net
 }
 
+# The database holds bus brackets in instance names escaped, as the netlist
+# reader left them in the start cells; a new name must match, or the
+# extraction and the timer pair its pins under different names.
+proc layout_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc add_cell {name master_name pins} {
+    set name [layout_name $name]
     set master [find_master $master_name]
     set twin [scan_twin $master]
     if {$twin ne ""} {
@@ -164,7 +172,7 @@ foreach entry [concat $eco_registers $eco_cells] {
 }
 foreach entry [concat $eco_registers $eco_cells] {
     lassign $entry name master pins
-    set inst [$block findInst $name]
+    set inst [$block findInst [layout_name $name]]
     foreach {pin ref} $pins {
         connect_pin $inst $pin $ref
     }
@@ -404,9 +412,9 @@ foreach item [lrange $moves 0 4] {
 # ----------------------------------------------------------------------------
 # Clock and scan enable of the new flops
 # ----------------------------------------------------------------------------
-# A new flop joins the nearest leaf net of its module's tree that has room
-# under the fanout limit. Where none is near, a new leaf buffer is hung on
-# the parent of the nearest leaf.
+# A new flop joins the nearest leaf net of the ungated clock tree (or of the
+# scan_en tree) that has room under the fanout limit. Where none is near, a
+# new leaf buffer is hung on the nearest parent of a leaf that has room.
 proc loads_of {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -438,6 +446,36 @@ proc leaf_nets {pattern pin} {
         }
     }
     return [dict values $nets]
+}
+
+# Leaves whose path to the clock port passes buffers alone, which clock the
+# new flops as the RTL's ungated clk does, at the depth that most of them
+# have, so that a new sink keeps the tree's balance
+proc ungated_leaves {nets} {
+    set by_depth {}
+    foreach net $nets {
+        set current $net
+        for {set depth 0} {$depth < 20} {incr depth} {
+            if {[llength [$current getBTerms]] > 0} {
+                dict lappend by_depth $depth $net
+                break
+            }
+            set driver [driver_of $current]
+            if {$driver eq ""} break
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set current [$input getNet]
+        }
+    }
+    set leaves {}
+    dict for {depth group} $by_depth {
+        if {[llength $group] > [llength $leaves]} {
+            set leaves $group
+            set common $depth
+        }
+    }
+    puts "eco: [llength $leaves] ungated clock leaves at depth $common"
+    return $leaves
 }
 
 set buffers_added 0
@@ -508,11 +546,10 @@ set candidates [dict create scan [leaf_nets "*" SCE]]
 foreach item $deferred {
     lassign $item kind object
     if {$kind eq "clock"} {
-        set module [lindex [split [[$object getInst] getName] .] 0]
-        if {![dict exists $candidates $module]} {
-            dict set candidates $module [leaf_nets "$module.*" CLK]
+        if {![dict exists $candidates clock]} {
+            dict set candidates clock [ungated_leaves [leaf_nets "*" CLK]]
         }
-        attach $object $module $::env(CTS_CLUSTER) $reach clock
+        attach $object clock $::env(CTS_CLUSTER) $reach clock
     } else {
         attach [$object findITerm SCE] scan $::env(SCAN_FANOUT) $reach scan
     }
