@@ -552,3 +552,40 @@ netlist is identical byte for byte to that of the frozen RTL, and no ECO of
 the layout follows. Built and measured by the block testbench, the result
 comes 9,948 cycles after the end record with one lane and 5,488 with two,
 2 cycles after the model's figures, with a spread of 0 (section 6).
+
+10.3 Release 1.1 as an ECO
+--------------------------
+
+Release 1.1 adds the missing-tone count of section 3.5 to the routed layout
+of release 1.0 as a functional ECO. The frozen RTL, model, vectors and bench
+stay as they are, and the change is a set of patches that the build applies
+to a copy (the Verification chapter and the README give the targets).
+
+The candidate designs were compared by what each changes in the synthesized
+netlist against that of release 1.0, with the project's functional
+difference of the two netlists (registers whose inputs change, new
+registers, and new gates that no net of the layout already computes). The
+figures below come from synthesis of each candidate with the release's
+script.
+
+=================================================  =========  =========  =======  ===========
+Candidate                                          New        Changed    New      Layout nets
+                                                   registers  registers  gates    tapped
+=================================================  =========  =========  =======  ===========
+A: count through engine_params[1] and the          52         252        1,895    1,468
+microcode's slot 3
+B1: count in the tone bank, one-cycle lookup of    38         16         1,538    651
+the head's presence bit, egress takes it
+B: as B1, lookup in two registered steps           52         16         730      638
+C: popcount of the read bank's map in eight        68         16         2,278    609
+registered groups, egress takes it
+=================================================  =========  =========  =======  ===========
+
+Candidate A changes the 250 register-file bits that the constant write port
+reaches and the microcode fetch register, whose paths are among the slowest
+of the layout. B1 and C leave the engine alone but build a wide select or
+adder tree in one place, and B1's lookup shares a cycle with the count (the
+Design Review, finding 21). B changes the fewest cells and keeps each new
+path to one step of a short pipeline, and was taken. A further candidate, a
+second 288-flop presence map in the ingress, was not built, since it needs
+the same lookup as B and 288 more flops.
