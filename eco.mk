@@ -21,13 +21,16 @@ $(ECO)/source.stamp: FORCE
 	@mkdir -p $(ECO)
 	@$(STAMP) $@ $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
 
+# The copy is made beside the old one and takes its place whole, so that a
+# run reading the old copy never sees a half-patched one.
 $(ECO)/source.done: $(ECO)/source.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -a $(ECO_COPIED) $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -a $(ECO_COPIED) $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC).new < $$patch || exit 1; \
 	done
-	cd $(ECO_SRC) && $(PYTHON) model/gen_vectors.py > gen_vectors.log 2>&1 || { tail -20 gen_vectors.log; exit 1; }
+	cd $(ECO_SRC).new && $(PYTHON) model/gen_vectors.py > gen_vectors.log 2>&1 || { tail -20 gen_vectors.log; exit 1; }
+	rm -rf $(ECO_SRC).old && { [ ! -d $(ECO_SRC) ] || mv $(ECO_SRC) $(ECO_SRC).old; } && mv $(ECO_SRC).new $(ECO_SRC) && rm -rf $(ECO_SRC).old
 	touch $@
 
 # ----------------------------------------------------------------------------
