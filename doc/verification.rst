@@ -416,3 +416,57 @@ stops because 445 registers of the RTL have no partner in the netlist, where
 synthesis removed constant and unread ones, and the register-by-register
 claim for the 425 points therefore still rests on the random runs.
 
+
+11 Release 1.1
+==============
+
+Release 1.1 (the specification, sections 3.5 and 10.3) is verified on the
+patched copy of the sources that ``make eco-source`` builds under
+``build/eco/src``. The same testbench runs there, with ``+cases`` naming the
+copy's vectors, which the patched model writes. The release 1.0 sources, its
+vectors and its bench are unchanged and keep passing: CI runs their lock,
+design and bench checks, and ``make signoff`` runs every check on them.
+
+The patched bench keeps the twelve runs and every procedure of release 1.0.
+The cases below gained procedures, so that every rule of the missing count
+is met by at least one run. The expected count comes from the model.
+
+==========================================  ===================================================
+Rule                                        Case and procedure (count)
+==========================================  ===================================================
+A position written twice counts once        gaps 0, repeats back to back and far apart (17);
+                                            workload 5, back to back (3); fewpaths 10 (255)
+A gated channel fills its position          gaps 1 (2); config 6, every channel gated but two
+                                            (2); config 8, every channel gated (0)
+A channel above 71 fills nothing            gaps 1, channels 72, 100 and 127 (2); workload 5
+A path with only channels above 71          gaps 4 (72)
+All 288 positions                           smoke, workload 0 to 4 and 7, fewpaths 0 (0)
+One tone on each of four paths              fewpaths 8 (284, read 255)
+Saturation boundary                         fewpaths 10, 33 positions (255); fewpaths 11, 32
+                                            (255); fewpaths 13, 34 (254); fewpaths 12 (213)
+No tone                                     fewpaths 4 and 9, config 5 (0)
+Back to back across the bank switch         workload 4 to 7 at the shortest period; fewpaths 8
+                                            and 9, an end record alone right after the gap
+Reset in mid-procedure                      reset 1, whose lost procedure wrote three of the
+                                            positions that the next one misses (4)
+Reset between the end record and            reset run, 40 cycles after an end record, before
+engine_start                                its engine_start (2)
+Order against the end record                fewpaths 7, the only tone of path 3 in the cycle
+                                            before the end record (71)
+Configuration and reserved records          fewpaths 10, a reserved record with a tone's body
+==========================================  ===================================================
+
+The model's own test checks the count against a direct computation, and fails
+with the saturation removed. The front unit bench on the copy expects the
+count in bits 7:0, and adds a procedure with one tone on each path, an end
+record alone and one with 34 positions and a repeat. RTL copies with repeats
+counted twice, without the saturation, with the clamp at 254, with the count
+read when the packet is assembled, or with the counts never reset each fail
+runs of the patched bench.
+
+Coverage and mutants run on the patched RTL through the release 1.1 sign-off
+configuration (``signoff/pde-eco.toml``), in CI and in ``make signoff``. The
+surviving mutants are the two of section 8, at the same lines. The final
+netlist of the ECO layout is proved equal to the patched RTL by the
+equivalence tool (``make eco-equivalence``, in CI), and by the sign-off
+command's equivalence against the patched RTL's synthesis.

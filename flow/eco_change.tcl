@@ -12,27 +12,29 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 source $::env(ECO_PLAN)
 
-# Cells of the start layout, with their placement status
+# Cells and nets of the start layout, with each cell's status and place
 set start_status {}
 set start_place {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
     dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 
+# Start cells that a step moved, for the log
 proc moved_start_cells {step} {
     set moved {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::start_place $name] && [dict get $::start_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        set place [list {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $::start_place $name] && [dict get $::start_place $name] ne $place} {
             lappend moved $name
         }
     }
     puts "eco: [llength $moved] start cells moved after $step [lrange $moved 0 4]"
-}
-set start_nets {}
-foreach net [$block getNets] {
-    dict set start_nets [$net getName] 1
 }
 
 proc find_inst {name} {
@@ -79,6 +81,7 @@ set changed_nets {}
 set emptied_nets {}
 set deferred {}
 set tie_count 0
+set tap_count 0
 
 proc eco_net {name} {
     set net [$::block findNet $name]
@@ -103,7 +106,7 @@ proc reference_net {ref} {
             set iterm [[find_inst $first] findITerm $second]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $::block "eco_tap_[llength $::changed_nets]"]
+                set net [odb::dbNet_create $::block "eco_tap_[incr ::tap_count]"]
                 $iterm connect $net
             }
             return $net
@@ -697,6 +700,29 @@ proc route_changes {} {
     }
 }
 
+# A start net that the router took a longer way can miss its slew or
+# capacitance limit. Such a net is given to repair as changed logic.
+proc release_electrical_misses {} {
+    set file $::build/reports/eco_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set released 0
+    set violations 0
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> cell pin]} continue
+        incr violations
+        set inst [$::block findInst $cell]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && ![dict exists $::changed_nets [$net getName]]} {
+            touch $net
+            incr released
+        }
+    }
+    close $handle
+    return [list $violations $released]
+}
+
 route_changes
 moved_start_cells "detailed route"
 set last_setup -1e9
@@ -704,8 +730,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_for_timing $build/eco.spef
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    puts [format "eco: round %d, setup %.3f hold %.3f" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0 && ($setup >= $::env(ECO_SETUP_MARGIN) || $setup < $last_setup + 0.005)} {
+    lassign [release_electrical_misses] violations released
+    puts [format "eco: round %d, setup %.3f hold %.3f, %d pins over a slew or capacitance limit, %d start nets released" \
+        $round $setup $hold $violations $released]
+    if {$violations == 0 && $setup >= 0 && $hold >= 0
+            && ($setup >= $::env(ECO_SETUP_MARGIN) || $setup < $last_setup + 0.005)} {
         break
     }
     set last_setup $setup

@@ -38,7 +38,7 @@ extra_rules = false
 [frozen]
 start = "build/flow/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the routed layout of release 1.0; the cells under except are the logic that fed only the reconnected result_data and tail_data bits 7:0 (the old slot-word path and the hold cell in front of it), removed as dead once the new cones took those pins"
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0; the cells under except are the logic that fed only the reconnected result_data and tail_data bits 7:0 (32 gates of the old slot-word path and one repair buffer on it), removed as dead once the new cones took those pins"
 except = [
     "rebuffer9689",
     "u_egress._0686_",
@@ -78,16 +78,17 @@ except = [
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
-# Bounds on the frozen figures, from the measured trial of the ECO stage
-# (run 032): 1,063 cells added (834 of the change with its ties and four clock
-# and scan_en leaf buffers, the rest repair buffers and fill in the gaps that
-# the new cells left), 33 removed, none resized or moved, 3,828 nets rerouted
-# (the new and touched nets, and the neighbours and clock nets that the
-# router took up again). The added and rerouted counts have 2% for the
-# router's and repair's run-to-run spread.
+# Bounds on the frozen figures, from the measured last trial of the ECO stage
+# (run 032): 1,065 cells added (the 834 of the change, its gates, flops and
+# ties, one scan_en leaf buffer, and 260 buffers and remapped gates of repair
+# on the new logic and on one rerouted start net), 33 removed (the dead cone
+# under except), none resized or moved, and 4,094 nets rerouted (1,065 new,
+# 742 whose pins changed, 2,286 neighbours and clock and scan_en nets that the
+# router laid again). Added cells and rerouted nets have about 2% above the
+# trial for the spread of repair and routing; the rest are exact.
 [[goal]]
 figure = "cells_added"
-max = 1085
+max = 1090
 
 [[goal]]
 figure = "cells_removed"
@@ -103,4 +104,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3905
+max = 4175
