@@ -111,7 +111,8 @@ early: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-ci-function: model-check unit bench-signoff bench-lanes xcheck xcheck-bad reset-check-bad eco-unit eco-bench-signoff
+ci-function: model-check unit bench-signoff bench-lanes xcheck xcheck-bad reset-check-bad eco-unit eco-bench-lanes \
+             eco-bench-signoff
 
 ci-flow: finish flow-check flow-check-bad check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
          equivalence equivalence-bad eco-layout eco-flow-check eco-check-floorplan eco-scan-check eco-reset-check \

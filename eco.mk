@@ -8,7 +8,7 @@ ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_CFG      = signoff/pde-eco.toml
 ECO_COPIED   = rtl tb model microcode tests tools design.json
 
-.PHONY: eco-views eco-source eco-unit eco-bench eco-bench-signoff eco-synth eco-plan eco-layout
+.PHONY: eco-views eco-source eco-unit eco-bench eco-bench-lanes eco-bench-signoff eco-synth eco-plan eco-layout
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -38,6 +38,14 @@ $(ECO)/source.done: $(ECO)/source.stamp
 # ----------------------------------------------------------------------------
 eco-bench: $(ECO)/source.done
 	cd $(ECO_SRC) && tests/run_bench.sh -b $(abspath $(ECO))/bench
+
+# Smoke and workload runs with two lanes and one on the patched copy, with
+# the references of release 1.0's bench-lanes
+eco-bench-lanes: $(ECO)/source.done
+	cd $(ECO_SRC) && tests/run_bench.sh -l 2 -b $(abspath $(ECO))/bench_lanes2 \
+	    "+test=smoke +lanes=2 +latency=5488 +gap=5256" "+test=workload +lanes=2 +latency=5488 +gap=5256"
+	cd $(ECO_SRC) && tests/run_bench.sh -l 1 -b $(abspath $(ECO))/bench_lanes1 \
+	    "+test=smoke +lanes=1 +latency=9948 +gap=9723" "+test=workload +lanes=1 +latency=9948 +gap=9723"
 
 # The front units' bench on the patched copy, which expects the count
 eco-unit: $(ECO)/source.done
