@@ -57,8 +57,9 @@ eco-bench-signoff: $(ECO)/source.done
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
-# The same script and settings as 1.0, so that the units that the patch does
-# not touch come out as they did.
+# The same script and settings as 1.0. Synthesis numbers and shapes the
+# untouched units afresh too, so the ECO pairs the two netlists by function
+# (scripts/eco_diff.py), not by cell name.
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 eco-synth: $(ECO)/synth.v
@@ -75,7 +76,8 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 # ECO on the 1.0 layout
 # ----------------------------------------------------------------------------
 # A new flop joins a leaf of its clock or scan enable tree within this
-# reach (um).
+# reach (um). Repair aims at the setup margin (ns) on the changed logic, in
+# at most this many rounds on extracted wires.
 export ECO_TREE_REACH   = 500
 export ECO_SETUP_MARGIN = 0.1
 export ECO_ROUNDS       = 4
