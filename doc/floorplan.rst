@@ -280,6 +280,24 @@ sg13g2_buf_4 with a fanout of 8 at most (1,902 buffers in 4 levels for
 extent. The clock gates take scan_en, or a function of it that is high in
 shift, on their test enable.
 
+8.1 Release 1.1
+---------------
+
+The ECO of release 1.1 keeps the floorplan, the regions and every cell of
+release 1.0 in place. Each new cell is placed at the mean of the pins that it
+connects (a new flop at the mean of its loads), joins the region in which it
+stands, and legal placement takes the nearest free sites with every start
+cell locked, after the fill cells are taken out; the fill step puts them back
+into the sites left. Most of the 834 cells of the change stand beside the tone
+bank's presence map in the ingress region, and the count's way east passes
+the south of the engine and lane 3 (the README's picture). A new flop joins
+the nearest leaf with room of the ungated clock tree within 500 um, and the
+nearest scan_en leaf with room, or a new scan_en leaf buffer on that leaf's
+parent. It is stitched into the chain of the nearest start flop, in front of
+that flop, so the chains differ by up to 33 flops and the final floorplan
+check of release 1.1 allows a spread of one more than the flops that the ECO
+added. Utilization as placed rises from 62.8% to 63.1%.
+
 9 Checks
 ========
 

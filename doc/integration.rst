@@ -570,7 +570,106 @@ TopMetal2 and the fast model in place of the slow one, and passes only when
 both faults are reported. ``make signoff`` runs ``check-views`` among its own
 checks. Neither target is in CI, because both need the views.
 
-12 Estimates and Open Items
+12 Release 1.1
+==============
+
+Release 1.1 is an ECO on the layout of release 1.0 (the specification,
+section 10.3). Its outline, pins, pin order, supply pins and LEF are those of
+1.0, so the SoC's floorplan and grid stand as they are, and every cell of 1.0
+stays in its place. The sections of this chapter above hold for both
+releases where this one does not say otherwise.
+
+12.1 Views
+----------
+
+``make eco-views`` writes the views of release 1.1 to ``build/eco/views``.
+They are those of section 2, made the same way from the ECO's final layout,
+with two shift-mode models added.
+
+======================================  ====================================================
+View                                    Content
+======================================  ====================================================
+pde.gds                                 final layout of the ECO with its metal fill
+pde.lef                                 the abstract, identical to release 1.0's
+pde_slow.lib, pde_fast.lib              timing models of the functional mode, with the
+                                        library names of release 1.0 (pde_slow, pde_fast),
+                                        so that they replace the old ones
+pde_shift_slow.lib, pde_shift_fast.lib  timing models of the shift mode (libraries
+                                        pde_shift_slow and pde_shift_fast), made from the
+                                        shift constraints of section 12.3
+pde.v, pde.spef, pde.sdc                final netlist, the flow's extraction and the
+                                        functional constraints of the ECO's layout
+======================================  ====================================================
+
+Each model is written in a session of its own, with the port drivers left
+out as in section 2. The view check reads all four models back
+(``make eco-check-views``), with the shift models held to the LEF's pins, to
+the scan arcs below and to being slower at slow than at fast on every port.
+
+12.2 Result Bits 7:0
+--------------------
+
+Bits 7:0 of result_data carry missing_count (the specification, section
+3.5). In release 1.0 they are 0. The field needs nothing of the SoC: it comes
+with the packet, at the same latency, and no handshake or cycle count
+changes.
+
+12.3 scan_en in Shift Mode
+--------------------------
+
+Release 1.0 held scan_en by case analysis in both modes (section 9). In
+release 1.1 the shift mode (constraints/pde_eco_shift.sdc) leaves scan_en
+free, so that its tree into every scan flop and clock gate is timed at the
+40 ns shift clock with the 16 ns budget of every shift input. The functional
+mode still holds it at 0. Sign-off of run 033 gives a shift-mode setup slack
+of 17.29 ns at slow and a hold slack of 0.037 ns at fast, which is the hold
+of an SRAM data input, not of scan_en.
+
+The figures below were read on the final layout of release 1.1 with the
+flow's extraction, one corner a session, and not by sign-off.
+
+=========================  ==============  ==============  ======================
+Sinks of scan_en           Setup at slow   Hold at fast    Tree delay slow / fast
+=========================  ==============  ==============  ======================
+SCE of 13,356 scan flops   +17.13 ns       +0.412 ns       1.05 to 5.96 ns /
+                                                           0.42 to 2.31 ns
+SCE of 12 clock gates      +19.13 ns       +1.169 ns       1.76 to 2.71 ns /
+                                                           0.73 to 1.32 ns
+=========================  ==============  ==============  ======================
+
+The tree holds 2,147 buffers and inverters in up to 9 levels, those that
+repair added included. Hold was measured on release 1.0's layout before the
+ECO (+0.407 ns on the scan enables at fast) and no hold cell was needed, so
+the ECO adds none for scan_en.
+
+12.4 Shift-Mode Models
+----------------------
+
+The shift models carry the arcs of every port at 40 ns, with scan_en and
+scan_in timed against clk and scan_out from it. The ranges below span the
+slew and load tables.
+
+=============  ================  ================  ================
+Pin            Arc               Slow              Fast
+=============  ================  ================  ================
+scan_en        setup to clk      4.63 to 5.63 ns   1.74 to 2.18 ns
+scan_en        hold to clk       0.00 to 0.43 ns   0.01 to 0.22 ns
+scan_in[k]     setup to clk      -0.47 to 0.13 ns  -0.26 to 0.02 ns
+scan_in[k]     hold to clk       0.23 to 0.78 ns   0.13 to 0.39 ns
+scan_out[k]    clk to output     2.67 to 3.98 ns   1.12 to 1.65 ns
+=============  ================  ================  ================
+
+12.5 Scan Chains
+----------------
+
+The ECO's 52 new flops are scan flops, each stitched in front of the nearest
+flop of an existing chain, so the chains now hold 1,696, 1,666, 1,669, 1,665,
+1,663, 1,668, 1,666 and 1,663 flops (chains 0 to 7). The longest sets the
+shift length, 1,696 cycles, 2% more than release 1.0's. The scan shift
+simulation of run 033 shifted both patterns through every chain of the final
+netlist.
+
+13 Estimates and Open Items
 ===========================
 
 The figures and rules below rest on an estimate or were not checked.
@@ -578,19 +677,21 @@ The figures and rules below rest on an estimate or were not checked.
 ======================  ======================================================================
 Item                    Status
 ======================  ======================================================================
-Sign-off                SIGNOFF PASS at commit 0317483 (run 030); density stays outside
+Sign-off                release 1.0: SIGNOFF PASS at commit 0317483 (run 030); release 1.1:
+                        SIGNOFF PASS at commit ef2b801 (run 033); density stays outside
                         sign-off, and TopMetal2's density is the SoC's (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell
                         delays and the kit's SRAM model
 Drop shares             the 0.5% and 2.5% are this chapter's allocation, which the block's
                         sign-off (3%) does not enforce, the drop between the SoC's crossings
                         is estimated, and the SoC grid was not modelled
-scan_en                 timed in neither mode, and the 5.9 ns of its tree comes from one
-                        session outside sign-off
+scan_en                 release 1.0: timed in neither mode, and the 5.9 ns of its tree comes
+                        from one session outside sign-off; release 1.1 times it in shift
+                        mode (section 12.3), with the per-sink figures from one session
 Clock driver            the 0.084 ns and 0.019 ns of section 6.3 come from one session
                         outside sign-off
-Models                  functional mode only, with no shift-mode model, and the fast SRAM
-                        model is that of -55 C
+Models                  release 1.0: functional mode only; release 1.1 adds shift-mode
+                        models (section 12.4); the fast SRAM model is that of -55 C
 Model against sign-off  held to 0.25 ns, with up to 0.17 ns seen on the outputs, from the
                         lumped drivers and the clock reconvergence credit
 Clock report at slow    read with the nominal extraction, not with the scaled one of sign-off

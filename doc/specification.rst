@@ -455,6 +455,11 @@ and queues the packet when slot 3 arrives. It drives ``result_taken`` (pulse)
 to the ingress in the cycle after each packet transfer on the result port, and
 the ingress registers it again at the west edge.
 
+In release 1.1 the tone bank also takes ``proc_present`` (4) from the ingress
+at proc_start, and drives ``missing_count`` (8) from a register to the
+egress. The egress takes it at ``engine_start``, which it receives beside the
+engine, and puts it into bits 7:0 of the packet in place of slot 3's bits 7:0.
+
 9.6 Records and Products
 ------------------------
 
@@ -568,18 +573,20 @@ registers, and new gates that no net of the layout already computes). The
 figures below come from synthesis of each candidate with the release's
 script.
 
-=================================================  =========  =========  =======  ===========
-Candidate                                          New        Changed    New      Layout nets
-                                                   registers  registers  gates    tapped
-=================================================  =========  =========  =======  ===========
-A: count through engine_params[1] and the          52         252        1,895    1,468
-microcode's slot 3
-B1: count in the tone bank, one-cycle lookup of    38         16         1,538    651
-the head's presence bit, egress takes it
-B: as B1, lookup in two registered steps           52         16         730      638
-C: popcount of the read bank's map in eight        68         16         2,278    609
-registered groups, egress takes it
-=================================================  =========  =========  =======  ===========
+=============================  =========  =========  =======  ===========
+Candidate                      New        Changed    New      Layout nets
+                               registers  registers  gates    tapped
+=============================  =========  =========  =======  ===========
+A, through the engine          52         252        1,895    1,468
+B1, one-step lookup            38         16         1,538    651
+B, two-step lookup (taken)     52         16         730      638
+C, popcount of the map         68         16         2,278    609
+=============================  =========  =========  =======  ===========
+
+Candidate A carries the count in engine_params[1] and the microcode's slot 3.
+B1 and B count in the tone bank and the egress takes the count, B1 with a
+one-cycle lookup of the head's presence bit and B with the lookup in two
+registered steps. C counts the read bank's map in eight registered groups.
 
 Candidate A changes the 250 register-file bits that the constant write port
 reaches and the microcode fetch register, whose paths are among the slowest

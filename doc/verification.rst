@@ -449,8 +449,8 @@ Back to back across the bank switch         workload 4 to 7 at the shortest peri
                                             and 9, an end record alone right after the gap
 Reset in mid-procedure                      reset 1, whose lost procedure wrote three of the
                                             positions that the next one misses (4)
-Reset between the end record and            reset run, 40 cycles after an end record, before
-engine_start                                its engine_start (2)
+Reset before engine_start                   reset run, 40 cycles after an end record, before
+                                            its engine_start (2)
 Order against the end record                fewpaths 7, the only tone of path 3 in the cycle
                                             before the end record (71)
 Configuration and reserved records          fewpaths 10, a reserved record with a tone's body
@@ -466,7 +466,7 @@ runs of the patched bench.
 
 Coverage and mutants run on the patched RTL through the release 1.1 sign-off
 configuration (``signoff/pde-eco.toml``), in CI and in ``make signoff``. The
-surviving mutants are the two of section 8, at the same lines. The final
+surviving mutants are the two of section 8, on the same statements. The final
 netlist of the ECO layout is proved equal to the patched RTL by the
 equivalence tool (``make eco-equivalence``, in CI), and by the sign-off
 command's equivalence against the patched RTL's synthesis.

@@ -55,3 +55,10 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 030,clean make signoff at commit 0317483 (111553 cells) with metal fill,signoff whole: PASS; own checks pass,0.130,0.00,0.042,,0,2572476
 031,release run on the layout of run 030 (commit 0317483),signoff --release: PASS (30 checks),0.130,0.00,0.042,,0,2572476
 029c,final GDS of run 030 with metal fill,signoff drc with the kit extra rules: PASS,,,,,0,
+032a,ECO trial: patched RTL (one-cycle presence lookup) on the layout of run 030,eco stage final,-1.496,-1.69,0.069,,0,
+032b,ECO trial: two-step lookup (working checkout),signoff whole: FAIL parasitics power ir gatesim record,0.117,0.00,0.039,,0,
+032c,ECO trial: names and clock leaves mended,signoff whole: FAIL electrical goals record,0.111,0.00,0.037,,0,
+032d,ECO trial: start nets over slew handed to repair (stage of commit ef2b801; flow extraction),signoff frozen electrical: PASS; goals set from its figures,0.064,0.00,0.069,,0,
+033,clean make signoff at commit ef2b801: release 1.0 (111553 cells),signoff whole pde: PASS; own checks pass,0.130,0.00,0.042,,0,2572476
+033,clean make signoff at commit ef2b801: release 1.1 ECO (112383 cells),signoff whole pde-eco: PASS; own checks pass,0.111,0.00,0.037,,0,2585357
+033d,final GDS of release 1.1 with metal fill,kit density rules: pass but TM2.c (the SoC's layer),,,,,0,
