@@ -86,7 +86,8 @@ for release 1.0 (configuration pde) and for release 1.1 (pde-eco), and every
 own check passes on both layouts: the final floorplan, the scan shift
 through all 8 chains, the four-state reset simulation, the reset structure
 and the hand-off views (run 033). The sign-off command's release run on the
-layout of release 1.1 is run 034. The commits after ef2b801 change documents,
+layout of release 1.1 gave **SIGNOFF PASS** with 31 checks, the lock, frozen
+and record checks included (run 034). Release 1.1 is commit ef2b801. The commits after ef2b801 change documents,
 run records, runs/signoff.csv (the recorded figures of pde-eco), comments of
 eco.mk, and add CI's smoke and workload runs of release 1.1 with two lanes
 and one; none changes a source, constraint, flow script or configuration of
