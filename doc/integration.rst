@@ -696,9 +696,10 @@ Model against sign-off  held to 0.25 ns, with up to 0.17 ns seen on the outputs,
                         lumped drivers and the clock reconvergence credit
 Clock report at slow    read with the nominal extraction, not with the scaled one of sign-off
 Kit rules               the extra DRC rules and density are left out of sign-off at this
-                        size; the extra rules passed apart on the release GDS with its fill
-                        (run 029), and density passed on it but for TopMetal2 (run 030);
-                        the SRAMs' insides are not checked in DRC or LVS
+                        size; the extra rules passed apart on the filled GDS of release 1.0
+                        (run 029) and of release 1.1 (run 033e), and density passed on both
+                        but for TopMetal2 (runs 030 and 033d); the SRAMs' insides are not
+                        checked in DRC or LVS
 Fill timing             the coupling of the fill is an estimate from pattern tables, since
                         extraction does not see it
 Netlist check           425 of 41,872 compare points rest on random simulation

@@ -122,10 +122,23 @@ SoC's::
     TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
     Violated rules are : {'TM2.c'}
 
-6 Not Checked
+6 Extra DRC Rules
+=================
+
+The kit's extra DRC rules, which the sign-off command leaves out at this
+size, were run apart on release 1.1's filled GDS (run 033e) as run 029c did
+for release 1.0: a copy of signoff/pde-eco.toml with ``extra_rules = true``,
+``--only drc -j 4`` and an output folder of its own, on the layout of this
+run. It took 67 minutes, with a CI run sharing the machine for the first 37,
+and none of the nine marker databases holds a marker::
+
+    PASS  drc          3 of 3 items passed, 4008 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+7 Not Checked
 =============
 
-The kit's extra DRC rules were not run on release 1.1's GDS (they passed on
-release 1.0's, run 029c). The timing effect of the fill rests on the estimate
+The timing effect of the fill rests on the estimate
 of run 026 for both releases. The SRAMs' insides are not checked in DRC or
 LVS.

@@ -49,8 +49,8 @@ integration chapter:
 
 * the kit's density rule for TopMetal2 (TM2.c), which the block leaves empty
   for the SoC (signoff/pending; run 033d);
-* the kit's extra DRC rules, not run on release 1.1's GDS (they passed on
-  release 1.0's, run 029c);
+* the kit's extra DRC rules, which the release leaves out at this size,
+  passed apart on release 1.1's filled GDS (run 033e);
 * the scan chains of 1,663 to 1,696 flops, where release 1.0's were within
   one flop;
 * two surviving mutants (102, 106), argued by the Verification chapter,

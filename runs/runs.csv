@@ -63,3 +63,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,clean make signoff at commit ef2b801: release 1.1 ECO (112383 cells),signoff whole pde-eco: PASS; own checks pass,0.111,0.00,0.037,,0,2585357
 033d,final GDS of release 1.1 with metal fill,kit density rules: pass but TM2.c (the SoC's layer),,,,,0,
 034,release run on the layout of run 033 (release 1.1; commit ef2b801),signoff --release pde-eco: PASS (31 checks),0.111,0.00,0.037,,0,2585357
+033e,final GDS of release 1.1 (run 033) with metal fill,signoff drc with the kit extra rules: PASS,,,,,0,

@@ -50,7 +50,7 @@ checks on both layouts. The figures of release 1.0 are those of run 030.
 | Outline | 1.6:1, west to east | die 2,588.64 x 1,617.84 um (1.600), unchanged | the same | placement, frozen |
 | Utilization | 62% (die goal 3.98 to 4.24 mm2) | 63.1% as placed, die 4.188 mm2 | 62.8% | own floorplan check, goals |
 | Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | the same | routing, own floorplan check |
-| Router, DRC, LVS | clean | 0, 0 (main rules, filled GDS), clean | the same | routing, drc, lvs |
+| Router, DRC, LVS | clean | 0, 0 (main rules, filled GDS), clean; the kit's extra rules clean on the filled GDS (run 033e) | the same (run 029c) | routing, drc, lvs; extra rules apart |
 | Electrical | slew, capacitance, fanout | clean | clean | electrical |
 | Static IR drop | 3% per rail | 0.10% (1.25 mV) at 164 mW | 0.10% at 163 mW | power, ir |
 | Scan | 8 chains | 8 chains of 1,663 to 1,696 flops, shifted clean | 8 of 1,663 | own scan shift simulation |
@@ -111,8 +111,9 @@ allows the ECO's spread. The procedure period is 3,919 cycles against the
 plan's 3,000, which no limit sets. Not checked: the SRAMs' insides in DRC
 and LVS, and the timing effect of the fill, which extraction does not see and
 which was estimated at 0.03 ns at most (run 026); the kit's extra DRC rules,
-which the sign-off command leaves out at this size, passed on release 1.0's
-filled GDS (run 029) and were not run on release 1.1's. The static drop is
+which the sign-off command leaves out at this size, passed on the filled GDS
+of release 1.0 (run 029c) and of release 1.1 (run 033e), each run apart
+through the command. The static drop is
 measured from the block's own TopMetal1 pins, and the SoC grid above them is
 not modelled. Two mutants survive in both releases (102 in the ingress and
 106 in the tone bank), which the Verification chapter, section 8, argues no
@@ -137,6 +138,11 @@ for the scan check).
 | `make signoff` | builds both releases and their views, runs the sign-off command on both, then the own floorplan, scan, four-state, reset and view checks on both; passes only on SIGNOFF PASS for both with every own check passed |
 | `make model` | regenerates release 1.0's microcode ROM and vectors |
 | `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
+
+`make ci` passed on a clean clone of commit 3c422b6 with an empty HOME in 37
+minutes, with a DRC run sharing the machine. It runs the ECO stage at full
+size with its flow gate, floorplan, scan, reset and equivalence checks, about
+8 minutes of the total, which puts CI above the aim of about 30 minutes.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
