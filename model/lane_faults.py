@@ -8,7 +8,7 @@ import engine
 import lane
 import pde_model
 from lane import CHANNELS, POINTS, PASSES, sat16
-from records import decode_bank_word, packet, to_unsigned
+from records import decode_bank_word, to_unsigned
 
 # ----------------------------------------------------------------------------
 # Fault kinds
@@ -174,7 +174,7 @@ def faulty_packet(procedure, fault):
     # whereas the engine wraps them, so the check is off here.
     streams = engine.lane_streams(procedure_streams(procedure, fault), pde_model.PATHS)
     run = engine.execute(streams, pde_model.engine_params(procedure), pde_model.PATHS, check=False)
-    return packet(run.slots)
+    return pde_model.result_packet(run.slots, procedure)
 
 
 def search_summary(procedure, path, fault=None):

@@ -11,6 +11,7 @@ from records import CONFIG, END, TONE, bank_word, decode_tone, forward_word, pac
 PATHS = 4
 CHANNELS = 72
 BANK_WORDS = 288
+MISSING_LIMIT = 255
 
 GATE_LOW_MASK = (1 << 48) - 1
 GATE_HIGH_MASK = ((1 << 24) - 1) << 48
@@ -29,7 +30,7 @@ class Reset(namedtuple("Reset", "cycles")):
     """Reset marker in a record list."""
 
 
-Procedure = namedtuple("Procedure", "index sequence bank config path_present words present exact")
+Procedure = namedtuple("Procedure", "index sequence bank config path_present words present exact missing")
 Result = namedtuple("Result", "procedure paths streams slots packet")
 
 
@@ -59,6 +60,12 @@ def engine_present():
 # ----------------------------------------------------------------------------
 # Ingress, phasor unit and banks
 # ----------------------------------------------------------------------------
+
+def missing_count(path_present, positions):
+    """Positions of the present paths that the procedure left empty, saturated."""
+    expected = CHANNELS * bin(path_present).count("1")
+    return min(MISSING_LIMIT, expected - len(positions))
+
 
 class Block:
     def __init__(self):
@@ -116,7 +123,8 @@ class Block:
             words.append(self.banks[bank][base:base + CHANNELS])
             exact.append(self.exact[bank][base:base + CHANNELS])
             present.append(sum(1 << k for k in range(CHANNELS) if (path, k) in self.presence[bank]))
-        procedure = Procedure(index, self.sequence, bank, config, self.path_present, words, present, exact)
+        missing = missing_count(self.path_present, self.presence[bank])
+        procedure = Procedure(index, self.sequence, bank, config, self.path_present, words, present, exact, missing)
 
         self.filling = 1 - bank
         self.presence[self.filling] = set()
@@ -151,6 +159,11 @@ def lane_results(procedure):
             for path in range(PATHS)]
 
 
+def result_packet(slots, procedure):
+    """Packet of the engine's slots, with bits 7:0 of slot 3 replaced by the missing-tone count."""
+    return (packet(slots) & ~0xFF) | procedure.missing
+
+
 def process(procedure, with_engine=True, lanes=4):
     paths = lane_results(procedure)
     streams = [result.stream for result in paths]
@@ -158,7 +171,7 @@ def process(procedure, with_engine=True, lanes=4):
     value = None
     if with_engine:
         slots = run_engine(streams, engine_params(procedure), lanes)
-        value = packet(slots)
+        value = result_packet(slots, procedure)
     return Result(procedure, paths, streams, slots, value)
 
 

@@ -112,5 +112,5 @@ def decode_packet(value):
         "sequence": (value >> 16) & 0xFF,
         "path_used": (value >> 12) & 0xF,
         "path_present": (value >> 8) & 0xF,
-        "spare": value & 0xFF,
+        "missing_count": value & 0xFF,
     }

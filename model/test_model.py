@@ -202,6 +202,39 @@ def test_snapshot_banks_and_reset():
     assert procedures[0].words[2][5] == records.bank_word(-1, 0, 1)
     assert procedures[2].present == [0, 0, 0, 0]
     assert results[0].streams[1][:77] == [0] * 77
+    assert [p.missing for p in procedures] == [142, 0, 0]
+
+
+def test_missing_count():
+    def tone(channel, path):
+        return records.tone_record(channel, path, 16, 0, 16, 0)
+
+    def counts(items):
+        _, results = pde_model.run(items, with_engine=False)
+        return [result.procedure.missing for result in results]
+
+    end = records.end_record()
+    full = [tone(k, p) for k in range(72) for p in range(4)]
+    thirty_two = [tone(k, p) for k in range(8) for p in range(4)]
+
+    # complete, empty and records that are not tones
+    assert counts(full + [end, end]) == [0, 0]
+    assert counts([records.config_record(3, 1), records.reserved_record(tone(5, 1)), end]) == [0]
+
+    # repeats, channels above 71 and gated channels
+    assert counts([tone(k, 2) for k in range(72)] + [tone(3, 2), tone(100, 2), end]) == [0]
+    assert counts([tone(0, 0), tone(72, 1), tone(127, 1), end]) == [143]
+    assert counts([records.config_record(0, (1 << 48) - 1), tone(0, 0), tone(1, 0), end]) == [70]
+
+    # saturation
+    assert counts([tone(0, p) for p in range(4)] + [end]) == [255]
+    assert counts(thirty_two + [end]) == [255]
+    assert counts(thirty_two + [tone(8, 0), end]) == [255]
+    assert counts(thirty_two + [tone(8, 0), tone(8, 1), tone(8, 1), end]) == [254]
+
+    # banks and reset
+    assert counts(full + [end, tone(0, 0), end, tone(1, 1), end]) == [0, 71, 71]
+    assert counts(full[:100] + [pde_model.Reset(0), tone(0, 3), end]) == [71]
 
 
 def main():

@@ -91,14 +91,16 @@ module pde_engine #(
                 present         <= engine_params[1][3:0];
             end
 
+            // The egress fills bits 7:0 of the packet with its own count, so a
+            // copy error is reported in bit 31 instead.
             if (busy && paths_done == 3'd4 && word_index == '0) begin
                 emit_valid <= 1'b1;
                 emit_slot  <= emit_count[1:0];
                 case (emit_count[1:0])
                     2'd0: emit_word <= folded[31:16];
                     2'd1: emit_word <= folded[15:0];
-                    2'd2: emit_word <= {8'd0, sequence_number};
-                    default: emit_word <= {4'd0, present, 7'd0, copy_error};
+                    2'd2: emit_word <= {copy_error, 7'd0, sequence_number};
+                    default: emit_word <= {4'd0, present, 8'd0};
                 endcase
                 emit_count <= emit_count + 1'b1;
                 if (emit_count == 3'd3) begin

@@ -81,6 +81,7 @@ module tb_front;
         logic [3:0]  present;
         logic [7:0]  sequence_number;
         logic [31:0] folded;
+        logic [7:0]  missing;
     } procedure_t;
 
     config_t     config_now;
@@ -183,6 +184,19 @@ module tb_front;
         return folded;
     endfunction
 
+    function automatic logic [7:0] missing_count(input logic [3:0] present);
+        int missing;
+        missing = 0;
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 72; k++) begin
+                if (present[p] && !image_present[p][k]) begin
+                    missing++;
+                end
+            end
+        end
+        return (missing > 255) ? 8'd255 : 8'(missing);
+    endfunction
+
     function automatic void model_accept(input logic [63:0] r, input int e);
         logic [31:0] word;
         procedure_t  proc;
@@ -212,6 +226,7 @@ module tb_front;
                 proc.sequence_number = sequence_now;
                 proc.folded          = folded_checksum({config_snapshot.gate_high,
                                                         config_snapshot.gate_low});
+                proc.missing         = missing_count(present_now);
                 started.push_back(proc);
                 engine_due.push_back(proc);
                 packets_due.push_back(proc);
@@ -337,7 +352,7 @@ module tb_front;
                 check(packets_due.size() > 0, "packet without a procedure");
                 if (packets_due.size() > 0) begin
                     check(result_data == {packets_due[0].folded, 8'd0, packets_due[0].sequence_number,
-                                          4'd0, packets_due[0].present, 8'd0},
+                                          4'd0, packets_due[0].present, packets_due[0].missing},
                           $sformatf("packet %h for sequence %0d", result_data, packets_due[0].sequence_number));
                     void'(packets_due.pop_front());
                     places--;
@@ -448,6 +463,20 @@ module tb_front;
         send_procedure(4'b0010, 50);
         send_queue.push_back(end_record());
         send_procedure(4'b0011, 100);
+        wait_idle();
+
+        // One tone on each path, then 34 positions, one repeated, with an end
+        // record alone at the shortest period between them
+        for (int p = 0; p < 4; p++) begin
+            send_queue.push_back(random_tone(3 * p, p));
+        end
+        send_queue.push_back(end_record());
+        send_queue.push_back(end_record());
+        for (int n = 0; n < 34; n++) begin
+            send_queue.push_back(random_tone(n / 4, n % 4));
+        end
+        send_queue.push_back(random_tone(0, 0));
+        send_queue.push_back(end_record());
         wait_idle();
 
         // Random stalls on both ports
