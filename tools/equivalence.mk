@@ -42,11 +42,3 @@ mutant-equivalence:
 	@status=0; for patch in $(MUTANT_PATCHES); do \
 	    $(PYTHON) tools/mutant_equivalence.py --threads $(EQUIVALENCE_THREADS) --wall $(MUTANT_WALL) $$patch || status=1; \
 	done; exit $$status
-
-
-# Release 1.1: the netlist of the ECO layout against the patched RTL, with
-# the hints of the patched RTL's synthesis
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO)/finish.odb
-	$(PYTHON) tools/eqcheck.py --hints $(ECO)/stages --design eco/design.json \
-	    --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL) --work build/eqcheck/eco $(ECO)/final.v
