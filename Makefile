@@ -55,7 +55,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@grep -E "^(floorplan|scan|stage)" $(LOGS)/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl))
+$(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl $(FOOTPRINT)))
 $(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl))
 $(eval $(call stage,route,$(BUILD)/cts.odb,))
@@ -79,10 +79,16 @@ $(BUILD)/final.gds: $(BUILD)/merged.gds $(BUILD)/fill.stamp
 	UNFILLED_GDS=$< FINAL_GDS=$@ python3 flow/fill.py > $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }
 	@grep "^fill:" $(LOGS)/fill.log
 
-views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds
+views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_shift_slow.lib \
+       $(VIEWS)/$(TOP)_shift_fast.lib $(VIEWS)/$(TOP).gds
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/finish.odb flow/views.tcl | $(VIEWS)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+# Functional models keep the library names of the first release, so that
+# the SoC can take them in place of the old ones.
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_%.lib: $(BUILD)/finish.odb flow/views.tcl $(SDC_FILES) | $(VIEWS)
+	VIEW_CORNER=$* VIEW_MODE=func $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_shift_slow.lib $(VIEWS)/$(TOP)_shift_fast.lib: $(VIEWS)/$(TOP)_shift_%.lib: $(BUILD)/finish.odb flow/views.tcl $(SDC_FILES) | $(VIEWS)
+	VIEW_CORNER=$* VIEW_MODE=shift $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_shift_$*.log 2>&1 || { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds | $(VIEWS)
 	cp $< $@
@@ -99,6 +105,23 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
 	        > $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
 	    grep "^clock" $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; \
 	done
+
+# The final layout's mean flop arrival against the balance point, with the
+# extraction of each corner
+.PHONY: clock-report-final
+clock-report-final: $(BUILD)/finish.odb | $(REPORTS)
+	@for corner in slow fast; do \
+	    CLOCK_STAGE=finish CLOCK_CORNER=$$corner $(RUN_LAYOUT) flow/clock_report.tcl \
+	        > $(LOGS)/clock_balance_$$corner.log 2>&1 || { grep "^clock" $(LOGS)/clock_balance_$$corner.log; tail -3 $(LOGS)/clock_balance_$$corner.log; exit 1; }; \
+	    grep "^clock" $(LOGS)/clock_balance_$$corner.log; \
+	done
+
+# A reference 60 ps early: the check must fail on it
+.PHONY: clock-report-final-bad
+clock-report-final-bad: $(BUILD)/finish.odb | $(REPORTS)
+	! CLOCK_BALANCE="slow $$(echo $(word 2,$(CLOCK_BALANCE)) - 0.060 | bc)" CLOCK_STAGE=finish CLOCK_CORNER=slow \
+	    $(RUN_LAYOUT) flow/clock_report.tcl > $(LOGS)/clock_balance_bad.log 2>&1
+	grep "^clock balance slow: .* FAIL" $(LOGS)/clock_balance_bad.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -135,5 +158,4 @@ clean-flow:
 # ============================================================================
 
 include checks.mk
-include eco.mk
 include tools/equivalence.mk

@@ -44,10 +44,8 @@ unit:
 bench:
 	tests/run_bench.sh -b $(CHECKS)/bench
 
-# Release 1.0's RTL and bench are locked, so CI keeps them to lock, design
-# and bench; coverage and mutants run on release 1.1 (eco-bench-signoff).
 bench-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Smoke and workload runs with two lanes and one. The bench's own latency and
 # gap references for them are set here from the measured RTL.
@@ -90,10 +88,12 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)
 VIEWS_BAD       = $(CHECKS)/views_bad
 
 check-views: views
-	$(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_REPORT)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_REPORT) \
+	    --shift-slow $(VIEWS)/$(TOP)_shift_slow.lib --shift-fast $(VIEWS)/$(TOP)_shift_fast.lib
 
-# A copy with tone_valid on TopMetal2 and the fast model in place of the slow
-# one: the check must fail on both.
+# A copy with tone_valid on TopMetal2, the fast model in place of the slow
+# one and a slow shift model without the scan_en arcs: the check must fail on
+# each.
 check-views-bad: views | $(CHECKS)
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	for view in $(TOP).gds $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_fast.lib; do \
@@ -104,6 +104,12 @@ check-views-bad: views | $(CHECKS)
 	! $(PYTHON) scripts/check_views.py --views $(VIEWS_BAD) --signoff $(SIGNOFF_REPORT) > $(CHECKS)/views_bad.log 2>&1
 	grep "FAIL lef pin layers: .*tone_valid on TopMetal2" $(CHECKS)/views_bad.log
 	grep "FAIL lib slow setup" $(CHECKS)/views_bad.log
+	sed -e '/^    pin("scan_en") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' \
+	    $(VIEWS)/$(TOP)_shift_slow.lib > $(VIEWS_BAD)/$(TOP)_shift_slow.lib
+	! $(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_REPORT) \
+	    --shift-slow $(VIEWS_BAD)/$(TOP)_shift_slow.lib --shift-fast $(VIEWS)/$(TOP)_shift_fast.lib \
+	    > $(CHECKS)/views_shift_bad.log 2>&1
+	grep "FAIL lib shift slow scan: .*scan_en without setup_rising or hold_rising" $(CHECKS)/views_shift_bad.log
 
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/place.def --out build/signoff/early
@@ -111,37 +117,31 @@ early: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------------
-ci-function: model-check unit bench-signoff bench-lanes xcheck xcheck-bad reset-check-bad eco-unit eco-bench-lanes \
-             eco-bench-signoff
+ci-function: model-check unit bench-signoff bench-lanes xcheck xcheck-bad reset-check-bad
 
 ci-flow: finish flow-check flow-check-bad check-floorplan check-floorplan-bad early reset-check scan-check scan-check-bad \
-         equivalence equivalence-bad eco-layout eco-flow-check eco-check-floorplan eco-scan-check eco-reset-check \
-         eco-equivalence
+         equivalence equivalence-bad
 
 ci: ci-function ci-flow
 
-# The whole sign-off builds the layouts and hand-off views of release 1.0 and
-# of its ECO, release 1.1, from the sources, runs the sign-off command on both
-# in both modes at every corner, and then the own checks of what the command
-# does not measure on both. It passes only on SIGNOFF PASS for both with every
-# own check passed, and runs every part even after a failure.
+# The whole sign-off builds the layout and hand-off views from the sources,
+# runs the sign-off command in both modes at every corner, and then the own
+# checks of what the command does not measure. It passes only on SIGNOFF
+# PASS with every own check passed, and runs every part even after a failure.
 SIGNOFF_JOBS ?= 6
 # A recipe line that names MAKE runs even under make -n, which would start
 # the whole sign-off; the own checks are called through a copy of it.
 OWN_MAKE     := $(MAKE)
 
-signoff: views eco-views | $(CHECKS)
+signoff: views | $(CHECKS)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record > $(CHECKS)/signoff.log 2>&1; \
 	tail -30 $(CHECKS)/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || { echo "sign-off command, release 1.0: not passed"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_JOBS) --record > $(CHECKS)/signoff_eco.log 2>&1; \
-	tail -30 $(CHECKS)/signoff_eco.log; \
-	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff_eco.log || { echo "sign-off command, release 1.1: not passed"; status=1; }; \
-	$(OWN_MAKE) -k signoff-own eco-signoff-own || status=1; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || { echo "sign-off command: not passed"; status=1; }; \
+	$(OWN_MAKE) -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan-final scan-check xcheck reset-check check-views
+signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad clock-report-final clock-report-final-bad
 
 # ----------------------------------------------------------------------------
 # Flow gate

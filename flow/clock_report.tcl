@@ -23,8 +23,11 @@ read_sdc $::env(FLOW_SDC)
 source $::env(RC_SCRIPT)
 set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
 set_via_resistance
+# The final layout has an extraction for each corner, as sign-off scales it
 set spef [expr {$stage eq "finish" ? "$build/final.spef" : "$build/$stage.spef"}]
-if {[file exists $spef]} {
+if {[file exists $spef.$corner]} {
+    read_spef $spef.$corner
+} elseif {[file exists $spef]} {
     read_spef $spef
 } else {
     estimate_parasitics -placement
@@ -128,3 +131,20 @@ close $file
 
 puts [format "clock %s %s: mean %.3f ns, flop skew %.3f ns, port registers within %.3f ns of the mean (limit %.3f), slew %.0f ps" \
     $stage $corner $mean $flop_skew $offset $limit [expr {[dict get $slews $slowest] * 1000}]]
+
+# ----------------------------------------------------------------------------
+# Balance point
+# ----------------------------------------------------------------------------
+# The SoC tree was balanced for the mean flop arrival of an earlier release,
+# which this layout must keep within the tolerance.
+if {[info exists ::env(CLOCK_BALANCE)] && [dict exists $::env(CLOCK_BALANCE) $corner]} {
+    set reference [dict get $::env(CLOCK_BALANCE) $corner]
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+    set offset [expr {$mean - $reference}]
+    set verdict [expr {abs($offset) <= $tolerance ? "pass" : "FAIL"}]
+    puts [format "clock balance %s: mean %.3f ns, reference %.3f ns, offset %+.3f ns (tolerance %.3f) %s" \
+        $corner $mean $reference $offset $tolerance $verdict]
+    if {$verdict ne "pass"} {
+        exit 1
+    }
+}

@@ -71,6 +71,9 @@ export REGFILE_DENSITY = 0.45
 # leaves. At zero it takes whatever the lanes leave.
 export ENGINE_DENSITY = 0.56
 export PIN_PITCH      = 5.04
+# Die, core and pins are those of release 1.1, which the SoC has placed. The
+# core is the die less CORE_MARGIN, and the netlist no longer sizes it.
+export FOOTPRINT      = flow/footprint.def
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -101,6 +104,10 @@ export CTS_CLUSTER    = 8
 export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
+# The SoC tree is balanced for release 1.1's mean flop arrival (sign-off,
+# run 033), which the final layout keeps within the tolerance (ns).
+export CLOCK_BALANCE  = slow 1.678 fast 0.722
+export CLOCK_BALANCE_TOLERANCE = 0.040
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.3
 # Extraction reads the register file's long paths about a nanosecond worse

@@ -71,6 +71,28 @@ def unit_of(name, units):
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+def footprint(path, margin):
+    # Die and signal pins of an earlier layout, which this one keeps
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x1, y1, x2, y2 = (float(v) / units for v in
+                      re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups())
+    die = box(x1, y1, x2, y2)
+    margin_x = snap(margin, SITE_WIDTH)
+    margin_y = snap(margin, ROW_HEIGHT)
+    core = box(x1 + margin_x, y1 + margin_y, x2 - margin_x, y2 - margin_y)
+    placed = []
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for entry in pins.split("\n    - ")[1:]:
+        if "USE SIGNAL" not in entry:
+            continue
+        name = entry.split()[0]
+        layer = re.search(r"LAYER (\S+)", entry).group(1)
+        x, y = re.search(r"(?:FIXED|PLACED) \( (\S+) (\S+) \)", entry).groups()
+        placed.append((name, layer, float(x) / units, float(y) / units))
+    return die, core, placed
+
+
 def outline(area, utilization, aspect, margin):
     # Die width over die height is the aspect ratio, with the core inside an
     # even margin: (w + 2m) = aspect (h + 2m) and w h = area / utilization.
@@ -436,8 +458,12 @@ def main():
     macro_area = sum(m["width"] * m["height"] for m in macros)
 
     placed_area = cell_area * float(settings["placed_growth"])
-    die, core = outline(placed_area + macro_area, float(settings["utilization"]),
-                        float(settings["aspect"]), float(settings["core_margin"]))
+    kept_pins = None
+    if settings.get("footprint"):
+        die, core, kept_pins = footprint(settings["footprint"], float(settings["core_margin"]))
+    else:
+        die, core = outline(placed_area + macro_area, float(settings["utilization"]),
+                            float(settings["aspect"]), float(settings["core_margin"]))
     places, gaps, west_banks = macro_rows(macros, lanes, core, float(settings["row_min_width"]), halo)
     width, height = macros[0]["width"], macros[0]["height"]
 
@@ -453,6 +479,12 @@ def main():
 
     placed_pins = pins(design["ports"], die, core, places, width, height, halo,
                        float(settings["pin_pitch"]), int(settings["scan_chains"]))
+    if kept_pins is not None:
+        ports = {port["name"] for port in design["ports"]}
+        kept = {name for name, *_ in kept_pins}
+        if ports != kept:
+            sys.exit(f"floorplan: the footprint's pins differ from the ports: {sorted(ports ^ kept)[:4]}")
+        placed_pins = kept_pins
     # Regions hold the cells as placed, so their densities are divided by the
     # same growth as the core. The register file is flops and multiplexers,
     # which repair hardly grows, and its size sets the longest write and read
@@ -470,6 +502,7 @@ def main():
 
     plan = {
         "die": die,
+        "footprint": settings.get("footprint") or None,
         "core": core,
         "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1),

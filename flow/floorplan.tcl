@@ -114,8 +114,9 @@ foreach bterm [$block getBTerms] {
 }
 
 set settings {}
-foreach key {lanes utilization placed_growth aspect core_margin macro_halo row_min_width region_density regfile_density engine_density pin_pitch scan_chains} {
-    lappend settings [format {"%s": "%s"} $key $::env([string toupper $key])]
+foreach key {lanes utilization placed_growth aspect core_margin macro_halo row_min_width region_density regfile_density engine_density pin_pitch scan_chains footprint} {
+    set value [expr {[info exists ::env([string toupper $key])] ? $::env([string toupper $key]) : ""}]
+    lappend settings [format {"%s": "%s"} $key $value]
 }
 set file [open $build/floorplan_input.json w]
 puts $file "{\"settings\": {[join $settings {, }]},"
@@ -181,6 +182,22 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_
 foreach place $pin_places {
     lassign $place name layer x y
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# A kept footprint gives each pin's centre, which must come out exactly
+set moved 0
+foreach place $pin_places {
+    lassign $place name layer x y
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$::env(FOOTPRINT) ne "" && ($centre_x != round($x * $dbu) || $centre_y != round($y * $dbu))} {
+        puts "floorplan: pin $name at [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}], footprint $x $y"
+        incr moved
+    }
+}
+if {$moved} {
+    error "floorplan: $moved pins are off the footprint"
 }
 
 # ----------------------------------------------------------------------------

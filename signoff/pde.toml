@@ -34,3 +34,21 @@ reason = "full scan is inserted and stitched after placement"
 
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Footprint
+# ----------------------------------------------------------------------------
+[frozen]
+start = "flow/footprint.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 drops into the place of release 1.1, whose die, core and pins the SoC has placed; the start is 1.1's outline and pins as scripts/footprint_def.py wrote them from its final DEF"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Release 1.2 is a power recovery: the sustained workload at the typical
+# corner takes at most 125 mW, against 163.6 mW for release 1.1 (run 033).
+# The locked limits carry no power figure.
+[[goal]]
+figure = "power_mw"
+max = 125
