@@ -241,9 +241,15 @@ One tree runs from clk at the middle of the south edge to every register and
 SRAM. It is built by flow/cts.tcl from the registers up rather than by the
 tree builder, whose tree left the register file's gated write groups over a
 nanosecond late. Every group of at most eight loads (the kit's fanout limit)
-that lie within 120 um of each other gets an sg13g2_buf_8 at its centre, and
-the buffers of each level are grouped again under sg13g2_buf_16 cells, six
-levels in all. New buffers join the region in which they stand.
+that lie within 120 um of each other gets an sg13g2_buf_4 at its centre.
+The leaf buffers are grouped under sg13g2_buf_8 cells, and every level above
+under sg13g2_buf_16 cells, six levels in all. A leaf whose clock pins would
+see more than 130 ps at the slow corner gets an sg13g2_buf_8 instead, which
+holds the typical corner well under sign-off's 150 ps once the leaf wires are
+routed. The leaf buffers' own switching is most of the tree's power, so they
+are kept small. Smaller leaves (sg13g2_buf_2) would make the registers'
+clock too late at the slow corner for the balance point that the SoC tree
+was built for. New buffers join the region in which they stand.
 
 The clock gates are handled as follows:
 

@@ -99,6 +99,15 @@ export TIE_INVERTERS  = sg13g2_inv_*
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
+# Leaves take the first buffer, and the next where a clock pin sees more
+# than CTS_LEAF_SLEW at the slow corner (ns). The bound sits below the
+# sign-off limit (150 ps at the typical corner) because routed leaf wires
+# carry about a third more than this stage's estimate. sg13g2_buf_2 leaves
+# took 3.9 mW less, but on global routes put the mean flop arrival at the
+# slow corner 50 ps later than release 1.1's tree, beyond the tolerance.
+export CTS_LEAF_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_SLEW  = 0.130
+# Level 2, then every level above
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER    = 8
 export CTS_LEAF_SPAN  = 120

@@ -55,11 +55,13 @@ proc leaf_groups {points span} {
 }
 
 # One level: each group of loads is moved to a new buffer at its centre, and
-# the buffers' inputs are returned as the loads of the next level.
-proc buffer_level {block points master prefix} {
+# the buffers' inputs are returned as the loads of the next level. Level 1 is
+# the leaf level.
+proc buffer_level {block points level prefix} {
+    set master [level_buffer $level]
     set next {}
     set index 0
-    if {$master eq $::leaf_buffer} {
+    if {$level == 1} {
         set groups [leaf_groups $points [expr {round($::env(CTS_LEAF_SPAN) * [$block getDefUnits])}]]
     } else {
         set groups [split_groups $points $::env(CTS_CLUSTER)]
@@ -82,14 +84,26 @@ proc buffer_level {block points master prefix} {
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
         place_buffer $block $buffer $x $y
+        if {$level == 1} {
+            lappend ::leaves $buffer
+        }
         lappend next [list $x $y [$buffer findITerm A]]
         incr index
     }
     return $next
 }
 
-set ::leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set ::trunk_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+# Buffer of each level: leaves take the first leaf size, and the last entry
+# of CTS_BUFFERS serves every level above its list
+proc level_buffer {level} {
+    if {$level == 1} {
+        set name [lindex $::env(CTS_LEAF_BUFFERS) 0]
+    } else {
+        set names $::env(CTS_BUFFERS)
+        set name [lindex $names [expr {min($level - 1, [llength $names]) - 1}]]
+    }
+    return [[ord::get_db] findMaster $name]
+}
 
 # Levels are added until at most `limit` loads are left. Loads that join
 # higher up wait in `joining`, by the level at which they come in.
@@ -101,8 +115,7 @@ proc build_tree {block points joining limit prefix} {
             dict unset joining $level
         }
         incr level
-        set master [expr {$level == 1 ? $::leaf_buffer : $::trunk_buffer}]
-        set points [buffer_level $block $points $master "${prefix}_level$level"]
+        set points [buffer_level $block $points $level "${prefix}_level$level"]
     }
     dict for {late loads} $joining {
         lappend points {*}$loads
@@ -126,7 +139,7 @@ proc clock_sinks {block net joining_var} {
             set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
             set name "clock_[string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]"
-            lassign [buffer_level $block [list [list $x $y $iterm]] $::leaf_buffer $name] leaf
+            lassign [buffer_level $block [list [list $x $y $iterm]] 1 $name] leaf
             dict lappend joining [expr {$::env(CTS_MACRO_ADVANCE) + 1}] $leaf
         } elseif {[$master getName] ne $::env(CLOCK_GATE)} {
             lappend points $point
@@ -136,6 +149,7 @@ proc clock_sinks {block net joining_var} {
 }
 
 # Trees behind the gates, each ending in one buffer
+set ::leaves {}
 set gates {}
 set gate_index 0
 foreach gate [$block getInsts] {
@@ -146,7 +160,7 @@ foreach gate [$block getInsts] {
     lassign [build_tree $block $points $joining 1 "clock_gate$gate_index"] level points
     if {[llength $points] > 1} {
         incr level
-        set points [buffer_level $block $points $::trunk_buffer "clock_gate${gate_index}_level$level"]
+        set points [buffer_level $block $points $level "clock_gate${gate_index}_level$level"]
     }
     # The top buffer stands next to the gate: a gate of the kit is too weak
     # for a long wire.
@@ -163,7 +177,7 @@ set root [[$block findBTerm clk] getNet]
 set joining $gates
 set points [clock_sinks $block $root joining]
 lassign [build_tree $block $points $joining $::env(CTS_CLUSTER) "clock_tree"] level points
-set points [buffer_level $block $points $::trunk_buffer "clock_tree_root"]
+set points [buffer_level $block $points [expr {$level + 1}] "clock_tree_root"]
 [lindex $points 0 2] connect $root
 set buffers 0
 foreach inst [$block getInsts] {
@@ -173,7 +187,39 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock tree of [expr {$level + 1}] levels under the port, $buffers buffers"
 
+# ----------------------------------------------------------------------------
+# Leaf sizes
+# ----------------------------------------------------------------------------
+# A leaf buffer's own switching is most of the tree's power, so leaves start
+# at the first of CTS_LEAF_BUFFERS, and each leaf whose clock pins see more
+# than CTS_LEAF_SLEW at the slow corner takes the next size up. Sizes are
+# judged once the buffers are legal, because legalising moves some of them
+# tens of microns in the padded register file.
 set_propagated_clock [all_clocks]
+detailed_placement
+set sizes [lmap name $::env(CTS_LEAF_BUFFERS) {[ord::get_db] findMaster $name}]
+for {set pass 1} {$pass < [llength $sizes]} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach leaf $::leaves {
+        set size [lsearch -exact $sizes [$leaf getMaster]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $::env(CTS_LEAF_SLEW)} {
+            $leaf swapMaster [lindex $sizes [expr {$size + 1}]]
+            incr changed
+        }
+    }
+    if {$changed == 0} break
+}
+set counts {}
+foreach leaf $::leaves {
+    dict incr counts [[$leaf getMaster] getName]
+}
+puts "cts: leaf buffers $counts"
 detailed_placement
 
 # ----------------------------------------------------------------------------
