@@ -43,7 +43,7 @@ def unit_prefixes(lanes, last_stage):
                     "u_engine.u_sequencer.egress_select["],
         "engine": ["u_engine."],
         "egress": ["u_egress.", f"u_forward.stage_valid[{last_stage}]",
-                   f"u_forward.stage_data[{last_stage}]"],
+                   f"u_forward.stage_data[{last_stage}]", f"u_forward.g_stage[{last_stage}]."],
     }
     for lane in range(lanes):
         units[f"lane{lane}"] = [f"g_lane[{lane}].u_lane."]
