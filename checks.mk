@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -63,6 +63,18 @@ xcheck: | $(CHECKS)
 xcheck-bad: | $(CHECKS)
 	! tests/xcheck/run_xcheck.sh -x phasor_reset -b $(CHECKS)/xcheck_bad > $(CHECKS)/xcheck_bad.log 2>&1
 	grep -q "XCHECK FAIL fwd_valid" $(CHECKS)/xcheck_bad.log
+
+# The RTL against release 1.1 (commit 06739f0), cycle by cycle at every port
+LOCKSTEP_BUILD ?= /var/cache/pde-build/lockstep
+
+lockstep:
+	tests/lockstep/run_lockstep.sh -b $(LOCKSTEP_BUILD)/run
+
+# A copy whose fwd_data differs only while fwd_valid is low must fail
+lockstep-bad:
+	mkdir -p $(LOCKSTEP_BUILD)
+	! tests/lockstep/run_lockstep.sh -q -p tests/lockstep/fwd_idle_data.patch -b $(LOCKSTEP_BUILD)/bad > $(LOCKSTEP_BUILD)/bad.log 2>&1
+	grep "LOCKSTEP MISMATCH cycle [0-9]* port fwd_data" $(LOCKSTEP_BUILD)/bad.log
 
 # ----------------------------------------------------------------------------
 # Netlist and layout checks
