@@ -22,6 +22,7 @@ module tb_arith_unit;
     pde_arith_unit u_dut (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (1'b0),
         .capture       (capture),
         .issue         (issue),
         .dst           (dst),

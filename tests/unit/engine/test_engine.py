@@ -44,11 +44,12 @@ def operation(a, b, c, d, k):
 # Simulation build
 # ----------------------------------------------------------------------------
 
+# The sequencer's select registers load in slices, each on its own gated clock
 def build(top, sources, build_dir, options=()):
     build_dir.mkdir(parents=True, exist_ok=True)
     command = [
         "verilator", "--binary", "--timing", "-j", THREADS,
-        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
         "--top-module", top, "--Mdir", str(build_dir / top),
         "-o", top,
     ] + list(options) + [str(source) for source in sources]
@@ -110,7 +111,7 @@ def random_vectors(count, generator):
 def test_arith_unit(build_dir, seed, count):
     binary = build(
         "tb_arith_unit",
-        [RTL / "pde_arith_unit.sv", HERE / "tb_arith_unit.sv"],
+        [RTL / "pde_clock_gate.sv", RTL / "pde_arith_unit.sv", CELL_MODEL, HERE / "tb_arith_unit.sv"],
         build_dir,
     )
     generator = random.Random(seed)
