@@ -19,6 +19,7 @@ THREADS = "4"
 ENGINE_SOURCES = ["pde_microword_pkg.sv", "pde_clock_gate.sv", "pde_regfile.sv", "pde_arith_unit.sv",
                   "pde_stream_buffer.sv", "pde_issue_decode.sv", "pde_sequencer.sv", "pde_engine.sv"]
 CELL_MODEL = ROOT / "tests" / "models" / "sg13g2_slgcp_1.v"
+HOLD_CHECK = HERE / "engine_hold_check.sv"
 
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -111,7 +112,7 @@ def random_vectors(count, generator):
 def test_arith_unit(build_dir, seed, count):
     binary = build(
         "tb_arith_unit",
-        [RTL / "pde_clock_gate.sv", RTL / "pde_arith_unit.sv", CELL_MODEL, HERE / "tb_arith_unit.sv"],
+        [RTL / "pde_clock_gate.sv", RTL / "pde_arith_unit.sv", CELL_MODEL, HOLD_CHECK, HERE / "tb_arith_unit.sv"],
         build_dir,
     )
     generator = random.Random(seed)
@@ -121,10 +122,10 @@ def test_arith_unit(build_dir, seed, count):
     with open(vector_path, "w") as stream:
         for a, b, c, d, k in vectors:
             stream.write(f"{a:06x} {b:06x} {c:06x} {d:06x} {k:02x}\n")
-    subprocess.run([str(binary), f"+vectors={vector_path}", f"+results={result_path}"],
-                   check=True, stdout=subprocess.DEVNULL)
+    completed = subprocess.run([str(binary), f"+vectors={vector_path}", f"+results={result_path}"],
+                               check=True, stdout=subprocess.PIPE, text=True)
     results = [int(line, 16) for line in result_path.read_text().split()]
-    failures = 0
+    failures = 0 if hold_counts("arith", completed.stdout) else 1
     for index, (vector, value) in enumerate(zip(vectors, results)):
         expected = operation(*vector) & 0xFFFFFFFF
         if value != expected:
@@ -356,6 +357,59 @@ def random_streams(generator, lanes, length):
 
 
 # ----------------------------------------------------------------------------
+# Hold check of the gated registers
+# ----------------------------------------------------------------------------
+
+# Per label and gate: open, closed, changed, uses and errors, with the starts
+HOLD_FIELDS = ("open", "closed", "changed", "uses", "errors")
+HOLD = {}
+HOLD_STARTS = {}
+
+
+def hold_counts(label, output):
+    """Adds one run's hold report to the totals; a run without one fails."""
+    gates = 0
+    passed = True
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) < 2 or fields[0] != "HOLD":
+            continue
+        if fields[1] == "ERROR":
+            passed = False
+            print(line)
+            continue
+        path = fields[1].split(".u_dut.", 1)[-1].replace(".u_hold_check", "")
+        values = dict(zip(fields[2::2], (int(value) for value in fields[3::2])))
+        if "starts" in values:
+            HOLD_STARTS[label] = HOLD_STARTS.get(label, 0) + values["starts"]
+            continue
+        gates += 1
+        totals = HOLD.setdefault(label, {}).setdefault(path, [0] * len(HOLD_FIELDS))
+        for index, name in enumerate(HOLD_FIELDS):
+            totals[index] += values[name]
+        passed &= values["errors"] == 0
+    if gates == 0:
+        print(f"{label}: no hold report")
+        return False
+    return passed
+
+
+def hold_summary(per_procedure):
+    errors = sum(totals[4] for gates in HOLD.values() for totals in gates.values())
+    changed = sum(totals[2] for gates in HOLD.values() for totals in gates.values())
+    print(f"hold: {errors} errors; {changed} closed edges at which the ungated load differed")
+    for label in per_procedure:
+        starts = HOLD_STARTS.get(label, 0)
+        if label not in HOLD or starts == 0:
+            continue
+        print(f"hold {label}, per procedure ({starts} procedures):")
+        print(f"    {'gate':40s} {'open':>8s} {'closed':>8s} {'changed':>8s} {'uses':>8s} {'errors':>6s}")
+        for path, totals in sorted(HOLD[label].items()):
+            print(f"    {path:40s} {totals[0] / starts:8.1f} {totals[1] / starts:8.1f} {totals[2] / starts:8.1f} "
+                  f"{totals[3] / starts:8.1f} {totals[4]:6d}")
+
+
+# ----------------------------------------------------------------------------
 # Engine against the reference
 # ----------------------------------------------------------------------------
 
@@ -405,7 +459,8 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
     for lanes in lanes_list:
         binary = build(
             "tb_engine",
-            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, HERE / "test_microcode_rom.sv", HERE / "tb_engine.sv"],
+            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, HERE / "test_microcode_rom.sv", HOLD_CHECK,
+                                                       HERE / "tb_engine.sv"],
             build_dir / f"lanes{lanes}",
             [f"-GLANES={lanes}"],
         )
@@ -441,14 +496,16 @@ def test_engine_programs(build_dir, seed, programs, lanes_list):
 
             for timed, valid in ((True, 100), (False, 35)):
                 total += 1
-                subprocess.run(
+                completed = subprocess.run(
                     [str(binary), f"+program={program_path}", f"+streams={stream_path}", f"+out={out_path}",
                      f"+runs={runs}", f"+valid={valid}", f"+verilator+seed+{index + 1}",
                      f"+sequence={params[0]:x}", f"+present={params[1]:x}", f"+scale={params[2]:x}",
                      f"+offset={params[3]:x}"] + ([f"+reset_at={reset_at}"] if reset_at is not None else []),
-                    check=True, stdout=subprocess.DEVNULL)
+                    check=True, stdout=subprocess.PIPE, text=True)
                 got = read_records(out_path)
                 problems = []
+                if not hold_counts(f"programs lanes {lanes} valid {valid}", completed.stdout):
+                    problems.append(f"lanes {lanes} program {index} valid {valid}: hold check")
                 if len(got) != runs:
                     problems.append(f"lanes {lanes} program {index}: {len(got)} runs")
                 for run in range(min(runs, len(got))):
@@ -517,7 +574,8 @@ def test_engine_program(build_dir, seed, procedures, lanes_list):
     for lanes in lanes_list:
         binary = build(
             "tb_engine",
-            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, RTL / "pde_microcode_rom.sv", HERE / "tb_engine.sv"],
+            [RTL / name for name in ENGINE_SOURCES] + [CELL_MODEL, RTL / "pde_microcode_rom.sv", HOLD_CHECK,
+                                                       HERE / "tb_engine.sv"],
             build_dir / f"program{lanes}",
             [f"-GLANES={lanes}", "--x-assign", "unique", "--x-initial", "unique"],
         )
@@ -552,13 +610,15 @@ def test_engine_program(build_dir, seed, procedures, lanes_list):
 
             for timed, valid in ((True, 100), (False, 40)):
                 total += 1
-                subprocess.run(
+                completed = subprocess.run(
                     [str(binary), f"+streams={stream_path}", f"+out={out_path}", f"+runs={runs}",
                      f"+valid={valid}", f"+verilator+seed+{index + 1}", "+verilator+rand+reset+2",
                      f"+sequence={sequence:x}", f"+present={present:x}", f"+scale={scale:x}", f"+offset={offset:x}"],
-                    check=True, stdout=subprocess.DEVNULL)
+                    check=True, stdout=subprocess.PIPE, text=True)
                 got = read_records(out_path)
                 problems = []
+                if not hold_counts(f"ROM lanes {lanes} valid {valid}", completed.stdout):
+                    problems.append(f"lanes {lanes} procedure {index} valid {valid}: hold check")
                 if len(got) != runs:
                     problems.append(f"lanes {lanes} procedure {index}: {len(got)} runs")
                 for run in range(min(runs, len(got))):
@@ -586,6 +646,7 @@ def main():
     parser.add_argument("--programs", type=int, default=20)
     parser.add_argument("--procedures", type=int, default=6)
     parser.add_argument("--lanes", type=int, nargs="*", default=[4, 2, 1])
+    parser.add_argument("--hold-table", action="store_true", help="gate counts per procedure of the ROM program")
     arguments = parser.parse_args()
 
     passed = True
@@ -595,6 +656,8 @@ def main():
         passed &= test_engine_programs(arguments.build, arguments.seed, arguments.programs, arguments.lanes)
     if "program" in arguments.tests:
         passed &= test_engine_program(arguments.build, arguments.seed, arguments.procedures, arguments.lanes)
+    hold_summary([f"ROM lanes {lanes} valid {valid}" for lanes in arguments.lanes for valid in (100, 40)]
+                 if arguments.hold_table else [])
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
