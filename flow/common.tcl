@@ -109,6 +109,10 @@ proc region_at {block x y} {
 proc place_buffer {block buffer x y} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set group [$buffer getRegion]
+    if {$group ne "NULL"} {
+        $group removeInst $buffer
+    }
     set region [region_at $block $x $y]
     if {$region ne "NULL"} {
         $region addInst $buffer

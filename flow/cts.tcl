@@ -105,20 +105,24 @@ proc level_buffer {level} {
     return [[ord::get_db] findMaster $name]
 }
 
-# Levels are added until at most `limit` loads are left. Loads that join
-# higher up wait in `joining`, by the level at which they come in.
+# Levels are added until at most `limit` loads are left and every load that
+# joins higher up has come in. Those wait in `joining`, by the level at which
+# they come in, so that an SRAM keeps its lead in a small gated tree too.
 proc build_tree {block points joining limit prefix} {
     set level 0
-    while {[llength $points] + [llength [concat {*}[dict values $joining]]] > $limit || $level == 0} {
-        if {[dict exists $joining $level]} {
-            lappend points {*}[dict get $joining $level]
-            dict unset joining $level
+    while {[llength $points] + [llength [concat {*}[dict values $joining]]] > $limit || $level == 0 ||
+           [dict size $joining]} {
+        foreach late [dict keys $joining] {
+            if {$late <= $level} {
+                lappend points {*}[dict get $joining $late]
+                dict unset joining $late
+            }
         }
         incr level
         set points [buffer_level $block $points $level "${prefix}_level$level"]
-    }
-    dict for {late loads} $joining {
-        lappend points {*}$loads
+        if {$prefix eq "clock_tree"} {
+            puts "cts: main tree level $level, [llength $points] buffers, [llength [concat {*}[dict values $joining]]] gates and SRAMs still to join"
+        }
     }
     return [list $level $points]
 }
@@ -148,7 +152,11 @@ proc clock_sinks {block net joining_var} {
     return $points
 }
 
-# Trees behind the gates, each ending in one buffer
+# Trees behind the gates, each ending in one buffer. The gate and that
+# buffer stand at the centre of the buffer's loads: placement leaves a gate
+# near its enable's source, which can be far from its registers, and a gate
+# of the kit is too weak for a long wire. The gate then takes the place of
+# one buffer stage of the main tree.
 set ::leaves {}
 set gates {}
 set gate_index 0
@@ -157,16 +165,26 @@ foreach gate [$block getInsts] {
     set gated [[$gate findITerm GCLK] getNet]
     set joining {}
     set points [clock_sinks $block $gated joining]
-    lassign [build_tree $block $points $joining 1 "clock_gate$gate_index"] level points
-    if {[llength $points] > 1} {
-        incr level
-        set points [buffer_level $block $points $level "clock_gate${gate_index}_level$level"]
-    }
-    # The top buffer stands next to the gate: a gate of the kit is too weak
-    # for a long wire.
+    lassign [build_tree $block $points {} 1 "clock_gate$gate_index"] level points
+    set top [[lindex $points 0 2] getInst]
     [lindex $points 0 2] connect $gated
-    lassign [$gate getLocation] x y
-    place_buffer $block [[lindex $points 0 2] getInst] $x $y
+
+    # An SRAM behind a gate hangs on the top buffer, as far ahead of the
+    # registers as the gate's own tree is deep, rather than on a chain of
+    # single buffers that would deepen the whole tree.
+    foreach late [dict values $joining] {
+        foreach point $late {
+            [lindex $point 2] connect [[$top findITerm X] getNet]
+        }
+    }
+    if {[llength [clock_loads [[$top findITerm X] getNet]]] > $::env(CTS_CLUSTER)} {
+        error "cts: [$gate getName] has more loads on its top buffer than the fanout limit"
+    }
+    set loads [clock_loads [[$top findITerm X] getNet]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads]))}]
+    place_buffer $block $gate $x $y
+    place_buffer $block $top $x $y
     dict lappend gates [expr {$level + 1}] [list $x $y [$gate findITerm CLK]]
     incr gate_index
 }
@@ -177,15 +195,22 @@ set root [[$block findBTerm clk] getNet]
 set joining $gates
 set points [clock_sinks $block $root joining]
 lassign [build_tree $block $points $joining $::env(CTS_CLUSTER) "clock_tree"] level points
-set points [buffer_level $block $points [expr {$level + 1}] "clock_tree_root"]
-[lindex $points 0 2] connect $root
+# The port drives the top level itself where it has at most
+# CTS_PORT_LOADS buffers, which saves a stage of insertion delay.
+if {[llength $points] > $::env(CTS_PORT_LOADS)} {
+    incr level
+    set points [buffer_level $block $points $level "clock_tree_root"]
+}
+foreach point $points {
+    [lindex $point 2] connect $root
+}
 set buffers 0
 foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
         incr buffers
     }
 }
-puts "cts: clock tree of [expr {$level + 1}] levels under the port, $buffers buffers"
+puts "cts: clock tree of $level levels under the port, $buffers buffers"
 
 # ----------------------------------------------------------------------------
 # Leaf sizes
