@@ -261,46 +261,174 @@ PASS with every own check passed.
 8 Surviving Mutants
 ===================
 
-The sign-off command's mutant run on the RTL with the retimed engine and the
-overlapped lanes (commit 1b19cb3) catches 30 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic. The draw follows each
-expression's text, so a change elsewhere in a file can renumber the mutants.
-They are therefore named below by their edit, and the number is the one of
-that run. Each edit is kept as a patch in ``tests/mutants``, and ``make
-mutant-equivalence`` has the equivalence tool compare the patched RTL with a
-netlist synthesized from the unpatched RTL, from a reset of 16 cycles.
+The sign-off command's mutant run on the RTL with the clock gates of release
+1.2 (commit fdfb0d3) catches 28 of the 30 mutants drawn over all modules and
+15 of the 20 drawn in control logic, within its bars of 26 and 14. The draw
+follows each expression's text, so a change elsewhere in a file can renumber
+the mutants. They are therefore named below by their edit, and the number is
+the one of that run. Each edit is kept as a patch in ``tests/mutants``, whose
+header names the module that the equivalence tool compares and its reset, and
+``make mutant-equivalence`` has the tool compare the patched RTL with a
+netlist synthesized from the unpatched RTL of that module, from a reset of 16
+cycles.
 
-The two survivors are listed below with the reason why no port can see them.
+8.1 Survivors of Release 1.2
+----------------------------
+
+Four of the seven survivors (20, 95, 104 and 106) hold a clock gate open in
+cycles in which the original gate is closed, and a fifth (109) changes a
+gate's enable. Each register behind such a gate either loads under its own
+condition, which is false at the added edges, or takes again the value that
+it holds, or is read only under a valid bit that is low until its next load.
+The table below gives the argument for each survivor, found by reading the
+RTL. By these arguments no input sequence at the ports with scan_en at 0,
+valid or not, shows any of them. For survivor 20 with scan_en at 1 the
+argument was not checked.
 
 =====  =======================================  =========================================================
 No.    Edit                                     Why no port can see it
 =====  =======================================  =========================================================
-102    pde_ingress, line 299: the condition     proc_present changes only at an accepted end record.
-       ``proc_start && arm_slot == s[0]``       The slot fires ENGINE_START (1,000) cycles after it is
-       inverted for slot_present alone, so a    armed, and the next end record comes at least the
-       slot copies the procedure's path mask    admission gap (3,630 cycles or more) later, so the
-       in every cycle but the arming one        copy holds the same mask when it fires.
-106    pde_tone_bank, line 204:                 The other bank is either the bank of the procedure the
-       ``queue_bank[0] == b[0]`` stuck at 1     lanes read, which the next procedure's tones reach only
-       in write_hit, so the queue head writes   after the admission gap, when the lanes are done with
-       its SRAM in both banks                   it, or the bank just switched to, whose presence map
-                                                is cleared, so the stray word is never marked present
-                                                and is overwritten before it is marked.
+20     pde_fft, gate u_fft_gate of lane 3:      The control registers load only on rst, start or
+       the test enable inverted, so the gate    active_q, and start (count 153 of the fill) falls in
+       is open in every cycle with scan_en at   the wake window (count 128 onward). The stage
+       0 and follows its enable with scan_en    registers outside active_q (first_q, negative_late_q
+       at 1                                     and the product pipeline) are loaded again from the
+                                                start before the first write of a pass reads them,
+                                                and the SRAM requests are zero while the transform
+                                                is idle.
+30     pde_sequencer, line 189: the hold input  The microcode has no nested loop in any of its three
+       of ``if (fetch)`` stuck at 0 for bit 3   images (LANES 1, 2 and 4), so loop_depth never reaches
+       of loop_start[1], so a fetch-gate edge   2. loop_start[1] is then never written, and ENDLOOP
+       without a fetch clears the bit           reads loop_start[0] alone.
+95     pde_sequencer, line 252:                 The gate is closed only with early_valid and next_valid
+       ``|early_valid`` stuck at 1 in           both zero. next_valid and result_mask then load the
+       scoreboard_enable, so the gate is held   zeros that they hold. next_dst follows early_dst, and
+       open                                     every use of it is ANDed with next_valid.
+104    pde_lane_phase, line 59: ``active_q ||   The request registers load only on start, which
+       wake`` stuck at 1 in phase_enable, so    a_released gives inside the wake window (counts 224
+       the gate is open whenever the lane is    to 255 of pass 7), or under active_q. In the CORDIC the step counters
+                                                run on while the valid bits stay low, and a feed clears
+                                                them. The SRAM port and the phase and tag registers are
+                                                read only under phase_valid.
+106    pde_sequencer, line 168: ``~hazard``     The word and fetch registers load only on advance and
+       stuck at 1 in word_enable, so the word,  fetch. The select registers load held_select at the
+       fetch and select gates stay open         added edges, with next_valid at zero. The original gate
+       through a scoreboard hazard              closes only after a cycle with next_valid at zero,
+                                                because result_valid follows next_valid by one edge and
+                                                keeps it open, so the stored selects are those decoded
+                                                from the same word without a bypass.
+108    pde_tone_bank, line 209:                 As in release 1.1 (below). The presence maps are still
+       ``queue_bank[0] == b[0]`` stuck at 1     set by queue_bank, and a read hit still takes the SRAM
+       in write_hit, so the queue head writes   before the stray write.
+       its SRAM in both banks
+109    pde_tone_bank, line 378: ``rst |         bank_switch and proc_start are the same bit of the end
+       bank_switch`` inverted in count_enable,  pulse line (START and PHASOR_LATENCY are both 3), so the
+       so the count gate is open in every       gate opens at every bank switch. In reset, count_changed
+       cycle but one with rst or a lone bank    holds 1 from the first reset edge on, so every later
+       switch                                   reset edge reaches the registers. The added edges load
+                                                distinct_count and present_snapshot under their own
+                                                conditions and missing_count from an unchanged shortfall.
 =====  =======================================  =========================================================
 
-Both arguments hold for every input sequence, because the design enforces the
-admission gap itself, so no test at the ports can kill these mutants.
+Survivor 109 relies on a reset of at least two cycles, and the
+specification's minimum is 16. After a reset of a single cycle the count
+registers could keep their start values.
+
+Survivors 20 and 104 are drawn in one lane, and their patches change every
+lane, which is the stronger edit.
+
+8.2 Verdicts of the Equivalence Tool
+------------------------------------
+
+The equivalence tool gave the results below, with two threads a job on
+commit fdfb0d3 and the patches of that commit. None of the release 1.2
+survivors is proved.
+
+=====================  ===========  =========  ===========================================================
+Patch (survivor)       Compared     Budget     Result
+=====================  ===========  =========  ===========================================================
+transform_gate_open    lane         600 s      not equivalent at SRAM A's address bit 5, 5,830 cycles into
+(20)                                           the trace, with scan_en at 1 in the frame reported (501 s)
+loop_start_cleared     sequencer    400 s      no answer: no relation between the registers found (388 s)
+(30)
+scoreboard_gate_open   sequencer    600 s      no answer: no relation between the registers found (541 s)
+(95)
+phase_gate_open        lane         600 s      no answer: registers differ in its runs but no port does
+(104)                                          (505 s)
+word_gate_open         engine       600 s      no answer: no relation between the registers found (542 s)
+(106)
+write_both_banks       not run      none       release 1.1's result stands (section 8.3)
+(108)
+count_gate_inverted    block        600 s      no answer: no relation between the registers found (606 s)
+(109)
+=====================  ===========  =========  ===========================================================
+
+The jobs of the scoreboard, word and phase gates list the enable of the
+changed gate cell among the points that differ, since the tool compares each
+clock gate's input. The edit changes that input by construction, so these
+jobs cannot end as equivalent even where the registers behind the gate agree
+in every cycle. The loop mutant needs an invariant on loop_depth that rests
+on the ROM contents, and the count mutant an invariant between the pulse
+registers of two modules, which the tool's search does not find.
+
+The transform job compares the lane with all of its inputs free. These
+include proc_start while the lane is busy, which the lane's own assertion
+rules out, and scan_en, which opens every other gate of the lane as well.
+The trace was not replayed at the block's ports, so it neither confirms nor
+refutes the argument of section 8.1.
+
+Each patch was also run in the lockstep check against release 1.1
+(``tests/lockstep/run_lockstep.sh -p`` with the patch), which compares every
+port in every cycle over six runs with four, two and one lanes, resets in
+mid-traffic and random start states, with scan_en at 0. A simulation proves
+nothing, but a port that the edit reaches in those runs would differ there.
+The results are listed below.
+
+=====================  ===================================================
+Patch                  Lockstep result (2,104,992 cycles, 408 procedures)
+=====================  ===================================================
+transform_gate_open    pass, no port differs (126 s with two threads)
+loop_start_cleared     pass, no port differs (75 s)
+scoreboard_gate_open   pass, no port differs (74 s)
+phase_gate_open        pass, no port differs (69 s)
+word_gate_open         pass, no port differs (69 s)
+write_both_banks       pass, no port differs (74 s)
+count_gate_inverted    pass, no port differs (78 s)
+=====================  ===================================================
+
+No proof was reached for any survivor of release 1.2. They remain survivors,
+within the command's bars.
+
+8.3 Survivors of Release 1.1
+----------------------------
+
+Release 1.1 listed two survivors. The bank mutant is drawn again as 108. The
+slot mutant (a slot copies the procedure's path mask in every cycle but the
+arming one) is no longer a one-bit mutant, because each slot's registers now
+sit behind a gate that opens only in the arming cycle. Inverting the
+condition there leaves the mask unloaded, so engine_present and the result
+packets would carry a stale mask (found by reading, not run). The patch
+``slot_present`` keeps the behaviour as two edits, with the mask moved to the
+ungated clock. proc_present changes only at an accepted end record, the slot
+fires ENGINE_START (1,000) cycles after it is armed, and the next end record
+comes at least the admission gap (3,630 cycles or more) later, so the copy
+holds the same mask when it fires.
+
+For the bank mutant, the other bank is either the bank of the procedure that
+the lanes read, which the next procedure's tones reach only after the
+admission gap, when the lanes are done with it, or the bank just switched
+to, whose presence map is cleared, so the stray word is never marked present
+and is overwritten before it is marked.
 
 The negative zero digit (pde_arith_unit: the term ``sum_window[2 * j + 1] &
 sum_window[2 * j]`` stuck at 0 in ``digit_negative``) survived as mutant 25
-in the run of run 024 and is no longer drawn after the engine retiming,
-though the expression is unchanged. For the pattern 111 the magnitude is
-zero, and a negative zero row (all ones plus the +1 of the constant row) adds
-the same 2**(25+2j) as a positive zero row, so it too is invisible at every
-port.
+in the run of run 024 and has not been drawn since. For the pattern 111 the
+magnitude is zero, and a negative zero row (all ones plus the +1 of the
+constant row) adds the same 2**(25+2j) as a positive zero row, so it too is
+invisible at every port. Its patch still applies to the current RTL.
 
-The equivalence tool gave the results below for the three patches, so none
-of them is proved.
+The results of release 1.1 for these patches are kept below. They were not
+run again on commit fdfb0d3 except where the table of section 8.2 says so.
 
 ===================  ===========  =========  ===============================================================
 Patch                Compared     Budget     Result
@@ -312,19 +440,11 @@ write_both_banks     block        600 s      not equivalent at the SRAM pins: th
 negative_zero_digit  unit         900 s      no answer: no relation between the registers found (834 s)
 ===================  ===========  =========  ===============================================================
 
-The slot mutant needs an invariant that ties the slot timers to the admission
-gap counter, which the tool's search for relations between registers does not
-find. The bank mutant does change the SRAM pins, which the tool compares as
-the ports of a black box, and its equivalence rests on the presence maps and
-on SRAM contents that the tool does not model. In the arithmetic unit the
-registered rows differ and only their sums agree. The two drawn mutants
-therefore remain survivors, within the command's bar of 14 of 20 in control
-logic. The block job of slot_present was run by hand on commit 1f53c9d, with
-the job of ``make equivalence`` and the patched RTL as the reference, and the
-others with the script of ``make mutant-equivalence`` on commit 1b19cb3.
-
-A reset, which clears the presence maps and the slots, does not change these
-arguments.
+The bank mutant does change the SRAM pins, which the tool compares as the
+ports of a black box, and its equivalence rests on the presence maps and on
+SRAM contents that the tool does not model. In the arithmetic unit the
+registered rows differ and only their sums agree. A reset, which clears the
+presence maps and the slots, does not change these arguments.
 
 9 Reset Cover
 =============
