@@ -15,7 +15,9 @@ changes after freeze (specification, section 10.1) were reviewed the same
 way before their RTL was committed, findings 14 to 16. The functional change
 of release 1.1 (specification, section 3.5) was reviewed against the
 requirements and the released RTL before its patch was written, findings 21
-to 24. Each
+to 24. The clock gating of release 1.2 (specification, section 11) was
+reviewed against the requirements, the specification and the gating plan
+before the RTL was changed, findings 25 to 30. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -258,3 +260,65 @@ it. The tests are described in the verification chapter.
      - The ECO stage builds each new flop on its scan twin and stitches it in
        front of the nearest flop of an existing chain.
      - scan shift simulation through all 8 chains of the 1.1 layout
+   * - 25
+     - Release 1.2 plan: the engine's select, word and fetch gates (about 880
+       flops) opened on advance, which is built from issue, the output of the
+       hazard check. A word waiting on lane 2's queue sees stream_available
+       rise in cycle t, and the hold, issue and advance cone must then settle
+       at six gate enables whose clock arrives 0.2 to 0.4 ns ahead of their
+       flops.
+     - high
+     - The three gates open on a superset built from registers alone
+       (engine_start, running, word_valid, hazard, fetched_valid, and the
+       result valids for the selects), and the registers keep their own load
+       condition behind the gate (specification, section 11.3).
+     - sign-off's clock-gating checks at slow with OCV and at fast; engine
+       unit bench with the hold check on every gate; lockstep simulation
+       against release 1.1
+   * - 26
+     - Release 1.2 plan: a gate on the tone bank's write queue put the
+       registers that drive every bank SRAM's data, address, enable and write
+       pins behind a gated leaf, whose insertion must then match the
+       ungated tree that the SRAMs' early clock is planned against.
+     - medium
+     - The queue registers stay ungated, as every SRAM input register does
+       (section 11.1).
+     - sign-off setup and hold at the bank SRAM pins, slow and fast
+   * - 27
+     - Release 1.2 plan: the phasor and forward stages' open share was read
+       from the input register's mean toggle rate per bit (9.4%), which
+       understates the share of cycles in which the record changes (about
+       19%); it rises to every cycle where the modem drives new data while
+       tone_valid is low.
+     - medium
+     - The share is measured from the record-changed flag in the workload,
+       and the phasor's saving is stated as depending on idle tone_data
+       (section 11.2).
+     - workload run; sign-off power
+   * - 28
+     - Release 1.2 plan: the lanes' phase gates hung below the lane gate and
+       the SRAM wrapper's read-data gate ran on the lane's gated clock, so
+       the tree had gates behind gates and gated branches of two depths.
+     - medium
+     - Every gate takes the block clock; a phase enable that the lane enable
+       does not imply is ANDed with it; the SRAM wrapper has a second clock
+       input for its read-data gate (section 11.1).
+     - lockstep simulation against release 1.1 at LANES 4, 2 and 1 with
+       resets and random start states; clock report of the final layout
+   * - 29
+     - Release 1.2 plan: the arithmetic units' later stages were counted as
+       exact enables, but in release 1.1 they load in every cycle, so behind
+       a gate they hold; fifteen of the twenty-seven engine gates were left
+       out of the plan's hold check.
+     - low
+     - They are qualified holds, each use qualified by the stage valid
+       (section 11.3), and the hold check covers every gate.
+     - engine unit bench with the hold check; lockstep simulation
+   * - 30
+     - Release 1.2 plan: the lanes' savings counted each new gate's own clock
+       at the lane gate's open share, which no longer holds once every gate
+       takes the block clock (44 gates of about 12 uW each in every cycle).
+     - low
+     - The savings are taken from sign-off's power check of the gated
+       netlist, not from the estimate.
+     - sign-off power (release 1.2 run records)

@@ -561,10 +561,12 @@ comes 9,948 cycles after the end record with one lane and 5,488 with two,
 10.3 Release 1.1 as an ECO
 --------------------------
 
-Release 1.1 adds the missing-tone count of section 3.5 to the routed layout
+Release 1.1 added the missing-tone count of section 3.5 to the routed layout
 of release 1.0 as a functional ECO. The frozen RTL, model, vectors and bench
-stay as they are, and the change is a set of patches that the build applies
-to a copy (the Verification chapter and the README give the targets).
+stayed as they were, and the change was a set of patches that the build
+applied to a copy. From release 1.2 the change is part of the sources, and
+releases 1.0 and 1.1 are built from a checkout of commit ef2b801 (the README
+gives the commands).
 
 The candidate designs were compared by what each changes in the synthesized
 netlist against that of release 1.0, with the project's functional
@@ -596,3 +598,145 @@ Design Review, finding 21). B changes the fewest cells and keeps each new
 path to one step of a short pipeline, and was taken. A further candidate, a
 second 288-flop presence map in the ingress, was not built, since it needs
 the same lookup as B and 288 more flops.
+
+11 Clock Gating
+===============
+
+Release 1.2 does what release 1.1 does, bit for bit and cycle for cycle at
+every port, at a lower power. Most of the saving comes from clock gates on
+register groups that hold their value in most cycles. The gates are written
+in the RTL as pde_clock_gate instances, and synthesis infers none of its own.
+
+11.1 Rules
+----------
+
+Every gate takes the block clock clk and has scan_en as its test enable, so
+that shift clocks every scan flop. Gates are not nested, so every gate joins
+the clock tree at the same level. A group's enable is high in every cycle in
+which one of its registers can take a new value. It comes from registers
+through a few levels of logic and never from the issue hazard check, the
+register-file read path, result_ready or a threshold compare, because the
+gate's clock arrives ahead of its registers' and its latch must be set up
+before that edge. An arithmetic unit's stage is gated on the registered valid
+that travels with its operation. The operand capture stage opens from the
+fetched word, ahead of the hazard check, as the register file's write groups
+do. A group that holds a register with a synchronous reset has rst in its
+enable. SRAM input registers (address, data, enable and write) stay on the
+ungated tree, against which the SRAMs' early clock is planned. The SRAM
+wrapper's read-data register may be gated, through a second clock input.
+
+Every port carries the same value as in release 1.1 in every cycle after
+reset, valid or not. Internal registers that loaded in every cycle may hold
+instead, where every use is qualified by a valid or phase bit.
+
+A register at 155 MHz takes about 6 uW on its clock pin whatever its data
+does (79.7 mW over 13,356 registers in the workload of release 1.1), and its
+share of a leaf buffer and leaf net about 2.4 uW more. A gate and the leaf
+buffer beside it take about 12 uW in every cycle. A group of n registers
+that is closed for a share c of the cycles therefore saves about
+8.4 n c - 12 uW, and pays from n c = 1.5. Groups are gated from n c of about
+8, since each gate also brings an enable net and a branch of the tree.
+
+11.2 Ingress, Phasor, Tone Banks, Forward Path and Egress
+--------------------------------------------------------
+
+The front and back units have 34 gates over 1,886 registers. The table below
+gives each group with its enable and the cycles in which it is open in a
+procedure of the sustained workload (LANES = 4, 3,919 cycles).
+
+==============  ===========  =====  =========================================  =========
+Group           Module       Bits   Enable                                     Open
+==============  ===========  =====  =========================================  =========
+config          ingress      146    rst or a configuration record accepted     0
+snapshot        ingress      159    snapshot load or end record accepted       2
+frame           ingress      14     rst, tone or end record accepted           289
+slot s          ingress      2 x 60 procedure start armed on slot s            0.5
+timer s         ingress      2 x 15 slot loaded, or slot armed and not due     498
+engine          ingress      60     slot due                                   1
+stage1          phasor       262    record_changed                             782
+stage2          phasor       70     stage1_changed                             782
+stage3          phasor       82     stage2_changed                             782
+forward s       forward      3 x 41 product or stage change flags              782
+map b, p        tone bank    8 x 72 rst, bank switch to the other bank, or a   36.5
+                                    write to row b, p at the queue head
+lookup          tone bank    12     queue head valid or lookup pop             289
+count           tone bank    30     rst, bank switch, start or a count change  289
+slot            egress       18     rst or emit_valid                          4
+packet          egress       120    slot valid or engine_start                 5
+result          egress       64     source_changed or result valid last cycle  7
+==============  ===========  =====  =========================================  =========
+
+The phasor and forward stages load only at the edge after one at which the
+record in front of them may have changed, so fwd_data follows release 1.1 in
+every cycle, valid or not. record_changed is set when tone_data differs from
+the input register, which it does in 19.8% of the workload's cycles. Their
+saving therefore depends on what the modem drives while tone_valid is low:
+with new data in every idle cycle these gates would stay open. The egress's
+result register follows the same rule from its sources. The tone bank's
+write queue, which drives every bank SRAM's data, address, enable and write
+pins, stays on the ungated tree (section 11.1), as does the bank SRAMs' read
+data.
+
+11.3 Arithmetic Engine
+----------------------
+
+The engine has 27 new gates over 3,311 registers, and the register file keeps
+its eight write-group gates. Each arithmetic unit has five, one for each
+stage. The sequencer's fetch, word and select gates open on a superset of the
+issue condition built from registers alone, and their registers keep their
+own load condition behind the gate, so that no gate enable rests on the
+hazard check (Design Review, finding 25).
+
+======================  =====  ===============================================  ================
+Group                   Bits   Enable                                           Open
+======================  =====  ===============================================  ================
+unit u operand          107    unit_capture (fetched word, ahead of hazard)      2,238/1,724/1,043
+unit u row              359    operand_valid                                    1,595/1,164/824
+unit u half             131    row_valid                                        1,595/1,164/824
+unit u quotient         78     half_valid                                       1,595/1,164/824
+unit u result           29     quotient_valid                                   1,595/1,164/824
+select u (u = 0 to 3)   136    rst, word enable, a result in flight             2,483
+                        or 34
+fetch                   253    engine_start, word enable, or running with no    2,237
+                               fetched word
+word                    183    running and (no valid word or no hazard)         2,236
+scoreboard              111    rst or an early or next result valid             1,804
+slot                    18     word valid with its emit field                   8
+stream queue l          48     push, or available and requested                 370
+======================  =====  ===============================================  ================
+
+Open counts of the units are given for units 0, 1 and 2. The later stages
+of a unit hold their values while their valid is low, and every use of a
+stage (the next stage, the register-file write, the bypass) is qualified by
+that valid.
+
+11.4 Path Lanes
+---------------
+
+Each lane has eleven new gates, one for each phase, and its old gate keeps
+the 113 lane registers that no phase gate takes. Every phase enable is ANDed
+with the lane enable (busy, proc_start or rst), so a phase gate never opens
+while the lane gate of release 1.1 was closed. The table gives one lane's
+gates at LANES = 4, with the open cycles of lanes 0 and 1 and, where they
+differ, lanes 2 and 3.
+
+==========  =====  ===========================================================  ============
+Group       Bits   Enable                                                       Open
+==========  =====  ===========================================================  ============
+snapshot    98     proc_start                                                   1
+port        81     read request or a bank read in its return window             846
+fill        127    fill active, path start or rst                               304
+sweep       238    fill within reach of the transform start                     175
+transform   285    transform active, its wake window or rst                     2,011
+tap         72     tap valid or path start                                      257
+search      334    search active, its wake window, a held start or rst          275
+phase       190    phase active, its wake, a return, CORDIC busy or rst         602
+stream      163    stream part, credit, a held word or rst                      2,037/2,633
+read A      32     a read in the cycle before                                   1,096
+read B      32     a read in the cycle before                                   1,170
+==========  =====  ===========================================================  ============
+
+The search's ready flag stays on the lane clock, because at LANES 1 and 2
+the stream clears it after the search gate has closed. The SRAM wrapper's
+read-data register has a gate of its own on the block clock, and the SRAM and
+its input registers stay on the lane gate.
