@@ -111,6 +111,7 @@ export CTS_LEAF_SLEW  = 0.130
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER    = 8
 export CTS_PORT_LOADS = 1
+export CTS_UNGATED_JOIN = 3
 export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1

@@ -108,8 +108,7 @@ proc level_buffer {level} {
 # Levels are added until at most `limit` loads are left and every load that
 # joins higher up has come in. Those wait in `joining`, by the level at which
 # they come in, so that an SRAM keeps its lead in a small gated tree too.
-proc build_tree {block points joining limit prefix} {
-    set level 0
+proc build_tree {block points joining limit prefix {level 0}} {
     while {[llength $points] + [llength [concat {*}[dict values $joining]]] > $limit || $level == 0 ||
            [dict size $joining]} {
         foreach late [dict keys $joining] {
@@ -169,16 +168,25 @@ foreach gate [$block getInsts] {
     set top [[lindex $points 0 2] getInst]
     [lindex $points 0 2] connect $gated
 
-    # An SRAM behind a gate hangs on the top buffer, as far ahead of the
-    # registers as the gate's own tree is deep, rather than on a chain of
-    # single buffers that would deepen the whole tree.
+    # An SRAM behind a gate gets a copy of the gate beside its leaf buffer,
+    # on the gate's enable and test enable, and the copy joins the main tree
+    # as far ahead of the registers as an ungated SRAM does. Hung on the
+    # gate's own tree it would lose most of its lead, or deepen the tree.
+    set copy 0
     foreach late [dict values $joining] {
         foreach point $late {
-            [lindex $point 2] connect [[$top findITerm X] getNet]
+            lassign $point x y iterm
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram$copy"]
+            [$clone findITerm GATE] connect [[$gate findITerm GATE] getNet]
+            [$clone findITerm SCE] connect [[$gate findITerm SCE] getNet]
+            set net [odb::dbNet_create $block "[$gate getName]_sram${copy}_net"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            $iterm connect $net
+            place_buffer $block $clone $x $y
+            dict lappend gates [expr {$::env(CTS_MACRO_ADVANCE) + 2}] [list $x $y [$clone findITerm CLK]]
+            incr copy
         }
-    }
-    if {[llength [clock_loads [[$top findITerm X] getNet]]] > $::env(CTS_CLUSTER)} {
-        error "cts: [$gate getName] has more loads on its top buffer than the fanout limit"
     }
     set loads [clock_loads [[$top findITerm X] getNet]]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads]))}]
@@ -191,10 +199,17 @@ foreach gate [$block getInsts] {
 
 # Main tree, with each gate joining at the level that its own tree and the
 # gate make up
+# Registers that no gate takes are few and spread over the die, so their
+# level-2 buffers join the main tree CTS_UNGATED_JOIN levels up, with the
+# gates, rather than under levels of long branches of their own that would
+# leave them late against the gated groups.
 set root [[$block findBTerm clk] getNet]
 set joining $gates
 set points [clock_sinks $block $root joining]
-lassign [build_tree $block $points $joining $::env(CTS_CLUSTER) "clock_tree"] level points
+set points [buffer_level $block $points 1 "clock_tree_level1"]
+set points [buffer_level $block $points 2 "clock_tree_level2"]
+dict lappend joining $::env(CTS_UNGATED_JOIN) {*}$points
+lassign [build_tree $block {} $joining $::env(CTS_CLUSTER) "clock_tree" $::env(CTS_UNGATED_JOIN)] level points
 # The port drives the top level itself where it has at most
 # CTS_PORT_LOADS buffers, which saves a stage of insertion delay.
 if {[llength $points] > $::env(CTS_PORT_LOADS)} {
@@ -246,6 +261,7 @@ foreach leaf $::leaves {
 }
 puts "cts: leaf buffers $counts"
 detailed_placement
+
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
