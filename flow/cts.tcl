@@ -219,6 +219,15 @@ if {[llength $points] > $::env(CTS_PORT_LOADS)} {
 foreach point $points {
     [lindex $point 2] connect $root
 }
+
+# The top buffer stands at the clk pin, so that the long way to the die's
+# centre is driven by it and not by the SoC's driver through the pin.
+if {[llength $points] == 1} {
+    set pin [lindex [[$block findBTerm clk] getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    place_buffer $block [[lindex $points 0 2] getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+}
 set buffers 0
 foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
