@@ -237,38 +237,69 @@ TopMetal1 straps cross them and join them directly. VDDARRAY! joins VDD.
 7 Clock Tree
 ============
 
-One tree runs from clk at the middle of the south edge to every register and
-SRAM. It is built by flow/cts.tcl from the registers up rather than by the
-tree builder, whose tree left the register file's gated write groups over a
-nanosecond late. Every group of at most eight loads (the kit's fanout limit)
-that lie within 120 um of each other gets an sg13g2_buf_4 at its centre.
-The leaf buffers are grouped under sg13g2_buf_8 cells, and every level above
-under sg13g2_buf_16 cells, six levels in all. A leaf whose clock pins would
-see more than 130 ps at the slow corner gets an sg13g2_buf_8 instead, which
-holds the typical corner well under sign-off's 150 ps once the leaf wires are
-routed. The leaf buffers' own switching is most of the tree's power, so they
-are kept small. Smaller leaves (sg13g2_buf_2) would make the registers'
-clock too late at the slow corner for the balance point that the SoC tree
-was built for. New buffers join the region in which they stand.
+One tree runs from clk at the middle of the south edge to every register,
+clock gate and SRAM. It is built by flow/cts.tcl level by level from the
+registers up, rather than by the tree builder, whose tree left the register
+file's gated write groups over a nanosecond late. Every group of at most
+eight loads (the kit's fanout limit) gets a buffer at its centre, and the
+buffers of one level are grouped again for the next. The leaf groups are
+also kept within 120 um, so that no leaf wire dulls the edge.
 
-The clock gates are handled as follows:
+The buffers of each level are given below.
 
-* Behind each gate (eight register file write groups, four lanes) a tree of
-  its own is built first, which ends in one buffer next to the gate, because
-  an sg13g2_slgcp_1 is too weak for a long wire.
-* The gate joins the main tree at the level that its own tree and the gate
-  make up, so that gated and ungated registers see the same number of
-  stages.
-* Each SRAM has a leaf buffer of its own and joins two levels up, which
-  clocks it ahead of its registers (about 0.6 ns at the slow corner). The SRAM inputs need up to
+============  =============  ===============================================
+Level         Cell           Loads
+============  =============  ===============================================
+1             sg13g2_buf_4   up to eight registers, or one SRAM
+1             sg13g2_buf_8   a leaf whose clock pins would see more than
+                             130 ps at the slow corner with sg13g2_buf_4
+2             sg13g2_buf_8   leaf buffers
+3 and above   sg13g2_buf_16  the level below
+============  =============  ===============================================
+
+The leaf buffers' own switching is most of the tree's power, so they are
+kept small. The 130 ps bound lies below sign-off's limit of 150 ps at the
+typical corner, because the routed leaf wires carry about a third more than
+the tree stage's estimate. Smaller leaves (sg13g2_buf_2) took 3.9 mW less, but on global
+routes they put the mean register arrival at the slow corner 50 ps later than
+release 1.1's tree, beyond the tolerance of the balance point (the
+Integration chapter, section 13.3).
+
+The clock gates and the loads that no gate takes are joined as follows:
+
+* Behind each gate a tree of its own is built first, which ends in one
+  buffer. The gate and that buffer stand at the centre of the buffer's
+  loads. Placement leaves a gate near the source of its enable, which can be
+  far from its registers, and an sg13g2_slgcp_1 is too weak for a long wire.
+* A gate joins the main tree at the level that its own tree makes up, and
+  stands in for one buffer stage there, so that gated and ungated registers
+  see the same number of stages.
+* Each SRAM has a leaf buffer of its own, which joins the main tree three
+  levels above the registers' leaves, so the SRAM is clocked about 0.6 ns
+  ahead of its registers at the slow corner. The SRAM inputs need up to
   0.9 ns of hold at the slow corner, and the SRAM read data into its read
   register has the least setup slack of the design, so the advance serves
   both.
+* An SRAM behind a gate (the lane SRAMs behind the lane gate) gets a copy of
+  the gate beside its leaf buffer, on the same enable and test enable. The
+  copy joins the main tree as far ahead as an ungated SRAM does, so the SRAM
+  keeps its advance. Hung on the gate's own tree it would lose most of the
+  advance, or deepen the tree.
+* The registers that no gate takes (about 900) are few and spread over the
+  die. Their level-2 buffers join the main tree three levels up, with the
+  gates. Under further levels of their own, the long branches would leave
+  them late against the gated groups.
+* The clk port drives a single buffer at the top of the tree, which saves a
+  stage of insertion delay.
+
+A buffer or gate that is placed again leaves the region in which it stood
+and joins the one in which it now stands. This keeps legalization from
+pulling a gate's top buffer back into the region where it was first placed.
 
 ``make clock-report`` gives the arrival, skew and slew at every register and
 SRAM clock pin by unit, one corner a session, and the distance of the
-registers on port paths from the mean flop arrival. The current figures are
-in the run records.
+registers on port paths from the mean register arrival. The current figures
+are in the run records.
 
 8 Scan
 ======
@@ -296,7 +327,7 @@ stands, and legal placement takes the nearest free sites with every start
 cell locked, after the fill cells are taken out; the fill step puts them back
 into the sites left. Most of the 834 cells of the change stand beside the tone
 bank's presence map in the ingress region, and the count's way east passes
-the south of the engine and lane 3 (the README's picture). A new flop joins
+the south of the engine and lane 3. A new flop joins
 the nearest leaf with room of the ungated clock tree within 500 um, and the
 nearest scan_en leaf with room, or a new scan_en leaf buffer on that leaf's
 parent. It is stitched into the chain of the nearest start flop, in front of

@@ -17,16 +17,19 @@ reset and scan pins are on the south edge. The block routes on Metal1 to
 TopMetal1 and brings its supply up to TopMetal1 straps, and TopMetal2 is left
 to the SoC.
 
-The figures of this chapter come from run 028, a clean ``make signoff`` of
-commit c251597, whose layout is the current hand-off. Its die is 2,588.64 x
-1,617.84 um (4.188 mm2), and the cells and SRAMs fill 62.8% of the core as
-placed. The tables of sections 3, 4, 5.1 and 6.1 are generated from the views
-of that run by ``scripts/integration_tables.py``. The other figures are those
-of its run record, its sign-off report and the project's clock report, except
-where a section names a session of the layout tool. The pin edges, pin
-layers, pin pitch and supply pitch are set by the floorplan and power grid
-scripts, and the coordinates follow the outline. After ``make views`` on a
-later layout the generated tables are refreshed by::
+The sections up to release 1.1 (sections 2 to 12) take their figures from
+runs 028, 030 and 033, and section 13 takes those of release 1.2 from run
+PENDING. Run 028 is a clean ``make signoff`` of commit c251597, whose layout
+became release 1.0. Its die is 2,588.64 x 1,617.84 um (4.188 mm2), and the
+cells and SRAMs fill 62.8% of the core as placed. The tables of sections 3,
+4, 5.1 and 6.1 are generated from the views of that run by
+``scripts/integration_tables.py``. The other figures of sections 2 to 11 are
+those of its run record, its sign-off report and the project's clock report,
+except where a section names a session of the layout tool. Section 12 takes
+its figures from run 033. The pin edges, pin layers, pin pitch and supply
+pitch are set by the floorplan and power grid scripts, and the coordinates
+follow the outline. After ``make views`` on a later layout the generated
+tables are refreshed by::
 
     python3 scripts/integration_tables.py --source "run NNN (commit XXXXXXX)"
 
@@ -577,7 +580,9 @@ Release 1.1 is an ECO on the layout of release 1.0 (the specification,
 section 10.3). Its outline, pins, pin order, supply pins and LEF are those of
 1.0, so the SoC's floorplan and grid stand as they are, and every cell of 1.0
 stays in its place. The sections of this chapter above hold for both
-releases where this one does not say otherwise.
+releases where this one does not say otherwise. The make targets and
+constraint files that this section names are those of commit ef2b801, from
+which releases 1.0 and 1.1 are built (the README gives the commands).
 
 12.1 Views
 ----------
@@ -669,7 +674,126 @@ shift length, 1,696 cycles, 2% more than release 1.0's. The scan shift
 simulation of run 033 shifted both patterns through every chain of the final
 netlist.
 
-13 Estimates and Open Items
+13 Release 1.2
+==============
+
+Release 1.2 does what release 1.1 does, bit for bit and cycle for cycle at
+every port, at a lower power (the specification, section 11). It takes the
+place of release 1.1 with the same footprint and the same clock, so the
+SoC's floorplan, grid and constraints stand as they are. The sections above
+hold for it where this one does not say otherwise.
+
+13.1 Footprint
+--------------
+
+The die (2,588.64 x 1,617.84 um), the core and the pins are those of release
+1.1. The floorplan reads them from ``flow/footprint.def``, which
+``scripts/footprint_def.py`` wrote from the final DEF of release 1.1, and the
+sign-off command's frozen check holds the ports, pins, pin order and outline
+of the final layout to that footprint. The tables of sections 3 and 4
+therefore hold for release 1.2. The power grid script is that of release 1.1
+on the same core, so the supply pins of section 5.1 stand as well.
+
+13.2 Power
+----------
+
+Sign-off's power check takes the activity of the bench's workload run
+(section 5.3) and gives the figures below at the typical corner. The sign-off
+configuration of release 1.2 sets a goal of at most 125 mW for the total.
+The figures are estimates for the reasons of section 5.3.
+
+====================  =====================  =========================
+Group                 Release 1.1 (run 033)  Release 1.2 (run PENDING)
+====================  =====================  =========================
+Total                 163.57 mW              PENDING
+Clock network         42.96 mW               PENDING
+Registers             79.66 mW               PENDING
+Combinational cells   24.79 mW               PENDING
+SRAMs                 16.15 mW               PENDING
+====================  =====================  =========================
+
+Most of the saving comes from clock gates on register groups that hold their
+value in most cycles, and from the smaller leaf buffers of the clock tree
+(the Floorplan chapter, section 7). The gates of the phasor and forward
+stages open when tone_data differs from the input register, so their saving
+depends on what the modem drives while tone_valid is low (the specification,
+section 11.2). In the workload run tone_data differs from the input register
+in 19.8% of the cycles.
+
+13.3 Clock
+----------
+
+The clock tree is built again for the gates (the Floorplan chapter, section
+7). The SoC tree was balanced for the mean register arrival of release 1.1
+(section 6.3), which sign-off gave as 1.678 ns at the slow corner and
+0.722 ns at the fast corner (run 033). The figures of release 1.2 are given
+below. The insertion delays come from the clock tree arcs of the Liberty
+models and the other figures from sign-off's clock arrival figures, but for
+the mean of the project's clock report. ``make clock-report-final`` runs that
+report on the final database, with the flow's extraction scaled for each
+corner as sign-off scales it.
+
+================================  ==========  ==========  =====================
+Figure                            Slow        Fast        Source
+================================  ==========  ==========  =====================
+Insertion delay, least            PENDING     PENDING     Liberty models
+Insertion delay, most             PENDING     PENDING     Liberty models
+Mean register arrival             PENDING     PENDING     sign-off
+Mean register arrival             PENDING     PENDING     clock report
+Port registers from the mean      PENDING     PENDING     sign-off
+Balance point of release 1.1      1.678 ns    0.722 ns    sign-off, run 033
+================================  ==========  ==========  =====================
+
+The clock report fails where the mean lies more than 40 ps from the balance
+point of release 1.1 at either corner, and ``make clock-report-final-bad``
+shows it failing on a reference 60 ps early. ``make signoff`` runs both. The
+balance point of release 1.2 is PENDING.
+
+The clk port now drives a single buffer at the top of the tree. Its
+capacitance in the slow model is PENDING, against 0.181 pF in release 1.0
+(section 7).
+
+13.4 Clock Gates in Test
+------------------------
+
+Every clock gate is an sg13g2_slgcp_1 with scan_en on its test enable (SCE),
+as are the copies of a gate that the clock tree places beside each gated
+SRAM. In shift, with scan_en high, every gate is open, so every scan flop is
+clocked at every edge and the chains shift as in section 9. In capture, with
+scan_en low, each gate follows its functional enable, so a capture edge
+reaches a register only where the enable of its gate is high. Test patterns
+must therefore be generated on the final netlist with the gates modelled.
+
+The shift mode times scan_en into every scan flop and every gate (section
+12.3). Sign-off of release 1.2 gives a shift-mode setup slack of PENDING at
+slow and a hold slack of PENDING at fast. The chains hold PENDING flops
+(chains 0 to 7).
+
+13.5 Views
+----------
+
+``make views`` writes the views of section 2 to ``build/flow/views``, and
+the shift-mode models of section 12.1 beside them. The four timing models
+are listed below with their library names, which are those of release 1.1,
+so that they replace the old ones.
+
+==================  ==============  ==========  ======
+File                Library         Mode        Corner
+==================  ==============  ==========  ======
+pde_slow.lib        pde_slow        functional  slow
+pde_fast.lib        pde_fast        functional  fast
+pde_shift_slow.lib  pde_shift_slow  shift       slow
+pde_shift_fast.lib  pde_shift_fast  shift       fast
+==================  ==============  ==========  ======
+
+The shift models are made from the timed shift mode of release 1.1
+(``constraints/pde_shift.sdc``), with scan_en free, and carry the same arcs
+as the models of section 12.4. ``make check-views`` reads all four models back with the other
+views (section 11), and ``make check-views-bad`` passes only when it reports
+three faults: tone_valid moved to TopMetal2, the fast model in place of the
+slow one, and a slow shift model without the arcs of scan_en.
+
+14 Estimates and Open Items
 ===========================
 
 The figures and rules below rest on an estimate or were not checked.
@@ -678,8 +802,9 @@ The figures and rules below rest on an estimate or were not checked.
 Item                    Status
 ======================  ======================================================================
 Sign-off                release 1.0: SIGNOFF PASS at commit 0317483 (run 030); release 1.1:
-                        SIGNOFF PASS at commit ef2b801 (run 033); density stays outside
-                        sign-off, and TopMetal2's density is the SoC's (section 10)
+                        SIGNOFF PASS at commit ef2b801 (run 033); release 1.2: PENDING;
+                        density stays outside sign-off, and TopMetal2's density is the SoC's
+                        (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell
                         delays and the kit's SRAM model
 Drop shares             the 0.5% and 2.5% are this chapter's allocation, which the block's
@@ -691,10 +816,13 @@ scan_en                 release 1.0: timed in neither mode, and the 5.9 ns of it
 Clock driver            the 0.084 ns and 0.019 ns of section 6.3 come from one session
                         outside sign-off
 Models                  release 1.0: functional mode only; release 1.1 adds shift-mode
-                        models (section 12.4); the fast SRAM model is that of -55 C
+                        models (section 12.4), which ``make views`` builds in release 1.2;
+                        the fast SRAM model is that of -55 C
 Model against sign-off  held to 0.25 ns, with up to 0.17 ns seen on the outputs, from the
                         lumped drivers and the clock reconvergence credit
-Clock report at slow    read with the nominal extraction, not with the scaled one of sign-off
+Clock report at slow    releases 1.0 and 1.1: read with the nominal extraction, not with the
+                        scaled one of sign-off; release 1.2: the flow's extraction scaled as
+                        sign-off scales it, not sign-off's own extraction
 Kit rules               the extra DRC rules and density are left out of sign-off at this
                         size; the extra rules passed apart on the filled GDS of release 1.0
                         (run 029) and of release 1.1 (run 033e), and density passed on both

@@ -219,8 +219,11 @@ with LANES of N, because the bench itself may not override a parameter.
 ============
 
 The checks below cover what the sign-off command does not. Each one fails
-when it cannot run, and each is run once on a known bad input in CI so that
-its failure is seen. The make targets are listed with them.
+when it cannot run, and each has a known bad input on which it must fail, so
+that its failure is seen. CI runs the bad inputs but for those that need the
+views or the final layout, which ``make signoff`` runs, and the lockstep
+check's, which runs by its own target. The make targets are listed with the
+checks.
 
 ==========================  ==============================================  =========================================
 Target                      Check                                           Bad input that must fail
@@ -245,8 +248,12 @@ Target                      Check                                           Bad 
 ``check-floorplan-final``   the same on the final layout, with the          the final layout of run 016 (67.7%,
                             utilization as placed within 60% to 64%         run 024)
 ``check-views``             the hand-off views read back, their pins,       ``check-views-bad``: a pin on TopMetal2,
-                            layers, ports, arcs and port timing             the fast model as the slow one; not in
-                                                                            CI, since it needs the views
+                            layers, ports, arcs and port timing, and the    the fast model as the slow one, a slow
+                            shift-mode models' scan arcs                    shift model without the arcs of scan_en
+``clock-report-final``      the final layout's mean register arrival at     ``clock-report-final-bad``: a reference
+                            slow and fast within 40 ps of release 1.1's     60 ps early
+``lockstep``                the RTL against release 1.1's at every port     ``lockstep-bad``: fwd_data changed only
+                            in every cycle (section 12.1)                   while fwd_valid is low
 ==========================  ==============================================  =========================================
 
 The equivalence check does not cover shift mode, which the scan shift
@@ -255,8 +262,9 @@ simulated.
 
 ``make signoff`` builds the layout, its metal fill and the views, runs the
 sign-off command whole, and then ``check-floorplan-final``, ``scan-check``,
-``xcheck``, ``reset-check`` and ``check-views``. It passes only on SIGNOFF
-PASS with every own check passed.
+``xcheck``, ``reset-check``, ``check-views``, ``check-views-bad``,
+``clock-report-final`` and ``clock-report-final-bad``. It passes only on
+SIGNOFF PASS with every own check passed.
 
 8 Surviving Mutants
 ===================
@@ -540,14 +548,15 @@ claim for the 425 points therefore still rests on the random runs.
 11 Release 1.1
 ==============
 
-Release 1.1 (the specification, sections 3.5 and 10.3) is verified on the
-patched copy of the sources that ``make eco-source`` builds under
-``build/eco/src``. The same testbench runs there, with ``+cases`` naming the
-copy's vectors, which the patched model writes. The release 1.0 sources, its
-vectors and its bench are unchanged and keep passing: CI runs their lock,
-design and bench checks, and ``make signoff`` runs every check on them.
+Release 1.1 added the missing-tone count (the specification, sections 3.5
+and 10.3) as patches to a copy of the sources. From release 1.2 the count is
+in the sources themselves. Release 1.1's patches to the RTL, the model, the
+bench and the unit tests were applied to them, and the vectors that the model
+now writes are equal to the locked ones. The testbench and the vectors in
+``tests/cases`` that this chapter describes are therefore the sources, not a
+patched copy.
 
-The patched bench keeps the twelve runs and every procedure of release 1.0.
+The bench keeps the twelve runs and every procedure of release 1.0.
 The cases below gained procedures, so that every rule of the missing count
 is met by at least one run. The expected count comes from the model.
 
@@ -577,16 +586,117 @@ Configuration and reserved records          fewpaths 10, a reserved record with 
 ==========================================  ===================================================
 
 The model's own test checks the count against a direct computation, and fails
-with the saturation removed. The front unit bench on the copy expects the
-count in bits 7:0, and adds a procedure with one tone on each path, an end
-record alone and one with 34 positions and a repeat. RTL copies with repeats
-counted twice, without the saturation, with the clamp at 254, with the count
-read when the packet is assembled, or with the counts never reset each fail
-runs of the patched bench.
+with the saturation removed. The front unit bench expects the count in bits
+7:0, and adds a procedure with one tone on each path, an end record alone and
+one with 34 positions and a repeat. RTL copies with repeats counted twice,
+without the saturation, with the clamp at 254, with the count read when the
+packet is assembled, or with the counts never reset each failed runs of the
+bench.
 
-Coverage and mutants run on the patched RTL through the release 1.1 sign-off
-configuration (``signoff/pde-eco.toml``), in CI and in ``make signoff``. The
-surviving mutants are the two of section 8, on the same statements. The final
-netlist of the ECO layout is proved equal to the patched RTL by the
-equivalence tool (``make eco-equivalence``, in CI), and by the sign-off
-command's equivalence against the patched RTL's synthesis.
+Coverage and mutants run on the RTL through the sign-off configuration
+(``signoff/pde.toml``), in CI and in ``make signoff``. The surviving mutants
+are those of section 8. The final netlist is proved equal to the RTL by the
+equivalence tool (``make equivalence``, in CI), and by the sign-off command's
+equivalence against the RTL's synthesis.
+
+12 Clock Gating
+===============
+
+The clock gates of release 1.2 (the specification, section 11) must leave
+every port as it was in release 1.1 in every cycle, valid or not. The bench
+checks the ports only where the vectors define them, so the gates are
+covered by the checks of this section as well.
+
+12.1 Lockstep Check
+-------------------
+
+``make lockstep`` simulates the RTL and release 1.1's RTL side by side on the
+same inputs. Release 1.1 is read from the repository's history (rtl/ at
+commit 06739f0), with every module and package renamed to r11_*, so that the
+two designs share no name, and the check fails if that commit is missing.
+At every falling edge after the first reset it compares tone_ready,
+fwd_valid, fwd_data, result_valid, result_data and scan_out. It stops at the
+first difference and reports its cycle, port, both values and the inputs. In runs
+from a random start state result_data is compared from the first packet on.
+
+The stimulus is every tone record of ``tests/cases``, starting at a file
+that the seed picks, with the cases' own reset markers. Traffic changes in
+stretches of 50 to 6,000 cycles, with random drops of tone_valid and random
+stalls on result_ready. Resets also come at random in mid-traffic. A quarter
+of them last the minimum of 16 cycles, most up to 40 and a few up to 600,
+and half of them wait for a procedure whose records are still arriving.
+scan_en is held at 0. The runs are given below.
+
+===  =====  ==============  ===========  =====================
+Run  LANES  Idle tone_data  Start state  Cycles between resets
+===  =====  ==============  ===========  =====================
+1    4      held            zero         5,000 to 40,000
+2    4      random          zero         2,500 to 20,000
+3    4      held            random       7,500 to 60,000
+4    4      random          random       3,750 to 30,000
+5    2      random          random       5,000 to 40,000
+6    1      held            random       7,500 to 60,000
+===  =====  ==============  ===========  =====================
+
+Together the six runs compare 2,104,992 cycles and 408 procedures, and the
+check takes 93 to 102 s. A run passes only with its own pass line and a
+clean exit, so a crash or a time-out fails it. ``make lockstep-bad``
+applies a patch that inverts fwd_data while fwd_valid is low to a copy of
+the RTL, and passes only when the check reports a difference on fwd_data,
+which no valid bit qualifies there. Neither target is in CI.
+
+12.2 Engine Hold Check
+----------------------
+
+The engine unit bench binds a hold check (``tests/unit/engine``) to every
+gated register group of the engine. At every edge
+after the first reset it compares each group with the value that the group
+would have loaded on the ungated clock. A group that every later use reads
+only behind a valid (the unit stages and next_dst) keeps a shadow copy that
+loads at every edge, and each use must see the shadow's value. Every other
+group must not change while its gate is closed. The bench fails on an error
+or on a gate without a report, and ``--hold-table`` prints the open and
+closed cycles of each gate for each procedure of the ROM program.
+
+The check runs in the arithmetic unit bench, on random engine programs and on
+the ROM program at LANES 4, 2 and 1, in CI (``make unit``). It reports no
+error on any gate, and it was seen to fail on three wrong enables.
+
+12.3 Egress Slot Assertion
+--------------------------
+
+The egress slot gate opens on rst or emit_valid alone, so emit_slot and
+emit_word must not change at any other edge. The assertion slot_word_held in
+the egress holds that rule wherever a simulation evaluates assertions, the
+front unit bench among them (``make unit``, in CI).
+
+12.4 Cover
+----------
+
+The gating is covered as listed below.
+
+=================================  ==========================================  ================
+Check                              Covers                                      Result
+=================================  ==========================================  ================
+Bench, twelve runs                 every port against the vectors, on the      pass
+                                   gated RTL
+Smoke and workload, LANES 2 and 1  the gates at the smaller lane counts        pass (5,488 and
+                                                                               9,948 cycles)
+Lockstep (section 12.1)            every port against release 1.1 in every     pass
+                                   cycle, valid or not, at LANES 4, 2 and 1
+Engine hold check (section 12.2)   every engine gate against its ungated load  pass, 0 errors
+slot_word_held (section 12.3)      the egress slot gate's condition            PENDING
+xcheck                             no control output unknown after reset,      pass
+                                   from an unknown state of the gated RTL
+Coverage and mutants               lines and branches of the gated RTL, and    pass, figures
+                                   mutants over all modules and in control     PENDING
+                                   logic (section 8)
+Equivalence tool                   the final netlist against the RTL, with     PENDING
+                                   each gate's enable proved as a compare
+                                   point of its own
+=================================  ==========================================  ================
+
+A comparison of a lane alone against release 1.1's lane was run outside the
+repository only, and no target repeats it. The lanes' gates are therefore
+compared with release 1.1 at the block's ports alone, by the lockstep check,
+and the lane unit test checks the gated lane against the model.
