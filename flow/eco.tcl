@@ -86,7 +86,11 @@ for {set round 1} {$round <= 6} {incr round} {
     puts "eco: round $round, $added hold delay cells"
 
     # Slew, capacitance and fanout, with scan_en free so that its tree is
-    # seen too, then setup
+    # seen too, then setup. A routed detour can leave a small driver with a
+    # slew of well over a nanosecond that the library's limit of 2.5 ns
+    # allows, and that repair_timing then cannot mend; slews are held to
+    # 1.0 ns here.
+    set_max_transition 1.0 [current_design]
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
