@@ -153,7 +153,8 @@ signoff: views | $(CHECKS)
 	$(OWN_MAKE) -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad clock-report-final clock-report-final-bad
+signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad lockstep lockstep-bad \
+             clock-report-final clock-report-final-bad
 
 # ----------------------------------------------------------------------------
 # Flow gate
