@@ -65,7 +65,7 @@ xcheck-bad: | $(CHECKS)
 	grep -q "XCHECK FAIL fwd_valid" $(CHECKS)/xcheck_bad.log
 
 # The RTL against release 1.1 (commit 06739f0), cycle by cycle at every port
-LOCKSTEP_BUILD ?= /var/cache/pde-build/lockstep
+LOCKSTEP_BUILD ?= $(CHECKS)/lockstep
 
 lockstep:
 	tests/lockstep/run_lockstep.sh -b $(LOCKSTEP_BUILD)/run
