@@ -64,3 +64,10 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033d,final GDS of release 1.1 with metal fill,kit density rules: pass but TM2.c (the SoC's layer),,,,,0,
 034,release run on the layout of run 033 (release 1.1; commit ef2b801),signoff --release pde-eco: PASS (31 checks),0.111,0.00,0.037,,0,2585357
 033e,final GDS of release 1.1 (run 033) with metal fill,signoff drc with the kit extra rules: PASS,,,,,0,
+035,release 1.1 folded into the sources on its footprint (baseline),final,-0.392,-13.92,0.075,,,
+036a,gates of lanes and front units; power tree; 1.1's gate handling,final,0.102,0.00,0.067,,,
+036b,all gates; gate and top buffer at their loads' centre; SRAM chains,global_route,-0.008,-0.01,0.100,,,
+036c,step b: SRAMs on the gate's top buffer; no single-load root,final,-4.086,-166.98,0.061,,,
+036d,step c: a gate copy for each gated SRAM,final,-0.158,-1.77,0.056,,,
+036e,step d: ungated level-2 buffers three levels up,final,-0.062,-0.06,0.050,,,
+036f,step e: top buffer at the clk pin; ECO slews held to 1.0 ns,final,-0.030,-0.08,0.039,,,
