@@ -113,6 +113,64 @@ def remove_ports(text, top, ports):
 
 
 # ----------------------------------------------------------------------------
+# Copies of clock gates
+# ----------------------------------------------------------------------------
+# The clock tree gives an SRAM behind a gate a copy of that gate (NAME_sramK)
+# on the same enable and test enable. A copy whose inputs equal its
+# original's has its output too, so the copy of the netlist hands the copy's
+# loads to the original and leaves the copy out; a copy on other inputs
+# stops the check.
+GATE_CELL = os.environ.get("CLOCK_GATE", "sg13g2_slgcp_1")
+
+
+def merge_gate_copies(text):
+    instance = re.compile(r"^\s*" + re.escape(GATE_CELL) + r"\s+(\\\S+\s|\S+)\s*\((.*?)\);\s*$", re.M | re.S)
+    gates = {}
+    spans = {}
+    for match in instance.finditer(text):
+        name = match.group(1).strip()
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", match.group(2), re.S))
+        gates[name] = pins
+        spans[name] = match.span()
+    # Repair may have put a buffer between two loads of one enable
+    buffered = {}
+    for match in re.finditer(r"^\s*sg13g2_buf_\d+\s+\S+\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", match.group(1), re.S))
+        if "A" in pins and "X" in pins:
+            buffered[pins["X"]] = pins["A"]
+
+    def buffer_root(net):
+        seen = set()
+        while net in buffered and net not in seen:
+            seen.add(net)
+            net = buffered[net]
+        return net
+
+    copies = [name for name in gates if re.search(r"_sram\d+$", name)]
+    renames = {}
+    for name in copies:
+        original = re.sub(r"_sram\d+$", "", name)
+        if original not in gates:
+            raise CheckError(f"clock gate copy {name} has no original {original}")
+        for pin in ("GATE", "SCE", "CLK"):
+            if pin not in gates[name] or pin not in gates[original]:
+                raise CheckError(f"clock gate copy {name} or its original lacks pin {pin}")
+        for pin in ("GATE", "SCE"):
+            if buffer_root(gates[name][pin]) != buffer_root(gates[original][pin]):
+                raise CheckError(f"clock gate copy {name} has {pin} on {gates[name][pin]}, "
+                                 f"its original on {gates[original][pin]}")
+        renames[gates[name]["GCLK"]] = gates[original]["GCLK"]
+    for name in sorted(copies, key=lambda name: spans[name][0], reverse=True):
+        start, end = spans[name]
+        text = text[:start] + "\n" + text[end:]
+    for old, new in renames.items():
+        token = re.escape(old) + (r"(?=\s)" if old.startswith("\\") else r"\b")
+        text = re.sub(r"(\.\w+\s*\(\s*)" + token, lambda match: match.group(1) + new + (" " if new.startswith("\\") else ""), text)
+    print(f"equivalence: {len(copies)} clock gate copies handed to their originals")
+    return text
+
+
+# ----------------------------------------------------------------------------
 # Job file
 # ----------------------------------------------------------------------------
 def write_job(path, design, args, libraries, hints, dont_care):
@@ -239,7 +297,7 @@ def main():
         for kind, line in findings:
             print(f"equivalence: finding: {line}")
 
-        text = netlist.read_text()
+        text = merge_gate_copies(netlist.read_text())
         (inputs / "net.v").write_text(remove_ports(text, design["top"], args.remove_port))
 
         write_job(work / "job.yaml", design, args, libraries, hints, bool(dont_care))
