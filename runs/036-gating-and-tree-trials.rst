@@ -41,7 +41,8 @@ The router's repair then strung buffers on the long clock wire.
 3 The Tree
 ==========
 
-Each step below answers the failure of the one before it.
+Each step below answers the failure of the one before it. Steps a to e are
+rows 036b to 036f of the table of runs.
 
 ==  ==========================================  ===============  ==========  ==========
     Step                                        Mean at cts      Setup,      Result
@@ -94,6 +95,14 @@ every setup and hold item (setup +0.009 ns, hold +0.046 ns) and its clock
 check all ten items. A bound of 0.75 ns made the rounds diverge (-1.29 ns
 after six) and was dropped, as was double width and spacing on the two top
 levels of the tree, which put the slack at global route at -1.19 ns.
+
+The equivalence tool found no partner in the RTL for the eight gate copies
+of step c on, and ran out of its budget of 1,200 s without an answer on the
+final netlist of step e. The project's equivalence job now hands each copy's
+loads to its original in its copy of the netlist, once it has checked that
+both take the same enable and test enable, and the same netlist was then
+proved equivalent in 119 s. The synthesized netlist, which has no copies,
+was proved in 37 s.
 
 4 Result
 ========
