@@ -107,11 +107,14 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
 	done
 
 # The final layout's mean flop arrival against the balance point, with the
-# extraction of each corner
+# sign-off command's extraction of each corner, as the reference was taken
+CLOCK_SPEF_slow = $(SIGNOFF_REPORT)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_fast = $(SIGNOFF_REPORT)/parasitics/fast_1p32V_m40C.spef
 .PHONY: clock-report-final
 clock-report-final: $(BUILD)/finish.odb | $(REPORTS)
 	@for corner in slow fast; do \
-	    CLOCK_STAGE=finish CLOCK_CORNER=$$corner $(RUN_LAYOUT) flow/clock_report.tcl \
+	    if [ $$corner = slow ]; then spef=$(CLOCK_SPEF_slow); else spef=$(CLOCK_SPEF_fast); fi; \
+	    CLOCK_SPEF=$$spef CLOCK_STAGE=finish CLOCK_CORNER=$$corner $(RUN_LAYOUT) flow/clock_report.tcl \
 	        > $(LOGS)/clock_balance_$$corner.log 2>&1 || { grep "^clock" $(LOGS)/clock_balance_$$corner.log; tail -3 $(LOGS)/clock_balance_$$corner.log; exit 1; }; \
 	    grep "^clock" $(LOGS)/clock_balance_$$corner.log; \
 	done
@@ -119,7 +122,7 @@ clock-report-final: $(BUILD)/finish.odb | $(REPORTS)
 # A reference 60 ps early: the check must fail on it
 .PHONY: clock-report-final-bad
 clock-report-final-bad: $(BUILD)/finish.odb | $(REPORTS)
-	! CLOCK_BALANCE="slow $$(echo $(word 2,$(CLOCK_BALANCE)) - 0.060 | bc)" CLOCK_STAGE=finish CLOCK_CORNER=slow \
+	! CLOCK_BALANCE="slow $$(echo $(word 2,$(CLOCK_BALANCE)) - 0.060 | bc)" CLOCK_SPEF=$(CLOCK_SPEF_slow) CLOCK_STAGE=finish CLOCK_CORNER=slow \
 	    $(RUN_LAYOUT) flow/clock_report.tcl > $(LOGS)/clock_balance_bad.log 2>&1
 	grep "^clock balance slow: .* FAIL" $(LOGS)/clock_balance_bad.log
 

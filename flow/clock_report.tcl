@@ -23,9 +23,16 @@ read_sdc $::env(FLOW_SDC)
 source $::env(RC_SCRIPT)
 set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
 set_via_resistance
-# The final layout has an extraction for each corner, as sign-off scales it
+# The final layout has an extraction for each corner, as sign-off scales it.
+# The balance point is a sign-off figure, so its check reads sign-off's own
+# extraction, which put the mean 29 ps earlier than the flow's (run 037).
 set spef [expr {$stage eq "finish" ? "$build/final.spef" : "$build/$stage.spef"}]
-if {[file exists $spef.$corner]} {
+if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file exists $::env(CLOCK_SPEF)]} {
+        error "clock report: no extraction $::env(CLOCK_SPEF)"
+    }
+    read_spef $::env(CLOCK_SPEF)
+} elseif {[file exists $spef.$corner]} {
     read_spef $spef.$corner
 } elseif {[file exists $spef]} {
     read_spef $spef
