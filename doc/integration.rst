@@ -19,7 +19,7 @@ to the SoC.
 
 The sections up to release 1.1 (sections 2 to 12) take their figures from
 runs 028, 030 and 033, and section 13 takes those of release 1.2 from run
-PENDING. Run 028 is a clean ``make signoff`` of commit c251597, whose layout
+037, a clean ``make signoff`` of commit ad96611. Run 028 is a clean ``make signoff`` of commit c251597, whose layout
 became release 1.0. Its die is 2,588.64 x 1,617.84 um (4.188 mm2), and the
 cells and SRAMs fill 62.8% of the core as placed. The tables of sections 3,
 4, 5.1 and 6.1 are generated from the views of that run by
@@ -703,13 +703,13 @@ configuration of release 1.2 sets a goal of at most 125 mW for the total.
 The figures are estimates for the reasons of section 5.3.
 
 ====================  =====================  =========================
-Group                 Release 1.1 (run 033)  Release 1.2 (run PENDING)
+Group                 Release 1.1 (run 033)  Release 1.2 (run 037)
 ====================  =====================  =========================
-Total                 163.57 mW              PENDING
-Clock network         42.96 mW               PENDING
-Registers             79.66 mW               PENDING
-Combinational cells   24.79 mW               PENDING
-SRAMs                 16.15 mW               PENDING
+Total                 163.57 mW              85.64 mW
+Clock network         42.96 mW               15.64 mW
+Registers             79.66 mW               31.72 mW
+Combinational cells   24.79 mW               22.12 mW
+SRAMs                 16.15 mW               16.15 mW
 ====================  =====================  =========================
 
 Most of the saving comes from clock gates on register groups that hold their
@@ -736,21 +736,25 @@ corner as sign-off scales it.
 ================================  ==========  ==========  =====================
 Figure                            Slow        Fast        Source
 ================================  ==========  ==========  =====================
-Insertion delay, least            PENDING     PENDING     Liberty models
-Insertion delay, most             PENDING     PENDING     Liberty models
-Mean register arrival             PENDING     PENDING     sign-off
-Mean register arrival             PENDING     PENDING     clock report
-Port registers from the mean      PENDING     PENDING     sign-off
+Insertion delay, least            0.944 ns    0.421 ns    Liberty models
+Insertion delay, most             2.393 ns    1.037 ns    Liberty models
+Mean register arrival             1.706 ns    0.736 ns    sign-off
+Mean register arrival             1.707 ns    0.736 ns    clock report
+Port registers from the mean      0.334 ns    0.172 ns    sign-off
 Balance point of release 1.1      1.678 ns    0.722 ns    sign-off, run 033
 ================================  ==========  ==========  =====================
 
 The clock report fails where the mean lies more than 40 ps from the balance
 point of release 1.1 at either corner, and ``make clock-report-final-bad``
 shows it failing on a reference 60 ps early. ``make signoff`` runs both. The
-balance point of release 1.2 is PENDING.
+balance point of release 1.2 is held within 40 ps of release 1.1's, 28 ps
+later at slow and 14 ps later at fast by sign-off's figures, so the SoC
+tree stands as it is. The clock report reads sign-off's extraction, as
+the reference was taken. With the flow's own extraction it reads 1.735 ns
+and 0.746 ns, 28 ps and 10 ps later than with sign-off's.
 
 The clk port now drives a single buffer at the top of the tree. Its
-capacitance in the slow model is PENDING, against 0.181 pF in release 1.0
+capacitance in the slow model is 0.037 pF, against 0.181 pF in release 1.0
 (section 7).
 
 13.4 Clock Gates in Test
@@ -765,9 +769,9 @@ reaches a register only where the enable of its gate is high. Test patterns
 must therefore be generated on the final netlist with the gates modelled.
 
 The shift mode times scan_en into every scan flop and every gate (section
-12.3). Sign-off of release 1.2 gives a shift-mode setup slack of PENDING at
-slow and a hold slack of PENDING at fast. The chains hold PENDING flops
-(chains 0 to 7).
+12.3). Sign-off of release 1.2 gives a shift-mode setup slack of +16.78 ns
+at slow and a hold slack of +0.046 ns at fast. The chains hold 1,672, 1,672,
+1,672, 1,672, 1,672, 1,671, 1,671 and 1,671 flops (chains 0 to 7).
 
 13.5 Views
 ----------
@@ -802,7 +806,8 @@ The figures and rules below rest on an estimate or were not checked.
 Item                    Status
 ======================  ======================================================================
 Sign-off                release 1.0: SIGNOFF PASS at commit 0317483 (run 030); release 1.1:
-                        SIGNOFF PASS at commit ef2b801 (run 033); release 1.2: PENDING;
+                        SIGNOFF PASS at commit ef2b801 (run 033); release 1.2: SIGNOFF
+                        PASS at commit ad96611 (run 037);
                         density stays outside sign-off, and TopMetal2's density is the SoC's
                         (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell

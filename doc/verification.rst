@@ -685,13 +685,14 @@ Smoke and workload, LANES 2 and 1  the gates at the smaller lane counts        p
 Lockstep (section 12.1)            every port against release 1.1 in every     pass
                                    cycle, valid or not, at LANES 4, 2 and 1
 Engine hold check (section 12.2)   every engine gate against its ungated load  pass, 0 errors
-slot_word_held (section 12.3)      the egress slot gate's condition            PENDING
+slot_word_held (section 12.3)      the egress slot gate's condition            pass, front unit
+                                                                               bench
 xcheck                             no control output unknown after reset,      pass
                                    from an unknown state of the gated RTL
-Coverage and mutants               lines and branches of the gated RTL, and    pass, figures
-                                   mutants over all modules and in control     PENDING
-                                   logic (section 8)
-Equivalence tool                   the final netlist against the RTL, with     PENDING
+Coverage and mutants               lines and branches of the gated RTL, and    99.2%, 98.0%;
+                                   mutants over all modules and in control     28 of 30, 15 of
+                                   logic (section 8)                           20 (run 037)
+Equivalence tool                   the final netlist against the RTL, with     equivalent
                                    each gate's enable proved as a compare
                                    point of its own
 =================================  ==========================================  ================

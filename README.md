@@ -28,33 +28,34 @@ their SRAM rows, the egress (grey) at the east edge and the clock tree
 ## Targets and results
 
 The table compares the targets with the figures of release
-1.2 from run PENDING and those of release 1.1 from run 033 (`make signoff`
-from a clean checkout of commit ef2b801).
+1.2 from run 037 (`make signoff` from a clean checkout of commit ad96611)
+and those of release 1.1 from run 033 (the same from a clean checkout of
+commit ef2b801).
 
 | Target | Required | Release 1.2 | Release 1.1 | Check |
 |---|---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | PENDING | +0.111 ns | slack |
-| Hold at every corner | slack >= 0 | PENDING | +0.037 ns (fast) | slack |
-| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | PENDING | setup +17.29 ns, hold +0.037 ns, scan_en timed | slack |
-| Clock tree | port-register skew within 500 ps | PENDING | latency 1.68 ns, skew 0.63 ns, port skew 0.24 ns, slew 75 ps | clocks |
-| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | PENDING | 1.678 ns (slow), 0.722 ns (fast) | own clock report |
-| Power, sustained workload at typical | at most 125 mW | PENDING | 163.57 mW | power goal |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | +0.009 ns | +0.111 ns | slack |
+| Hold at every corner | slack >= 0 | +0.046 ns (fast) | +0.037 ns (fast) | slack |
+| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +16.78 ns, hold +0.046 ns, scan_en timed | setup +17.29 ns, hold +0.037 ns, scan_en timed | slack |
+| Clock tree | port-register skew within 500 ps | latency 1.71 ns, skew 0.96 ns, port skew 0.33 ns, slew 105 ps | latency 1.68 ns, skew 0.63 ns, port skew 0.24 ns, slew 75 ps | clocks |
+| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.706 ns (+28 ps) at slow, 0.736 ns (+14 ps) at fast | 1.678 ns (slow), 0.722 ns (fast) | clocks, own clock report |
+| Power, sustained workload at typical | at most 125 mW | 85.64 mW | 163.57 mW | power, goals |
 | Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the reference | own lockstep check |
-| Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | PENDING | 3,885 cycles, spread 0 | bench, workload run |
+| Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
 | Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 | the same | smoke and workload runs at LANES 2 and 1 in CI |
-| Forwarded products | fixed, <= 6 cycles | PENDING | 6 cycles, spread 0 | bench, workload run |
-| Standard cells | about 115,000 | PENDING | 112,383 synthesized, 134,240 placed | size, placement |
-| SRAMs | twelve 256x32 | PENDING | twelve, BIST tied inactive | macros |
-| Outline | 1.6:1, west to east | release 1.1's die, core and pins, frozen check PENDING | die 2,588.64 x 1,617.84 um (1.600) | placement, frozen |
-| Utilization | 62% (die goal 3.98 to 4.24 mm2) | PENDING | 63.1% as placed, die 4.188 mm2 | own floorplan check, goals |
-| Layers | Metal1 to TopMetal1 | PENDING | no wire or fill on TopMetal2 | routing, own floorplan check |
-| Router, DRC, LVS | clean | PENDING | 0, 0 and clean on the filled GDS, the kit's extra rules clean (run 033e) | routing, drc, lvs |
-| Electrical | slew, capacitance, fanout | PENDING | clean | electrical |
-| Static IR drop | 3% per rail | PENDING | 0.10% (1.25 mV) at 164 mW | power, ir |
-| Scan | 8 chains | PENDING | 8 chains of 1,663 to 1,696 flops, shifted clean | own scan shift simulation |
-| Equivalence | netlist equals RTL | PENDING | equivalent to the patched RTL | equiv, rtl, equivalence tool |
-| Coverage, mutants | 90% lines and branches | PENDING | 99.3% lines, 99.2% branches, 30 of 30 and 18 of 20 in control logic | coverage, mutants |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist | PENDING | and shift-mode Liberty at slow and fast | own view check |
+| Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | 6 cycles, spread 0 | bench, workload run |
+| Standard cells | about 115,000 | 111,979 synthesized, 134,877 placed | 112,383 synthesized, 134,240 placed | size, placement |
+| SRAMs | twelve 256x32 | twelve, BIST tied inactive | twelve, BIST tied inactive | macros |
+| Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | die 2,588.64 x 1,617.84 um (1.600) | placement, frozen |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 63.1% as placed, die 4.188 mm2 | 63.1% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | no wire or fill on TopMetal2 | routing, own floorplan check |
+| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS | 0, 0 and clean on the filled GDS, the kit's extra rules clean (run 033e) | routing, drc, lvs |
+| Electrical | slew, capacitance, fanout | clean | clean | electrical |
+| Static IR drop | 3% per rail | 0.11% (1.31 mV) at 86 mW | 0.10% (1.25 mV) at 164 mW | power, ir |
+| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | 8 chains of 1,663 to 1,696 flops, shifted clean | own scan shift simulation |
+| Equivalence | netlist equals RTL | equivalent | equivalent to the patched RTL | equiv, rtl, equivalence tool |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | 99.3% lines, 99.2% branches, 30 of 30 and 18 of 20 in control logic | coverage, mutants |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | and shift-mode Liberty at slow and fast | own view check |
 
 ## Power
 
@@ -64,26 +65,28 @@ and computes the power at the typical corner (1.20 V, 25 C). The two
 releases compare as below. The figures are estimates, because the activity
 has no cell delays and the SRAMs rest on the kit's model.
 
-| Group | Release 1.2 (run PENDING) | Release 1.1 (run 033) |
+| Group | Release 1.2 (run 037) | Release 1.1 (run 033) |
 |---|---|---|
-| Total | PENDING | 163.57 mW |
-| Clock network | PENDING | 42.96 mW |
-| Registers | PENDING | 79.66 mW |
-| Combinational cells | PENDING | 24.79 mW |
-| SRAMs | PENDING | 16.15 mW |
+| Total | 85.64 mW | 163.57 mW |
+| Clock network | 15.64 mW | 42.96 mW |
+| Registers | 31.72 mW | 79.66 mW |
+| Combinational cells | 22.12 mW | 24.79 mW |
+| SRAMs | 16.15 mW | 16.15 mW |
 
-The gates are listed below by unit. The share of cycles open is the mean of
-the open cycles that the specification, section 11, gives for each group,
-weighted by the group's registers, over a procedure of 3,919 cycles of the
-workload with four lanes.
+The gates are listed below by unit, with the share of the cycles in which a
+register's clock pin sees an edge, as the workload run of the power check
+measured it, averaged over the unit's registers (run 035 for release 1.1 on
+its gates, run 037 for release 1.2).
 
-| Unit | Gates | Registers behind them | Share of cycles open |
-|---|---|---|---|
-| Ingress, phasor unit, tone banks, forward path, egress | 34 | 1,886 | 6.4% |
-| Arithmetic engine and lane stream queues | 27 | 3,311 | 38.7% |
-| Path lanes, one gate for each phase | 44 (11 a lane) | 6,608 (1,652 a lane) | 21.6% |
-| Path lanes, lane gates of release 1.1 | 4 | 452 (113 a lane) | PENDING |
-| Register file write groups of release 1.1 | 8 | PENDING | PENDING |
+| Unit | Gates of release 1.2 | Registers | Clocked, release 1.1 | Clocked, release 1.2 |
+|---|---|---|---|---|
+| Ingress, phasor unit, tone banks, forward path, egress | 34 | 2,269 | 100% | 22.2% |
+| Arithmetic units, sequencer, stream queues, register file | 27, and the register file's 8 | 4,142 | 84.6% | 35.3% |
+| Path lanes | 11 a lane and the lane gate, 48 in all | 6,952 | 83.8% | 25.4% |
+
+The clock tree adds a copy of the lane gate beside each of the eight lane
+SRAMs, so that the SRAMs keep their early clock, for 125 gate cells in all.
+The power by unit is in runs 035 and 037.
 
 Every gate takes scan_en as its test enable, and synthesis adds no gating of
 its own.
@@ -105,31 +108,48 @@ and 034 are the sign-off of the two releases.
 
 ## Status
 
-The sign-off of release 1.2 is PENDING. Releases 1.0 and 1.1 gave
-**SIGNOFF PASS** with every own check passed (run 033), and the release run
-on the layout of release 1.1 gave **SIGNOFF PASS** with 31 checks (run 034).
+`make signoff` from a clean checkout of commit ad96611 gives **SIGNOFF
+PASS** for release 1.2, with the frozen check holding release 1.1's
+footprint and the power goal met at 85.64 mW (run 037). Every own check
+passed there but the balance point's, which in that commit read the flow's
+extraction (+57 ps at slow). The balance point is a sign-off figure, so the
+check now reads the sign-off command's extraction, and on the same layout it
+passes at +29 ps at slow and +14 ps at fast (commit 8340af7, run 037). The
+release run of the sign-off command is recorded in run 037. Releases 1.0
+and 1.1 gave **SIGNOFF PASS** with every own check passed (run 033), and
+the release run on the layout of release 1.1 gave **SIGNOFF PASS** with 31
+checks (run 034). The figures of this README come from run 037 of commit
+ad96611; the commits after it change documents, run records, the balance
+check's extraction, the equivalence job's handling of the clock gate copies,
+and the lockstep check's build folder, and no source, constraint or stage
+of the layout flow.
+
+The RTL of release 1.2 is frozen at commit ad96611. A later change of the
+RTL needs a reason from a report, a review or a failing test.
 
 Closed: the missing-tone count in the sources with its model, vectors and
-bench, release 1.1's footprint as the floorplan's start, the timed shift mode
-with its models in `make views`, the clock gates and their design review
-(findings 25 to 30), the clock tree for the gates, the lockstep check
+bench, release 1.1's footprint as the floorplan's start and the frozen check
+against it, the timed shift mode with its models in `make views`, the clock
+gates and their design review (findings 25 to 30), the clock tree for the
+gates with the balance point held, the power goal, the lockstep check
 against release 1.1, the engine hold check, the twelve bench runs and the
-runs at LANES 2 and 1, and the four-state reset check.
+runs at LANES 2 and 1, the four-state reset check, scan, equivalence and the
+hand-off views.
 
-Open: the power goal of 125 mW and timing on the final layout of release 1.2
-are PENDING. Release 1.1's function in the sources, laid out on its footprint
-with its clock tree, took 164.95 mW, with a final setup slack of -0.392 ns on
-a sequencer hazard path (run 035). A trial with the gates and the new clock
-tree took 113.5 mW (run 036). The kit's density rule for TopMetal2 (TM2.c),
-which the block leaves empty for the SoC, stays listed in signoff/pending,
-and the sign-off configuration keeps density off. Seven mutants survive,
-which the Verification chapter, section 8, argues no port can see, and the
-equivalence tool proves none of them. A lane was compared alone with release
-1.1's lane outside the repository only. Not checked: the SRAMs' insides in
-DRC and LVS, and the timing effect of the fill, which extraction does not see
-and which was estimated at 0.03 ns at most (run 026). The static drop is
-measured from the block's own TopMetal1 pins, and the SoC grid above them is
-not modelled.
+Open: the flow's own extraction reads setup -0.030 ns on four sequencer
+endpoints where sign-off passes (+0.009 ns), which signoff/pending lists for
+the flow gate. The kit's density rule for TopMetal2 (TM2.c), which the block
+leaves empty for the SoC, stays listed in signoff/pending, and the sign-off
+configuration keeps density off. Seven mutants survive, which the
+Verification chapter, section 8, argues no port can see, and the equivalence
+tool proves none of them. The power of the phasor and forward stages rests
+on the modem holding tone_data while tone_valid is low, as the workload
+does. A lane was compared alone with release 1.1's lane outside the
+repository only. Not checked: the kit's extra DRC rules and the density deck
+on release 1.2's GDS, the SRAMs' insides in DRC and LVS, and the timing
+effect of the fill, which extraction does not see and which was estimated at
+0.03 ns at most (run 026). The static drop is measured from the block's own
+TopMetal1 pins, and the SoC grid above them is not modelled.
 
 ## Use
 
