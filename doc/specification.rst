@@ -611,8 +611,8 @@ in the RTL as pde_clock_gate instances, and synthesis infers none of its own.
 ----------
 
 Every gate takes the block clock clk and has scan_en as its test enable, so
-that shift clocks every scan flop. Gates are not nested, so every gate joins
-the clock tree at the same level. A group's enable is high in every cycle in
+that shift clocks every scan flop. Gates are not nested, so that no gated
+branch of the clock tree hangs below another. A group's enable is high in every cycle in
 which one of its registers can take a new value. It comes from registers
 through a few levels of logic and never from the issue hazard check, the
 register-file read path, result_ready or a threshold compare, because the
@@ -739,4 +739,6 @@ read B      32     a read in the cycle before                                   
 The search's ready flag stays on the lane clock, because at LANES 1 and 2
 the stream clears it after the search gate has closed. The SRAM wrapper's
 read-data register has a gate of its own on the block clock, and the SRAM and
-its input registers stay on the lane gate.
+its input registers stay on the lane gate. The clock tree gives each lane
+SRAM a copy of the lane gate beside it, on the same enable and test enable,
+so that the SRAM keeps its early clock (the Floorplan chapter, section 7).
