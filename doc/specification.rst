@@ -638,7 +638,7 @@ that is closed for a share c of the cycles therefore saves about
 8, since each gate also brings an enable net and a branch of the tree.
 
 11.2 Ingress, Phasor, Tone Banks, Forward Path and Egress
---------------------------------------------------------
+---------------------------------------------------------
 
 The front and back units have 34 gates over 1,886 registers. The table below
 gives each group with its enable and the cycles in which it is open in a
