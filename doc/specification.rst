@@ -650,15 +650,15 @@ Group           Module       Bits   Enable                                     O
 config          ingress      146    rst or a configuration record accepted     0
 snapshot        ingress      159    snapshot load or end record accepted       2
 frame           ingress      14     rst, tone or end record accepted           289
-slot s          ingress      2 x 60 procedure start armed on slot s            0.5
-timer s         ingress      2 x 15 slot loaded, or slot armed and not due     498
+slots 0, 1      ingress      120    procedure start armed on that slot         0.5
+timers 0, 1     ingress      30     slot loaded, or slot armed and not due     498
 engine          ingress      60     slot due                                   1
 stage1          phasor       262    record_changed                             782
 stage2          phasor       70     stage1_changed                             782
 stage3          phasor       82     stage2_changed                             782
-forward s       forward      3 x 41 product or stage change flags              782
-map b, p        tone bank    8 x 72 rst, bank switch to the other bank, or a   36.5
-                                    write to row b, p at the queue head
+forward 0 to 2  forward      123    product or stage change flags              782
+maps, 8 rows    tone bank    576    rst, bank switch to the other bank, or a   36.5
+                                    write to that row at the queue head
 lookup          tone bank    12     queue head valid or lookup pop             289
 count           tone bank    30     rst, bank switch, start or a count change  289
 slot            egress       18     rst or emit_valid                          4
