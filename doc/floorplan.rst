@@ -289,8 +289,13 @@ The clock gates and the loads that no gate takes are joined as follows:
   die. Their level-2 buffers join the main tree three levels up, with the
   gates. Under further levels of their own, the long branches would leave
   them late against the gated groups.
-* The clk port drives a single buffer at the top of the tree, which saves a
-  stage of insertion delay.
+* The clk port drives a single buffer at the top of the tree, which stands
+  at the clk pin. The SoC's driver then sees a short wire, and the buffer
+  drives the long way to the die's centre, which took 0.17 ns off the mean
+  register arrival at the tree stage (run 036).
+* The repair after routing holds slews to 1.0 ns. A routed detour had left a
+  small driver of the register file's write decode at 1.7 ns, within the
+  library's limit, where setup repair could not mend it (run 036).
 
 A buffer or gate that is placed again leaves the region in which it stood
 and joins the one in which it now stands. This keeps legalization from
