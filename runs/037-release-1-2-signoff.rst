@@ -49,9 +49,10 @@ sources, with the same figures at every stage.
     PASS  goals        7 of 7 items passed, 0 s
     SIGNOFF PASS pde: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The flow's own extraction reads setup -0.030 ns on four sequencer endpoints,
-which signoff/pending lists for the flow gate, where the sign-off command's
-timing check passes every item. The figures against release 1.1 are below.
+The final stage's own report, on the flow's extraction scaled for the slow
+corner, reads setup -0.030 ns on four sequencer endpoints (fetched to
+hazard, word to read_select), the flow gate's nominal extraction +0.124 ns,
+and the sign-off command's timing check passes every item at +0.009 ns. The figures against release 1.1 are below.
 
 ===============================  ==================  ==================
 Figure                           Release 1.1,        Release 1.2,

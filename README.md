@@ -136,9 +136,10 @@ against release 1.1, the engine hold check, the twelve bench runs and the
 runs at LANES 2 and 1, the four-state reset check, scan, equivalence and the
 hand-off views.
 
-Open: the flow's own extraction reads setup -0.030 ns on four sequencer
-endpoints where sign-off passes (+0.009 ns), which signoff/pending lists for
-the flow gate. The kit's density rule for TopMetal2 (TM2.c), which the block
+Open: the final stage's own report, on the flow's extraction scaled for the
+slow corner, reads setup -0.030 ns on four sequencer endpoints, where the
+flow gate's nominal extraction reads +0.124 ns and sign-off +0.009 ns, so
+the margin on those paths is thin. The kit's density rule for TopMetal2 (TM2.c), which the block
 leaves empty for the SoC, stays listed in signoff/pending, and the sign-off
 configuration keeps density off. Seven mutants survive, which the
 Verification chapter, section 8, argues no port can see, and the equivalence
@@ -170,7 +171,9 @@ for the scan check).
 | `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
 | `make clock-report-final` | the final layout's mean register arrival at slow and fast against release 1.1's balance point, within 40 ps, and `make clock-report-final-bad` must fail on a reference 60 ps early |
 
-The run time of `make ci` on a clean clone is PENDING.
+`make ci` passed on a clean clone of commit 8340af7 with an empty HOME in
+33 minutes, while the release run of the sign-off command and a DRC run
+shared the machine.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
