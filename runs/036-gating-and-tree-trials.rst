@@ -77,9 +77,10 @@ on Metal2 to TopMetal1, and was dropped too.
 Step e moved the top buffer from the centre of its loads to the clk pin.
 The SoC's driver had pulled 1.1 mm of wire through the pin, and the top
 buffer now drives it.
-On the final layout the mean came to 1.735 ns at slow (+57 ps against
-release 1.1's 1.678 ns) and 0.746 ns at fast (+24 ps against 0.722 ns), with
-the port registers within 0.342 ns of the mean::
+On the final layout the clock report, on the flow's extraction, put the
+mean at 1.735 ns at slow (+57 ps against release 1.1's 1.678 ns) and
+0.746 ns at fast (+24 ps against 0.722 ns), with the port registers within
+0.342 ns of the mean::
 
     clock balance slow: mean 1.735 ns, reference 1.678 ns, offset +0.057 ns (tolerance 0.040) FAIL
     clock balance fast: mean 0.746 ns, reference 0.722 ns, offset +0.024 ns (tolerance 0.040) pass
@@ -108,6 +109,7 @@ was proved in 37 s.
 ========
 
 The layout of step e with the ECO stage's slew bound is the one that run 037
-signs off. The balance point at slow stays 17 ps outside its tolerance after
-the tree steps above, each aimed at a measured cause, so it stands in
-signoff/pending and the Integration chapter gives the new balance point.
+signs off. Its balance point, read on the flow's extraction, lay 17 ps
+outside the tolerance at slow. Sign-off's extraction, on which release
+1.1's reference was taken, puts it at +28 ps at slow and +14 ps at fast,
+within the tolerance (run 037).
