@@ -152,7 +152,10 @@ script of commit 8340af7, and is not part of a clean ``make signoff``.
 5 Not Checked
 =============
 
-The kit's extra DRC rules were not run on this GDS, nor the density deck.
+The kit's extra DRC rules were not run on this GDS, nor the density deck. A
+run of the extra rules through the sign-off command was started beside the
+release run and stopped after 50 minutes, unfinished, to leave the release
+run the machine.
 The timing effect of the fill is the estimate of run 026. The power is an
 estimate at the typical corner from activity without cell delays, and the
 phasor's and forward path's share rests on the workload holding tone_data
