@@ -149,7 +149,26 @@ extraction of each corner (commit 8340af7), and on this layout gave::
 That second run of the check was made by hand on this run's build, with the
 script of commit 8340af7, and is not part of a clean ``make signoff``.
 
-5 Not Checked
+5 Release Run
+=============
+
+The sign-off command's release run (``--release``) on this layout, from the
+same clean clone, was first started beside a CI run and a run of the extra
+DRC rules. After 71 minutes and 20 passed checks the machine ran out of
+memory, and the kernel stopped the command's own process (exit 137). It was
+started again alone.
+
+The second run took 38 minutes and passed every check::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pde: 31 passed; not applicable: rebuilt, levels, faults
+
+6 Not Checked
 =============
 
 The kit's extra DRC rules were not run on this GDS, nor the density deck. A

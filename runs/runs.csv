@@ -72,3 +72,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036e,step d: ungated level-2 buffers three levels up,final,-0.062,-0.06,0.050,,,
 036f,step e: top buffer at the clk pin; ECO slews held to 1.0 ns,final,-0.030,-0.08,0.039,,,
 037,clean make signoff at commit ad96611: release 1.2 (111979 cells),signoff whole pde: PASS; own checks pass but the balance check of that commit (flow extraction); passes with sign-off's extraction,0.009,0.00,0.046,,0,1992538
+037r,release run on the layout of run 037 (release 1.2; commit ad96611),signoff --release pde: PASS (31 checks),0.009,0.00,0.046,,0,1992538

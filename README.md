@@ -115,7 +115,8 @@ passed there but the balance point's, which in that commit read the flow's
 extraction (+57 ps at slow). The balance point is a sign-off figure, so the
 check now reads the sign-off command's extraction, and on the same layout it
 passes at +29 ps at slow and +14 ps at fast (commit 8340af7, run 037). The
-release run of the sign-off command is recorded in run 037. Releases 1.0
+sign-off command's release run on the same layout gave **SIGNOFF PASS**
+with 31 checks, the lock and record included (run 037). Releases 1.0
 and 1.1 gave **SIGNOFF PASS** with every own check passed (run 033), and
 the release run on the layout of release 1.1 gave **SIGNOFF PASS** with 31
 checks (run 034). The figures of this README come from run 037 of commit
