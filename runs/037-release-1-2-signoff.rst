@@ -154,7 +154,7 @@ script of commit 8340af7, and is not part of a clean ``make signoff``.
 
 The sign-off command's release run (``--release``) on this layout, from the
 same clean clone, was first started beside a CI run and a run of the extra
-DRC rules. After 71 minutes and 20 passed checks the machine ran out of
+DRC rules. Within its first 71 minutes, after 20 passed checks, the machine ran out of
 memory, and the kernel stopped the command's own process (exit 137). It was
 started again alone.
 
