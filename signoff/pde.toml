@@ -46,9 +46,50 @@ reason = "release 1.2 drops into the place of release 1.1, whose die, core and p
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
-# Release 1.2 is a power recovery: the sustained workload at the typical
-# corner takes at most 125 mW, against 163.6 mW for release 1.1 (run 033).
-# The locked limits carry no power figure.
+# Release 1.3 is a 170 MHz speed grade of release 1.2. The locked limits
+# give the longest period (6.451 ns at 155 MHz), which a faster clock meets.
+[[goal]]
+figure = "period_ns"
+max = 5.882
+
+# The metal fill is added after extraction, and run 026 estimated its setup
+# cost at slow at up to 0.03 ns; the slack at slow covers that estimate.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.03
+
+# The sustained workload at the typical corner at 170 MHz takes at most
+# 100 mW (release 1.2: 85.6 mW at 155 MHz, run 037). The split is bounded
+# by release 1.2's figures scaled to 170 MHz with a tenth of margin.
 [[goal]]
 figure = "power_mw"
-max = 125
+max = 100
+
+[[goal]]
+figure = "clock_power_mw"
+max = 19
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 38
+
+[[goal]]
+figure = "combinational_power_mw"
+max = 27
+
+[[goal]]
+figure = "macro_power_mw"
+max = 20
+
+# Mean register arrival within 40 ps of release 1.1's on sign-off's
+# extraction (1.678 ns slow, 0.722 ns fast), for which the SoC's tree is
+# balanced.
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+min = 1.638
+max = 1.718
+
+[[goal]]
+figure = "clock_arrival_clk_func_fast_1p32V_m40C_ns"
+min = 0.682
+max = 0.762
