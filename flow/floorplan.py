@@ -36,14 +36,15 @@ def box(x1, y1, x2, y2):
 # ----------------------------------------------------------------------------
 # Units by instance path
 # ----------------------------------------------------------------------------
-def unit_prefixes(lanes, last_stage):
+def unit_prefixes(lanes, last_stage, last_bits):
     units = {
         "ingress": ["u_reset.", "u_ingress.", "u_phasor.", "u_tone_bank."],
         "regfile": ["u_engine.u_regfile.", "u_engine.u_sequencer.read_select[",
                     "u_engine.u_sequencer.egress_select["],
         "engine": ["u_engine."],
         "egress": ["u_egress.", f"u_forward.stage_valid[{last_stage}]",
-                   f"u_forward.stage_data[{last_stage}]", f"u_forward.g_stage[{last_stage}]."],
+                   f"u_forward.g_stage[{last_stage}]."] +
+                  [f"u_forward.stage_data[{bit}]$" for bit in last_bits],
     }
     for lane in range(lanes):
         units[f"lane{lane}"] = [f"g_lane[{lane}].u_lane."]
@@ -438,7 +439,13 @@ def main():
     stages = [int(m.group(1)) for m in
               (re.match(r"u_forward\.stage_valid\[(\d+)\]", c["name"]) for c in design["cells"]) if m]
     last_stage = max(stages, default=0)
-    units = unit_prefixes(lanes, last_stage)
+    # Synthesis flattens the stage registers, so the last stage holds the
+    # top slice of the data bits
+    bits = [int(m.group(1)) for m in
+            (re.match(r"u_forward\.stage_data\[(\d+)\]\$", c["name"]) for c in design["cells"]) if m]
+    width = (max(bits) + 1) // (last_stage + 1) if bits else 0
+    last_bits = range(last_stage * width, (last_stage + 1) * width)
+    units = unit_prefixes(lanes, last_stage, last_bits)
 
     areas = {unit: 0.0 for unit in units}
     cell_area = 0.0
