@@ -125,6 +125,11 @@ export SETUP_MARGIN   = 0.3
 # than the global routes, so repair on global routes aims that far on.
 export ROUTE_SETUP_MARGIN = 1.2
 export ECO_HOLD_MARGIN = 0.03
+# Each round on the routed layout repairs setup to this margin on the flow's
+# extraction. At 170 MHz six rounds at 0.1 ns left the sequencer at +0.033 ns
+# at sign-off, and ten at 0.15 ns gave +0.107 ns (run 038).
+export ECO_SETUP_MARGIN = 0.15
+export ECO_ROUNDS     = 10
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------

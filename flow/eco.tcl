@@ -26,8 +26,8 @@ proc shape_centre {object} {
 # and routes what changed. Hold is mended by hand because hold repair times
 # new and moved nets by its own estimate.
 set margin $::env(ECO_HOLD_MARGIN)
-set setup_margin 0.1
-for {set round 1} {$round <= 6} {incr round} {
+set setup_margin $::env(ECO_SETUP_MARGIN)
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_for_timing $build/eco.spef
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
