@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad fill-check fill-check-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -123,6 +123,20 @@ check-views-bad: views | $(CHECKS)
 	    > $(CHECKS)/views_shift_bad.log 2>&1
 	grep "FAIL lib shift slow scan: .*scan_en without setup_rising or hold_rising" $(CHECKS)/views_shift_bad.log
 
+# Metal fill: extraction does not see it, so the setup slack at sign-off must
+# cover the delay that the fill adds by the estimate. The failing case is a
+# report with 10 ps of slack.
+fill-check: $(BUILD)/final.gds | $(CHECKS)
+	$(PYTHON) scripts/fill_coupling.py $(BUILD)/final.gds --report $(SIGNOFF_REPORT)/report.json \
+	    > $(CHECKS)/fill_coupling.log 2>&1 || { tail -20 $(CHECKS)/fill_coupling.log; exit 1; }
+	grep "^fill_coupling: pass" $(CHECKS)/fill_coupling.log
+
+fill-check-bad: $(BUILD)/final.gds | $(CHECKS)
+	echo '{"figures": {"setup_slack_ns": 0.010}}' > $(CHECKS)/fill_bad_report.json
+	! $(PYTHON) scripts/fill_coupling.py $(BUILD)/final.gds --report $(CHECKS)/fill_bad_report.json \
+	    > $(CHECKS)/fill_coupling_bad.log 2>&1
+	grep "^fill_coupling: FAIL" $(CHECKS)/fill_coupling_bad.log
+
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/place.def --out build/signoff/early
 
@@ -154,7 +168,7 @@ signoff: views | $(CHECKS)
 	exit $$status
 
 signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad lockstep lockstep-bad \
-             clock-report-final clock-report-final-bad
+             clock-report-final clock-report-final-bad fill-check fill-check-bad
 
 # ----------------------------------------------------------------------------
 # Flow gate

@@ -41,7 +41,7 @@ extra_rules = false
 [frozen]
 start = "flow/footprint.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 drops into the place of release 1.1, whose die, core and pins the SoC has placed; the start is 1.1's outline and pins as scripts/footprint_def.py wrote them from its final DEF"
+reason = "releases 1.2 and 1.3 drop into the place of release 1.1, whose die, core and pins the SoC has placed; the start is 1.1's outline and pins as scripts/footprint_def.py wrote them from its final DEF"
 
 # ----------------------------------------------------------------------------
 # Goals
