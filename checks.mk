@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad fill-check fill-check-bad early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad fill-check fill-check-bad port-slack early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -123,6 +123,11 @@ check-views-bad: views | $(CHECKS)
 	    > $(CHECKS)/views_shift_bad.log 2>&1
 	grep "FAIL lib shift slow scan: .*scan_en without setup_rising or hold_rising" $(CHECKS)/views_shift_bad.log
 
+# Port slack table of the integration chapter, from sign-off's timing lists
+port-slack: | $(CHECKS)
+	$(PYTHON) scripts/port_slack.py $(SIGNOFF_REPORT) > $(CHECKS)/port_slack.rst
+	cat $(CHECKS)/port_slack.rst
+
 # Metal fill: extraction does not see it, so the setup slack at sign-off must
 # cover the delay that the fill adds by the estimate. The failing case is a
 # report with 10 ps of slack.
@@ -168,7 +173,7 @@ signoff: views | $(CHECKS)
 	exit $$status
 
 signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad lockstep lockstep-bad \
-             clock-report-final clock-report-final-bad fill-check fill-check-bad
+             clock-report-final clock-report-final-bad fill-check fill-check-bad port-slack
 
 # ----------------------------------------------------------------------------
 # Flow gate
