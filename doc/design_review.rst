@@ -17,7 +17,11 @@ of release 1.1 (specification, section 3.5) was reviewed against the
 requirements and the released RTL before its patch was written, findings 21
 to 24. The clock gating of release 1.2 (specification, section 11) was
 reviewed against the requirements, the specification and the gating plan
-before the RTL was changed, findings 25 to 30. Each
+before the RTL was changed, findings 25 to 30. The speed grade of release 1.3
+(specification, section 12) was reviewed against the requirements, the
+specification, the floorplan and integration chapters, the constraints, the
+tree and floorplan scripts and the flow's reports of runs 038 to 038b,
+findings 31 to 37; its plan changed no RTL. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -322,3 +326,69 @@ it. The tests are described in the verification chapter.
      - The savings are taken from sign-off's power check of the gated
        netlist, not from the estimate.
      - sign-off power (release 1.2 run records)
+   * - 31
+     - Release 1.3 plan: the tree's balance step timed the first tree once,
+       moved groups by whole levels and built the tree again. A level was worth
+       0.47 to 0.63 ns, not 0.25 ns; groups that were not moved drifted by up
+       to 0.27 ns as the upper levels were grouped again; groups outside the
+       dead band rose from 12 to 18 and the mean went from 1.953 to 2.021 ns
+       on the same estimate, beyond the 40 ps window; the fast corner was not
+       timed.
+     - high
+     - The step is not used; the tree is release 1.2's, which with the
+       floorplan fix meets the balance point within 4 ps at both corners
+       (specification, section 12.4).
+     - run 038b against 038a (global route -0.465 against -0.152 ns); sign-off
+       clock arrival goals at slow and fast
+   * - 32
+     - Release 1.3 plan: the sequencer's word gate group (+0.107 ns) and the
+       hazard register's ungated group (-0.125 ns) lay inside the balance
+       step's dead band, so no lever of the plan reached word to hazard or
+       fetched to read_select, which stayed at -0.15 and -0.05 ns after
+       routing.
+     - high
+     - The routed-layout repair runs ten rounds at a setup margin of 0.15 ns,
+       which closes the sequencer paths with margin; no RTL change
+       (specification, section 12.5).
+     - run 038c: sign-off setup +0.107 ns at slow with OCV on the same routed
+       database that gave +0.033 ns
+   * - 33
+     - Release 1.3 plan: the balance step took the first and last flop of
+       each scan chain as port registers, and a group's port registers alone
+       decided its move (unit 0's 107 operand registers would move on
+       operand[71] at +0.072 ns).
+     - medium
+     - The step is not used (finding 31).
+     - none needed
+   * - 34
+     - Release 1.3 plan: the SRAM lead was said to be bounded by its inputs'
+       hold at fast; a larger lead gives those inputs more hold margin. The
+       lane SRAMs' input registers are behind the lane gate, not on the
+       ungated tree, and the bank SRAMs' write-queue data holds by 0.04 ns
+       at fast, not 0.10 ns.
+     - medium
+     - The specification states the bound from the read (about 0.17 ns of
+       lead) and names the write-queue data as the least hold slack
+       (section 12.4).
+     - sign-off hold at fast on the SRAM pins (run 038c: +0.031 ns)
+   * - 35
+     - Release 1.3 plan: groups with port registers could stay up to 0.06 ns
+       after the mean, and moving the last forward stage one level earlier
+       would take fwd_data hold at fast (+0.05 ns) below zero.
+     - low
+     - The step is not used (finding 31); the last forward stage is placed at
+       the east edge and clocked with its neighbours.
+     - sign-off port skew and output hold at fast (run 038c: fwd_data
+       +0.131 ns)
+   * - 36
+     - Release 1.3 plan: a group moved above the tree's top level deepened the
+       whole tree, and a join at level 1 reused a buffer name.
+     - low
+     - The step is not used (finding 31).
+     - none needed
+   * - 37
+     - Release 1.3 plan: the last forward stage's outputs were said to cross
+       2.2 mm; the path is 2.5 mm in straight line and 2.9 mm routed.
+     - low
+     - The specification gives 2.5 mm (section 12.3).
+     - none needed

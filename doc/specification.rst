@@ -742,3 +742,107 @@ read-data register has a gate of its own on the block clock, and the SRAM and
 its input registers stay on the lane gate. The clock tree gives each lane
 SRAM a copy of the lane gate beside it, on the same enable and test enable,
 so that the SRAM keeps its early clock (the Floorplan chapter, section 7).
+
+12 Speed Grade
+==============
+
+Release 1.3 does what release 1.2 does, bit for bit and cycle for cycle at
+every port, with the functional clock at 170 MHz (5.882 ns at the slow
+corner), in release 1.2's die, core and pins and at release 1.1's clock
+balance point. The RTL is release 1.2's, so the cycle counts of sections 5
+and 6 are unchanged: the forward latency is 6 with a spread of 0, the result
+latency is 3,885 cycles at four lanes, and the register file's read, the
+bypass from the three unit results and the operand capture take one cycle
+with no timing exception.
+
+12.1 Targets
+------------
+
+The targets that change from release 1.2 are listed below. Every other
+target of release 1.2 still holds.
+
+=============================  ==================  ===============================
+Figure                         Release 1.3         Release 1.2
+=============================  ==================  ===============================
+Functional clock               5.882 ns            6.451 ns
+Setup slack, slow, with OCV    0.03 ns or more     0 or more
+Workload power, typical        100 mW or less      125 mW or less
+Mean register arrival, slow    1.638 to 1.718 ns   same
+Mean register arrival, fast    0.682 to 0.762 ns   same
+=============================  ==================  ===============================
+
+The port budgets stay in nanoseconds (west 2.6, east 3.2, forwarded products
+2.9), since the modem and the fabric bridge are unchanged. The setup margin
+covers the metal fill, which is added after extraction. Its cost is
+estimated on each filled GDS from the wire beside, under and over fill (run
+026's method, 0.028 ns on release 1.2's GDS), and make signoff fails where
+sign-off's setup slack does not cover that estimate.
+
+12.2 Limits at 170 MHz
+----------------------
+
+Release 1.2's layout flow with the 170 MHz constraints was run to the routed
+database and judged by sign-off's timing checks (run 038). The misses fall
+into the classes below.
+
+=========  ==================================================  ===============
+Class      Cause                                               Worst at
+                                                               sign-off
+=========  ==================================================  ===============
+Ports      The last forward stage lay outside the egress       -1.405 ns, and
+           strip, so fwd_data crossed the die and the slew     port skew
+           repair strung buffers on it                         0.57 ns
+Logic and  Sequencer fetch, decode and select paths, launched  -0.121 ns,
+skew       0.16 to 0.29 ns after their capture clock           65 endpoints
+Gating     Word register to a register-file write gate         -0.035 ns
+SRAM       Lane 0 SRAM b clocked 0.35 ns later than the other  -0.02 ns at
+           lane SRAMs                                          global route
+=========  ==================================================  ===============
+
+Hold at the fast corner and every other port passed.
+
+12.3 Floorplan
+--------------
+
+Synthesis flattens the forward stages into one register vector, so the last
+stage is the top 41 bits of stage_data. The egress strip at the east edge
+takes those bits by name, with the last stage's valid and gate. Release 1.2's
+plan matched the stage index instead, which put one bit of the first stage in
+the strip and left the last stage to the placer. The placer put it in the
+south-west, about 2.5 mm from the east pins, and the routed-layout repair then
+strung a chain of buffers on one output. With the strip restored, fwd_data
+has 1.86 ns of setup slack, and the last stage's registers sit near the mean
+arrival, which brought the port registers' spread from 0.57 to 0.24 ns and
+the register skew from 0.90 to 0.71 ns (run 038a).
+
+12.4 Clock Tree
+---------------
+
+The tree is release 1.2's (Floorplan, section 7). It balances stages, not
+delay, so after placement the groups' mean arrivals spread from 0.24 ns
+before to 0.45 ns after the mean. A balance step that timed the first tree and
+moved each group by whole levels was tried (run 038b) and is not used: one
+level was worth 0.47 to 0.63 ns rather than 0.25 ns, the rebuilt upper levels
+moved the groups that were not moved, and the mean went 68 ps later. The
+placement estimate is also a poor guide to the routed arrivals: the sequencer's
+ungated fetch_pc group read 0.12 ns early on placement and 0.28 ns late
+after routing. With the floorplan of section 12.3 the routed tree meets the
+balance point within 4 ps at both corners.
+
+The SRAMs are clocked ahead of their read registers. Their read takes 5.1 to
+5.5 ns from clock to output at the slow corner, and with the register's setup
+and the uncertainty the clock must lead by about 0.17 ns. The tree gives the
+lane and bank SRAMs about 0.6 ns. A larger lead gives the SRAM inputs more
+hold margin, not less, since the input registers launch at the later edge.
+The bank SRAMs' write-queue data is the design's least hold slack at the fast
+corner (0.031 ns, run 038c).
+
+12.5 Routed-Layout Repair and Logic
+-----------------------------------
+
+The sequencer's decode (section 9) already computes both candidates for the
+next word against the scoreboard as it will stand, and the late advance only
+steers the select and hazard registers. Its paths at 170 MHz close in the
+repair on the routed layout: ten rounds at a setup margin of 0.15 ns gave
++0.107 ns at sign-off, against +0.033 ns from six rounds at 0.10 ns on the
+same routed database (run 038c). No RTL change was needed.
