@@ -271,6 +271,93 @@ foreach leaf $::leaves {
 puts "cts: leaf buffers $counts"
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+# Each group of registers (behind one gate, or behind one ungated level-2
+# buffer) and each SRAM, with its mean arrival against the mean of all
+# registers at the slow corner on placement estimates. The routed tree can
+# differ from these by a few tenths of a nanosecond.
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE)} {
+            return [regsub {_sram[0-9]+$} $name ""]
+        }
+        if {[string match clock_tree_level2_* $name]} {
+            return $name
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "port"
+}
+
+# Registers at the functional ports, the scan ports left out
+proc port_registers {} {
+    set registers {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        dict set registers [get_full_name $cell] 1
+    }
+    return $registers
+}
+
+estimate_parasitics -placement
+set ports [port_registers]
+set arrivals {}
+set port_counts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set iterm [$inst findITerm A_CLK]
+        set group [$inst getName]
+    } elseif {[$master isSequential] && [$master getName] ne $::env(CLOCK_GATE)} {
+        set iterm [$inst findITerm CLK]
+        set group [clock_group $iterm]
+    } else {
+        continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    if {[dict exists $ports [get_full_name [get_cells [$inst getName]]]]} {
+        dict incr port_counts $group
+    }
+}
+set all {}
+foreach {group list} $arrivals {
+    if {[$block findInst $group] eq "NULL" || ![[[$block findInst $group] getMaster] isBlock]} {
+        lappend all {*}$list
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+set file [open $build/reports/cts_groups.rpt w]
+puts $file [format "mean register arrival %.3f ns, slow corner, placement estimates" $mean]
+puts $file [format "%-60s %6s %6s %8s" group sinks ports offset]
+foreach group [lsort [dict keys $arrivals]] {
+    set list [dict get $arrivals $group]
+    set average [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
+    set count [expr {[dict exists $port_counts $group] ? [dict get $port_counts $group] : 0}]
+    puts $file [format "%-60s %6d %6d %+8.3f" $group [llength $list] $count [expr {$average - $mean}]]
+}
+close $file
+puts [format "cts: mean register arrival %.3f ns on placement estimates, groups in %s" $mean reports/cts_groups.rpt]
+
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
