@@ -113,7 +113,10 @@ y = 160.1 um to y = 1,457.7 um. The regions are derived in this order:
 2. The ingress, phasor unit, tone banks and reset tree share a strip at the
    west edge, as high as the gap between the bank SRAM corners (670.5 um).
 3. The egress and the last forward stage share a box at the middle of the
-   east edge.
+   east edge. Synthesis flattens the stages into one vector, so the box
+   takes the last stage by its bit names (stage_data[82] to [122]). Release
+   1.2's plan matched the stage index and left the last stage to the placer
+   (specification, section 12.3).
 4. Each lane takes the half of the band on its own SRAM row, from the band's
    edge to a channel of 30 um on the centre line, which the forward stages
    use. Lanes 1 and 3 stand at the east end, next to the egress, and lanes 0

@@ -73,3 +73,10 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036f,step e: top buffer at the clk pin; ECO slews held to 1.0 ns,final,-0.030,-0.08,0.039,,,
 037,clean make signoff at commit ad96611: release 1.2 (111979 cells),signoff whole pde: PASS; own checks pass but the balance check of that commit (flow extraction); passes with sign-off's extraction,0.009,0.00,0.046,,0,1992538
 037r,release run on the layout of run 037 (release 1.2; commit ad96611),signoff --release pde: PASS (31 checks),0.009,0.00,0.046,,0,1992538
+038,release 1.2's sources with the 170 MHz constraints (baseline),final,-1.530,-8.59,0.051,,,
+038s,layout of run 038,signoff slack and clocks: FAIL (fwd_data -1.405; sequencer -0.121 on 65 endpoints; port skew 0.57),-1.405,-4.02,0.051,,,
+038a,run 038 with the last forward stage in the egress strip,final,-0.019,-0.02,0.036,,,
+038as,layout of run 038a,signoff slack clocks electrical: PASS,0.033,0.00,0.036,,,
+038b,run 038a with the clock tree's balance step (dropped),final,-0.150,-0.38,0.037,,,
+038c,routed database of run 038a with ten repair rounds at 0.15 ns,final,0.037,0.00,0.036,,,
+038cs,layout of run 038c,signoff slack clocks electrical: PASS,0.107,0.00,0.031,,,
