@@ -52,11 +52,12 @@ reason = "releases 1.2 and 1.3 drop into the place of release 1.1, whose die, co
 figure = "period_ns"
 max = 5.882
 
-# The metal fill is added after extraction, and run 026 estimated its setup
-# cost at slow at up to 0.03 ns; the slack at slow covers that estimate.
+# The metal fill is added after extraction. Its setup cost at slow is
+# estimated on each filled GDS by scripts/fill_coupling.py (0.031 ns on
+# release 1.3's, run 039), and the slack at slow covers that estimate.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.03
+min = 0.031
 
 # The sustained workload at the typical corner at 170 MHz takes at most
 # 100 mW (release 1.2: 85.6 mW at 155 MHz, run 037). The split is bounded
