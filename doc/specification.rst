@@ -765,7 +765,7 @@ target of release 1.2 still holds.
 Figure                         Release 1.3         Release 1.2
 =============================  ==================  ===============================
 Functional clock               5.882 ns            6.451 ns
-Setup slack, slow, with OCV    0.03 ns or more     0 or more
+Setup slack, slow, with OCV    0.031 ns or more    0 or more
 Workload power, typical        100 mW or less      125 mW or less
 Mean register arrival, slow    1.638 to 1.718 ns   same
 Mean register arrival, fast    0.682 to 0.762 ns   same
@@ -775,8 +775,9 @@ The port budgets stay in nanoseconds (west 2.6, east 3.2, forwarded products
 2.9), since the modem and the fabric bridge are unchanged. The setup margin
 covers the metal fill, which is added after extraction. Its cost is
 estimated on each filled GDS from the wire beside, under and over fill (run
-026's method, 0.028 ns on release 1.2's GDS), and make signoff fails where
-sign-off's setup slack does not cover that estimate.
+026's method: 0.028 ns on release 1.2's GDS, 0.031 ns on release 1.3's),
+and make signoff fails where sign-off's setup slack does not cover that
+estimate.
 
 12.2 Limits at 170 MHz
 ----------------------

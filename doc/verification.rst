@@ -701,3 +701,28 @@ A comparison of a lane alone against release 1.1's lane was run outside the
 repository only, and no target repeats it. The lanes' gates are therefore
 compared with release 1.1 at the block's ports alone, by the lockstep check,
 and the lane unit test checks the gated lane against the model.
+
+13 Speed Grade
+==============
+
+Release 1.3 keeps release 1.2's RTL, so its function is verified as in
+section 12, with the bench and the power check at the new period: the
+sign-off command takes the period from design.json (5.882 ns). Run 039 gave
+the same figures as release 1.2 in every functional check: the twelve bench
+runs, 99.2% of lines and 98.0% of branches, 28 of 30 mutants over all modules
+and 15 of 20 in control logic, with the same seven survivors as section 8.1
+(the draw is the same, since the RTL is), and the final netlist equivalent to
+the RTL.
+
+Two own checks are new. ``make fill-check`` measures the metal fill's
+coupling on the filled GDS (``scripts/fill_coupling.py``) and fails where
+sign-off's setup slack does not cover its estimated delay; ``make
+fill-check-bad`` passes only when the check fails on a report with 10 ps of
+slack. ``make port-slack`` writes the port table of the integration chapter
+from sign-off's timing lists and fails when a port group has no timed path.
+``make signoff`` runs all three.
+
+The goals of the sign-off configuration hold the period, the setup margin,
+the power and its split, and the mean register arrival at slow and at fast
+within 40 ps of release 1.1's, so the sign-off command itself fails on a
+missed balance point, besides the own clock report (section 7).
