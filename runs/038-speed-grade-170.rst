@@ -140,7 +140,42 @@ Register skew, slow             0.90 ns      0.71 ns      0.71 ns
 Port registers from the mean    0.57 ns      0.24 ns      0.24 ns
 ==============================  ===========  ===========  ===========
 
-6 Not Run
+6 Sensitivity
+=============
+
+The closing margin rests on this one layout. Three other builds of the same
+sources, each a valid outcome of the same flow, ended far worse, all on the
+sequencer's decode paths (next_dst or word to read_select and egress_select,
+fetched to hazard, fetch_pc to fetched):
+
+=======  ================================================  ==========  ==========
+Run      Difference from 038c                              Global      Final
+                                                           route       (flow)
+=======  ================================================  ==========  ==========
+038d     the tree stage without its group report, whose    -0.690 ns   -0.249 ns
+         timing queries change where its repair starts
+038e     placement seed 2                                  -0.862 ns   -0.344 ns
+038f     038d with Metal2 and Metal3 global-route          -0.639 ns   -0.793 ns
+         adjustments of 0.45 and 0.30 (0.65 and 0.50)
+=======  ================================================  ==========  ==========
+
+In 038d and 038e the first global route found 19,600 to 20,000 gcell edges
+over their adjusted capacity, against 12,416 in 038a, and the repair on
+global routes stopped at -0.60 ns with 300 endpoints failing, against
++0.111 ns. On those paths weak cells drive long wires to the read-select
+registers, which stand in the register file's columns (a nand3_1 of 1.0 ns
+and a buf_1 of 0.5 ns on next_dst[11] to read_select[33] in 038e). The
+routed-layout repair did not recover them: on 038e's routed database it ended
+at -0.344 ns, at -0.371 ns with the router's area price raised
+(set_opt_config -area_per_period 20) and at -0.324 ns with its high effort.
+038f lowered congestion to 733 edges but ended worse. The flow is
+deterministic (placement came out the same at six and eight threads, and
+038a's tree gave the same global-route figures at both), so the release's
+layout is rebuilt from the sources, but any change
+to the netlist, the floorplan or the tree must be expected to lose the
+margin until the sequencer's decode paths are shortened.
+
+7 Not Run
 =========
 
 These runs checked timing, clocks and electrical rules alone. Power, DRC,

@@ -80,3 +80,7 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038b,run 038a with the clock tree's balance step (dropped),final,-0.150,-0.38,0.037,,,
 038c,routed database of run 038a with ten repair rounds at 0.15 ns,final,0.037,0.00,0.036,,,
 038cs,layout of run 038c,signoff slack clocks electrical: PASS,0.107,0.00,0.031,,,
+038d,run 038c's sources with the tree stage before its group report,final,-0.249,-12.81,0.011,,,
+038e,run 038c's sources with placement seed 2,final,-0.344,-56.95,0.009,,,
+038f,run 038d with lower Metal2 and Metal3 global-route adjustments,final,-0.793,-137.50,0.053,,,
+039,clean make signoff at commit 1895d15: release 1.3 (112751 cells),signoff whole pde: PASS with 17 goals; every own check passes,0.107,0.00,0.031,,0,1973661
