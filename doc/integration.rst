@@ -12,7 +12,8 @@ Integration
 The PDE is delivered as one flat hard macro, ``pde``, for the top level of the
 SoC in IHP SG13G2. Tone records from the modem enter at its west edge, and
 result packets and forwarded products leave for the fabric bridge at its east
-edge, all on the one clock of 155 MHz that both neighbours share. The clock,
+edge, all on the one clock that both neighbours share (170 MHz in release
+1.3, 155 MHz before it, section 14). The clock,
 reset and scan pins are on the south edge. The block routes on Metal1 to
 TopMetal1 and brings its supply up to TopMetal1 straps, and TopMetal2 is left
 to the SoC.
@@ -68,7 +69,7 @@ gives what each was made from.
 =============  ==========================  ==========================  ==================
 Model          Cell libraries              Constraints                 Parasitics
 =============  ==========================  ==========================  ==================
-pde_slow.lib   standard cells and SRAM     functional mode, 155 MHz,   flow extraction,
+pde_slow.lib   standard cells and SRAM     functional mode, 170 MHz,   flow extraction,
                slow, 1.08 V, 125 C         scan_en held at 0, 5% OCV   capacitance x 1.12
 pde_fast.lib   standard cells fast,        the same                    flow extraction,
                1.32 V, -40 C, and SRAM                                 capacitance x 0.88
@@ -885,7 +886,7 @@ Item                    Status
 Sign-off                release 1.0: SIGNOFF PASS at commit 0317483 (run 030); release 1.1:
                         SIGNOFF PASS at commit ef2b801 (run 033); release 1.2: SIGNOFF
                         PASS at commit ad96611 (run 037); release 1.3: SIGNOFF PASS at
-                        commit 1895d15 (run 039);
+                        commit 1895d15 (run 039), release run 039r;
                         density stays outside sign-off, and TopMetal2's density is the SoC's
                         (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell

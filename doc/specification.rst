@@ -17,7 +17,8 @@ finds the first path, and refines its delay from the slope of the channel
 phases. It returns one 64-bit result packet for each ranging procedure and
 forwards every phasor product to the SoC fabric at a fixed latency.
 
-The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
+The block is one flat hard macro in IHP SG13G2 at 170 MHz (release 1.3;
+155 MHz in releases 1.0 to 1.2) with twelve
 single-port SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist). The sign-off level is
 ``pde`` and its top module is ``pde``. The sizing parameter ``LANES`` (1, 2 or 4)
 sets the number of path lanes.
@@ -343,12 +344,13 @@ the sequence number restarts at 0.
 8 Modes and Test
 ================
 
-There is one clock, clk, at 155 MHz (6.451 ns). Nothing is asynchronous.
+There is one clock, clk, at 170 MHz (5.882 ns) from release 1.3 and 155 MHz
+(6.451 ns) before it. Nothing is asynchronous.
 
 =======  ========  ==========  ============================================
 Mode     scan_en   clk         Use
 =======  ========  ==========  ============================================
-func     0         155 MHz     normal operation
+func     0         170 MHz     normal operation
 shift    1         25 MHz      scan shift through 8 chains
 =======  ========  ==========  ============================================
 

@@ -17,7 +17,8 @@ Every run checks the ports cycle by cycle and ends with ``BENCH PASS``, or
 prints ``BENCH FAIL`` with the first mismatch (cycle, expected and seen value)
 and stops on ``$error``.
 
-The clock period is taken from ``+period_ns`` (6.451 ns by default). Inputs
+The clock period is taken from ``+period_ns`` (6.451 ns by default; the
+sign-off command passes design.json's 5.882 ns from release 1.3). Inputs
 change and outputs are sampled at the falling edge, so the bench reads settled
 values in RTL and in netlists without delays alike. A transfer seen there takes
 place at the next rising edge, and every latency is counted in rising edges.

@@ -139,9 +139,35 @@ passed but TM2.c, TopMetal2 being the SoC's layer::
 
 Activ stands 0.18 points above its least density.
 
-5 Not Checked
+5 Extra Rules
 =============
 
-EXTRA_RULES_TEXT The SRAMs' insides are black boxes to DRC and LVS. The
+The kit's extra DRC rules were run on this run's filled GDS with a copy of
+signoff/pde.toml that sets ``extra_rules = true``, by the sign-off command's
+drc check alone (``--only drc -j 4``, own output folder, 81 minutes, while
+the CI run and the release run shared the machine)::
+
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules; markers in <out>/drc
+    PASS  drc          3 of 3 items passed, 4878 s
+
+6 Release Run (039r)
+====================
+
+``signoff run signoff/pde.toml --release -j 4`` was run on the same layout
+from a checkout of commit 4f2cedb, whose configuration differs from 1895d15's
+only in the setup goal (0.031 ns) and whose runs/signoff.csv holds this run's
+figures. It took 50 minutes, with the extra-rules run beside it for the first
+half::
+
+    PASS  goals        17 of 17 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pde: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Not Checked
+=============
+
+The SRAMs' insides are black boxes to DRC and LVS. The
 fill's timing cost is an estimate. The margin rests on this one layout (run
 038, section 6).

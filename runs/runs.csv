@@ -84,3 +84,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038e,run 038c's sources with placement seed 2,final,-0.344,-56.95,0.009,,,
 038f,run 038d with lower Metal2 and Metal3 global-route adjustments,final,-0.793,-137.50,0.053,,,
 039,clean make signoff at commit 1895d15: release 1.3 (112751 cells),signoff whole pde: PASS with 17 goals; every own check passes,0.107,0.00,0.031,,0,1973661
+039r,release run on the layout of run 039 (release 1.3; configuration of commit 4f2cedb),signoff --release pde: PASS (31 checks),0.107,0.00,0.031,,0,1973661

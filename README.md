@@ -8,150 +8,141 @@ first path, and refines its delay from the slope of the channel phases in a
 microcoded engine of three identical A x (B + D) + C units around one
 13-read, 5-write register file. It returns one 64-bit result packet for each
 ranging procedure and forwards every phasor product east at a fixed latency.
-The block is one flat hard macro in IHP SG13G2 at 155 MHz with twelve
-256x32 SRAMs.
+The block is one flat hard macro in IHP SG13G2 with twelve 256x32 SRAMs.
 
-Release 1.2 is the current release. It recovers power from release 1.1 and
-keeps everything else: the function, bit for bit and cycle for cycle at
-every port, the footprint and the clock. About 117 clock gates hold the
-register groups that keep their value, and the clock tree is built again
-for them (specification, section 11).
+Release 1.3 is the current release. It is the 170 MHz speed grade of release
+1.2: the same RTL, bit for bit and cycle for cycle at every port, in the same
+footprint and at the same clock balance point, with the clock at 5.882 ns
+(specification, section 12). It also serves as a 155 MHz part with 0.67 ns
+more setup margin than release 1.2.
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of release 1.2 (`make image`): the
+The picture shows the final layout of release 1.3 (`make image`): the
 ingress (violet) at the west edge between the turned bank SRAMs, the engine
 (blue) with its register file (red), the four lanes (yellow, green) along
-their SRAM rows, the egress (grey) at the east edge and the clock tree
-(cyan). The metal fill is in the GDS alone and is not drawn.
+their SRAM rows, the egress and the last forward stage (grey) at the middle
+of the east edge and the clock tree (cyan). The metal fill is in the GDS
+alone and is not drawn.
 
 ## Targets and results
 
-The table compares the targets with the figures of release
-1.2 from run 037 (`make signoff` from a clean checkout of commit ad96611)
-and those of release 1.1 from run 033 (the same from a clean checkout of
-commit ef2b801).
+The table compares the targets with the figures of release 1.3 from run 039
+(`make signoff` from a clean checkout of commit 1895d15) and those of
+release 1.2 from run 037 (the same from a clean checkout of commit ad96611).
 
-| Target | Required | Release 1.2 | Release 1.1 | Check |
+| Target | Required | Release 1.3 | Release 1.2 | Check |
 |---|---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns, slack >= 0 | +0.009 ns | +0.111 ns | slack |
-| Hold at every corner | slack >= 0 | +0.046 ns (fast) | +0.037 ns (fast) | slack |
-| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +16.78 ns, hold +0.046 ns, scan_en timed | setup +17.29 ns, hold +0.037 ns, scan_en timed | slack |
-| Clock tree | port-register skew within 500 ps | latency 1.71 ns, skew 0.96 ns, port skew 0.33 ns, slew 105 ps | latency 1.68 ns, skew 0.63 ns, port skew 0.24 ns, slew 75 ps | clocks |
-| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.706 ns (+28 ps) at slow, 0.736 ns (+14 ps) at fast | 1.678 ns (slow), 0.722 ns (fast) | clocks, own clock report |
-| Power, sustained workload at typical | at most 125 mW | 85.64 mW | 163.57 mW | power, goals |
-| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the reference | own lockstep check |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 5.882 ns (1.3), 6.451 ns (1.2); slack >= 0.031 ns in 1.3, the fill estimate | +0.107 ns at 5.882 ns | +0.009 ns at 6.451 ns | slack, goals |
+| Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | estimated at 0.03 ns at most (run 026) | own fill check |
+| Hold at every corner | slack >= 0 | +0.031 ns (fast) | +0.046 ns (fast) | slack |
+| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.31 ns, hold +0.031 ns, scan_en timed | setup +16.78 ns, hold +0.046 ns | slack |
+| Clock tree | port-register skew within 500 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | latency 1.71 ns, skew 0.96 ns, port skew 0.33 ns, slew 105 ps | clocks |
+| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.681 ns (+3 ps) at slow, 0.724 ns (+2 ps) at fast | 1.706 ns (+28 ps), 0.736 ns (+14 ps) | goals, own clock report |
+| Power, sustained workload at typical | at most 100 mW at 170 MHz (1.3), 125 mW (1.2) | 90.88 mW at 170 MHz | 85.64 mW at 155 MHz | power, goals |
+| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the same | own lockstep check |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
 | Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 | the same | smoke and workload runs at LANES 2 and 1 in CI |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | 6 cycles, spread 0 | bench, workload run |
-| Standard cells | about 115,000 | 111,979 synthesized, 134,877 placed | 112,383 synthesized, 134,240 placed | size, placement |
+| Standard cells | about 115,000 | 112,751 synthesized, 132,560 placed | 111,979 synthesized, 134,877 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | twelve, BIST tied inactive | macros |
-| Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | die 2,588.64 x 1,617.84 um (1.600) | placement, frozen |
-| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 63.1% as placed, die 4.188 mm2 | 63.1% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | the same | placement, frozen |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 62.7% as placed, die 4.188 mm2 | 63.1% as placed, die 4.188 mm2 | own floorplan check, goals |
 | Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | no wire or fill on TopMetal2 | routing, own floorplan check |
-| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS | 0, 0 and clean on the filled GDS, the kit's extra rules clean (run 033e) | routing, drc, lvs |
+| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules clean; density clean but for TopMetal2 (run 039) | 0, 0 and clean on the filled GDS | routing, drc, lvs |
 | Electrical | slew, capacitance, fanout | clean | clean | electrical |
-| Static IR drop | 3% per rail | 0.11% (1.31 mV) at 86 mW | 0.10% (1.25 mV) at 164 mW | power, ir |
-| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | 8 chains of 1,663 to 1,696 flops, shifted clean | own scan shift simulation |
-| Equivalence | netlist equals RTL | equivalent | equivalent to the patched RTL | equiv, rtl, equivalence tool |
-| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | 99.3% lines, 99.2% branches, 30 of 30 and 18 of 20 in control logic | coverage, mutants |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | and shift-mode Liberty at slow and fast | own view check |
+| Static IR drop | 3% per rail | 0.09% (1.07 mV) at 91 mW | 0.11% (1.31 mV) at 86 mW | power, ir |
+| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | the same | own scan shift simulation |
+| Equivalence | netlist equals RTL | equivalent | equivalent | equiv, rtl, equivalence tool |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | the same | coverage, mutants |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | the same | own view check |
+
+## Timing at 170 MHz
+
+Release 1.2's sources with the 170 MHz constraints (run 038) missed in the
+classes below. The slacks are sign-off's, at the slow corner with OCV.
+
+| Class | Release 1.2 at 170 MHz (run 038) | Release 1.3 (run 039) | What closed it |
+|---|---|---|---|
+| Forwarded products (fwd_data, 2.9 ns budget) | -1.405 ns, port registers 0.57 ns from the mean | +1.862 ns, 0.24 ns | the last forward stage back in the egress strip at the east edge; the floorplan had matched one bit of the first stage |
+| Sequencer fetch, decode and select paths | -0.121 ns on 65 endpoints | +0.107 ns (fetched to hazard) | the floorplan fix (+0.033 ns) and ten repair rounds on the routed layout at 0.15 ns |
+| Register-file read (read_select to operand) | -0.107 ns | +0.156 ns | the same |
+| Gate enable (word to a register-file gate) | -0.035 ns | +0.162 ns | the same |
+| SRAM read into the lanes | +0.017 ns | +0.188 ns | the same |
+| Hold at fast | +0.051 ns | +0.031 ns (bank SRAM write data) | hold repair |
+
+A balance step in the tree stage, which moved clock groups by whole levels,
+made the spread worse and was dropped (run 038b).
 
 ## Power
 
 Sign-off's power check takes the activity of the bench's workload run, in
 which eight 4-path procedures follow one another at the full record rate,
-and computes the power at the typical corner (1.20 V, 25 C). The two
-releases compare as below. The figures are estimates, because the activity
-has no cell delays and the SRAMs rest on the kit's model.
+and computes the power at the typical corner (1.20 V, 25 C) at the
+constraints' period. The figures are estimates, because the activity has no
+cell delays and the SRAMs rest on the kit's model.
 
-| Group | Release 1.2 (run 037) | Release 1.1 (run 033) |
-|---|---|---|
-| Total | 85.64 mW | 163.57 mW |
-| Clock network | 15.64 mW | 42.96 mW |
-| Registers | 31.72 mW | 79.66 mW |
-| Combinational cells | 22.12 mW | 24.79 mW |
-| SRAMs | 16.15 mW | 16.15 mW |
+| Group | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) | Release 1.1 at 155 MHz (run 033) |
+|---|---|---|---|
+| Total | 90.88 mW | 85.64 mW | 163.57 mW |
+| Clock network | 16.03 mW | 15.64 mW | 42.96 mW |
+| Registers | 34.81 mW | 31.72 mW | 79.66 mW |
+| Combinational cells | 22.35 mW | 22.12 mW | 24.79 mW |
+| SRAMs | 17.70 mW | 16.15 mW | 16.15 mW |
 
-The gates are listed below by unit, with the share of the cycles in which a
-register's clock pin sees an edge, as the workload run of the power check
-measured it, averaged over the unit's registers (run 035 for release 1.1 on
-its gates, run 037 for release 1.2).
-
-| Unit | Gates of release 1.2 | Registers | Clocked, release 1.1 | Clocked, release 1.2 |
-|---|---|---|---|---|
-| Ingress, phasor unit, tone banks, forward path, egress | 34 | 2,269 | 100% | 22.2% |
-| Arithmetic units, sequencer, stream queues, register file | 27, and the register file's 8 | 4,142 | 84.6% | 35.3% |
-| Path lanes | 11 a lane and the lane gate, 48 in all | 6,952 | 83.8% | 25.4% |
-
-The clock tree adds a copy of the lane gate beside each of the eight lane
-SRAMs, so that the SRAMs keep their early clock, for 125 gate cells in all.
-The power by unit is in runs 035 and 037.
-
-Every gate takes scan_en as its test enable, and synthesis adds no gating of
-its own.
+Release 1.2's power scaled by the clock ratio alone gives 93.9 mW. The clock gates of release 1.2
+(specification, section 11) are unchanged.
 
 ## Earlier releases
 
-Release 1.1 added the missing-tone count to result bits 7:0 (specification,
-section 3.5) as a functional ECO on the routed layout of release 1.0, with
-patches to the RTL, the model and the bench applied to a copy. From release
-1.2 that change is part of the sources, and the ECO's patches, scripts and
-sign-off configuration are no longer in the repository.
-
-Both earlier releases are rebuilt from a checkout of commit ef2b801 on its
-own. There `make views` builds release 1.0 and `make eco-views` builds
-release 1.1, and `make signoff` builds and signs off both. Run it without
-the lock of the limits beside the checkout. The lock now holds the bench of
-the current sources, so its check does not apply to that commit. Runs 033
-and 034 are the sign-off of the two releases.
+Release 1.2 is rebuilt and signed off by `make signoff` from a checkout of
+commit ad96611 (run 037). Releases 1.0 and 1.1 are rebuilt from a checkout of
+commit ef2b801 on its own. There `make views` builds release 1.0 and `make
+eco-views` builds release 1.1, and `make signoff` builds and signs off both.
+Run it without the lock of the limits beside the checkout. Runs 033 and 034
+are the sign-off of those two releases.
 
 ## Status
 
-`make signoff` from a clean checkout of commit ad96611 gives **SIGNOFF
-PASS** for release 1.2, with the frozen check holding release 1.1's
-footprint and the power goal met at 85.64 mW (run 037). Every own check
-passed there but the balance point's, which in that commit read the flow's
-extraction (+57 ps at slow). The balance point is a sign-off figure, so the
-check now reads the sign-off command's extraction, and on the same layout it
-passes at +29 ps at slow and +14 ps at fast (commit 8340af7, run 037). The
-sign-off command's release run on the same layout gave **SIGNOFF PASS**
-with 31 checks, the lock and record included (run 037). Releases 1.0
-and 1.1 gave **SIGNOFF PASS** with every own check passed (run 033), and
-the release run on the layout of release 1.1 gave **SIGNOFF PASS** with 31
-checks (run 034). The figures of this README come from run 037 of commit
-ad96611; the commits after it change documents, run records, the balance
-check's extraction, the equivalence job's handling of the clock gate copies,
-and the lockstep check's build folder, and no source, constraint or stage
-of the layout flow.
+`make signoff` from a clean checkout of commit 1895d15 gives **SIGNOFF
+PASS** for release 1.3, with every goal met (period, setup margin, power and
+its split, and the balance point at both corners), and every own check passes in that same run (run 039).
+The sign-off command's release run on the same layout, with the
+configuration of commit 4f2cedb (the setup goal raised to the fill's
+0.031 ns), gave **SIGNOFF PASS** with 31 checks, the lock and record
+included (run 039r). The figures of this README come from run 039 of commit
+1895d15; the commits after it change documents, run records and that goal,
+and no source, constraint or stage of the layout flow.
 
-The RTL of release 1.2 is frozen at commit ad96611. A later change of the
-RTL needs a reason from a report, a review or a failing test.
+The RTL is that of release 1.2, frozen at commit ad96611. A later change of
+the RTL needs a reason from a report, a review or a failing test.
 
-Closed: the missing-tone count in the sources with its model, vectors and
-bench, release 1.1's footprint as the floorplan's start and the frozen check
-against it, the timed shift mode with its models in `make views`, the clock
-gates and their design review (findings 25 to 30), the clock tree for the
-gates with the balance point held, the power goal, the lockstep check
-against release 1.1, the engine hold check, the twelve bench runs and the
-runs at LANES 2 and 1, the four-state reset check, scan, equivalence and the
-hand-off views.
+Closed: the 170 MHz constraints and goals, the baseline at 170 MHz by class
+(run 038), the speed plan and its review (design review findings 31 to 37),
+the floorplan fault of the last forward stage, the repair rounds on the
+routed layout, the fill's timing cost as an own check on each filled GDS,
+the port slacks of release 1.3 in the integration chapter, the kit's extra
+DRC rules on release 1.3's filled GDS (clean) and its density deck
+(TopMetal2 only, the SoC's), the balance point.
 
-Open: the final stage's own report, on the flow's extraction scaled for the
-slow corner, reads setup -0.030 ns on four sequencer endpoints, where the
-flow gate's nominal extraction reads +0.124 ns and sign-off +0.009 ns, so
-the margin on those paths is thin. The kit's density rule for TopMetal2 (TM2.c), which the block
-leaves empty for the SoC, stays listed in signoff/pending, and the sign-off
-configuration keeps density off. Seven mutants survive, which the
-Verification chapter, section 8, argues no port can see, and the equivalence
-tool proves none of them. The power of the phasor and forward stages rests
-on the modem holding tone_data while tone_valid is low, as the workload
-does. A lane was compared alone with release 1.1's lane outside the
-repository only. Not checked: the kit's extra DRC rules and the density deck
-on release 1.2's GDS, the SRAMs' insides in DRC and LVS, and the timing
-effect of the fill, which extraction does not see and which was estimated at
-0.03 ns at most (run 026). The static drop is measured from the block's own
-TopMetal1 pins, and the SoC grid above them is not modelled.
+Open: the margin rests on this one layout. Two other builds of the same
+sources, each an ordinary outcome of the same flow (the tree stage without
+its group report, and another placement seed), ended 0.25 and 0.34 ns short
+by the flow's final report, on the sequencer's decode paths, and neither a
+higher repair effort nor lower routing adjustments recovered them (run 038,
+section 6). The flow is
+deterministic, so this layout is rebuilt from the sources, but any change to
+the netlist, the floorplan or the tree must be expected to lose the margin
+until those paths are shortened. The kit's density rule for TopMetal2
+(TM2.c), which the block leaves empty for the SoC, stays listed in
+signoff/pending, and the sign-off configuration keeps density off. Seven
+mutants survive, the same as in release 1.2, which the Verification chapter,
+section 8, argues no port can see; the equivalence tool proves none of them.
+The power of the phasor and forward stages rests on the modem holding
+tone_data while tone_valid is low, as the workload does. Not checked: the
+SRAMs' insides in DRC and LVS. The fill's timing cost is an estimate from
+pattern tables. The static drop is measured from the block's own TopMetal1
+pins, and the SoC grid above them is not modelled.
 
 ## Use
 
@@ -166,15 +157,17 @@ for the scan check).
 |---|---|
 | `make ci` | the test command: model and ROM checks, unit tests, the sign-off command's lock, design, bench, coverage and mutant checks, short bench runs at LANES 2 and 1, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
 | `make views` | GDS with metal fill, LEF, Liberty at slow and fast with the shift-mode models beside them, netlist, SPEF and SDC in build/flow/views |
-| `make signoff` | builds the layout and its views, runs the sign-off command in both modes at every corner, then the own floorplan, scan, four-state, reset, view and clock-balance checks, and passes only on SIGNOFF PASS with every own check passed |
+| `make signoff` | builds the layout and its views, runs the sign-off command in both modes at every corner, then the own floorplan, scan, four-state, reset, view, lockstep, clock-balance and fill checks and the port table, and passes only on SIGNOFF PASS with every own check passed |
 | `make model` | regenerates the microcode ROM and the vectors |
 | `make lockstep` | outside CI: compares the RTL with release 1.1's at every port in every cycle, and `make lockstep-bad` must fail on a known fault |
 | `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
 | `make clock-report-final` | the final layout's mean register arrival at slow and fast against release 1.1's balance point, within 40 ps, and `make clock-report-final-bad` must fail on a reference 60 ps early |
+| `make fill-check` | the metal fill's estimated setup cost on the filled GDS against sign-off's setup slack, and `make fill-check-bad` must fail on a report with 10 ps |
+| `make port-slack` | the setup and hold slack of each port group from sign-off's timing lists (integration chapter, section 7) |
 
-`make ci` passed on a clean clone of commit 8340af7 with an empty HOME in
-33 minutes, while the release run of the sign-off command and a DRC run
-shared the machine.
+`make ci` passed on a clean clone of commit 9a62acb with an empty HOME in
+33 minutes, while a DRC run with the kit's extra rules shared the machine.
+Its flow built the same layout as run 039.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
