@@ -106,8 +106,8 @@ are the sign-off of those two releases.
 
 `make signoff` from a clean checkout of commit 1895d15 gives **SIGNOFF
 PASS** for release 1.3, with every goal met (period, setup margin, power and
-its split, and the balance point at both corners), and every own check passes in that same run (run 039).
-The sign-off command's release run on the same layout, with the
+its split, and the balance point at both corners), and every own check
+passes in that same run (run 039). The sign-off command's release run on the same layout, with the
 configuration of commit 4f2cedb (the setup goal raised to the fill's
 0.031 ns), gave **SIGNOFF PASS** with 31 checks, the lock and record
 included (run 039r). The figures of this README come from run 039 of commit
@@ -130,8 +130,7 @@ sources, each an ordinary outcome of the same flow (the tree stage without
 its group report, and another placement seed), ended 0.25 and 0.34 ns short
 by the flow's final report, on the sequencer's decode paths, and neither a
 higher repair effort nor lower routing adjustments recovered them (run 038,
-section 6). The flow is
-deterministic, so this layout is rebuilt from the sources, but any change to
+section 6). The flow is deterministic, so this layout is rebuilt from the sources, but any change to
 the netlist, the floorplan or the tree must be expected to lose the margin
 until those paths are shortened. The kit's density rule for TopMetal2
 (TM2.c), which the block leaves empty for the SoC, stays listed in
@@ -181,6 +180,6 @@ The design is flat, so flat timing across a hierarchy has nothing to join.
 | tb/, tests/ | block testbench, unit tests, lockstep check against release 1.1 (tests/lockstep), own checks, mutant patches, vectors in tests/cases |
 | constraints/ | SDC by mode |
 | flow/, tools/ | layout stages with release 1.1's footprint, tool layer |
-| scripts/ | floorplan, reset, flow, netlist and view checks, footprint writer, integration and power tables |
+| scripts/ | floorplan, reset, flow, netlist, view and fill checks, footprint writer, integration, port slack and power tables |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of runs and a record of each deciding run |
