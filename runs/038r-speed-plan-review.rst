@@ -12,12 +12,12 @@ Run 038r: Review of the Speed Plan
 The first draft of the specification's section 12 planned the 170 MHz grade
 on three levers: the floorplan fix of the last forward stage, a balance step
 in the clock tree stage, and no RTL change before the balance had been
-measured on a routed layout. It was read by one reviewer with no part in the
-plan, against the requirements, the specification (sections 5, 6, 9, 11 and
+measured on a routed layout. It was reviewed apart from the work that wrote
+it, against the requirements, the specification (sections 5, 6, 9, 11 and
 12), the floorplan, integration and interface chapters, the constraints, the
 tree and floorplan scripts, the sequencer, forward and SRAM wrapper RTL, the
 kit's Liberty files and the flow's reports of runs 038, 038a and 038b, by
-reading alone. The reviewer worked the cases of the order: the sequencer's
+reading alone. The review worked these cases: the sequencer's
 hazard across a stall, a loop back edge and a same-cycle retire, a bypass in
 its capture cycle, an added stage at LANES 1 and 2, gate enables at
 5.882 ns, the SRAMs' read at slow and input hold at fast with a moved early
