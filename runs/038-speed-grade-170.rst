@@ -166,8 +166,8 @@ global routes stopped at -0.60 ns with 300 endpoints failing, against
 registers, which stand in the register file's columns (a nand3_1 of 1.0 ns
 and a buf_1 of 0.5 ns on next_dst[11] to read_select[33] in 038e). The
 routed-layout repair did not recover them: on 038e's routed database it ended
-at -0.344 ns, at -0.371 ns with the router's area price raised
-(set_opt_config -area_per_period 20) and at -0.324 ns with its high effort.
+at -0.344 ns, at -0.371 ns with the repair's area price raised and at
+-0.324 ns with its high effort (the settings are in tools/README.rst).
 038f lowered congestion to 733 edges but ended worse. The flow is
 deterministic (placement came out the same at six and eight threads, and
 038a's tree gave the same global-route figures at both), so the release's
