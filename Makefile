@@ -106,6 +106,20 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
 	    grep "^clock" $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; \
 	done
 
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# Endpoints under CLASS_SLACK at the slow corner by path class, on the global
+# routes, on the routed layout before its repair, or after the repair
+CLASS_STAGE ?= eco
+CLASS_SLACK ?= 0.05
+.PHONY: path-classes
+$(BUILD)/global_route.odb: $(BUILD)/route.odb ;
+path-classes: $(BUILD)/$(CLASS_STAGE).odb | $(REPORTS)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK=$(CLASS_SLACK) $(RUN_LAYOUT) flow/path_classes.tcl \
+	    > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep "^classes:" $(LOGS)/classes_$(CLASS_STAGE).log
+
 # The final layout's mean flop arrival against the balance point, with the
 # sign-off command's extraction of each corner, as the reference was taken
 CLOCK_SPEF_slow = $(SIGNOFF_REPORT)/parasitics/slow_1p08V_125C.spef

@@ -272,12 +272,43 @@ puts "cts: leaf buffers $counts"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, which it finds on the wires as estimated when it is read, so the
+# estimate comes first.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_clock_skew > $build/reports/cts_skew.rpt
+report_stage cts
+run_hook post_cts
+
+# ----------------------------------------------------------------------------
 # Clock groups
 # ----------------------------------------------------------------------------
 # Each group of registers (behind one gate, or behind one ungated level-2
 # buffer) and each SRAM, with its mean arrival against the mean of all
 # registers at the slow corner on placement estimates. The routed tree can
-# differ from these by a few tenths of a nanosecond.
+# differ from these by a few tenths of a nanosecond. Reports follow the
+# saved database, so that none of their timing queries can change it.
 proc clock_group {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -357,26 +388,3 @@ foreach group [lsort [dict keys $arrivals]] {
 }
 close $file
 puts [format "cts: mean register arrival %.3f ns on placement estimates, groups in %s" $mean reports/cts_groups.rpt]
-
-
-# ----------------------------------------------------------------------------
-# Port budgets against the built tree
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_shift_hold $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-report_clock_skew > $build/reports/cts_skew.rpt
-report_stage cts
-run_hook post_cts
-save_stage cts

@@ -115,5 +115,5 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 extract_for_timing $build/eco.spef
-report_stage eco
 save_stage eco
+report_stage eco

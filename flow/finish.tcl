@@ -20,7 +20,7 @@ check_placement
 # Extraction and sign-off files
 # ----------------------------------------------------------------------------
 extract_for_timing $build/final.spef
-report_stage final
 write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 save_stage finish
+report_stage final

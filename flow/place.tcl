@@ -183,6 +183,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+save_stage place
 report_stage place
 run_hook post_place
-save_stage place

@@ -32,6 +32,8 @@ repair_shift_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+# The routes of this point, kept for the path-class report
+write_db $build/global_route.odb
 report_stage global_route
 
 # ----------------------------------------------------------------------------
