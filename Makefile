@@ -73,7 +73,8 @@ $(BUILD)/merged.gds: $(BUILD)/finish.odb flow/gds.py
 	FINAL_DEF=$(BUILD)/finish.def FINAL_GDS=$@ klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 $(BUILD)/fill.stamp: FORCE | $(LOGS)
-	@$(STAMP) $@ flow/fill.py "$(FILL_LAYERS)" "$(FILL_CLEARANCE)" "$(FILL_DATATYPE)" "$(FILL_MACRO_KEEPOUT)"
+	@$(STAMP) $@ flow/fill.py "$(FILL_LAYERS)" "$(FILL_CLEARANCE)" "$(FILL_DATATYPE)" "$(FILL_MACRO_KEEPOUT)" \
+	    "$(FILL_FEOL_LAYERS)" "$(FILL_FEOL_EDGE)"
 
 $(BUILD)/final.gds: $(BUILD)/merged.gds $(BUILD)/fill.stamp
 	UNFILLED_GDS=$< FINAL_GDS=$@ python3 flow/fill.py > $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }

@@ -8,7 +8,7 @@ CHECKS       = build/checks
 PYTHON      ?= python3
 
 .PHONY: model model-check unit bench bench-signoff xcheck xcheck-bad reset-check \
-        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad fill-check fill-check-bad port-slack early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
+        reset-check-bad scan-check scan-check-bad lockstep lockstep-bad fill-check fill-check-bad density density-bad port-slack early signoff-own flow-check flow-check-stage flow-check-bad ci ci-function ci-flow signoff
 
 # ----------------------------------------------------------------------------
 # Model and microcode
@@ -142,6 +142,74 @@ fill-check-bad: $(BUILD)/final.gds | $(CHECKS)
 	    > $(CHECKS)/fill_coupling_bad.log 2>&1
 	grep "^fill_coupling: FAIL" $(CHECKS)/fill_coupling_bad.log
 
+# Density by the kit's deck on the filled GDS. The deck always reports TM2.c,
+# because TopMetal2 is the SoC's and stays empty; any other rule fails, and
+# so does Activ under half a point above the kit's least, which covers the
+# cell area that a release can lose. The failing case is the GDS before fill.
+DENSITY_DECK    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_GDS    ?= $(BUILD)/final.gds
+DENSITY_THREADS = 3
+DENSITY_ACTIV   = 35.5
+DENSITY_LAYERS  = Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 LBE
+
+# The deck on GDS $(1), run in $(CHECKS)/$(2) and logged to $(CHECKS)/$(2).log.
+# Its exit code is 1 for TM2.c alone, so the log decides.
+define density_deck
+rm -rf $(CHECKS)/$(2) && mkdir -p $(CHECKS)/$(2)
+cd $(CHECKS)/$(2) && $(PYTHON) $(DENSITY_DECK) --path=$(abspath $(1)) --topcell=$(TOP) --density_only \
+    --density_thr=$(DENSITY_THREADS) > $(abspath $(CHECKS))/$(2).log 2>&1 || true
+endef
+
+# Every line of the deck's report must read as a layer's area or density
+define DENSITY_READ
+{ line = $$0; sub(/^.*Memory Usage \([0-9]+K\) : ?/, "", line) }
+line ~ /Density Report/ { report = 1; next }
+line ~ /KLayout DRC run for density table completed/ { report = 0; finished = 1; next }
+report && line !~ /[A-Za-z0-9]/ { next }
+report && line ~ /^(Layer areas and percentages|Total Area +=|[A-Za-z0-9]+ +Area +=)/ { next }
+report && line ~ /^[A-Za-z0-9]+ +Density % += +[0-9.]+% / {
+    split(line, word, " "); density[word[1]] = word[5] + 0; next
+}
+report { print "density: FAIL unread line: " line; failed = 1; next }
+line ~ /Violated rules are : \{.*\}/ {
+    verdict = 1; rules = line
+    sub(/.*Violated rules are : \{/, "", rules); sub(/\}.*/, "", rules); gsub(/[' ]/, "", rules)
+    count = split(rules, rule, ",")
+    for (i = 1; i <= count; i++) if (rule[i] != "TM2.c") { print "density: FAIL rule " rule[i]; failed = 1 }
+    next
+}
+line ~ /KLayout DRC Check Passed/ { verdict = 1; next }
+line ~ /\| ERROR / && line !~ /\| ERROR +\| (=+|.*KLayout DRC Check Failed.*)$$/ {
+    print "density: FAIL deck error: " line; failed = 1
+}
+END {
+    count = split(layers, name, " ")
+    for (i = 1; i <= count; i++) {
+        if (name[i] in density) printf "density: %-10s %6.2f%%\n", name[i], density[name[i]]
+        else { print "density: FAIL no figure for " name[i]; failed = 1 }
+    }
+    if (!finished) { print "density: FAIL the deck's report is incomplete"; failed = 1 }
+    if (!verdict) { print "density: FAIL the deck gave no verdict"; failed = 1 }
+    if (("Activ" in density) && density["Activ"] < least) {
+        printf "density: FAIL Activ %.2f%% under %.2f%%\n", density["Activ"], least; failed = 1
+    }
+    print failed ? "density: FAIL" : "density: pass"
+    exit failed
+}
+endef
+export DENSITY_READ
+
+density: $(DENSITY_GDS) | $(CHECKS)
+	$(call density_deck,$(DENSITY_GDS),density)
+	awk -v least=$(DENSITY_ACTIV) -v layers="$(DENSITY_LAYERS)" "$$DENSITY_READ" $(CHECKS)/density.log
+
+density-bad: $(BUILD)/merged.gds | $(CHECKS)
+	$(call density_deck,$(BUILD)/merged.gds,density_bad)
+	! awk -v least=$(DENSITY_ACTIV) -v layers="$(DENSITY_LAYERS)" "$$DENSITY_READ" $(CHECKS)/density_bad.log \
+	    > $(CHECKS)/density_bad_read.log
+	grep "^density: FAIL Activ" $(CHECKS)/density_bad_read.log
+	grep "^density: FAIL rule M1.j" $(CHECKS)/density_bad_read.log
+
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/place.def --out build/signoff/early
 
@@ -173,7 +241,7 @@ signoff: views | $(CHECKS)
 	exit $$status
 
 signoff-own: check-floorplan-final scan-check xcheck reset-check check-views check-views-bad lockstep lockstep-bad \
-             clock-report-final clock-report-final-bad fill-check fill-check-bad port-slack
+             clock-report-final clock-report-final-bad fill-check fill-check-bad density port-slack
 
 # ----------------------------------------------------------------------------
 # Flow gate

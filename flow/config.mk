@@ -155,4 +155,9 @@ export FILL_CLEARANCE     = Metal1 1.0 Metal2 0.42 Metal3 0.42 Metal4 0.8 Metal5
 export FILL_DATATYPE      = 22
 # The SRAMs' own layers stay free of fill over the macros.
 export FILL_MACRO_KEEPOUT = Metal1 Metal2 Metal3 Metal4
+# Activ fill, with GatPoly fill across it, goes where no cell or SRAM is: the
+# core margin and the SRAM halos. It keeps this far from the die edge (um),
+# the kit's largest front-end clearance beyond a wide NWell's nBuLay.
+export FILL_FEOL_LAYERS   = Activ GatPoly
+export FILL_FEOL_EDGE     = 2.1
 export FILL_WORKERS       = 4
