@@ -60,6 +60,10 @@ proc path_class {start end end_pin} {
     if {$hazard && [string match "$seq.word\\\[*" $start]} { return "word to hazard" }
     if {$hazard && [string match "$seq.fetched\\\[*" $start]} { return "fetched to hazard" }
     if {[string match "$seq.fetched*" $end]} { return "fetch_pc to fetched" }
+    if {$advance && [string match "u_engine.u_regfile.*" $end]} { return "issue to register file" }
+    if {[string match "u_engine.gen_unit*.result*" $start] && [string match "u_engine.gen_unit*.operand*" $end]} {
+        return "result to operand"
+    }
     if {[string match "$seq.*" $end]} { return "other to sequencer" }
     if {[string match "$seq.*select*" $start] && [string match "u_engine.gen_unit*" $end]} { return "read_select to operand" }
     if {[string match "u_engine.u_regfile.*" $start] && [string match "u_engine.gen_unit*" $end]} { return "storage to operand" }
