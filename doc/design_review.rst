@@ -21,7 +21,11 @@ before the RTL was changed, findings 25 to 30. The speed grade of release 1.3
 (specification, section 12) was reviewed against the requirements, the
 specification, the floorplan and integration chapters, the constraints, the
 tree and floorplan scripts and the flow's reports of runs 038 to 038b,
-findings 31 to 37; its plan changed no RTL. Each
+findings 31 to 37; its plan changed no RTL. The work order of release 1.4
+(a closure that holds across builds) was reviewed before it was issued,
+findings 38 to 42, and its plan against the requirements, the specification,
+the run records, the flow scripts and the attempt builds, findings 43 to 57;
+no RTL was changed. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -392,3 +396,156 @@ it. The tests are described in the verification chapter.
      - low
      - The specification gives 2.5 mm (section 12.3).
      - none needed
+   * - 38
+     - Release 1.4 order, draft: a bound of -0.10 ns on setup at global
+       route rejects release 1.3's own layout, which reads -0.152 ns there and
+       +0.107 ns at sign-off; run 038f reads better than 038d at global route
+       and ends worse.
+     - high
+     - No global-route bound. Builds are judged by sign-off, and each build's
+       record gives its global-route figure and its first and last routed
+       repair rounds.
+     - runs 040, 041 and 042 (tables by seed)
+   * - 39
+     - Release 1.4 order, draft: only the release seed was fixed, so seeds
+       could be picked after the runs, and the evidence builds were not held
+       to the balance point.
+     - high
+     - Seeds 1, 2 and 3 are fixed before any build; every build is recorded;
+       each is held to sign-off's slack, clocks and electrical checks,
+       balance point included.
+     - run 042, section 3 (seeds 1 to 3 through sign-off)
+   * - 40
+     - Release 1.4 order, draft: a copy of fetched beside the register file
+       that loads from fetched is one cycle late and decodes the previous
+       word under back-to-back issue; loaded from the ROM, its wire moves onto
+       fetch_pc to fetched; advance reaches all 442 select and bypass bits in
+       the same cycle.
+     - high
+     - No register is duplicated; advance is a path class of its own in the
+       measurement (advance to select, advance to hazard, issue to register
+       file).
+     - run 040, section 2
+   * - 41
+     - Release 1.4 order, draft: the scoreboard lever was already built, and
+       a one-hot select held in fetched and word takes about 800 scan flops,
+       51,000 um2 and 3 mW against what the area and power goals leave.
+     - medium
+     - Not taken; no RTL lever was taken (finding 52).
+     - sign-off power goals and the final floorplan check (run 042)
+   * - 42
+     - Release 1.4 order, draft: Activ stands at 35.18% against its 35%
+       least and the fill step filled no Activ, so a release with less cell
+       area would fall under the least with every check passing.
+     - medium
+     - The fill step fills Activ and GatPoly, and make density fails under
+       35.5% Activ or on any rule but TM2.c.
+     - make density and density-bad (run 042, section 4)
+   * - 43
+     - Release 1.4 plan: with the clock root fixed (C), seed 1 no longer
+       gives release 1.3's layout and ended -0.422 ns by the flow, so the
+       fallback release build would not be 1.3's.
+     - high
+     - Release 1.4 keeps release 1.3's layout flow; C is not taken.
+     - runs 041 and 042 (seed 1 DEFs byte-identical to 1.3's)
+   * - 44
+     - Release 1.4 plan: the routed repair still closes 0.55 to 1.04 ns in
+       every attempt, and the plan gave "trim" no figure.
+     - high
+     - Not met: listed in signoff/pending (repair_trim) with each build's
+       first and last round.
+     - runs 041 and 042
+   * - 45
+     - Release 1.4 plan: the passes on global routes (E) had no stop or
+       keep-best rule; seed 1 went -0.839, -1.128, -0.682 ns and seed 3's later
+       passes added 359 hold buffers with no gain.
+     - medium
+     - E is not taken.
+     - run 041, section 3
+   * - 46
+     - Release 1.4 plan: an aim 0.4 ns past the reached slack is 6.8% of the
+       period, still beyond the tool's 4% near-miss rule, and the area price
+       had been tried three times before.
+     - medium
+     - The staged aim is not taken.
+     - run 041
+   * - 47
+     - Release 1.4 plan: seed 3 of C+D+E stood 2,650 um2 under the 64%
+       ceiling at global route, so the 27,000 um2 for an RTL lever did not
+       exist in that flow.
+     - high
+     - No RTL lever; release 1.4's cell area is release 1.3's.
+     - final floorplan check (run 042)
+   * - 48
+     - Release 1.4 plan: hold repaired in every pass on global routes is lost
+       at extraction (seed 2 from +0.101 to +0.017 ns by the flow), and the
+       ECO mends hold only where it fails.
+     - medium
+     - E is not taken; hold stays release 1.3's (sign-off +0.031 ns at fast).
+     - sign-off hold at fast (run 042)
+   * - 49
+     - Release 1.4 plan: the balance point of the C builds was shown on
+       tree-stage estimates only, with no way to trim the mean after routing.
+     - medium
+     - C is not taken; each build's mean arrival is read at sign-off.
+     - sign-off clock arrival goals on seeds 1 to 3 (run 042)
+   * - 50
+     - Release 1.4 plan: the fixed root stood on a lane SRAM wrapper's strip
+       and joined that region, and the second legal placement then moved a
+       cell over 400 um in every C build.
+     - medium
+     - C is not taken. A root placed in the channel between the SRAMs, in no
+       region, is left as an open lever.
+     - run 041
+   * - 51
+     - Release 1.4 plan: the eco and finish stages reported before saving,
+       and every later stage reads the SDC before any wires are loaded, so
+       the port budgets' reference register is chosen on unwired arrivals
+       there.
+     - medium
+     - Every stage saves before its reports. The SDC read of the later
+       stages is release 1.3's; changing it would change the layout, and it
+       is listed as a weakness (specification, section 13).
+     - seed 1 DEFs byte-identical to 1.3's (run 040, section 4)
+   * - 52
+     - Release 1.4 plan: the RTL options (the ROM emitting register and write
+       masks, predecoded sources) leave the gate enables, the register-file
+       read and write and the units' classes as they are, which limit seed 2
+       after its repair.
+     - high
+     - No RTL lever is taken.
+     - run 040, section 2 (seed 2's classes after ten rounds)
+   * - 53
+     - Release 1.4 plan: the ROM would widen from 159 to 221 bits on the
+       fetch_pc to fetched class, which already misses, and the bypass
+       compare of next_dst would stay.
+     - medium
+     - Not taken (finding 52).
+     - none needed
+   * - 54
+     - Release 1.4 plan: mask registers added to fetched and word have no
+       counterpart in release 1.3 and are correct only under an invariant
+       that scan breaks.
+     - low
+     - Not taken (finding 52).
+     - none needed
+   * - 55
+     - Release 1.4 plan: the Activ item named no change that would raise
+       Activ.
+     - low
+     - The fill step's Activ and GatPoly fill is that change (finding 42).
+     - make density (run 042)
+   * - 56
+     - Release 1.4 plan: each SRAM's clock leaf buffer ends 221 to 342 um
+       from the SRAM's clock pin after legal placement, against the tree
+       script's statement that it stands at the pin (already so in 1.3).
+     - low
+     - Listed as a weakness; the SRAM lead is met at sign-off (read data
+       setup and input hold at fast).
+     - sign-off setup and hold on the SRAM pins (run 042)
+   * - 57
+     - Release 1.4 plan: the attempt scripts cited run records that did not
+       exist.
+     - low
+     - Runs 040, 040r, 041 and 042 are written, with their rows in runs.csv.
+     - runs/

@@ -373,8 +373,8 @@ earliest arrival of new data at the pin after the reference edge, which is
 the clock edge at the block's mean register. For an output, the maximum is the
 part of the cycle left outside the block, from the pin to the neighbour's
 register with its setup, and the minimum is the neighbour's hold. The slacks
-are those of sign-off for the whole group in release 1.3 at 5.882 ns (run
-039, ``make port-slack``), at the slow corner for setup and at the fast
+are those of sign-off for the whole group in releases 1.3 and 1.4 at
+5.882 ns (runs 039 and 042, ``make port-slack``), at the slow corner for setup and at the fast
 corner for hold, and include the clock uncertainty of 190 ps (setup) and
 50 ps (hold).
 
@@ -875,7 +875,26 @@ run 026), which the setup slack of 0.107 ns covers; ``make signoff`` checks
 this on each build. At 155 MHz the same layout has about 0.68 ns of setup
 slack.
 
-15 Estimates and Open Items
+15 Release 1.4
+==============
+
+Release 1.4 has release 1.3's RTL, netlist and layout (the place, tree, route,
+ECO and final DEFs are byte-identical, run 042), so the sections above and
+section 14 hold for it unchanged, the port slacks of section 7 included
+(run 042, ``make port-slack``). Its GDS differs in the fill alone: Activ
+tiles, each crossed by a GatPoly gate, stand in the core margin (2.1 um and
+more from the die edge) and in the SRAM halos, where no cell is. The kit's
+density deck gives Activ 37.11% and GatPoly 22.98% on the filled GDS, and
+every rule passes but TM2.c, TopMetal2 being the SoC's (section 10). The SoC
+may abut the block's edge with its own front-end layers, since the fill keeps
+the kit's largest front-end clearance from the edge.
+
+Builds of the same sources at other placement seeds do not close at 170 MHz
+(the specification, section 13). A metal or functional ECO, a derivative or
+a re-spin that changes the netlist, the floorplan or the tree must therefore
+expect to lose the margin and to need new closure work.
+
+16 Estimates and Open Items
 ===========================
 
 The figures and rules below rest on an estimate or were not checked.
@@ -886,7 +905,8 @@ Item                    Status
 Sign-off                release 1.0: SIGNOFF PASS at commit 0317483 (run 030); release 1.1:
                         SIGNOFF PASS at commit ef2b801 (run 033); release 1.2: SIGNOFF
                         PASS at commit ad96611 (run 037); release 1.3: SIGNOFF PASS at
-                        commit 1895d15 (run 039), release run 039r;
+                        commit 1895d15 (run 039), release run 039r; release 1.4:
+                        SIGNOFF PASS at commit 879b025 (run 042), release run 042r;
                         density stays outside sign-off, and TopMetal2's density is the SoC's
                         (section 10)
 Power                   an estimate at the typical corner alone, from activity without cell
@@ -909,15 +929,16 @@ Clock report at slow    releases 1.0 and 1.1: read with the nominal extraction, 
                         sign-off's own extraction
 Kit rules               the extra DRC rules and density are left out of sign-off at this
                         size; the extra rules passed apart on the filled GDS of release 1.0
-                        (run 029), of release 1.1 (run 033e) and of release 1.3 (run 039),
-                        and density passed on those and on release 1.3 but for TopMetal2
-                        (runs 030, 033d and 039); the SRAMs' insides are not checked in DRC
-                        or LVS
+                        (run 029), of release 1.1 (run 033e), of release 1.3 (run 039) and
+                        of release 1.4 (run 042), and density passed on those but for
+                        TopMetal2 (runs 030, 033d, 039 and 042); the SRAMs' insides are not
+                        checked in DRC or LVS
 Fill timing             the coupling of the fill is an estimate from pattern tables, since
                         extraction does not see it; from release 1.3 ``make signoff`` fails
                         where the setup slack does not cover it (section 14.4)
-Margin of release 1.3   the layout closes with 0.107 ns, but two other builds of the same
-                        sources ended short on the sequencer's decode paths (run 038,
-                        section 6), so a change to the netlist, floorplan or tree may lose it
+Margin of releases 1.3  the layout closes with 0.107 ns, but builds of the same sources at
+and 1.4                 placement seeds 2 and 3 miss by 0.360 and 0.457 ns and miss the
+                        balance point (run 042), so a change to the netlist, floorplan or
+                        tree may lose it
 Netlist check           425 of 41,872 compare points rest on random simulation
 ======================  ======================================================================

@@ -17,7 +17,7 @@ finds the first path, and refines its delay from the slope of the channel
 phases. It returns one 64-bit result packet for each ranging procedure and
 forwards every phasor product to the SoC fabric at a fixed latency.
 
-The block is one flat hard macro in IHP SG13G2 at 170 MHz (release 1.3;
+The block is one flat hard macro in IHP SG13G2 at 170 MHz (releases 1.3 and 1.4;
 155 MHz in releases 1.0 to 1.2) with twelve
 single-port SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist). The sign-off level is
 ``pde`` and its top module is ``pde``. The sizing parameter ``LANES`` (1, 2 or 4)
@@ -849,3 +849,104 @@ steers the select and hazard registers. Its paths at 170 MHz close in the
 repair on the routed layout: ten rounds at a setup margin of 0.15 ns gave
 +0.107 ns at sign-off, against +0.033 ns from six rounds at 0.10 ns on the
 same routed database (run 038c). No RTL change was needed.
+
+13 Build Stability
+==================
+
+Release 1.4 does what release 1.3 does, bit for bit and cycle for cycle at
+every port, in the same die, core and pins, at the same balance point and at
+170 MHz. Its RTL, synthesis and layout flow are release 1.3's, with two
+changes: no report in a stage can change that stage's database, and the fill
+step fills Activ and GatPoly as well as metal. Release 1.4's release build,
+at placement seed 1, has release 1.3's layout.
+
+13.1 Targets
+------------
+
+Every target of release 1.3 holds. Release 1.4 adds the targets below.
+
+==================================  =====================================================
+Target                              Measure
+==================================  =====================================================
+Closure across builds               builds at placement seeds 1, 2 and 3 each pass
+                                    sign-off's slack, clocks and electrical checks, with
+                                    setup at slow at least the fill estimate, hold at
+                                    fast at least 0 and the clock-arrival goals met
+Routed-layout repair                a trim of what global route left, not the step
+                                    that closes the layout
+Reports                             a stage's database is the same with and without
+                                    its reports
+Activ density                       at least 35.5% on the filled GDS (least 35%)
+==================================  =====================================================
+
+13.2 Spread Between Builds
+--------------------------
+
+Builds of release 1.3's sources at seeds 1 and 2 (run 040) part by 0.7 ns at
+global route (-0.152 against -0.862 ns) and by 0.38 ns after the routed repair
+(+0.037 against -0.344 ns). Seed 2 then misses on every path class of the
+engine at once, by 0.25 to 0.34 ns: the sequencer's fetch, decode, select and
+hazard paths, the register file's read and write, the issue paths and the
+units. Four causes were measured.
+
+- The placement and global-route estimates take the platform's layer values,
+  while extraction takes the kit's rules; global routes read seed 1 0.73 ns
+  better than its extraction, and weak cells on long wires, which the
+  estimates hide, stay until the routed repair.
+- The sequencer is flattened into the engine, and its registers and logic
+  stand in different places in each build, up to 1,600 um from the select
+  registers at the register file's west edge.
+- The clock root is put at the clk pin under a lane SRAM's keep-out, and legal
+  placement moves it to the nearest free site, which was 480 um away in seed
+  2. Seed 2's mean arrival came out 0.156 ns later than seed 1's.
+- The tree stage's port budgets hang on the wires estimated when its SDC is
+  read, which release 1.3's clock-group report set by the way (section 13.4).
+
+13.3 Levers Tried
+-----------------
+
+Five attempts, each at seeds 1 to 3, changed the flow at those causes (run
+041). None held at all three seeds, and each gave seed 1 another layout than
+release 1.3's, which then did not close.
+
+========================================  ===========  ===========  ===========
+Attempt                                   Seed 1       Seed 2       Seed 3
+========================================  ===========  ===========  ===========
+Estimates from the extraction rules       -0.215 (1)   -0.806       -1.098 (1)
+Sequencer strip, estimates, fixed root    -2.324 (2)   -0.235 (2)   -1.849 (2)
+Fixed root, report fix, repair passes     -0.422       +0.155       -0.062
+The same, 0.3 ns held at synthesis        -0.226       -0.877       -1.466 (1)
+========================================  ===========  ===========  ===========
+
+The figures are the flow's setup slack at slow in ns after the last routed
+repair round, or (1) at the round where the run was stopped as not
+converging, or (2) at global route, where the strip's runs were stopped.
+
+With the root fixed, the tree's mean arrival no longer moved with the seed
+(1.945, 1.944 and 1.922 ns on tree-stage estimates), but the fixed buffer
+joined an SRAM wrapper's region. The RTL options of the plan (the microcode
+ROM emitting each word's register and write masks, predecoded source fields)
+were not taken: they do not reach the register-file, issue and unit classes
+that limit seed 2, and the review found no area left for them in the flows
+that were tried (design review, findings 47 and 52).
+
+13.4 Reports
+------------
+
+The tree stage reads the SDC once the tree is built, and the SDC takes its
+port budgets from the register nearest the mean clock arrival, as found on
+the wires estimated at that moment. The stage now estimates the wires as a
+stated step just before the read, and every stage saves its database before
+its reports. Built again with these scripts, seed 1's place, tree, route and
+ECO DEFs are byte-identical to release 1.3's, and the tree stage gives the
+same DEF without its clock-group report (run 040, section 4).
+
+13.5 Weaknesses
+---------------
+
+The route, ECO and finish stages read the SDC before their wires are loaded,
+so their port budgets' reference register is chosen on unwired arrivals;
+sign-off chooses its own on its extraction. Each SRAM's clock leaf buffer is
+moved 221 to 342 um from the SRAM's clock pin by legal placement; the SRAMs'
+read setup and input hold pass at sign-off. The mean clock arrival of a
+build depends on where legal placement puts the root buffer.

@@ -727,3 +727,26 @@ The goals of the sign-off configuration hold the period, the setup margin,
 the power and its split, and the mean register arrival at slow and at fast
 within 40 ps of release 1.1's, so the sign-off command itself fails on a
 missed balance point, besides the own clock report (section 7).
+
+14 Build Stability
+==================
+
+Release 1.4 keeps release 1.3's RTL, and its layout at placement seed 1 is
+release 1.3's, so its function is verified as in section 13 by the same
+bench runs, coverage, mutants and equivalence in make signoff (run 042).
+
+``make density`` is new. It runs the kit's density deck on the filled GDS and
+reads the deck's log line by line: it fails on any broken rule but TM2.c
+(TopMetal2, the SoC's layer), on Activ under 35.5%, on a line of the report
+that it cannot read, on a missing layer figure and on a report without a
+verdict. ``make density-bad`` passes only when the check fails on the GDS
+before fill, for its Activ and its metal rules. ``make signoff`` runs
+``density``; ``density-bad`` was run once (run 042, section 4).
+
+``make path-classes`` lists a stage's late endpoints by path class (section
+13.2 of the specification) and is a report, not a check.
+
+The closure across builds is judged by the sign-off command's slack, clocks
+and electrical checks and its goals, run on each build at placement seeds 2
+and 3 with an output folder of its own, and by the own clock-balance check
+on each.
