@@ -85,3 +85,25 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038f,run 038d with lower Metal2 and Metal3 global-route adjustments,final,-0.793,-137.50,0.053,,,
 039,clean make signoff at commit 1895d15: release 1.3 (112751 cells),signoff whole pde: PASS with 17 goals; every own check passes,0.107,0.00,0.031,,0,1973661
 039r,release run on the layout of run 039 (release 1.3; configuration of commit 4f2cedb),signoff --release pde: PASS (31 checks),0.107,0.00,0.031,,0,1973661
+040a,release 1.3's sources at placement seed 1,global_route,-0.152,-0.43,0.100,,,
+040b,release 1.3's sources at placement seed 1,final,0.037,0.00,0.036,,,
+040c,release 1.3's sources at placement seed 2,global_route,-0.862,-77.60,0.034,,,
+040d,release 1.3's sources at placement seed 2,final,-0.344,-56.86,0.009,,,
+041a1,estimates from the extraction rules at seed 1 (stopped at round 2: -0.215),global_route,-0.139,-0.36,0.100,,,
+041a2,estimates from the extraction rules at seed 2,final,-0.806,-60.85,0.041,,,
+041a3,estimates from the extraction rules at seed 3 (stopped at round 9: -1.098),global_route,-0.635,-3.22,0.009,,,
+041b2,041a with the sequencer strip at seed 2 (stopped),global_route,-3.123,-1660.01,0.019,,,
+041c1,041b with the clock root fixed at seed 1 (stopped),global_route,-2.324,-866.87,0.054,,,
+041c2,041b with the clock root fixed at seed 2 (stopped),global_route,-0.235,-1.19,0.073,,,
+041c3,041b with the clock root fixed at seed 3 (stopped),global_route,-1.849,-457.33,0.028,,,
+041e1,"release 1.3's flow with the fixed root, report fix and three repair passes at seed 1",final,-0.422,-78.34,0.036,,,
+041e2,"release 1.3's flow with the fixed root, report fix and three repair passes at seed 2",final,0.155,0.00,0.017,,,
+041e3,"release 1.3's flow with the fixed root, report fix and three repair passes at seed 3",final,-0.062,-0.07,0.031,,,
+041s1,041e with 0.3 ns of setup held at synthesis at seed 1,final,-0.226,-7.25,0.053,,,
+041s2,041e with 0.3 ns of setup held at synthesis at seed 2,final,-0.877,-374.38,0.049,,,
+041s3,041e with 0.3 ns of setup held at synthesis at seed 3 (stopped at round 1: -1.466),global_route,-0.826,-59.20,0.100,,,
+042s2,release 1.4's sources at placement seed 2 (commit 588e877),signoff slack clocks electrical goals: FAIL (setup; balance point),-0.360,-48.95,0.006,,,
+042s3,release 1.4's sources at placement seed 3 (commit 588e877),signoff slack clocks electrical goals: FAIL (setup; clock slew; balance point),-0.457,-18.01,0.013,,,
+042,clean make signoff at commit 879b025: release 1.4 (112751 cells; release 1.3's layout),signoff whole pde: PASS with 17 goals; every own check passes,0.107,0.00,0.031,,0,1973661
+042x,kit's extra DRC rules on run 042's filled GDS (own configuration copy),signoff --only drc: PASS (862 rules),,,,,0,
+042r,release run on the layout of run 042 (release 1.4; commit 879b025),signoff --release pde: PASS (31 checks),0.107,0.00,0.031,,0,1973661

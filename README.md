@@ -10,69 +10,102 @@ microcoded engine of three identical A x (B + D) + C units around one
 ranging procedure and forwards every phasor product east at a fixed latency.
 The block is one flat hard macro in IHP SG13G2 with twelve 256x32 SRAMs.
 
-Release 1.3 is the current release. It is the 170 MHz speed grade of release
-1.2: the same RTL, bit for bit and cycle for cycle at every port, in the same
-footprint and at the same clock balance point, with the clock at 5.882 ns
-(specification, section 12). It also serves as a 155 MHz part with 0.67 ns
-more setup margin than release 1.2.
+Release 1.4 is the current release. It is release 1.3 (the 170 MHz speed
+grade) built by a flow in which no report changes a stage's database, with
+Activ and GatPoly fill in the GDS: the same RTL, bit for bit and cycle for
+cycle at every port, the same layout at placement seed 1, the same footprint
+and clock balance point, at 5.882 ns (specification, section 13). Its new
+target, a closure that holds across builds, is **not met**: builds of its
+sources at placement seeds 2 and 3 miss setup by 0.360 and 0.457 ns at
+sign-off and miss the balance point, and five flow attempts did not hold at
+all three seeds (section Builds below).
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of release 1.3 (`make image`): the
-ingress (violet) at the west edge between the turned bank SRAMs, the engine
-(blue) with its register file (red), the four lanes (yellow, green) along
-their SRAM rows, the egress and the last forward stage (grey) at the middle
-of the east edge and the clock tree (cyan). The metal fill is in the GDS
-alone and is not drawn.
+The picture shows the final layout of release 1.4, which is release 1.3's
+(`make image`): the ingress (violet) at the west edge between the turned bank
+SRAMs, the engine (blue) with its register file (red), the four lanes
+(yellow, green) along their SRAM rows, the egress and the last forward stage
+(grey) at the middle of the east edge and the clock tree (cyan). The fill is
+in the GDS alone and is not drawn.
 
 ## Targets and results
 
-The table compares the targets with the figures of release 1.3 from run 039
-(`make signoff` from a clean checkout of commit 1895d15) and those of
-release 1.2 from run 037 (the same from a clean checkout of commit ad96611).
+The table compares the targets with the figures of release 1.4 from run 042
+(`make signoff` from a clean checkout of commit 879b025) and those of
+release 1.3 from run 039 (the same from a clean checkout of commit 1895d15).
 
-| Target | Required | Release 1.3 | Release 1.2 | Check |
+| Target | Required | Release 1.4 | Release 1.3 | Check |
 |---|---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 5.882 ns (1.3), 6.451 ns (1.2); slack >= 0.031 ns in 1.3, the fill estimate | +0.107 ns at 5.882 ns | +0.009 ns at 6.451 ns | slack, goals |
-| Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | estimated at 0.03 ns at most (run 026) | own fill check |
-| Hold at every corner | slack >= 0 | +0.031 ns (fast) | +0.046 ns (fast) | slack |
-| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.31 ns, hold +0.031 ns, scan_en timed | setup +16.78 ns, hold +0.046 ns | slack |
-| Clock tree | port-register skew within 500 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | latency 1.71 ns, skew 0.96 ns, port skew 0.33 ns, slew 105 ps | clocks |
-| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.681 ns (+3 ps) at slow, 0.724 ns (+2 ps) at fast | 1.706 ns (+28 ps), 0.736 ns (+14 ps) | goals, own clock report |
-| Power, sustained workload at typical | at most 100 mW at 170 MHz (1.3), 125 mW (1.2) | 90.88 mW at 170 MHz | 85.64 mW at 155 MHz | power, goals |
-| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the same | own lockstep check |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 5.882 ns; slack at least the fill estimate (0.031 ns) | +0.107 ns at 5.882 ns | +0.107 ns | slack, goals |
+| Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 passes, seeds 2 and 3 miss (Builds below) | one seed passed of two built | sign-off on each seed, own clock check |
+| Routed-layout repair | a trim | **not met**: closes 0.95 ns on seed 1 | the same | flow log |
+| Reports | leave the stage's database unchanged | the stages save before their reports; seed 1's DEFs byte-identical to 1.3's, the tree stage's also without its report (run 040) | the tree stage's report changed its repair (run 038d) | run 040 |
+| Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | up to 0.031 ns | own fill check |
+| Hold at every corner | slack >= 0 | +0.031 ns (fast) | +0.031 ns (fast) | slack |
+| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.31 ns, hold +0.031 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
+| Clock tree | port-register skew within 500 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
+| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.681 ns (+3 ps) at slow, 0.724 ns (+2 ps) at fast | 1.681 ns (+3 ps), 0.724 ns (+2 ps) | goals, own clock report |
+| Power, sustained workload at typical | at most 100 mW at 170 MHz | 90.88 mW at 170 MHz | 90.88 mW | power, goals |
+| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | no difference in 6 runs of 2.1 million cycles | own lockstep check |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
 | Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 | the same | smoke and workload runs at LANES 2 and 1 in CI |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | 6 cycles, spread 0 | bench, workload run |
-| Standard cells | about 115,000 | 112,751 synthesized, 132,560 placed | 111,979 synthesized, 134,877 placed | size, placement |
-| SRAMs | twelve 256x32 | twelve, BIST tied inactive | twelve, BIST tied inactive | macros |
+| Standard cells | about 115,000 | 112,751 synthesized, 132,560 placed | 112,751 synthesized, 132,560 placed | size, placement |
+| SRAMs | twelve 256x32 | twelve, BIST tied inactive | the same | macros |
 | Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | the same | placement, frozen |
-| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 62.7% as placed, die 4.188 mm2 | 63.1% as placed, die 4.188 mm2 | own floorplan check, goals |
-| Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | no wire or fill on TopMetal2 | routing, own floorplan check |
-| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules clean; density clean but for TopMetal2 (run 039) | 0, 0 and clean on the filled GDS | routing, drc, lvs |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 62.7% as placed, die 4.188 mm2 | 62.7% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | the same | routing, own floorplan check |
+| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules clean, fill rules included | 0, 0 and clean; extra rules clean | routing, drc, lvs |
+| Density | the kit's deck; Activ at least 35.5% (1.4) | Activ 37.11%, GatPoly 22.98%; clean but for TopMetal2 | Activ 35.18%; clean but for TopMetal2 | make density |
 | Electrical | slew, capacitance, fanout | clean | clean | electrical |
-| Static IR drop | 3% per rail | 0.09% (1.07 mV) at 91 mW | 0.11% (1.31 mV) at 86 mW | power, ir |
-| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | the same | own scan shift simulation |
+| Static IR drop | 3% per rail | 0.09% (1.07 mV) at 91 mW | 0.09% (1.07 mV) at 91 mW | power, ir |
+| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | 8 chains of 1,671 to 1,672 flops, shifted clean | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equivalent | equiv, rtl, equivalence tool |
-| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | the same | coverage, mutants |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 | coverage, mutants |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | the same | own view check |
 
-## Timing at 170 MHz
+## Builds
 
-Release 1.2's sources with the 170 MHz constraints (run 038) missed in the
-classes below. The slacks are sign-off's, at the slow corner with OCV.
+Release 1.4's sources were built at placement seeds 1, 2 and 3, each in a
+folder of its own, and each was judged by the sign-off command's slack,
+clocks and electrical checks and its goals (run 042). The setup figures
+before sign-off are the flow's own at slow.
 
-| Class | Release 1.2 at 170 MHz (run 038) | Release 1.3 (run 039) | What closed it |
-|---|---|---|---|
-| Forwarded products (fwd_data, 2.9 ns budget) | -1.405 ns, port registers 0.57 ns from the mean | +1.862 ns, 0.24 ns | the last forward stage back in the egress strip at the east edge; the floorplan had matched one bit of the first stage |
-| Sequencer fetch, decode and select paths | -0.121 ns on 65 endpoints | +0.107 ns (fetched to hazard) | the floorplan fix (+0.033 ns) and ten repair rounds on the routed layout at 0.15 ns |
-| Register-file read (read_select to operand) | -0.107 ns | +0.156 ns | the same |
-| Gate enable (word to a register-file gate) | -0.035 ns | +0.162 ns | the same |
-| SRAM read into the lanes | +0.017 ns | +0.188 ns | the same |
-| Hold at fast | +0.051 ns | +0.031 ns (bank SRAM write data) | hold repair |
+| Seed | Global route | Repair round 1 | Round 10 | Sign-off setup, slow | Hold, fast | Mean arrival slow / fast | Placed cells |
+|---|---|---|---|---|---|---|---|
+| 1 (release) | -0.152 ns | -0.912 ns | +0.037 ns | +0.107 ns | +0.031 ns | 1.681 / 0.724 ns (+3 / +2 ps) | 132,560 |
+| 2 | -0.862 ns | -1.770 ns | -0.344 ns | -0.360 ns (418 ends) | +0.006 ns | 1.840 / 0.816 ns (late by 162 / 94 ps) | 132,181 |
+| 3 | -0.661 ns | -1.981 ns | -0.498 ns | -0.457 ns (118 ends) | +0.013 ns | 1.773 / 0.773 ns (late by 95 / 51 ps); clock slew 195 ps on 2 pins | 138,099 |
 
-A balance step in the tree stage, which moved clock groups by whole levels,
-made the spread worse and was dropped (run 038b).
+Five flow attempts, each at the three seeds, went at the causes that run 040
+measured: estimates read from the extraction rules, the sequencer in a strip
+beside the select registers, the clock root fixed at the clk pin, repair
+passes on global routes, and setup held in hand at synthesis. None held at
+all three seeds, and each gave seed 1 another layout that then did not close
+(run 041; specification, section 13.3). The RTL levers of the plan were not
+taken after its review (design review, findings 43 to 57).
+
+## Path classes
+
+The table gives each class's worst setup slack by the flow at slow: release
+1.3's sources at seed 1 before the routed repair, and at seeds 2 and 3 after
+it (runs 040 and 042). Release 1.4 changed none of them; on the release build
+the routed repair closes every one.
+
+| Class | Seed 1, round 1 | Seed 2, final | Seed 3, final | What closed it |
+|---|---|---|---|---|
+| next_dst and word to select | -0.784, -0.680 | -0.283, -0.279 | above +0.05, +0.037 | routed repair (seed 1 only) |
+| fetched to select | -0.556 | -0.255 | -0.400 | the same |
+| advance to select | -0.118 | -0.283 | -0.055 | the same |
+| fetched or word to hazard | -0.904 | -0.311 | -0.442 | the same |
+| fetch_pc to fetched (ROM) | -0.592 | -0.315 | -0.169 | the same |
+| read_select to operand | -0.778 | -0.249 | -0.214 | the same |
+| word to write decode | -0.510 | -0.302 | +0.007 | the same |
+| issue to register file | -0.487 | -0.286 | -0.215 | the same |
+| result to register file | -0.561 | -0.298 | -0.137 | the same |
+| units (internal and bypass) | -0.392 | -0.344 | -0.498 | the same |
+| gate enables | -0.912 | +0.033 | -0.367 | the same |
 
 ## Power
 
@@ -82,66 +115,65 @@ and computes the power at the typical corner (1.20 V, 25 C) at the
 constraints' period. The figures are estimates, because the activity has no
 cell delays and the SRAMs rest on the kit's model.
 
-| Group | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) | Release 1.1 at 155 MHz (run 033) |
+| Group | Release 1.4 at 170 MHz (run 042) | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) |
 |---|---|---|---|
-| Total | 90.88 mW | 85.64 mW | 163.57 mW |
-| Clock network | 16.03 mW | 15.64 mW | 42.96 mW |
-| Registers | 34.81 mW | 31.72 mW | 79.66 mW |
-| Combinational cells | 22.35 mW | 22.12 mW | 24.79 mW |
-| SRAMs | 17.70 mW | 16.15 mW | 16.15 mW |
-
-Release 1.2's power scaled by the clock ratio alone gives 93.9 mW. The clock gates of release 1.2
-(specification, section 11) are unchanged.
+| Total | 90.88 mW | 90.88 mW | 85.64 mW |
+| Clock network | 16.03 mW | 16.03 mW | 15.64 mW |
+| Registers | 34.81 mW | 34.81 mW | 31.72 mW |
+| Combinational cells | 22.35 mW | 22.35 mW | 22.12 mW |
+| SRAMs | 17.70 mW | 17.70 mW | 16.15 mW |
 
 ## Earlier releases
 
-Release 1.2 is rebuilt and signed off by `make signoff` from a checkout of
-commit ad96611 (run 037). Releases 1.0 and 1.1 are rebuilt from a checkout of
-commit ef2b801 on its own. There `make views` builds release 1.0 and `make
+Release 1.3 is rebuilt and signed off by `make signoff` from a checkout of
+commit 1895d15 (run 039), and release 1.2 from a checkout of commit ad96611
+(run 037). Releases 1.0 and 1.1 are rebuilt from a checkout of commit
+ef2b801 on its own. There `make views` builds release 1.0 and `make
 eco-views` builds release 1.1, and `make signoff` builds and signs off both.
 Run it without the lock of the limits beside the checkout. Runs 033 and 034
 are the sign-off of those two releases.
 
 ## Status
 
-`make signoff` from a clean checkout of commit 1895d15 gives **SIGNOFF
-PASS** for release 1.3, with every goal met (period, setup margin, power and
-its split, and the balance point at both corners), and every own check
-passes in that same run (run 039). The sign-off command's release run on the same layout, with the
-configuration of commit 4f2cedb (the setup goal raised to the fill's
-0.031 ns), gave **SIGNOFF PASS** with 31 checks, the lock and record
-included (run 039r). The figures of this README come from run 039 of commit
-1895d15; the commits after it change documents, run records and that goal,
-and no source, constraint or stage of the layout flow.
+`make signoff` from a clean checkout of commit 879b025 gives **SIGNOFF
+PASS** for release 1.4, with every goal met, and every own check passes in
+that same run, the density deck among them (run 042). The sign-off command's
+release run on the same layout gave **SIGNOFF PASS** with 31 checks, the lock
+and record included (run 042, section 6). The figures
+of this README come from run 042 of commit 879b025, and from the seed
+builds of run 042, section 3; the commits after 879b025 change documents
+and run records only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
 
-Closed: the 170 MHz constraints and goals, the baseline at 170 MHz by class
-(run 038), the speed plan and its review (design review findings 31 to 37),
-the floorplan fault of the last forward stage, the repair rounds on the
-routed layout, the fill's timing cost as an own check on each filled GDS,
-the port slacks of release 1.3 in the integration chapter, the kit's extra
-DRC rules on release 1.3's filled GDS (clean) and its density deck
-(TopMetal2 only, the SoC's), the balance point.
+Closed: the measurement of the spread between builds by path class and
+cause (run 040), the plan's review (design review findings 38 to 57), five
+flow attempts at seeds 1 to 3 (run 041), reports that cannot change a
+stage's database (run 040, section 4), Activ and GatPoly fill with a density
+check that fails under 35.5% Activ, the kit's extra DRC rules on release
+1.4's filled GDS (run 042, section 5), the port slacks of release 1.4 in the
+integration chapter.
 
-Open: the margin rests on this one layout. Two other builds of the same
-sources, each an ordinary outcome of the same flow (the tree stage without
-its group report, and another placement seed), ended 0.25 and 0.34 ns short
-by the flow's final report, on the sequencer's decode paths, and neither a
-higher repair effort nor lower routing adjustments recovered them (run 038,
-section 6). The flow is deterministic, so this layout is rebuilt from the sources, but any change to
-the netlist, the floorplan or the tree must be expected to lose the margin
-until those paths are shortened. The kit's density rule for TopMetal2
-(TM2.c), which the block leaves empty for the SoC, stays listed in
-signoff/pending, and the sign-off configuration keeps density off. Seven
-mutants survive, the same as in release 1.2, which the Verification chapter,
-section 8, argues no port can see; the equivalence tool proves none of them.
-The power of the phasor and forward stages rests on the modem holding
-tone_data while tone_valid is low, as the workload does. Not checked: the
-SRAMs' insides in DRC and LVS. The fill's timing cost is an estimate from
-pattern tables. The static drop is measured from the block's own TopMetal1
-pins, and the SoC grid above them is not modelled.
+Open: the closure does not hold across builds. Builds of the same sources at
+placement seeds 2 and 3 miss setup by 0.360 and 0.457 ns at sign-off, their
+mean register arrival is 162 and 95 ps later than the balance point, and
+seed 3 has two register clock pins at 195 ps of slew; both are listed in
+signoff/pending (seed_closure). The routed-layout repair is the step that
+closes even the release build, not a trim (repair_trim). The release build
+keeps release 1.3's layout byte for byte, so any change to the netlist, the
+floorplan or the tree must be expected to lose its margin. Levers not built:
+the clock root placed in the channel between the SRAMs without a region,
+a balance of the tree's groups by delay, and an RTL change for the register
+file and the units. The kit's density rule for TopMetal2 (TM2.c), which the
+block leaves empty for the SoC, stays listed in signoff/pending. Seven
+mutants survive, the same as in release 1.2 (Verification, section 8). The
+later stages read the SDC before their wires are loaded, so their port
+budgets' reference register is chosen on unwired arrivals (specification,
+section 13.5). Not checked: the SRAMs' insides in DRC and LVS. The fill's
+timing cost is an estimate from pattern tables. The static drop is measured
+from the block's own TopMetal1 pins, and the SoC grid above them is not
+modelled.
 
 ## Use
 
@@ -156,17 +188,19 @@ for the scan check).
 |---|---|
 | `make ci` | the test command: model and ROM checks, unit tests, the sign-off command's lock, design, bench, coverage and mutant checks, short bench runs at LANES 2 and 1, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
 | `make views` | GDS with metal fill, LEF, Liberty at slow and fast with the shift-mode models beside them, netlist, SPEF and SDC in build/flow/views |
-| `make signoff` | builds the layout and its views, runs the sign-off command in both modes at every corner, then the own floorplan, scan, four-state, reset, view, lockstep, clock-balance and fill checks and the port table, and passes only on SIGNOFF PASS with every own check passed |
+| `make signoff` | builds the layout and its views, runs the sign-off command in both modes at every corner, then the own floorplan, scan, four-state, reset, view, lockstep, clock-balance, fill and density checks and the port table, and passes only on SIGNOFF PASS with every own check passed |
 | `make model` | regenerates the microcode ROM and the vectors |
 | `make lockstep` | outside CI: compares the RTL with release 1.1's at every port in every cycle, and `make lockstep-bad` must fail on a known fault |
 | `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
 | `make clock-report-final` | the final layout's mean register arrival at slow and fast against release 1.1's balance point, within 40 ps, and `make clock-report-final-bad` must fail on a reference 60 ps early |
 | `make fill-check` | the metal fill's estimated setup cost on the filled GDS against sign-off's setup slack, and `make fill-check-bad` must fail on a report with 10 ps |
 | `make port-slack` | the setup and hold slack of each port group from sign-off's timing lists (integration chapter, section 7) |
+| `make density` | the kit's density deck on the filled GDS; fails on any rule but TopMetal2's and on Activ under 35.5%, and `make density-bad` must fail on the GDS before fill |
+| `make path-classes` | a stage's late endpoints by path class (CLASS_STAGE=global_route, route or eco) |
 
-`make ci` passed on a clean clone of commit 9a62acb with an empty HOME in
-33 minutes, while a DRC run with the kit's extra rules shared the machine.
-Its flow built the same layout as run 039.
+`make ci` passed on a clean clone of commit 588e877 with an empty HOME in
+34 minutes, while two seed builds shared the machine. Its flow built the same
+layout as run 042.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
