@@ -139,10 +139,10 @@ are the sign-off of those two releases.
 PASS** for release 1.4, with every goal met, and every own check passes in
 that same run, the density deck among them (run 042). The sign-off command's
 release run on the same layout gave **SIGNOFF PASS** with 31 checks, the lock
-and record included (run 042, section 6). The figures
-of this README come from run 042 of commit 879b025, and from the seed
-builds of run 042, section 3; the commits after 879b025 change documents
-and run records only.
+and record included (run 042, section 6). The figures of this README come
+from run 042 of commit 879b025 and from its seed builds (run 042, section
+3); the commits after 879b025 change documents, run records and the pending
+list only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
