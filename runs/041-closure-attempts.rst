@@ -123,4 +123,6 @@ they leave the register-file and unit classes that limit seed 2 as they are
 
 Sign-off was not run on any of these builds, since none held at all three
 seeds by the flow's own figures. C alone on seed 1, and the root placed in
-the channel between the SRAMs without a region, were not built.
+the channel between the SRAMs without a region, were not built. The script
+changes of the attempts were not kept in the repository; section 2 gives
+each, and the report fix D is the flow's own from commit 588e877.
