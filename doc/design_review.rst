@@ -494,9 +494,10 @@ it. The tests are described in the verification chapter.
        and joined that region, and the second legal placement then moved a
        cell over 400 um in every C build.
      - medium
-     - C is not taken. A root placed in the channel between the SRAMs, in no
-       region, is left as an open lever.
-     - run 041
+     - C is not taken. The root fixed beside the pin in no region (C2) met
+       the balance point at seeds 2 and 3 but moved seed 1 off its closure,
+       and is not taken either.
+     - run 041, sections 2 and 3 (C2 through sign-off at seeds 1 to 3)
    * - 51
      - Release 1.4 plan: the eco and finish stages reported before saving,
        and every later stage reads the SDC before any wires are loaded, so

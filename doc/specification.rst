@@ -905,7 +905,7 @@ units. Four causes were measured.
 13.3 Levers Tried
 -----------------
 
-Five attempts, each at seeds 1 to 3, changed the flow at those causes (run
+Six attempts, each at seeds 1 to 3, changed the flow at those causes (run
 041). None held at all three seeds, and each gave seed 1 another layout than
 release 1.3's, which then did not close.
 
@@ -916,6 +916,7 @@ Estimates from the extraction rules       -0.215 (1)   -0.806       -1.098 (1)
 Sequencer strip, estimates, fixed root    -2.324 (2)   -0.235 (2)   -1.849 (2)
 Fixed root, report fix, repair passes     -0.422       +0.155       -0.062
 The same, 0.3 ns held at synthesis        -0.226       -0.877       -1.466 (1)
+Root beside the pin, outside regions      -0.243       -0.089       -0.145
 ========================================  ===========  ===========  ===========
 
 The figures are the flow's setup slack at slow in ns after the last routed
@@ -924,7 +925,10 @@ converging, or (2) at global route, where the strip's runs were stopped.
 
 With the root fixed, the tree's mean arrival no longer moved with the seed
 (1.945, 1.944 and 1.922 ns on tree-stage estimates), but the fixed buffer
-joined an SRAM wrapper's region. The RTL options of the plan (the microcode
+joined an SRAM wrapper's region. Fixed beside the pin outside every region,
+where legal placement had put release 1.3's, it gave seeds 2 and 3 the
+balance point and -0.043 and -0.098 ns of setup at sign-off, while seed 1
+ended at -0.195 ns, 77 ps late. The RTL options of the plan (the microcode
 ROM emitting each word's register and write masks, predecoded source fields)
 were not taken: they do not reach the register-file, issue and unit classes
 that limit seed 2, and the review found no area left for them in the flows

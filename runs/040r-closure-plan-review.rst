@@ -43,7 +43,8 @@ No.  Severity  Fault                                           Outcome
 47   high      no area left for an RTL lever in C+D+E          no RTL lever
 48   medium    hold repaired in every pass is lost             E not taken
 49   medium    balance point of C shown on estimates only      C not taken
-50   medium    the fixed root joins an SRAM wrapper's region   C not taken; open lever
+50   medium    the fixed root joins an SRAM wrapper's region   C not taken; C2 built
+                                                               (run 041), not taken
 51   medium    reports before saves in eco and finish; SDC     saves moved; SDC read
                read before wires in the later stages           listed as a weakness
 52   high      the RTL options leave the classes that limit    no RTL lever

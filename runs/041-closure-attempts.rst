@@ -40,6 +40,11 @@ C+D+E    Release 1.3's flow with C, the report fix of run 040 (D) and three
          before left (E).
 C+D+E+S  C+D+E with synthesis holding 0.3 ns of setup in hand (extra setup
          uncertainty in a synthesis-only SDC); 328 cells and 3,863 um2 more.
+C2       Release 1.4's flow (commit 879b025) with the root fixed on the
+         nearest place beside the clk pin on the first row above the
+         keep-outs, outside every region (design review finding 50): for
+         all three seeds (1259.04, 139.86) um, where legal placement had put
+         seed 1's root in release 1.3.
 =======  ===================================================================
 
 The table gives the tree stage, the global route, the first and the last
@@ -64,6 +69,9 @@ C+D+E      3     +0.193  +0.032  -0.624   10: -0.062       1.922
 C+D+E+S    1     +0.195  -0.135  -0.834   10: -0.226       1.948
 C+D+E+S    2     +0.022  -0.904  -1.917   10: -0.877       1.947
 C+D+E+S    3     +0.049  -0.826  -1.466   1 (2)            2.004
+C2         1     +0.260  -0.783           10: -0.243       1.953
+C2         2     +0.118  -0.233           10: -0.089       1.953
+C2         3     +0.067  -0.450           10: -0.145       1.931
 =========  ====  ======  ======  =======  ===============  =========
 
 (1) Stopped: a round took ten minutes with another attempt beside it, and
@@ -100,6 +108,26 @@ E. Passes on global routes helped some builds and hurt others: seed 1 went
 -0.839, -1.128, -0.682 ns, seed 2 -0.328, +0.128, +0.159 ns, and seed 3 stayed
 at +0.032 ns while its later passes added 359 hold buffers.
 
+C2. The root beside the pin and outside the wrapper strips put every seed's
+tree-stage mean at 1.93 to 1.95 ns, and C2 alone was run to sign-off's
+slack, clocks and electrical checks and goals on all three seeds (-j 2, own
+output folders, flow's ECO round 1 not recorded):
+
+====  ==========  =========  ==================  ==============================
+Seed  Setup,      Hold,      Mean arrival,       Other misses
+      slow        fast       slow / fast
+====  ==========  =========  ==================  ==============================
+1     -0.195 ns   +0.025 ns  1.755 / 0.767 ns    balance point (+77 / +45 ps)
+2     -0.043 ns   +0.034 ns  1.696 / 0.730 ns    none
+3     -0.098 ns   +0.047 ns  1.690 / 0.731 ns    a forward-stage register
+                                                 0.528 ns from the mean
+====  ==========  =========  ==================  ==============================
+
+Seeds 2 and 3 met the balance point and came within 0.1 ns, but seed 1,
+whose root stood where it had in release 1.3, lost 0.30 ns of setup and its
+balance point: its tree stage ended 1 ps and 1 ps off release 1.3's in setup
+and hold, and the layout then took another course.
+
 S. Holding setup in hand at synthesis moved the builds as much as any other
 change of the netlist would (seed 2 from +0.155 to -0.877 ns) and did not
 make them agree.
@@ -108,7 +136,8 @@ make them agree.
 ============
 
 Every attempt changed the layout of all three seeds, and every one left at
-least two seeds short. The outcome of one build against another of the same
+least one seed short; the root fix C2 came nearest, with seeds 2 and 3 within
+0.1 ns and seed 1 0.195 ns short. The outcome of one build against another of the same
 sources differs by 0.5 to 1 ns at global route and by 0.3 to 1.0 ns after
 the routed repair, on every path class of the engine at once (run 040,
 section 3), which is larger than any lever tried here gained. Release 1.4
@@ -121,8 +150,8 @@ they leave the register-file and unit classes that limit seed 2 as they are
 5 Not Run
 =========
 
-Sign-off was not run on any of these builds, since none held at all three
-seeds by the flow's own figures. C alone on seed 1, and the root placed in
-the channel between the SRAMs without a region, were not built. The script
-changes of the attempts were not kept in the repository; section 2 gives
-each, and the report fix D is the flow's own from commit 588e877.
+Sign-off was run on the C2 builds alone; the others were judged by the
+flow's own figures, since none held at all three seeds there. The flow's
+first ECO round of the C2 builds was not recorded. The script changes of
+the attempts were not kept in the repository; section 2 gives each, and the
+report fix D is the flow's own from commit 588e877.

@@ -219,9 +219,10 @@ with the extra-rules DRC beside it for its first half::
 ====
 
 ``.ci/run`` passed on a clean clone of commit 588e877 with an empty HOME in
-34 minutes, while the seed builds shared the machine. Its flow gave the same
-figures as the flow of section 1. The later commits change the fill step,
-the density target, a report script and documents; CI does not run the fill.
+34 minutes, while the seed builds shared the machine, and on a clean clone of
+commit 8ca9d5d (the fill step, the density target and this release's
+documents included) in 32 minutes, exit 0, while three trial builds of run
+041 shared it. Both flows gave the figures of section 1.
 
 8 Not Checked
 =============

@@ -107,3 +107,6 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 042,clean make signoff at commit 879b025: release 1.4 (112751 cells; release 1.3's layout),signoff whole pde: PASS with 17 goals; every own check passes,0.107,0.00,0.031,,0,1973661
 042x,kit's extra DRC rules on run 042's filled GDS (own configuration copy),signoff --only drc: PASS (862 rules),,,,,0,
 042r,release run on the layout of run 042 (release 1.4; commit 879b025),signoff --release pde: PASS (31 checks),0.107,0.00,0.031,,0,1973661
+041r1,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 1,signoff slack clocks electrical goals: FAIL (setup; balance point),-0.195,-0.53,0.025,,,
+041r2,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 2,signoff slack clocks electrical goals: FAIL (setup),-0.043,,0.034,,,
+041r3,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 3,signoff slack clocks electrical goals: FAIL (setup; port skew),-0.098,,0.047,,,

@@ -17,7 +17,7 @@ cycle at every port, the same layout at placement seed 1, the same footprint
 and clock balance point, at 5.882 ns (specification, section 13). Its new
 target, a closure that holds across builds, is **not met**: builds of its
 sources at placement seeds 2 and 3 miss setup by 0.360 and 0.457 ns at
-sign-off and miss the balance point, and five flow attempts did not hold at
+sign-off and miss the balance point, and six flow attempts did not hold at
 all three seeds (section Builds below).
 
 ![Layout](doc/layout.png)
@@ -78,12 +78,15 @@ before sign-off are the flow's own at slow.
 | 2 | -0.862 ns | -1.770 ns | -0.344 ns | -0.360 ns (418 ends) | +0.006 ns | 1.840 / 0.816 ns (late by 162 / 94 ps) | 132,181 |
 | 3 | -0.661 ns | -1.981 ns | -0.498 ns | -0.457 ns (118 ends) | +0.013 ns | 1.773 / 0.773 ns (late by 95 / 51 ps); clock slew 195 ps on 2 pins | 138,099 |
 
-Five flow attempts, each at the three seeds, went at the causes that run 040
+Six flow attempts, each at the three seeds, went at the causes that run 040
 measured: estimates read from the extraction rules, the sequencer in a strip
 beside the select registers, the clock root fixed at the clk pin, repair
 passes on global routes, and setup held in hand at synthesis. None held at
 all three seeds, and each gave seed 1 another layout that then did not close
-(run 041; specification, section 13.3). The RTL levers of the plan were not
+(run 041; specification, section 13.3). The nearest was the clock root fixed
+beside the pin outside every region: seeds 2 and 3 then met the balance
+point and missed setup by 0.043 and 0.098 ns at sign-off, but seed 1 missed
+by 0.195 ns and lost its balance point. The RTL levers of the plan were not
 taken after its review (design review, findings 43 to 57).
 
 ## Path classes
@@ -148,7 +151,7 @@ The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
 
 Closed: the measurement of the spread between builds by path class and
-cause (run 040), the plan's review (design review findings 38 to 57), five
+cause (run 040), the plan's review (design review findings 38 to 57), six
 flow attempts at seeds 1 to 3 (run 041), reports that cannot change a
 stage's database (run 040, section 4), Activ and GatPoly fill with a density
 check that fails under 35.5% Activ, the kit's extra DRC rules on release
@@ -162,10 +165,11 @@ seed 3 has two register clock pins at 195 ps of slew; both are listed in
 signoff/pending (seed_closure). The routed-layout repair is the step that
 closes even the release build, not a trim (repair_trim). The release build
 keeps release 1.3's layout byte for byte, so any change to the netlist, the
-floorplan or the tree must be expected to lose its margin. Levers not built:
-the clock root placed in the channel between the SRAMs without a region,
-a balance of the tree's groups by delay, and an RTL change for the register
-file and the units. The kit's density rule for TopMetal2 (TM2.c), which the
+floorplan or the tree must be expected to lose its margin. The clock root fixed
+beside the pin outside every region holds the balance point at seeds 2 and 3
+but moves seed 1 off its closure (run 041), so it is not in the flow. Levers
+not built: a balance of the tree's groups by delay, and an RTL change for
+the register file and the units. The kit's density rule for TopMetal2 (TM2.c), which the
 block leaves empty for the SoC, stays listed in signoff/pending. Seven
 mutants survive, the same as in release 1.2 (Verification, section 8). The
 later stages read the SDC before their wires are loaded, so their port
@@ -198,9 +202,10 @@ for the scan check).
 | `make density` | the kit's density deck on the filled GDS; fails on any rule but TopMetal2's and on Activ under 35.5%, and `make density-bad` must fail on the GDS before fill |
 | `make path-classes` | a stage's late endpoints by path class (CLASS_STAGE=global_route, route or eco) |
 
-`make ci` passed on a clean clone of commit 588e877 with an empty HOME in
-34 minutes, while two seed builds shared the machine. Its flow built the same
-layout as run 042.
+`make ci` passed on a clean clone of commit 8ca9d5d with an empty HOME in
+32 minutes, while three trial builds shared the machine, and before on commit
+588e877 in 34 minutes. Its flow built the same layout as run 042; the later
+commits change documents, run records and the pending list.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
