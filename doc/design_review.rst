@@ -21,9 +21,9 @@ before the RTL was changed, findings 25 to 30. The speed grade of release 1.3
 (specification, section 12) was reviewed against the requirements, the
 specification, the floorplan and integration chapters, the constraints, the
 tree and floorplan scripts and the flow's reports of runs 038 to 038b,
-findings 31 to 37; its plan changed no RTL. The work order of release 1.4
-(a closure that holds across builds) was reviewed before it was issued,
-findings 38 to 42, and its plan against the requirements, the specification,
+findings 31 to 37; its plan changed no RTL. The targets of release 1.4
+(a closure that holds across builds) were reviewed in draft before they were
+set, findings 38 to 42, and its plan against the requirements, the specification,
 the run records, the flow scripts and the attempt builds, findings 43 to 57;
 no RTL was changed. Each
 finding below was shown with a failing case. The table gives the case, its
@@ -397,7 +397,7 @@ it. The tests are described in the verification chapter.
      - The specification gives 2.5 mm (section 12.3).
      - none needed
    * - 38
-     - Release 1.4 order, draft: a bound of -0.10 ns on setup at global
+     - Release 1.4 targets, draft: a bound of -0.10 ns on setup at global
        route rejects release 1.3's own layout, which reads -0.152 ns there and
        +0.107 ns at sign-off; run 038f reads better than 038d at global route
        and ends worse.
@@ -407,7 +407,7 @@ it. The tests are described in the verification chapter.
        repair rounds.
      - runs 040, 041 and 042 (tables by seed)
    * - 39
-     - Release 1.4 order, draft: only the release seed was fixed, so seeds
+     - Release 1.4 targets, draft: only the release seed was fixed, so seeds
        could be picked after the runs, and the evidence builds were not held
        to the balance point.
      - high
@@ -416,7 +416,7 @@ it. The tests are described in the verification chapter.
        balance point included.
      - run 042, section 3 (seeds 1 to 3 through sign-off)
    * - 40
-     - Release 1.4 order, draft: a copy of fetched beside the register file
+     - Release 1.4 targets, draft: a copy of fetched beside the register file
        that loads from fetched is one cycle late and decodes the previous
        word under back-to-back issue; loaded from the ROM, its wire moves onto
        fetch_pc to fetched; advance reaches all 442 select and bypass bits in
@@ -427,14 +427,14 @@ it. The tests are described in the verification chapter.
        file).
      - run 040, section 2
    * - 41
-     - Release 1.4 order, draft: the scoreboard lever was already built, and
+     - Release 1.4 targets, draft: the scoreboard lever was already built, and
        a one-hot select held in fetched and word takes about 800 scan flops,
        51,000 um2 and 3 mW against what the area and power goals leave.
      - medium
      - Not taken; no RTL lever was taken (finding 52).
      - sign-off power goals and the final floorplan check (run 042)
    * - 42
-     - Release 1.4 order, draft: Activ stands at 35.18% against its 35%
+     - Release 1.4 targets, draft: Activ stands at 35.18% against its 35%
        least and the fill step filled no Activ, so a release with less cell
        area would fall under the least with every check passing.
      - medium
