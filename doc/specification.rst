@@ -921,7 +921,9 @@ Root beside the pin, outside regions      -0.243       -0.089       -0.145
 
 The figures are the flow's setup slack at slow in ns after the last routed
 repair round, or (1) at the round where the run was stopped as not
-converging, or (2) at global route, where the strip's runs were stopped.
+converging, or (2) at global route, where the strip's runs were stopped. The
+strip was also built without the fixed root, at seed 2 alone (-3.123 ns at
+global route), which makes the sixth attempt.
 
 With the root fixed, the tree's mean arrival no longer moved with the seed
 (1.945, 1.944 and 1.922 ns on tree-stage estimates), but the fixed buffer
