@@ -144,7 +144,7 @@ flow's own figures before sign-off:
 Seed  Global    Round 1   Round 10  Setup,      Hold,      Mean arrival,   Placed
       route                         sign-off    fast       slow / fast     cells
 ====  ========  ========  ========  ==========  =========  ==============  ========
-1     -0.152    -0.912    +0.037    +0.107      +0.031     1.681 / 0.724      132,560
+1     -0.152    -0.912    +0.037    +0.107      +0.031     1.681 / 0.724   132,560
 2     -0.862    -1.770    -0.344    -0.360      +0.006     1.840 / 0.816   132,181
 3     -0.661    -1.981    -0.498    -0.457      +0.013     1.773 / 0.773   138,099
 ====  ========  ========  ========  ==========  =========  ==============  ========
