@@ -1,11 +1,11 @@
 # ============================================================================
-# pde_func.sdc  Functional mode at 170 MHz
+# pde_func.sdc  Functional mode at 155 MHz
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 5.882 [get_ports clk]
+create_clock -name clk -period 6.451 [get_ports clk]
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

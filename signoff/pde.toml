@@ -46,41 +46,41 @@ reason = "releases 1.2 and 1.3 drop into the place of release 1.1, whose die, co
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
-# Release 1.3 is a 170 MHz speed grade of release 1.2. The locked limits
-# give the longest period (6.451 ns at 155 MHz), which a faster clock meets.
+# Release 1.5 is the production build at the specification's 155 MHz, the
+# locked limits' period.
 [[goal]]
 figure = "period_ns"
-max = 5.882
+max = 6.451
 
 # The metal fill is added after extraction. Its setup cost at slow is
 # estimated on each filled GDS by scripts/fill_coupling.py (0.031 ns on
-# release 1.3's, run 039), and the slack at slow covers that estimate.
+# release 1.4's, run 042), and the slack at slow covers that estimate.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.031
 
-# The sustained workload at the typical corner at 170 MHz takes at most
-# 100 mW (release 1.2: 85.6 mW at 155 MHz, run 037). The split is bounded
-# by release 1.2's figures scaled to 170 MHz with a tenth of margin.
+# The sustained workload at the typical corner at 155 MHz. The bounds are
+# release 1.3's goals at 170 MHz scaled by 155/170 (release 1.2 took
+# 85.64 mW at 155 MHz, run 037).
 [[goal]]
 figure = "power_mw"
-max = 100
+max = 91
 
 [[goal]]
 figure = "clock_power_mw"
-max = 19
+max = 17.3
 
 [[goal]]
 figure = "sequential_power_mw"
-max = 38
+max = 34.6
 
 [[goal]]
 figure = "combinational_power_mw"
-max = 27
+max = 24.6
 
 [[goal]]
 figure = "macro_power_mw"
-max = 20
+max = 18.2
 
 # Mean register arrival within 40 ps of release 1.1's on sign-off's
 # extraction (1.678 ns slow, 0.722 ns fast), for which the SoC's tree is
