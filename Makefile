@@ -16,10 +16,10 @@ export SYNTH_FILES = $(RTL_FILES)
 export SYNTH_OUT   = $(BUILD)
 
 SDC_FILES    = constraints/pde_func.sdc constraints/pde_shift.sdc constraints/pde_boundary.sdc
-LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl)
+LAYOUT_BASE  = flow/common.tcl flow/config.mk tools/tools.mk $(SDC_FILES) $(wildcard $(HOOKS)/*.tcl) $(LAYER_RC)
 STAMP        = flow/stamp.sh
 
-.PHONY: all synth floorplan place cts route eco finish gds views image clock-report check-floorplan check-floorplan-final check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts global_route route eco finish gds views image clock-report check-floorplan check-floorplan-final check-floorplan-bad clean-flow FORCE
 all: views
 
 $(BUILD) $(LOGS) $(REPORTS) $(VIEWS):
@@ -58,7 +58,8 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl $(FOOTPRINT)))
 $(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl))
-$(eval $(call stage,route,$(BUILD)/cts.odb,))
+$(eval $(call stage,global_route,$(BUILD)/cts.odb,))
+$(eval $(call stage,route,$(BUILD)/global_route.odb,))
 $(eval $(call stage,eco,$(BUILD)/route.odb,))
 $(eval $(call stage,finish,$(BUILD)/eco.odb,))
 
@@ -115,11 +116,36 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb | $(REPORTS)
 CLASS_STAGE ?= eco
 CLASS_SLACK ?= 0.05
 .PHONY: path-classes
-$(BUILD)/global_route.odb: $(BUILD)/route.odb ;
 path-classes: $(BUILD)/$(CLASS_STAGE).odb | $(REPORTS)
 	CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK=$(CLASS_SLACK) $(RUN_LAYOUT) flow/path_classes.tcl \
 	    > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
 	@grep "^classes:" $(LOGS)/classes_$(CLASS_STAGE).log
+
+# ----------------------------------------------------------------------------
+# Wire estimates against extraction
+# ----------------------------------------------------------------------------
+# Wire capacitance and resistance of every WIRE_SAMPLE-th signal net on the
+# global routes and on placement, against the flow's extraction of the routed
+# layout before its repair, by routed length. make layer-rc fits the layer
+# values to the extraction from estimates taken with the platform's values.
+WIRE_SAMPLE ?= 40
+WIRE_TABLE = $(PYTHON) scripts/wire_table.py --def $(BUILD)/route.def --tech-lef $(TECH_LEF) \
+    --extracted $(REPORTS)/wire_extracted.csv --spef $(BUILD)/wire_check.spef \
+    --estimate global_route=$(REPORTS)/wire_global_route.csv,$(BUILD)/wire_global_route_slow.spef \
+    --estimate placement=$(REPORTS)/wire_placement.csv,$(BUILD)/wire_placement_slow.spef \
+    --spread "$(RC_SPREAD)" --via-resistance "$(VIA_RESISTANCE)"
+.PHONY: wire-check layer-rc wire-sources
+wire-sources: $(BUILD)/route.odb | $(REPORTS)
+	@for source in extracted global_route placement; do \
+	    WIRE_SOURCE=$$source WIRE_SAMPLE=$(WIRE_SAMPLE) $(RUN_LAYOUT) flow/wire_check.tcl \
+	        > $(LOGS)/wire_$$source.log 2>&1 || { tail -20 $(LOGS)/wire_$$source.log; exit 1; }; \
+	    grep "^wires:" $(LOGS)/wire_$$source.log; \
+	done
+wire-check: wire-sources
+	$(WIRE_TABLE) | tee $(REPORTS)/wire_table.txt
+layer-rc:
+	$(MAKE) wire-sources LAYER_RC=
+	$(WIRE_TABLE) --fit flow/layer_rc.tcl --placement placement --rc-script $(RC_SCRIPT) | tee $(REPORTS)/layer_rc.txt
 
 # The final layout's mean flop arrival against the balance point, with the
 # sign-off command's extraction of each corner, as the reference was taken

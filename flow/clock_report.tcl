@@ -19,10 +19,7 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_db $build/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(RC_SCRIPT)
-set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
-set_via_resistance
+load_rc
 # The final layout has an extraction for each corner, as sign-off scales it.
 # The balance point is a sign-off figure, so its check reads sign-off's own
 # extraction, which put the mean 29 ps earlier than the flow's (run 037).
@@ -31,14 +28,19 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     if {![file exists $::env(CLOCK_SPEF)]} {
         error "clock report: no extraction $::env(CLOCK_SPEF)"
     }
-    read_spef $::env(CLOCK_SPEF)
+    set wires [list read_spef $::env(CLOCK_SPEF)]
 } elseif {[file exists $spef.$corner]} {
-    read_spef $spef.$corner
+    set wires [list read_spef $spef.$corner]
 } elseif {[file exists $spef]} {
-    read_spef $spef
+    set wires [list read_spef $spef]
 } else {
-    estimate_parasitics -placement
+    set wires [list estimate_parasitics -placement]
 }
+# The wires come before the SDC, which picks its port budgets' reference on
+# them, and again after it, for its port loads.
+{*}$wires
+read_constraints_on_wires "clock report $corner"
+{*}$wires
 
 # ----------------------------------------------------------------------------
 # Arrival and slew at every register and SRAM clock pin

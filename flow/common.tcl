@@ -32,11 +32,38 @@ proc load_stage {stage} {
 
 proc load_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    load_rc
+}
+
+# Wire values for estimates: the platform's, the clock at the layer that the
+# router takes it to, the LEF's cut resistances, and then the layer values
+# fitted to the flow's extraction for each corner (flow/layer_rc.tcl).
+proc load_rc {} {
     source $::env(RC_SCRIPT)
     # The kit's clock wire figure is that of Metal2; the router takes the
     # clock nets to Metal4 and Metal5.
     set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
     set_via_resistance
+    # Only the lines of the corners that this session has
+    if {$::env(LAYER_RC) ne ""} {
+        set corners [lmap scene [sta::scenes] {$scene name}]
+        set file [open $::env(LAYER_RC)]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^set_\S+_rc -corner (\S+) } $line -> corner] && $corner in $corners} {
+                eval $line
+            }
+        }
+        close $file
+    }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks on the wires that are loaded when it is read.
+proc read_constraints_on_wires {stage} {
+    read_sdc $::env(FLOW_SDC)
+    set budget [at_mean_arrival clk]
+    set reference [expr {[llength $budget] > 2 ? [get_full_name [lindex $budget end]] : "the ideal clock"}]
+    puts "constraints: $stage, port budgets from $reference"
 }
 
 # The platform's RC script gives each cut a tenth of the resistance that the
@@ -88,6 +115,46 @@ proc report_stage {stage} {
     report_tns >> $file
     report_design_area >> $file
     puts "stage $stage: setup [format %.3f [sta::worst_slack -max]] tns [format %.2f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+# Clock pins of the flops that the port budgets and the balance point count:
+# the SRAMs and the clock gates are left out.
+proc flop_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Rising clock arrival at a pin in one corner, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock arrival: none at [get_full_name $pin] in $corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
 }
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,9 @@ export RC_SCRIPT  = $(KIT_FLOW)/setRC.tcl
 export RCX_RULES  = $(KIT_FLOW)/IHP_rcx_patterns.rules
 export VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export RC_SPREAD  = slow 1.12 fast 0.88
+# Layer values for the estimates, fitted to the flow's extraction of a routed
+# layout for each corner (make layer-rc writes the file)
+export LAYER_RC  ?= flow/layer_rc.tcl
 export LAYER_MAP  = $(KIT_FLOW)/sg13g2.lyt
 export SRAM_MASTER = $(SRAM)
 
@@ -115,15 +118,32 @@ export CTS_UNGATED_JOIN = 3
 export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
+# The root buffer stands on a site of its own beside the clk pin, with room
+# for a trim cell (um).
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_ROOT_ROOM   = 24
 # The SoC tree is balanced for release 1.1's mean flop arrival (sign-off,
 # run 033), which the final layout keeps within the tolerance (ns).
 export CLOCK_BALANCE  = slow 1.678 fast 0.722
 export CLOCK_BALANCE_TOLERANCE = 0.040
+# The routed layout's leaves are sized to bring the mean within
+# CLOCK_TRIM_TOLERANCE of the balance point, as sign-off's extraction reads
+# it: CLOCK_SIGNOFF_OFFSET from the flow's extraction (baseline builds, run
+# 043). A leaf may not slow its registers' edge past CLOCK_LEAF_SLEW at the
+# slow corner, which is the sign-off limit of 150 ps at typical scaled by the
+# slow-to-typical slew ratio of the routed leaves.
+export CLOCK_SIGNOFF_OFFSET = slow -0.029 fast -0.010
+export CLOCK_TRIM_TOLERANCE = 0.015
+export CLOCK_TRIM_LEAVES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_LEAF_SLEW = 0.20
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.3
-# Extraction reads the register file's long paths about a nanosecond worse
-# than the global routes, so repair on global routes aims that far on.
-export ROUTE_SETUP_MARGIN = 1.2
+# Repair on global routes aims this far past zero, for what the calibrated
+# estimates still miss of the extraction, in passes that stop at the first
+# that gains less than ROUTE_REPAIR_GAIN (ns).
+export ROUTE_SETUP_MARGIN  = 0.3
+export ROUTE_REPAIR_PASSES = 4
+export ROUTE_REPAIR_GAIN   = 0.01
 export ECO_HOLD_MARGIN = 0.03
 # Each round on the routed layout repairs setup to this margin on the flow's
 # extraction. At 170 MHz six rounds at 0.1 ns left the sequencer at +0.033 ns

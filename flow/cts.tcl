@@ -220,13 +220,16 @@ foreach point $points {
     [lindex $point 2] connect $root
 }
 
-# The top buffer stands at the clk pin, so that the long way to the die's
-# centre is driven by it and not by the SoC's driver through the pin.
+# The top buffer stands on the root site that the floorplan designed beside
+# the clk pin, so that the long way to the die's centre is driven by it and
+# not by the SoC's driver through the pin. It is fixed there, where legal
+# placement cannot move it, and takes CLOCK_ROOT_BUFFER.
 if {[llength $points] == 1} {
-    set pin [lindex [[$block findBTerm clk] getBPins] 0]
-    set box [$pin getBBox]
-    set core [$block getCoreArea]
-    place_buffer $block [[lindex $points 0 2] getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    set root_buffer [[lindex $points 0 2] getInst]
+    lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
+    $root_buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+    place_buffer $block $root_buffer $x $y
+    $root_buffer setPlacementStatus FIRM
 }
 set buffers 0
 foreach inst [$block getInsts] {
@@ -279,7 +282,7 @@ detailed_placement
 # estimate comes first.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC)
+read_constraints_on_wires cts
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

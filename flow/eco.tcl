@@ -1,20 +1,168 @@
 # ============================================================================
-# eco.tcl  Last setup and hold repair on the routed layout
+# eco.tcl  Clock balance and last setup and hold repair on the routed layout
 # ============================================================================
 
 source flow/common.tcl
 
 load_stage route
 set ::clock_tree_built 1
-load_constraints
+load_rc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+extract_for_timing $build/eco.spef
+read_constraints_on_wires eco
+# Port loads set by the SDC are timed right once the extraction is read again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef.$corner
+}
 
 # Centre of a pin or port shape, in database units
 proc shape_centre {object} {
     set area [$object getBBox]
     list [expr {([$area xMin] + [$area xMax]) / 2}] [expr {([$area yMin] + [$area yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Balance point
+# ----------------------------------------------------------------------------
+# The SoC's tree is balanced for a mean flop arrival (CLOCK_BALANCE) on
+# sign-off's extraction, which reads the mean CLOCK_SIGNOFF_OFFSET off the
+# flow's own. The leaves set the mean: where it stands outside
+# CLOCK_TRIM_TOLERANCE, leaves of the middle size take the next size up (an
+# earlier mean) or down (a later one), evenly over the tree, in the number
+# that the change of all of them, timed on this extraction, calls for. A
+# leaf that would then drive its registers with more than CLOCK_LEAF_SLEW
+# keeps its size.
+set flops [flop_clock_pins]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clock_*_level1_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
+
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc balance_errors {flops} {
+    set errors {}
+    foreach {corner target} $::env(CLOCK_BALANCE) {
+        dict set errors $corner [expr {[mean_arrival $flops $corner] + [dict get $::env(CLOCK_SIGNOFF_OFFSET) $corner] - $target}]
+    }
+    return $errors
+}
+
+proc trim_clock_leaves {leaves flops} {
+    set sizes [lmap name $::env(CLOCK_TRIM_LEAVES) {[ord::get_db] findMaster $name}]
+    set middle [lindex $sizes 1]
+    set errors [balance_errors $flops]
+    set direction [expr {[dict get $errors slow] > 0 ? 2 : 0}]
+    set other [lindex $sizes $direction]
+    set candidates [lmap leaf $leaves {expr {[$leaf getMaster] eq $middle ? $leaf : [continue]}}]
+    if {![llength $candidates]} {
+        puts "eco: no leaf of [$middle getName] to trim"
+        return 0
+    }
+    foreach leaf $candidates {
+        $leaf swapMaster $other
+    }
+    set all [balance_errors $flops]
+    foreach leaf $candidates {
+        $leaf swapMaster $middle
+    }
+    set change [expr {[dict get $all slow] - [dict get $errors slow]}]
+    set share [expr {$change == 0 ? 0.0 : min(1.0, max(0.0, -[dict get $errors slow] / $change))}]
+    set count [expr {round($share * [llength $candidates])}]
+    puts [format "eco: all %d leaves to %s would move the mean %+.3f ns at slow; %d of them taken" \
+        [llength $candidates] [$other getName] $change $count]
+    set taken 0
+    set kept 0
+    for {set index 0} {$index < $count} {incr index} {
+        set leaf [lindex $candidates [expr {int(($index + 0.5) * [llength $candidates] / double($count))}]]
+        $leaf swapMaster $other
+        if {[leaf_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
+            $leaf swapMaster $middle
+            incr kept
+        } else {
+            incr taken
+        }
+    }
+    set errors [balance_errors $flops]
+    puts [format "eco: %d leaves to %s, %d kept for slew; predicted offset %+.3f ns slow, %+.3f ns fast" \
+        $taken [$other getName] $kept [dict get $errors slow] [dict get $errors fast]]
+    return $taken
+}
+
+# Leaves whose routed wires slow the edge at their registers past
+# CLOCK_LEAF_SLEW take the next size up.
+proc repair_leaf_slew {leaves} {
+    set sizes [lmap name $::env(CLOCK_TRIM_LEAVES) {[ord::get_db] findMaster $name}]
+    set changed 0
+    foreach leaf $leaves {
+        set size [lsearch -exact $sizes [$leaf getMaster]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        if {[leaf_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
+            $leaf swapMaster [lindex $sizes [expr {$size + 1}]]
+            incr changed
+        }
+    }
+    return $changed
+}
+
+proc balance_offset {flops} {
+    set cost 0.0
+    dict for {corner offset} [balance_errors $flops] {
+        puts [format "eco: mean flop arrival at %s %+.3f ns from the balance point at sign-off" $corner $offset]
+        set cost [expr {max($cost, abs($offset))}]
+    }
+    return $cost
+}
+
+# A delay cell in front of every end that misses the hold margin (for an
+# output, after the port's driver)
+proc mend_hold {block margin} {
+    set added 0
+    if {[sta::worst_slack -min] >= $margin} {
+        return 0
+    }
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+            lassign [shape_centre $iterm] x y
+            set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+                -buffer_name eco_hold -net_name eco_hold_net]
+        } else {
+            set bterm [$block findBTerm $name]
+            foreach other [[$bterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [shape_centre $other] x y
+                }
+            }
+            set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [[$bterm getNet] getName] \
+                -buffer_name eco_hold -net_name eco_hold_net]
+        }
+        place_buffer $block [$block findInst [get_full_name $cell]] $x $y
+        incr added
+    }
+    return $added
+}
+
+proc shift_hold {} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_en]
+    set slack [sta::worst_slack -min]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+    return $slack
 }
 
 # ----------------------------------------------------------------------------
@@ -27,16 +175,41 @@ proc shape_centre {object} {
 # new and moved nets by its own estimate.
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    extract_for_timing $build/eco.spef
+set best ""
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
+    if {$round > 1} {
+        extract_for_timing $build/eco.spef
+    }
     set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
+    set hold [expr {min([sta::worst_slack -min], [shift_hold])}]
     set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
-    puts [format "eco: round %d, setup %.3f hold %.3f, %d antenna nets" $round $setup $hold $antennas]
-    if {$setup >= $setup_margin && $hold >= 0 && $antennas == 0} {
+    puts [format "eco: round %d, setup %.3f hold %.3f (both modes), %d antenna nets, %d cells" $round $setup $hold \
+        $antennas [llength [$block getInsts]]]
+    set balance [balance_offset $flops]
+
+    # The best round so far: least sum of setup and hold misses, with no
+    # antenna left
+    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0)}]
+    if {$best eq "" || $score > [lindex $best 1]} {
+        set best [list $round $score]
+        write_db $build/eco_best.odb
+        write_def $build/eco_best.def
+        foreach corner {slow fast} {
+            file copy -force $build/eco.spef.$corner $build/eco_best.spef.$corner
+        }
+    }
+    if {$setup >= $setup_margin && $hold >= $margin && $antennas == 0 && $balance <= $::env(CLOCK_TRIM_TOLERANCE)} {
+        break
+    }
+    if {$round > $::env(ECO_ROUNDS)} {
         break
     }
     global_route -start_incremental
+    set slow_leaves [repair_leaf_slew $leaves]
+    puts "eco: round $round, $slow_leaves leaves a size up for slew"
+    if {$balance > $::env(CLOCK_TRIM_TOLERANCE) && $round <= 2} {
+        trim_clock_leaves $leaves $flops
+    }
 
     # Antennas that diodes could not cure: a net driven from a port has no
     # diffusion of its own until the SoC joins it, so a buffer next to the
@@ -57,32 +230,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     close $file
 
-    # Hold
-    set added 0
-    if {$hold < 0} {
-        foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-            set pin [get_property $end endpoint]
-            set name [get_full_name $pin]
-            set iterm [$block findITerm $name]
-            if {$iterm ne "NULL"} {
-                lassign [shape_centre $iterm] x y
-                set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-                    -buffer_name eco_hold -net_name eco_hold_net]
-            } else {
-                # At the port's driver, inside the core
-                set bterm [$block findBTerm $name]
-                foreach other [[$bterm getNet] getITerms] {
-                    if {[$other isOutputSignal]} {
-                        lassign [shape_centre $other] x y
-                    }
-                }
-                set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [[$bterm getNet] getName] \
-                    -buffer_name eco_hold -net_name eco_hold_net]
-            }
-            place_buffer $block [$block findInst [get_full_name $cell]] $x $y
-            incr added
-        }
-    }
+    # Hold, in both modes
+    set added [mend_hold $block $margin]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_en]
+    incr added [mend_hold $block $margin]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
     puts "eco: round $round, $added hold delay cells"
 
     # Slew, capacitance and fanout, with scan_en free so that its tree is
@@ -112,8 +266,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         incr repairs
     }
 }
-check_antennas -report_file $build/reports/eco_antenna.rpt
 
-extract_for_timing $build/eco.spef
-save_stage eco
-report_stage eco
+# The best round's layout is the stage's
+lassign $best kept
+if {$kept != $round} {
+    puts "eco: round $kept kept"
+    file copy -force $build/eco_best.odb $build/eco.odb
+    file copy -force $build/eco_best.def $build/eco.def
+    foreach corner {slow fast} {
+        file copy -force $build/eco_best.spef.$corner $build/eco.spef.$corner
+    }
+} else {
+    save_stage eco
+}
+foreach file [glob -nocomplain $build/eco_best.*] {
+    file delete $file
+}
+puts [format "stage eco: round %d, setup %.3f" $kept [lindex $best 1]]

@@ -6,7 +6,7 @@ source flow/common.tcl
 
 load_stage eco
 set ::clock_tree_built 1
-load_constraints
+load_rc
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -20,6 +20,11 @@ check_placement
 # Extraction and sign-off files
 # ----------------------------------------------------------------------------
 extract_for_timing $build/final.spef
+read_constraints_on_wires final
+# Port loads set by the SDC are timed right once the extraction is read again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef.$corner
+}
 write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 save_stage finish

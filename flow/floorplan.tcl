@@ -255,6 +255,84 @@ dict for {name entry} $members {
 }
 
 # ----------------------------------------------------------------------------
+# Clock root site
+# ----------------------------------------------------------------------------
+# The clk pin lies under a lane SRAM's keep-out, so the root buffer gets a
+# site of its own: the row position nearest the pin that no keep-out or
+# region covers, with CLOCK_ROOT_ROOM of free row for the root and a trim
+# cell beside it. The tree stage fixes the root there, where legal placement
+# cannot move it.
+proc free_spans {low high obstacles} {
+    set spans [list [list $low $high]]
+    foreach obstacle [lsort -integer -index 0 $obstacles] {
+        lassign $obstacle left right
+        set next {}
+        foreach span $spans {
+            lassign $span from to
+            if {$right <= $from || $left >= $to} {
+                lappend next $span
+                continue
+            }
+            if {$left > $from} {
+                lappend next [list $from $left]
+            }
+            if {$right < $to} {
+                lappend next [list $right $to]
+            }
+        }
+        set spans $next
+    }
+    return $spans
+}
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set room [expr {round($::env(CLOCK_ROOT_ROOM) * $dbu)}]
+set boxes {}
+foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+}
+foreach region [$block getRegions] {
+    lappend boxes {*}[$region getBoundaries]
+}
+set root_site {}
+set nearest {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set obstacles {}
+    foreach box $boxes {
+        if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]} {
+            lappend obstacles [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach span [free_spans [$row_box xMin] [$row_box xMax] $obstacles] {
+        lassign $span from to
+        if {$to - $from < $room} continue
+        set x [expr {min(max($pin_x - $room / 2, $from), $to - $room)}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        if {$x + $room > $to} continue
+        set distance [expr {abs($x + $room / 2 - $pin_x) + abs([$row_box yMin] - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set root_site [list $x [$row_box yMin]]
+        }
+    }
+}
+if {$root_site eq ""} {
+    error "floorplan: no free row for the clock root"
+}
+odb::dbStringProperty_create $block clock_root_site $root_site
+lassign $root_site x y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set room_box [odb::dbBlockage_create $block $x $y [expr {$x + $room}] [expr {$y + $row_height}]]
+$room_box setSoft
+puts [format "floorplan: clock root site at (%.2f, %.2f) um, %.1f um from the clk pin" \
+    [expr {[lindex $root_site 0] / double($dbu)}] [expr {[lindex $root_site 1] / double($dbu)}] \
+    [expr {$nearest / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 source flow/pdn.tcl

@@ -13,17 +13,25 @@ set bound $::env(CLASS_SLACK)
 # the stage's own extraction where it has one, else a new one.
 load_stage $stage
 set ::clock_tree_built 1
-load_constraints
+load_rc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set spef $build/$stage.spef
-if {$stage eq "global_route"} {
-    estimate_parasitics -global_routing
-} elseif {[file exists $spef.slow]} {
-    foreach {corner scale} $::env(RC_SPREAD) {
-        read_spef -corner $corner $spef.$corner
-    }
-} else {
+if {$stage ne "global_route" && ![file exists $spef.slow]} {
     extract_for_timing $build/classes_$stage.spef
+    set spef $build/classes_$stage.spef
+}
+# The wires are loaded before the SDC and again after it, for its port loads.
+foreach step {before after} {
+    if {$stage eq "global_route"} {
+        estimate_parasitics -global_routing
+    } else {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef.$corner
+        }
+    }
+    if {$step eq "before"} {
+        read_constraints_on_wires $stage
+    }
 }
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,39 +1,22 @@
 # ============================================================================
-# route.tcl  Global route, repair on routes, antennas, detailed route
+# route.tcl  Antennas and detailed route on the kept global routes
 # ============================================================================
 
 source flow/common.tcl
 
-load_stage cts
+load_stage global_route
 set ::clock_tree_built 1
-load_constraints
+load_rc
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-# Metal2 holds most pins and Metal3 the rows' crossings, so both keep more
-# tracks in hand.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
-global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
 
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_shift_hold $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
+read_constraints_on_wires route
 estimate_parasitics -global_routing
-# The routes of this point, kept for the path-class report
-write_db $build/global_route.odb
 report_stage global_route
 
 # ----------------------------------------------------------------------------

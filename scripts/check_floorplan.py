@@ -125,7 +125,9 @@ def read_def(path):
         layout["nets"][words[1]] = pins
 
     for words in statements(path, "BLOCKAGES"):
-        if "PLACEMENT" in words and "RECT" in words:
+        # A soft blockage only keeps room free in global placement (the
+        # clock root's site), and is no keep-out.
+        if "PLACEMENT" in words and "RECT" in words and "SOFT" not in words:
             numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
             layout["blockages"].append(numbers[-4:])
 
