@@ -57,10 +57,10 @@ endef
 
 $(eval $(call stage,floorplan,$(BUILD)/synth.v,flow/floorplan.py flow/scan.tcl flow/pdn.tcl $(FOOTPRINT)))
 $(eval $(call stage,place,$(BUILD)/floorplan.odb,flow/scan.tcl))
-$(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl))
+$(eval $(call stage,cts,$(BUILD)/place.odb,flow/scan.tcl flow/clock_balance.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts.odb,))
 $(eval $(call stage,route,$(BUILD)/global_route.odb,))
-$(eval $(call stage,eco,$(BUILD)/route.odb,))
+$(eval $(call stage,eco,$(BUILD)/route.odb,flow/clock_balance.tcl))
 $(eval $(call stage,finish,$(BUILD)/eco.odb,))
 
 # ----------------------------------------------------------------------------

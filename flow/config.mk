@@ -113,6 +113,7 @@ export CTS_LEAF_SLEW  = 0.130
 # Level 2, then every level above
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER    = 8
+export CTS_GATE_CLUSTER = 4
 export CTS_PORT_LOADS = 1
 export CTS_UNGATED_JOIN = 3
 export CTS_LEAF_SPAN  = 120
@@ -126,15 +127,23 @@ export CLOCK_ROOT_ROOM   = 24
 # run 033), which the final layout keeps within the tolerance (ns).
 export CLOCK_BALANCE  = slow 1.678 fast 0.722
 export CLOCK_BALANCE_TOLERANCE = 0.040
-# The routed layout's leaves are sized to bring the mean within
-# CLOCK_TRIM_TOLERANCE of the balance point, as sign-off's extraction reads
-# it: CLOCK_SIGNOFF_OFFSET from the flow's extraction (baseline builds, run
-# 043). A leaf may not slow its registers' edge past CLOCK_LEAF_SLEW at the
-# slow corner, which is the sign-off limit of 150 ps at typical scaled by the
-# slow-to-typical slew ratio of the routed leaves.
-export CLOCK_SIGNOFF_OFFSET = slow -0.029 fast -0.010
+# Register groups later or earlier than the mean by CLOCK_GROUP_TOLERANCE at
+# the tree stage are balanced by the sizes of their own tree's buffers
+# (CLOCK_GROUP_SIZES) or by a buffer in front of them (CLOCK_GROUP_DELAYS).
+export CLOCK_GROUP_TOLERANCE = 0.05
+export CLOCK_GROUP_SIZES  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_GROUP_DELAYS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
+# The routed layout's mean is brought within CLOCK_TRIM_TOLERANCE of the
+# balance point, as sign-off's extraction reads it (CLOCK_SIGNOFF_OFFSET off
+# the flow's, measured on the baseline build of run 043), by the sizes of
+# level-2 buffers and leaves (stage, then smaller, middle and larger size).
+# A leaf may not slow its registers' edge past CLOCK_LEAF_SLEW at the slow
+# corner, which is the sign-off limit of 150 ps at typical scaled by the
+# slow-to-typical slew ratio of routed leaves.
+export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
+                           level1 sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
+export CLOCK_SIGNOFF_OFFSET = slow -0.022 fast -0.008
 export CLOCK_TRIM_TOLERANCE = 0.015
-export CLOCK_TRIM_LEAVES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_LEAF_SLEW = 0.20
 export HOLD_MARGIN    = 0.1
 export SETUP_MARGIN   = 0.3
@@ -150,13 +159,16 @@ export ECO_HOLD_MARGIN = 0.03
 # at sign-off, and ten at 0.15 ns gave +0.107 ns (run 038).
 export ECO_SETUP_MARGIN = 0.15
 export ECO_ROUNDS     = 10
+export ECO_PATIENCE   = 3
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export SIGNAL_LAYERS  = Metal2-TopMetal1
-export CLOCK_LAYERS   = Metal2-TopMetal1
+# Clock nets that drive no register or macro: TopMetal1 has a fiftieth of the
+# thin metals' resistance
+export CLOCK_LAYERS   = Metal5-TopMetal1
 export CLOCK_ESTIMATE_LAYER = Metal4
 
 # ----------------------------------------------------------------------------

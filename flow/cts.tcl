@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/clock_balance.tcl
 
 load_stage place
 load_constraints
@@ -64,7 +65,16 @@ proc buffer_level {block points level prefix} {
     if {$level == 1} {
         set groups [leaf_groups $points [expr {round($::env(CTS_LEAF_SPAN) * [$block getDefUnits])}]]
     } else {
-        set groups [split_groups $points $::env(CTS_CLUSTER)]
+        # Clock gates stand at their registers' centres, all over the die,
+        # so the buffers that drive them take fewer of them and shorter wires.
+        set gates 0
+        foreach point $points {
+            if {[[[[lindex $point 2] getInst] getMaster] getName] eq $::env(CLOCK_GATE)} {
+                incr gates
+            }
+        }
+        set cluster [expr {2 * $gates > [llength $points] ? $::env(CTS_GATE_CLUSTER) : $::env(CTS_CLUSTER)}]
+        set groups [split_groups $points $cluster]
     }
     foreach group $groups {
         set name "${prefix}_$index"
@@ -272,6 +282,13 @@ foreach leaf $::leaves {
     dict incr counts [[$leaf getMaster] getName]
 }
 puts "cts: leaf buffers $counts"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance by delay
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+balance_clock_groups $block
 detailed_placement
 
 # ----------------------------------------------------------------------------

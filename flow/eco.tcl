@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_balance.tcl
 
 load_stage route
 set ::clock_tree_built 1
@@ -26,99 +27,13 @@ proc shape_centre {object} {
 # ----------------------------------------------------------------------------
 # Balance point
 # ----------------------------------------------------------------------------
-# The SoC's tree is balanced for a mean flop arrival (CLOCK_BALANCE) on
-# sign-off's extraction, which reads the mean CLOCK_SIGNOFF_OFFSET off the
-# flow's own. The leaves set the mean: where it stands outside
-# CLOCK_TRIM_TOLERANCE, leaves of the middle size take the next size up (an
-# earlier mean) or down (a later one), evenly over the tree, in the number
-# that the change of all of them, timed on this extraction, calls for. A
-# leaf that would then drive its registers with more than CLOCK_LEAF_SLEW
-# keeps its size.
+# The mean is trimmed on the routed layout's extraction, which sign-off's
+# reads CLOCK_SIGNOFF_OFFSET off.
 set flops [flop_clock_pins]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clock_*_level1_* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
-
-proc leaf_slew {leaf} {
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]]] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
-proc balance_errors {flops} {
-    set errors {}
-    foreach {corner target} $::env(CLOCK_BALANCE) {
-        dict set errors $corner [expr {[mean_arrival $flops $corner] + [dict get $::env(CLOCK_SIGNOFF_OFFSET) $corner] - $target}]
-    }
-    return $errors
-}
-
-proc trim_clock_leaves {leaves flops} {
-    set sizes [lmap name $::env(CLOCK_TRIM_LEAVES) {[ord::get_db] findMaster $name}]
-    set middle [lindex $sizes 1]
-    set errors [balance_errors $flops]
-    set direction [expr {[dict get $errors slow] > 0 ? 2 : 0}]
-    set other [lindex $sizes $direction]
-    set candidates [lmap leaf $leaves {expr {[$leaf getMaster] eq $middle ? $leaf : [continue]}}]
-    if {![llength $candidates]} {
-        puts "eco: no leaf of [$middle getName] to trim"
-        return 0
-    }
-    foreach leaf $candidates {
-        $leaf swapMaster $other
-    }
-    set all [balance_errors $flops]
-    foreach leaf $candidates {
-        $leaf swapMaster $middle
-    }
-    set change [expr {[dict get $all slow] - [dict get $errors slow]}]
-    set share [expr {$change == 0 ? 0.0 : min(1.0, max(0.0, -[dict get $errors slow] / $change))}]
-    set count [expr {round($share * [llength $candidates])}]
-    puts [format "eco: all %d leaves to %s would move the mean %+.3f ns at slow; %d of them taken" \
-        [llength $candidates] [$other getName] $change $count]
-    set taken 0
-    set kept 0
-    for {set index 0} {$index < $count} {incr index} {
-        set leaf [lindex $candidates [expr {int(($index + 0.5) * [llength $candidates] / double($count))}]]
-        $leaf swapMaster $other
-        if {[leaf_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
-            $leaf swapMaster $middle
-            incr kept
-        } else {
-            incr taken
-        }
-    }
-    set errors [balance_errors $flops]
-    puts [format "eco: %d leaves to %s, %d kept for slew; predicted offset %+.3f ns slow, %+.3f ns fast" \
-        $taken [$other getName] $kept [dict get $errors slow] [dict get $errors fast]]
-    return $taken
-}
-
-# Leaves whose routed wires slow the edge at their registers past
-# CLOCK_LEAF_SLEW take the next size up.
-proc repair_leaf_slew {leaves} {
-    set sizes [lmap name $::env(CLOCK_TRIM_LEAVES) {[ord::get_db] findMaster $name}]
-    set changed 0
-    foreach leaf $leaves {
-        set size [lsearch -exact $sizes [$leaf getMaster]]
-        if {$size < 0 || $size == [llength $sizes] - 1} continue
-        if {[leaf_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
-            $leaf swapMaster [lindex $sizes [expr {$size + 1}]]
-            incr changed
-        }
-    }
-    return $changed
-}
 
 proc balance_offset {flops} {
     set cost 0.0
-    dict for {corner offset} [balance_errors $flops] {
+    dict for {corner offset} [balance_errors $flops $::env(CLOCK_SIGNOFF_OFFSET)] {
         puts [format "eco: mean flop arrival at %s %+.3f ns from the balance point at sign-off" $corner $offset]
         set cost [expr {max($cost, abs($offset))}]
     }
@@ -201,14 +116,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$setup >= $setup_margin && $hold >= $margin && $antennas == 0 && $balance <= $::env(CLOCK_TRIM_TOLERANCE)} {
         break
     }
-    if {$round > $::env(ECO_ROUNDS)} {
+    # Rounds end at ECO_ROUNDS, or once ECO_PATIENCE rounds in a row have not
+    # gained on the best
+    if {$round > $::env(ECO_ROUNDS) || $round - [lindex $best 0] > $::env(ECO_PATIENCE)} {
         break
     }
     global_route -start_incremental
-    set slow_leaves [repair_leaf_slew $leaves]
-    puts "eco: round $round, $slow_leaves leaves a size up for slew"
+    puts "eco: round $round, [repair_leaf_slew $block] leaves a size up for slew"
     if {$balance > $::env(CLOCK_TRIM_TOLERANCE) && $round <= 2} {
-        trim_clock_leaves $leaves $flops
+        trim_clock_mean $block $flops $::env(CLOCK_SIGNOFF_OFFSET)
     }
 
     # Antennas that diodes could not cure: a net driven from a port has no

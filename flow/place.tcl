@@ -44,6 +44,35 @@ buffer_scan_enable $block $::env(SCAN_FANOUT)
 global_placement -incremental {*}$placement_options
 
 # ----------------------------------------------------------------------------
+# SRAM read registers at their pins
+# ----------------------------------------------------------------------------
+# The macro's clock-to-output takes most of the cycle at the slow corner, and
+# its outputs drive little, so each register on an A_DOUT pin is put just
+# outside the keep-out in front of its pin, where no buffer is needed
+# between them. Legal placement then puts them on the nearest free sites.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set pinned 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 > $middle ? [$box yMax] + $halo : [$box yMin] - $halo - $row_height}]
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register eq $sram || ![[$register getMaster] isSequential]} continue
+            $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+            incr pinned
+        }
+    }
+}
+puts "place: $pinned SRAM read registers at their pins"
+
+# ----------------------------------------------------------------------------
 # Port buffers and tie cells
 # ----------------------------------------------------------------------------
 # Every port that switches gets a buffer, and every tied pin a tie cell of

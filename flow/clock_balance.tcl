@@ -1,0 +1,232 @@
+# ============================================================================
+# clock_balance.tcl  Register groups of the clock tree balanced by delay
+# ============================================================================
+
+# The tree stage builds gated and ungated groups to the same number of
+# stages, but their wires differ, and the engine's groups came out up to
+# 0.4 ns after the mean while the lanes' stood 0.2 ns before it (run 043).
+# Each group is the registers behind one clock gate, or behind one ungated
+# level-2 buffer. A group later than CLOCK_GROUP_TOLERANCE takes the next
+# buffer size on every stage of its own tree; one earlier takes a buffer in
+# front of its top, of the size that brings it nearest the mean. The SRAMs
+# and the gates' copies that clock them keep their lead, and every gate
+# stays ahead of its registers.
+
+# Group of each flop: the first clock gate or ungated level-2 buffer above it
+proc clock_group_top {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE)} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match clock_tree_level2_* [$inst getName]]} {
+            return [$inst findITerm A]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return NULL
+}
+
+# Clock buffers of a group's own tree, below its top
+proc group_buffers {top} {
+    set inst [$top getInst]
+    set output [expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE) ? "GCLK" : "X"}]
+    set buffers {}
+    set nets [list [[$inst findITerm $output] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[string match clock_* [$cell getName]] && [$cell findITerm X] ne "NULL"} {
+                lappend buffers $cell
+                lappend nets [[$cell findITerm X] getNet]
+            }
+        }
+    }
+    return $buffers
+}
+
+proc group_arrival {pins} {
+    mean_arrival $pins slow
+}
+
+proc balance_clock_groups {block} {
+    set groups {}
+    foreach pin [flop_clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set top [clock_group_top $iterm]
+        if {$top ne "NULL" && ![string match *_sram* [[$top getInst] getName]]} {
+            dict lappend groups $top $pin
+        }
+    }
+    set all [concat {*}[dict values $groups]]
+    set target [mean_arrival $all slow]
+    set tolerance $::env(CLOCK_GROUP_TOLERANCE)
+    set faster 0
+    set delayed 0
+    set sizes [lmap name $::env(CLOCK_GROUP_SIZES) {[ord::get_db] findMaster $name}]
+
+    # Late groups: every stage of their own tree a size up, where it helps
+    foreach pass {1 2} {
+    dict for {top pins} $groups {
+        set before [group_arrival $pins]
+        if {$before - $target <= $tolerance} continue
+        set changed {}
+        foreach buffer [group_buffers $top] {
+            set size [lsearch -exact $sizes [$buffer getMaster]]
+            if {$size < 0 || $size == [llength $sizes] - 1} continue
+            lappend changed [list $buffer [$buffer getMaster]]
+            $buffer swapMaster [lindex $sizes [expr {$size + 1}]]
+        }
+        if {[group_arrival $pins] >= $before} {
+            foreach entry $changed {
+                [lindex $entry 0] swapMaster [lindex $entry 1]
+            }
+        } else {
+            incr faster
+        }
+    }
+    }
+
+    # Early groups: a buffer in front of the top, of the size that comes
+    # nearest the mean
+    set index 0
+    dict for {top pins} $groups {
+        set before [group_arrival $pins]
+        if {$target - $before <= $tolerance} continue
+        set parent [$top getNet]
+        set inst [$top getInst]
+        set buffer [odb::dbInst_create $block [lindex $sizes 0] clock_balance_$index]
+        set net [odb::dbNet_create $block clock_balance_${index}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        $top disconnect
+        $top connect $net
+        [$buffer findITerm X] connect $net
+        lassign [$inst getLocation] x y
+        place_buffer $block $buffer $x $y
+        set best [list [expr {abs($before - $target)}] ""]
+        foreach size $::env(CLOCK_GROUP_DELAYS) {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            set error [expr {abs([group_arrival $pins] - $target)}]
+            if {$error < [lindex $best 0]} {
+                set best [list $error $size]
+            }
+        }
+        if {[lindex $best 1] eq ""} {
+            $top disconnect
+            $top connect $parent
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            incr delayed
+            incr index
+        }
+    }
+
+    # Spread of the groups after
+    set offsets {}
+    dict for {top pins} $groups {
+        set offset [expr {[group_arrival $pins] - $target}]
+        lappend offsets $offset
+        if {abs($offset) > 2 * $tolerance} {
+            puts [format "cts: group of %s, %d registers, %+.3f ns" [[$top getInst] getName] [llength $pins] $offset]
+        }
+    }
+    puts [format "cts: %d groups, %d a size up, %d with a delay buffer; offsets now %+.3f to %+.3f ns at slow" \
+        [dict size $groups] $faster $delayed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# ----------------------------------------------------------------------------
+# Mean arrival
+# ----------------------------------------------------------------------------
+# The SoC's tree is balanced for a mean flop arrival (CLOCK_BALANCE) on
+# sign-off's extraction, which reads the mean `offsets` off the wires of this
+# session. Every flop hangs on one leaf and one level-2 buffer, so the mean
+# is trimmed by their sizes: buffers of each stage of CLOCK_TRIM_STAGES take
+# the next size up (an earlier mean) or down (a later one), evenly over the
+# tree, in the number that the change of all of them calls for, until the
+# mean stands within CLOCK_TRIM_TOLERANCE. A leaf that
+# would then drive its registers with more than CLOCK_LEAF_SLEW at the slow
+# corner keeps its size.
+proc balance_errors {flops offsets} {
+    set errors {}
+    foreach {corner target} $::env(CLOCK_BALANCE) {
+        dict set errors $corner [expr {[mean_arrival $flops $corner] + [dict get $offsets $corner] - $target}]
+    }
+    return $errors
+}
+
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc trim_clock_mean {block flops offsets} {
+    foreach {stage names} $::env(CLOCK_TRIM_STAGES) {
+        set errors [balance_errors $flops $offsets]
+        if {abs([dict get $errors slow]) <= $::env(CLOCK_TRIM_TOLERANCE)} break
+        set sizes [lmap name [split $names ,] {[ord::get_db] findMaster $name}]
+        set step [expr {[dict get $errors slow] > 0 ? 1 : -1}]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            set size [lsearch -exact $sizes [$inst getMaster]]
+            if {[string match clock_*_${stage}_* [$inst getName]] && $size >= 0 &&
+                $size + $step >= 0 && $size + $step < [llength $sizes]} {
+                lappend candidates [list $inst [lindex $sizes $size] [lindex $sizes [expr {$size + $step}]]]
+            }
+        }
+        set candidates [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates]
+        if {![llength $candidates]} continue
+        foreach entry $candidates {
+            [lindex $entry 0] swapMaster [lindex $entry 2]
+        }
+        set change [expr {[dict get [balance_errors $flops $offsets] slow] - [dict get $errors slow]}]
+        foreach entry $candidates {
+            [lindex $entry 0] swapMaster [lindex $entry 1]
+        }
+        set share [expr {$change == 0 ? 0.0 : min(1.0, max(0.0, -[dict get $errors slow] / $change))}]
+        set count [expr {round($share * [llength $candidates])}]
+        set taken 0
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $candidates [expr {int(($index + 0.5) * [llength $candidates] / double($count))}]] buffer from to
+            $buffer swapMaster $to
+            if {$stage eq "level1" && [leaf_slew $buffer] > $::env(CLOCK_LEAF_SLEW)} {
+                $buffer swapMaster $from
+            } else {
+                incr taken
+            }
+        }
+        set after [balance_errors $flops $offsets]
+        puts [format "clock trim: %s, all %d a size %s would move the mean %+.3f ns; %d taken, offset now %+.3f slow, %+.3f fast" \
+            $stage [llength $candidates] [expr {$step > 0 ? "up" : "down"}] $change $taken [dict get $after slow] [dict get $after fast]]
+    }
+}
+
+# Leaves whose wires slow the edge at their registers past CLOCK_LEAF_SLEW
+# take the next size up.
+proc repair_leaf_slew {block} {
+    set sizes [lmap name $::env(CTS_LEAF_BUFFERS) {[ord::get_db] findMaster $name}]
+    set changed 0
+    foreach leaf [$block getInsts] {
+        if {![string match clock_*_level1_* [$leaf getName]]} continue
+        set size [lsearch -exact $sizes [$leaf getMaster]]
+        if {$size < 0 || $size == [llength $sizes] - 1} continue
+        if {[leaf_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
+            $leaf swapMaster [lindex $sizes [expr {$size + 1}]]
+            incr changed
+        }
+    }
+    return $changed
+}
