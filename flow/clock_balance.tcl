@@ -230,3 +230,96 @@ proc repair_leaf_slew {block} {
     }
     return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Root chain
+# ----------------------------------------------------------------------------
+# The tree stage brings the mean to the balance point by a chain of at most
+# two cells of CLOCK_ROOT_CELLS between the clk port and the root buffer,
+# which moves every flop alike. Each chain is timed at the root's loads, and
+# the one whose predicted offsets at both corners, less CLOCK_TREE_AIM, come
+# out least is kept; one that would slow the root's input edge past
+# CLOCK_LEAF_SLEW is not taken. The chain stands on the root's site, fixed.
+proc root_of {block} {
+    set port_net [[$block findBTerm clk] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [list $port_net [$iterm getInst]]
+        }
+    }
+    error "clock root: the clk port drives nothing"
+}
+
+proc build_root_chain {block port_net root cells} {
+    set net $port_net
+    lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
+    set x [expr {$x + [[$root getMaster] getWidth]}]
+    set index 0
+    foreach name $cells {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] clock_root_chain_$index]
+        set next [odb::dbNet_create $block clock_root_chain_${index}_net]
+        $next setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $next
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        set x [expr {$x + [[$cell getMaster] getWidth]}]
+        set net $next
+        incr index
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+}
+
+proc remove_root_chain {block port_net root} {
+    for {set index 0} {[set cell [$block findInst clock_root_chain_$index]] ne "NULL"} {incr index} {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $port_net
+}
+
+proc trim_clock_root {block flops offsets} {
+    lassign [root_of $block] port_net root
+    set loads {}
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set errors [balance_errors $flops $offsets]
+    foreach {corner aim} $::env(CLOCK_TREE_AIM) {
+        dict set errors $corner [expr {[dict get $errors $corner] - $aim}]
+        set start($corner) [mean_arrival $loads $corner]
+    }
+    set options [list {}]
+    foreach first $::env(CLOCK_ROOT_CELLS) {
+        lappend options [list $first]
+        foreach second $::env(CLOCK_ROOT_CELLS) {
+            lappend options [list $first $second]
+        }
+    }
+    set best ""
+    foreach option $options {
+        build_root_chain $block $port_net $root $option
+        set slew [get_property [get_pins [$root getName]/A] slew_max]
+        set cost 0.0
+        set predicted {}
+        foreach corner [dict keys $errors] {
+            set moved [expr {[dict get $errors $corner] + [mean_arrival $loads $corner] - $start($corner)}]
+            dict set predicted $corner $moved
+            set cost [expr {max($cost, abs($moved))}]
+        }
+        if {$slew <= $::env(CLOCK_LEAF_SLEW) && ($best eq "" || $cost < [lindex $best 0])} {
+            set best [list $cost $option $predicted]
+        }
+        remove_root_chain $block $port_net $root
+    }
+    lassign $best cost option predicted
+    build_root_chain $block $port_net $root $option
+    puts [format "clock root: chain {%s} kept, predicted offset %+.3f ns slow, %+.3f ns fast before the aim" \
+        [join $option " "] [expr {[dict get $predicted slow] + [dict get $::env(CLOCK_TREE_AIM) slow]}] \
+        [expr {[dict get $predicted fast] + [dict get $::env(CLOCK_TREE_AIM) fast]}]]
+}

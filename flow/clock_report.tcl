@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_balance.tcl
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 
@@ -137,6 +138,34 @@ puts $file [format "Port registers           %8d, farthest %.3f ns from the mean
     [dict size $port_flops] $offset $limit $worst]
 puts $file [format "Largest clock pin slew   %8.1f ps at %s" [expr {[dict get $slews $slowest] * 1000}] $slowest]
 close $file
+
+# Register groups: the flops behind one clock gate or one ungated level-2
+# buffer, against the mean of all flops
+set block [ord::get_db_block]
+set members {}
+dict for {name time} $flops {
+    set iterm [$block findITerm "$name/CLK"]
+    if {$iterm eq "NULL"} {
+        error "clock report: no clock pin $name/CLK"
+    }
+    set top [clock_group_top $iterm]
+    set key [expr {$top eq "NULL" ? "port" : [[$top getInst] getName]}]
+    dict lappend members $key $time
+}
+set file [open $build/reports/clock_groups_${stage}_$corner.rpt w]
+puts $file [format "%-60s %6s %8s" Group Flops Offset]
+set late 0.0
+set early 0.0
+foreach key [lsort [dict keys $members]] {
+    set times [dict get $members $key]
+    set group_offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set late [expr {max($late, $group_offset)}]
+    set early [expr {min($early, $group_offset)}]
+    puts $file [format "%-60s %6d %+8.3f" $key [llength $times] $group_offset]
+}
+close $file
+puts [format "clock %s %s: %d register groups from %+.3f to %+.3f ns of the mean, in reports/clock_groups_%s_%s.rpt" \
+    $stage $corner [dict size $members] $early $late $stage $corner]
 
 puts [format "clock %s %s: mean %.3f ns, flop skew %.3f ns, port registers within %.3f ns of the mean (limit %.3f), slew %.0f ps" \
     $stage $corner $mean $flop_skew $offset $limit [expr {[dict get $slews $slowest] * 1000}]]

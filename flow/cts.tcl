@@ -203,7 +203,7 @@ foreach gate [$block getInsts] {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads]))}]
     place_buffer $block $gate $x $y
     place_buffer $block $top $x $y
-    dict lappend gates [expr {$level + 1}] [list $x $y [$gate findITerm CLK]]
+    dict lappend gates [expr {$level + $::env(CTS_GATE_JOIN)}] [list $x $y [$gate findITerm CLK]]
     incr gate_index
 }
 
@@ -285,10 +285,12 @@ puts "cts: leaf buffers $counts"
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Balance by delay
+# Balance by delay, and the mean at the balance point
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 balance_clock_groups $block
+estimate_parasitics -placement
+trim_clock_root $block [flop_clock_pins] $::env(CLOCK_TREE_OFFSET)
 detailed_placement
 
 # ----------------------------------------------------------------------------

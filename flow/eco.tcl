@@ -194,6 +194,7 @@ if {$kept != $round} {
     }
 } else {
     save_stage eco
+    report_stage eco
 }
 foreach file [glob -nocomplain $build/eco_best.*] {
     file delete $file
