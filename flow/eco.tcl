@@ -103,8 +103,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     set balance [balance_offset $flops]
 
     # The best round so far: least sum of setup and hold misses, with no
-    # antenna left
-    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0)}]
+    # antenna left and the mean within 10 ps of the balance point's window
+    set window [expr {$::env(CLOCK_BALANCE_TOLERANCE) - 0.010}]
+    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0) - ($balance > $window ? 100 : 0)}]
     if {$best eq "" || $score > [lindex $best 1]} {
         set best [list $round $score]
         write_db $build/eco_best.odb
