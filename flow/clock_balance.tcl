@@ -7,8 +7,9 @@
 # 0.4 ns after the mean while the lanes' stood 0.2 ns before it (run 043).
 # Each group is the registers behind one clock gate, or behind one ungated
 # level-2 buffer. A group later than CLOCK_GROUP_TOLERANCE takes the next
-# buffer size on every stage of its own tree; one earlier takes a buffer in
-# front of its top, of the size that brings it nearest the mean. The SRAMs
+# buffer size on every stage of its own tree, twice at most; one earlier than
+# twice the tolerance takes a buffer in front of its top, of the size that
+# brings it nearest the mean less the tolerance. The SRAMs
 # and the gates' copies that clock them keep their lead, and every gate
 # stays ahead of its registers.
 
@@ -96,11 +97,13 @@ proc balance_clock_groups {block} {
     }
 
     # Early groups: a buffer in front of the top, of the size that comes
-    # nearest the mean
+    # nearest the mean less the tolerance. Only groups earlier than twice the
+    # tolerance take one, since every delay moves the mean away from the
+    # balance point.
     set index 0
     dict for {top pins} $groups {
         set before [group_arrival $pins]
-        if {$target - $before <= $tolerance} continue
+        if {$target - $before <= 2 * $tolerance} continue
         set parent [$top getNet]
         set inst [$top getInst]
         set buffer [odb::dbInst_create $block [lindex $sizes 0] clock_balance_$index]
@@ -112,10 +115,10 @@ proc balance_clock_groups {block} {
         [$buffer findITerm X] connect $net
         lassign [$inst getLocation] x y
         place_buffer $block $buffer $x $y
-        set best [list [expr {abs($before - $target)}] ""]
+        set best [list [expr {abs($before - $target + $tolerance)}] ""]
         foreach size $::env(CLOCK_GROUP_DELAYS) {
             $buffer swapMaster [[ord::get_db] findMaster $size]
-            set error [expr {abs([group_arrival $pins] - $target)}]
+            set error [expr {abs([group_arrival $pins] - $target + $tolerance)}]
             if {$error < [lindex $best 0]} {
                 set best [list $error $size]
             }
@@ -301,9 +304,12 @@ proc trim_clock_root {block flops offsets} {
             lappend options [list $first $second]
         }
     }
+    # Wires are estimated again after each change, since a net whose pins
+    # change loses its estimate.
     set best ""
     foreach option $options {
         build_root_chain $block $port_net $root $option
+        estimate_parasitics -placement
         set slew [get_property [get_pins [$root getName]/A] slew_max]
         set cost 0.0
         set predicted {}
@@ -319,7 +325,37 @@ proc trim_clock_root {block flops offsets} {
     }
     lassign $best cost option predicted
     build_root_chain $block $port_net $root $option
+    estimate_parasitics -placement
     puts [format "clock root: chain {%s} kept, predicted offset %+.3f ns slow, %+.3f ns fast before the aim" \
         [join $option " "] [expr {[dict get $predicted slow] + [dict get $::env(CLOCK_TREE_AIM) slow]}] \
         [expr {[dict get $predicted fast] + [dict get $::env(CLOCK_TREE_AIM) fast]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Wide clock wires
+# ----------------------------------------------------------------------------
+# Clock nets that drive no register or SRAM run long between buffers, and
+# their wires' resistance sets most of their delay: they take CLOCK_NDR times
+# the layers' width and spacing.
+proc widen_clock_nets {block} {
+    create_ndr -name clock_wide -width $::env(CLOCK_NDR) -spacing $::env(CLOCK_NDR)
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clock_* [$inst getName]] || [$inst findITerm X] eq "NULL"} continue
+        set net [[$inst findITerm X] getNet]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ![string match clock_* [$load getName]] &&
+                ([[$load getMaster] isSequential] || [[$load getMaster] isBlock]) &&
+                [[$load getMaster] getName] ne $::env(CLOCK_GATE)} {
+                set sinks 1
+            }
+        }
+        if {!$sinks} {
+            assign_ndr -ndr clock_wide -net [$net getName]
+            incr count
+        }
+    }
+    puts "clock: $count nets between clock buffers take the wide rule"
 }

@@ -203,7 +203,7 @@ foreach gate [$block getInsts] {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads]))}]
     place_buffer $block $gate $x $y
     place_buffer $block $top $x $y
-    dict lappend gates [expr {$level + $::env(CTS_GATE_JOIN)}] [list $x $y [$gate findITerm CLK]]
+    dict lappend gates [expr {$level + 1}] [list $x $y [$gate findITerm CLK]]
     incr gate_index
 }
 
@@ -289,6 +289,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 balance_clock_groups $block
+widen_clock_nets $block
 estimate_parasitics -placement
 trim_clock_root $block [flop_clock_pins] $::env(CLOCK_TREE_OFFSET)
 detailed_placement
