@@ -123,6 +123,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         break
     }
     global_route -start_incremental
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
     puts "eco: round $round, [repair_leaf_slew $block] leaves a size up for slew"
     if {$balance > $::env(CLOCK_TRIM_TOLERANCE) && $round <= 2} {
         trim_clock_mean $block $flops $::env(CLOCK_SIGNOFF_OFFSET)
@@ -169,7 +173,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         repair_timing -setup -setup_margin $setup_margin
     }
 
+    # Only new and resized cells move in legal placement: a moved pin takes
+    # its net's wires off, and the router then lays them along the global
+    # route that the net had before, which the first attempts of this stage
+    # saw grow worse in every round.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt
