@@ -120,9 +120,9 @@ export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
 # The root buffer stands on a site of its own beside the clk pin, with room
-# for a trim cell (um).
+# for two chain cells (um).
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
-export CLOCK_ROOT_ROOM   = 40
+export CLOCK_ROOT_ROOM   = 28
 # The SoC tree is balanced for release 1.1's mean flop arrival (sign-off,
 # run 033), which the final layout keeps within the tolerance (ns).
 export CLOCK_BALANCE  = slow 1.678 fast 0.722
