@@ -311,7 +311,10 @@ foreach row [$block getRows] {
         lassign $span from to
         if {$to - $from < $room} continue
         set x [expr {min(max($pin_x - $room / 2, $from), $to - $room)}]
-        set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+        if {$x < $from} {
+            incr x $site_width
+        }
         if {$x + $room > $to} continue
         set distance [expr {abs($x + $room / 2 - $pin_x) + abs([$row_box yMin] - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest} {
