@@ -25,7 +25,10 @@ findings 31 to 37; its plan changed no RTL. The targets of release 1.4
 (a closure that holds across builds) were reviewed in draft before they were
 set, findings 38 to 42, and its plan against the requirements, the specification,
 the run records, the flow scripts and the attempt builds, findings 43 to 57;
-no RTL was changed. Each
+no RTL was changed. The order for release 1.5 (the production build at 155
+MHz) was reviewed in draft, findings 58 to 62, and its plan against the
+requirements, the specification's sections 11 to 13, runs 040 to 042, the
+flow scripts and the baseline builds, findings 63 to 68; no RTL was changed. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix taken in the specification, and the test or run that covers
 it. The tests are described in the verification chapter.
@@ -550,3 +553,100 @@ it. The tests are described in the verification chapter.
      - low
      - Runs 040, 040r, 041 and 042 are written, with their rows in runs.csv.
      - runs/
+   * - 58
+     - Release 1.5 order, draft: the balance step aimed at the tree stage's
+       own arrival, a placement estimate that read 0.2 to 0.27 ns later than
+       sign-off in run 041's C2 builds, and two of them with the same
+       tree-stage mean ended 59 ps apart.
+     - high
+     - The tree stage aims at the balance point plus its measured offset from
+       sign-off (CLOCK_TREE_OFFSET), and the routed layout is trimmed on the
+       flow's extraction plus its offset from sign-off's
+       (CLOCK_SIGNOFF_OFFSET).
+     - the own clock-balance check and the clock-arrival goals (runs 044 and
+       045)
+   * - 59
+     - Release 1.5 order, draft: balancing every group would take the SRAMs'
+       0.6 ns lead, which gives their inputs their hold margin (bank write
+       data +0.031 ns at fast), and the gates' lead over their registers.
+     - high
+     - Only register groups are balanced; SRAM leaves and the gates' SRAM
+       copies keep CTS_MACRO_ADVANCE, and delay goes in front of a gate, so
+       that the gate stays ahead of its registers.
+     - sign-off hold at fast and SRAM read setup at slow (runs 044 and 045)
+   * - 60
+     - Release 1.5 order, draft: the seeds that calibrate the flow and judge
+       its attempts also accept it, so a flow can pass them by chance.
+     - medium
+     - The release commit is also built at placement seeds 4 and 5, which no
+       calibration or decision used, and held to the same targets.
+     - run 045 (seeds 4 and 5)
+   * - 61
+     - Release 1.5 order, draft: repair passes on global routes had no stop
+       rule; run 041's passes went -1.69, -1.75, -1.39 and -1.53 ns.
+     - medium
+     - Passes stop at the first that gains less than ROUTE_REPAIR_GAIN, and
+       the best pass's database is kept (flow/global_route.tcl).
+     - the global-route logs of runs 044 and 045
+   * - 62
+     - Release 1.5 order, draft: under the fallback the README would still
+       call the build the production build, and nothing was said for a seed-1
+       build that does not sign off.
+     - medium
+     - The README and the integration chapter say plainly what holds; with no
+       signed-off seed-1 build there is no release 1.5.
+     - README and integration chapter
+   * - 63
+     - Release 1.5 plan: the root options of the balance step could only add
+       delay, since the root is already the strongest buffer, every recorded
+       miss was late, and the smallest step (a buf_8 root, about +0.21 ns at
+       slow) was wider than the 80 ps window.
+     - high
+     - The mean is set at the tree stage by a chain of up to two cells in
+       front of the root, chosen among 57 by timing; the routed trim sizes
+       level-2 buffers and leaves either way; the tree was made earlier by
+       gate drivers of four loads and a wide rule on the nets between buffers.
+     - the clock-arrival goals at seeds 1 to 5 (runs 044 and 045)
+   * - 64
+     - Release 1.5 plan: the routed stage mended hold only below 0 and only
+       in functional mode, while sign-off reads the flow's hold 5 ps worse or
+       8 ps better.
+     - high
+     - Every round mends hold below ECO_HOLD_MARGIN in both modes.
+     - sign-off hold at fast in both modes (runs 044 and 045)
+   * - 65
+     - Release 1.5 plan: an SDC read after the extraction times its port loads
+       wrongly until the extraction is read again.
+     - medium
+     - Every stage and report loads its wires, reads the SDC, and loads the
+       wires again.
+     - the finish stage's and the clock report's figures against sign-off's
+       (run 045)
+   * - 66
+     - Release 1.5 plan: the best pass could not be read back in the same
+       session (ORD-0047), and passes were ranked before the hold repair that
+       cost release 1.4's seed 1 0.148 ns of setup.
+     - medium
+     - Global route is a stage of its own that writes each pass's database and
+       keeps the best by file; each pass repairs hold before it is ranked.
+     - the global-route logs (runs 044 and 045)
+   * - 67
+     - Release 1.5 plan: seed 3's clock slew miss (a leaf placed 245 um from
+       its registers, routed 1,018 um) had no lever, and the clock estimate
+       was not calibrated.
+     - medium
+     - The routed stage sizes up a leaf whose extracted slew at slow exceeds
+       CLOCK_LEAF_SLEW (0.20 ns, the 150 ps typical limit scaled); the clock
+       estimate takes the fitted Metal4 values and is not fitted to clock nets
+       of its own, which is listed.
+     - sign-off's slew check at seeds 1 to 5 (runs 044 and 045)
+   * - 68
+     - Release 1.5 plan: run 041's estimates from the extraction rules still
+       left seed 3 0.36 ns between global route and the routed layout, and one
+       seed's length ratio misprices the others by 3 to 7%.
+     - medium
+     - The layer values are fitted to the flow's extraction of seed 1 and
+       checked on seeds 2 and 3 by net length (run 043); the margin on global
+       routes is set from the difference then measured at all three seeds.
+     - make wire-check at every seed; global route against the first routed
+       round (runs 044 and 045)

@@ -9,7 +9,8 @@
 # level-2 buffer. A group later than CLOCK_GROUP_TOLERANCE takes the next
 # buffer size on every stage of its own tree, twice at most; one earlier than
 # twice the tolerance takes a buffer in front of its top, of the size that
-# brings it nearest the mean less the tolerance. The SRAMs
+# brings it nearest the mean less the tolerance. A group still later than
+# twice the tolerance after its sizes moves its top one level up the tree. The SRAMs
 # and the gates' copies that clock them keep their lead, and every gate
 # stays ahead of its registers.
 
@@ -96,6 +97,33 @@ proc balance_clock_groups {block} {
     }
     }
 
+    # Groups still late move their top one level up the tree, onto the
+    # buffer that drives their buffer, where that buffer has a load to spare
+    # (the kit's fanout limit of CTS_CLUSTER) and the move brings them nearer
+    # the mean.
+    set promoted 0
+    dict for {top pins} $groups {
+        set before [group_arrival $pins]
+        if {$before - $target <= 2 * $tolerance} continue
+        set parent [$top getNet]
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+        set grandparent [[[$driver getInst] findITerm A] getNet]
+        if {$grandparent eq "NULL" || [$grandparent getFirstOutput] eq "NULL"} continue
+        set loads [llength [lsearch -all -inline [lmap iterm [$grandparent getITerms] {$iterm isInputSignal}] 1]]
+        if {$loads >= $::env(CTS_CLUSTER) || [llength [$grandparent getBTerms]]} continue
+        $top disconnect
+        $top connect $grandparent
+        estimate_parasitics -placement
+        if {abs([group_arrival $pins] - $target) < abs($before - $target)} {
+            incr promoted
+        } else {
+            $top disconnect
+            $top connect $parent
+            estimate_parasitics -placement
+        }
+    }
+
     # Early groups: a buffer in front of the top, of the size that comes
     # nearest the mean less the tolerance. Only groups earlier than twice the
     # tolerance take one, since every delay moves the mean away from the
@@ -144,8 +172,8 @@ proc balance_clock_groups {block} {
             puts [format "cts: group of %s, %d registers, %+.3f ns" [[$top getInst] getName] [llength $pins] $offset]
         }
     }
-    puts [format "cts: %d groups, %d a size up, %d with a delay buffer; offsets now %+.3f to %+.3f ns at slow" \
-        [dict size $groups] $faster $delayed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    puts [format "cts: %d groups, %d a size up, %d a level up, %d with a delay buffer; offsets now %+.3f to %+.3f ns at slow" \
+        [dict size $groups] $faster $promoted $delayed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 # ----------------------------------------------------------------------------
@@ -329,33 +357,4 @@ proc trim_clock_root {block flops offsets} {
     puts [format "clock root: chain {%s} kept, predicted offset %+.3f ns slow, %+.3f ns fast before the aim" \
         [join $option " "] [expr {[dict get $predicted slow] + [dict get $::env(CLOCK_TREE_AIM) slow]}] \
         [expr {[dict get $predicted fast] + [dict get $::env(CLOCK_TREE_AIM) fast]}]]
-}
-
-# ----------------------------------------------------------------------------
-# Wide clock wires
-# ----------------------------------------------------------------------------
-# Clock nets that drive no register or SRAM run long between buffers, and
-# their wires' resistance sets most of their delay: they take CLOCK_NDR times
-# the layers' width and spacing.
-proc widen_clock_nets {block} {
-    create_ndr -name clock_wide -width $::env(CLOCK_NDR) -spacing $::env(CLOCK_NDR)
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match clock_* [$inst getName]] || [$inst findITerm X] eq "NULL"} continue
-        set net [[$inst findITerm X] getNet]
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isInputSignal] && ![string match clock_* [$load getName]] &&
-                ([[$load getMaster] isSequential] || [[$load getMaster] isBlock]) &&
-                [[$load getMaster] getName] ne $::env(CLOCK_GATE)} {
-                set sinks 1
-            }
-        }
-        if {!$sinks} {
-            assign_ndr -ndr clock_wide -net [$net getName]
-            incr count
-        }
-    }
-    puts "clock: $count nets between clock buffers take the wide rule"
 }

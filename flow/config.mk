@@ -145,15 +145,10 @@ export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
 export CLOCK_SIGNOFF_OFFSET = slow -0.022 fast -0.008
 # The tree stage's estimate reads the mean CLOCK_TREE_OFFSET off sign-off's
 # (run 044: attempt 2 at seeds 1 to 3 read -0.288 to -0.266 ns slow and
-# -0.143 to -0.126 ns fast, and the wide rule took 33 and 15 ps more), and
-# aims CLOCK_TREE_AIM from the balance point, early, since the routed trim
-# adds delay more finely than it takes it out.
-export CLOCK_TREE_OFFSET = slow -0.308 fast -0.148
+# -0.143 to -0.126 ns fast), and aims CLOCK_TREE_AIM from the balance point,
+# early, since the routed trim adds delay more finely than it takes it out.
+export CLOCK_TREE_OFFSET = slow -0.275 fast -0.133
 export CLOCK_TREE_AIM    = slow -0.010 fast -0.005
-# Width and spacing of the clock nets between buffers, as a multiple of the
-# layers' own: twice took 33 ps off the mean at slow and 15 at fast on
-# attempt 2's seed 1, three and four times put it 37 and 66 ps later (run 044).
-export CLOCK_NDR         = *2
 export CLOCK_ROOT_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export CLOCK_TRIM_TOLERANCE = 0.015

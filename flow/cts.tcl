@@ -136,6 +136,27 @@ proc build_tree {block points joining limit prefix {level 0}} {
     return [list $level $points]
 }
 
+# The SRAM's clock pin lies under its keep-out, so its leaf buffer starts
+# just outside the keep-out in front of the pin, where legal placement moves
+# it a few sites at most; started on the pin, it was moved 221 to 342 um.
+proc outside_pin {block iterm} {
+    set pin [$iterm getBBox]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set halo [expr {round($::env(MACRO_HALO) * [$block getDefUnits])}]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set edges [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+                    [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+    switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+        bottom { set y [expr {[$box yMin] - $halo - $row}] }
+        top    { set y [expr {[$box yMax] + $halo}] }
+        left   { set x [expr {[$box xMin] - $halo - 2 * $row}] }
+        right  { set x [expr {[$box xMax] + $halo}] }
+    }
+    list $x $y
+}
+
 # Sinks of a clock net: registers at the bottom, SRAMs some levels up, so
 # that they are clocked ahead of their registers. Their inputs need up to
 # 0.9 ns of hold at the slow corner, and their read data, which goes
@@ -148,9 +169,7 @@ proc clock_sinks {block net joining_var} {
         set iterm [lindex $point 2]
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock]} {
-            set pin [$iterm getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            lassign [outside_pin $block $iterm] x y
             set name "clock_[string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]"
             lassign [buffer_level $block [list [list $x $y $iterm]] 1 $name] leaf
             dict lappend joining [expr {$::env(CTS_MACRO_ADVANCE) + 1}] $leaf
@@ -289,7 +308,6 @@ detailed_placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 balance_clock_groups $block
-widen_clock_nets $block
 estimate_parasitics -placement
 trim_clock_root $block [flop_clock_pins] $::env(CLOCK_TREE_OFFSET)
 detailed_placement
