@@ -956,3 +956,115 @@ sign-off chooses its own on its extraction. Each SRAM's clock leaf buffer is
 moved 221 to 342 um from the SRAM's clock pin by legal placement; the SRAMs'
 read setup and input hold pass at sign-off. The mean clock arrival of a
 build depends on where legal placement puts the root buffer.
+
+14 Production Flow
+==================
+
+Release 1.5 is release 1.4's RTL, bit for bit, at the specification's 155
+MHz (6.451 ns), in release 1.1's footprint and at its clock balance point,
+built by a flow meant to close at any placement seed. The flow differs from
+release 1.4's in its wire estimates, its clock tree and its repair steps.
+
+14.1 Targets
+------------
+
+The targets of release 1.4 hold at 6.451 ns, with the power goals of release
+1.3 scaled by 155/170. Release 1.5 adds the targets below.
+
+==================================  =====================================================
+Target                              Measure
+==================================  =====================================================
+Closure across builds               builds at placement seeds 1, 2 and 3, and once at 4
+                                    and 5, each pass sign-off's slack, clocks and
+                                    electrical checks and the clock-arrival goals
+Estimates                           global route within 0.3 ns of the routed layout's
+                                    setup before the routed repair, at every seed
+Routed repair                       the routed layout reads at least -0.3 ns before it
+Balance point                       the mean flop arrival within 40 ps of 1.678 ns slow
+                                    and 0.722 ns fast, reached by a stated step
+Constraints                         every stage reads the SDC after its wires are loaded
+Power                               at most 91 mW (clock 17.3, registers 34.6,
+                                    combinational 24.6, SRAMs 18.2)
+==================================  =====================================================
+
+14.2 Estimates
+--------------
+
+The placement and global-route estimates take layer values fitted to the
+flow's own extraction of a routed layout (flow/layer_rc.tcl, written by
+``make layer-rc`` from run 043's build at seed 1). Every 40th signal net by
+name, 3,200 of them, gives its routed length on each layer and its cuts from
+the routed DEF and its extracted resistance and capacitance from the flow's
+SPEF. A least-squares fit takes the cuts at the LEF's resistance and gives
+each routing layer its resistance per micron and the thin metals one
+capacitance per micron; each corner's capacitance is scaled as its extraction
+is (1.12 at slow, 0.88 at fast). The placement estimate's single wire value
+is the platform's, scaled by what it missed of the extraction on the sampled
+nets of 200 um and more. The fitted values are these.
+
+=============  ==============  ================
+Layer          Ohm per um      fF per um, nominal
+=============  ==============  ================
+Metal2         0.434           0.187
+Metal3         0.438           0.187
+Metal4         0.438           0.187
+Metal5         0.439           0.187
+TopMetal1      0.008           0.205
+Placement      1.523           0.243
+=============  ==============  ================
+
+``make wire-check`` gives, for any build, the ratio of estimated to
+extracted wire capacitance and resistance of the sampled nets by routed
+length. Nets under 50 um come out at 1.5 to 1.6 times their extracted
+capacitance on global routes, since global routing gives every pin its
+gcell; the long nets that carry the wire delay come out within a few
+percent.
+
+14.3 Clock Tree
+---------------
+
+The tree is built as in release 1.2 (section 11.4), with these changes.
+
+- The floorplan designs the root's site: the free row position nearest the
+  clk pin that no keep-out or region covers, with CLOCK_ROOT_ROOM of row for
+  the root and its chain, held free in global placement by a soft blockage.
+  The root is fixed there.
+- Buffers whose loads are mostly clock gates take at most CTS_GATE_CLUSTER
+  (four) of them, for shorter wires to the gates.
+- Clock nets that drive no register or SRAM are routed on Metal5 and
+  TopMetal1.
+- Each SRAM's leaf buffer, and the copy of its clock gate, starts just outside
+  the keep-out in front of the SRAM's clock pin.
+- Register groups (the registers behind one clock gate, or behind one
+  ungated level-2 buffer) are balanced by delay on the tree stage's
+  estimates: a group later than the mean by more than 50 ps takes a size up
+  on its own tree's buffers (twice at most) and then moves a level up the
+  tree where the buffer there has a load to spare; a group earlier than 100
+  ps takes a buffer in front of it, of the size that brings it nearest 50 ps
+  before the mean. SRAMs and the gate copies that clock them keep their lead.
+- The mean is brought to the balance point by a chain of at most two cells
+  between the port and the root, chosen at the tree stage among 57 by timing
+  at the root's loads, aimed at the balance point plus the tree stage's
+  measured offset from sign-off (CLOCK_TREE_OFFSET). On the routed layout the
+  mean is measured on the flow's extraction plus its offset from sign-off's
+  (CLOCK_SIGNOFF_OFFSET), and trimmed by level-2 and leaf sizes where it
+  stands more than 15 ps off.
+
+14.4 Repair
+-----------
+
+Global route is a stage of its own. Its passes repair setup with a margin of
+ROUTE_SETUP_MARGIN and then hold in both modes on the global-route
+estimates, route the changed nets again, and stop at the first pass that
+gains less than 10 ps; the best pass's database is kept. The routed stage's
+rounds mend hold below ECO_HOLD_MARGIN in both modes, size up leaves whose
+routed slew exceeds CLOCK_LEAF_SLEW, repair slew and setup, lock every cell
+that they did not change around legal placement, and route what changed;
+they end after ECO_PATIENCE rounds without gain, and the stage keeps the
+best round, counted by setup and hold misses, with the mean within 30 ps of
+the balance point.
+
+Every stage loads its wires (estimated or extracted), reads the SDC, which
+picks the port budgets' reference register on those wires, and loads the
+wires again, which times the SDC's port loads; each stage's log names its
+reference register.

@@ -7,10 +7,10 @@
 # 0.4 ns after the mean while the lanes' stood 0.2 ns before it (run 043).
 # Each group is the registers behind one clock gate, or behind one ungated
 # level-2 buffer. A group later than CLOCK_GROUP_TOLERANCE takes the next
-# buffer size on every stage of its own tree, twice at most; one earlier than
-# twice the tolerance takes a buffer in front of its top, of the size that
-# brings it nearest the mean less the tolerance. A group still later than
-# twice the tolerance after its sizes moves its top one level up the tree. The SRAMs
+# buffer size on every stage of its own tree, twice at most, and one still
+# later than twice the tolerance moves its top one level up the tree; one
+# earlier takes a buffer in front of its top, of the size that brings it
+# nearest the mean. The SRAMs
 # and the gates' copies that clock them keep their lead, and every gate
 # stays ahead of its registers.
 
@@ -125,13 +125,11 @@ proc balance_clock_groups {block} {
     }
 
     # Early groups: a buffer in front of the top, of the size that comes
-    # nearest the mean less the tolerance. Only groups earlier than twice the
-    # tolerance take one, since every delay moves the mean away from the
-    # balance point.
+    # nearest the mean
     set index 0
     dict for {top pins} $groups {
         set before [group_arrival $pins]
-        if {$target - $before <= 2 * $tolerance} continue
+        if {$target - $before <= $tolerance} continue
         set parent [$top getNet]
         set inst [$top getInst]
         set buffer [odb::dbInst_create $block [lindex $sizes 0] clock_balance_$index]
@@ -143,10 +141,10 @@ proc balance_clock_groups {block} {
         [$buffer findITerm X] connect $net
         lassign [$inst getLocation] x y
         place_buffer $block $buffer $x $y
-        set best [list [expr {abs($before - $target + $tolerance)}] ""]
+        set best [list [expr {abs($before - $target)}] ""]
         foreach size $::env(CLOCK_GROUP_DELAYS) {
             $buffer swapMaster [[ord::get_db] findMaster $size]
-            set error [expr {abs([group_arrival $pins] - $target + $tolerance)}]
+            set error [expr {abs([group_arrival $pins] - $target)}]
             if {$error < [lindex $best 0]} {
                 set best [list $error $size]
             }
@@ -266,25 +264,32 @@ proc repair_leaf_slew {block} {
 # Root chain
 # ----------------------------------------------------------------------------
 # The tree stage brings the mean to the balance point by a chain of at most
-# two cells of CLOCK_ROOT_CELLS between the clk port and the root buffer,
+# two cells of CLOCK_ROOT_CELLS between the clk port and the root buffers,
 # which moves every flop alike. Each chain is timed at the root's loads, and
 # the one whose predicted offsets at both corners, less CLOCK_TREE_AIM, come
 # out least is kept; one that would slow the root's input edge past
-# CLOCK_LEAF_SLEW is not taken. The chain stands on the root's site, fixed.
+# CLOCK_LEAF_SLEW is not taken. The chain stands on the root's site beside
+# the roots, fixed, and only chains that fit the room left there are tried.
 proc root_of {block} {
     set port_net [[$block findBTerm clk] getNet]
+    set roots {}
     foreach iterm [$port_net getITerms] {
         if {[$iterm isInputSignal]} {
-            return [list $port_net [$iterm getInst]]
+            lappend roots [$iterm getInst]
         }
     }
-    error "clock root: the clk port drives nothing"
+    if {![llength $roots]} {
+        error "clock root: the clk port drives nothing"
+    }
+    return [list $port_net $roots]
 }
 
-proc build_root_chain {block port_net root cells} {
+proc build_root_chain {block port_net roots cells} {
     set net $port_net
     lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
-    set x [expr {$x + [[$root getMaster] getWidth]}]
+    foreach root $roots {
+        set x [expr {max($x, [lindex [$root getLocation] 0] + [[$root getMaster] getWidth])}]
+    }
     set index 0
     foreach name $cells {
         set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] clock_root_chain_$index]
@@ -298,26 +303,41 @@ proc build_root_chain {block port_net root cells} {
         set net $next
         incr index
     }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $net
+    foreach root $roots {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $net
+    }
 }
 
-proc remove_root_chain {block port_net root} {
+proc remove_root_chain {block port_net roots} {
     for {set index 0} {[set cell [$block findInst clock_root_chain_$index]] ne "NULL"} {incr index} {
         set net [[$cell findITerm X] getNet]
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $net
     }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $port_net
+    foreach root $roots {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $port_net
+    }
+}
+
+# Room left on the root site for the chain
+proc chain_room {block roots} {
+    set used 0
+    foreach root $roots {
+        incr used [[$root getMaster] getWidth]
+    }
+    expr {round($::env(CLOCK_ROOT_ROOM) * [$block getDefUnits]) - $used}
 }
 
 proc trim_clock_root {block flops offsets} {
-    lassign [root_of $block] port_net root
+    lassign [root_of $block] port_net roots
     set loads {}
-    foreach iterm [[[$root findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach root $roots {
+        foreach iterm [[[$root findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
         }
     }
     set errors [balance_errors $flops $offsets]
@@ -325,20 +345,30 @@ proc trim_clock_root {block flops offsets} {
         dict set errors $corner [expr {[dict get $errors $corner] - $aim}]
         set start($corner) [mean_arrival $loads $corner]
     }
+    # Chains that fit the room beside the roots
+    set room [chain_room $block $roots]
+    set width {}
+    foreach name $::env(CLOCK_ROOT_CELLS) {
+        dict set width $name [[[ord::get_db] findMaster $name] getWidth]
+    }
     set options [list {}]
     foreach first $::env(CLOCK_ROOT_CELLS) {
-        lappend options [list $first]
+        if {[dict get $width $first] <= $room} {
+            lappend options [list $first]
+        }
         foreach second $::env(CLOCK_ROOT_CELLS) {
-            lappend options [list $first $second]
+            if {[dict get $width $first] + [dict get $width $second] <= $room} {
+                lappend options [list $first $second]
+            }
         }
     }
     # Wires are estimated again after each change, since a net whose pins
     # change loses its estimate.
     set best ""
     foreach option $options {
-        build_root_chain $block $port_net $root $option
+        build_root_chain $block $port_net $roots $option
         estimate_parasitics -placement
-        set slew [get_property [get_pins [$root getName]/A] slew_max]
+        set slew [get_property [get_pins [[lindex $roots 0] getName]/A] slew_max]
         set cost 0.0
         set predicted {}
         foreach corner [dict keys $errors] {
@@ -349,10 +379,10 @@ proc trim_clock_root {block flops offsets} {
         if {$slew <= $::env(CLOCK_LEAF_SLEW) && ($best eq "" || $cost < [lindex $best 0])} {
             set best [list $cost $option $predicted]
         }
-        remove_root_chain $block $port_net $root
+        remove_root_chain $block $port_net $roots
     }
     lassign $best cost option predicted
-    build_root_chain $block $port_net $root $option
+    build_root_chain $block $port_net $roots $option
     estimate_parasitics -placement
     puts [format "clock root: chain {%s} kept, predicted offset %+.3f ns slow, %+.3f ns fast before the aim" \
         [join $option " "] [expr {[dict get $predicted slow] + [dict get $::env(CLOCK_TREE_AIM) slow]}] \

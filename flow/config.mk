@@ -119,9 +119,10 @@ export CTS_UNGATED_JOIN = 3
 export CTS_LEAF_SPAN  = 120
 export CTS_MACRO_ADVANCE = 3
 export CLOCK_GATE     = sg13g2_slgcp_1
-# The root buffer stands on a site of its own beside the clk pin, with room
-# for two chain cells (um).
+# The root buffers stand on a site of their own beside the clk pin, with
+# room for a chain cell or two (um).
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_ROOTS       = 2
 export CLOCK_ROOT_ROOM   = 28
 # The SoC tree is balanced for release 1.1's mean flop arrival (sign-off,
 # run 033), which the final layout keeps within the tolerance (ns).

@@ -240,25 +240,47 @@ set points [buffer_level $block $points 2 "clock_tree_level2"]
 dict lappend joining $::env(CTS_UNGATED_JOIN) {*}$points
 lassign [build_tree $block {} $joining $::env(CTS_CLUSTER) "clock_tree" $::env(CTS_UNGATED_JOIN)] level points
 # The port drives the top level itself where it has at most
-# CTS_PORT_LOADS buffers, which saves a stage of insertion delay.
+# CTS_PORT_LOADS buffers, which saves a stage of insertion delay. Otherwise
+# CLOCK_ROOTS root buffers share the top level, each taking the buffers
+# nearest one another: one root driving all of them across the die took
+# 0.27 to 0.36 ns, most of it its load.
 if {[llength $points] > $::env(CTS_PORT_LOADS)} {
     incr level
-    set points [buffer_level $block $points $level "clock_tree_root"]
+    set share [expr {([llength $points] + $::env(CLOCK_ROOTS) - 1) / $::env(CLOCK_ROOTS)}]
+    set roots {}
+    set index 0
+    foreach group [split_groups $points $share] {
+        set name "clock_tree_root_$index"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend roots $buffer
+        incr index
+    }
+    set points [lmap buffer $roots {list 0 0 [$buffer findITerm A]}]
 }
 foreach point $points {
     [lindex $point 2] connect $root
 }
 
-# The top buffer stands on the root site that the floorplan designed beside
-# the clk pin, so that the long way to the die's centre is driven by it and
-# not by the SoC's driver through the pin. It is fixed there, where legal
-# placement cannot move it, and takes CLOCK_ROOT_BUFFER.
-if {[llength $points] == 1} {
-    set root_buffer [[lindex $points 0 2] getInst]
-    lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
-    $root_buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
-    place_buffer $block $root_buffer $x $y
-    $root_buffer setPlacementStatus FIRM
+# The roots stand side by side on the root site that the floorplan designed
+# beside the clk pin, so that the long ways to the die's centre are driven by
+# them and not by the SoC's driver through the pin. They are fixed there,
+# where legal placement cannot move them.
+lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
+foreach point $points {
+    set buffer [[lindex $point 2] getInst]
+    if {[string match clock_tree_root_* [$buffer getName]]} {
+        place_buffer $block $buffer $x $y
+        $buffer setPlacementStatus FIRM
+        incr x [[$buffer getMaster] getWidth]
+    }
 }
 set buffers 0
 foreach inst [$block getInsts] {

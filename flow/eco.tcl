@@ -107,7 +107,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     set window [expr {$::env(CLOCK_BALANCE_TOLERANCE) - 0.010}]
     set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0) - ($balance > $window ? 100 : 0)}]
     if {$best eq "" || $score > [lindex $best 1]} {
-        set best [list $round $score]
+        set best [list $round $score $setup]
         write_db $build/eco_best.odb
         write_def $build/eco_best.def
         foreach corner {slow fast} {
@@ -220,4 +220,4 @@ if {$kept != $round} {
 foreach file [glob -nocomplain $build/eco_best.*] {
     file delete $file
 }
-puts [format "stage eco: round %d, setup %.3f" $kept [lindex $best 1]]
+puts [format "stage eco: round %d kept, setup %.3f" $kept [lindex $best 2]]

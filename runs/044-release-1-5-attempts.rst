@@ -1,0 +1,127 @@
+.. ============================================================================
+.. 044-release-1-5-attempts.rst  Production flow attempts at seeds 1 to 3
+.. ============================================================================
+
+============================================
+Run 044: Production Flow at Seeds 1 to 3
+============================================
+
+1 Method
+========
+
+Each attempt changed the flow at causes that run 043 measured, and was built
+from synthesis to the end of the routed repair at placement seeds 1, 2 and 3,
+each in a clone of its own with four threads. Figures are the flow's setup at
+slow in ns: at the tree stage and after the repair on global routes on the
+estimates, and on the flow's extraction of the routed layout before the
+routed repair (round 1) and at the round that the stage kept. The mean is
+the flow's extraction of the routed layout before the routed repair, less
+CLOCK_SIGNOFF_OFFSET, against the balance point (1.678 ns slow, 0.722 ns
+fast). No attempt changed the RTL.
+
+=======  ========  ========================================================
+Name     Commit    Change
+=======  ========  ========================================================
+1        1d1dcbc   Layer values fitted to the flow's extraction of run 043's
+                   seed 1 (flow/layer_rc.tcl); the root on a site that the
+                   floorplan designs beside the clk pin; the SDC read after
+                   the wires in every stage; global route a stage of its own
+                   with repair passes and the best pass kept; the routed
+                   stage's mean trimmed by leaf sizes, hold mended below its
+                   margin in both modes, the best round kept.
+2        f258bf8   1, and register groups balanced by delay at the tree stage;
+                   buffers that drive clock gates take four of them; clock nets
+                   between buffers on Metal5 and TopMetal1; SRAM read registers
+                   started at their pins; the routed trim by level-2 and leaf
+                   sizes either way.
+3        de1bca8   2, with the groups joining a level lower and a root chain;
+                   stopped at the tree stage (a fault in the chain's timing,
+                   and the join levels moved no level).
+4        8bc4e2b   2, with a wide rule on the clock nets between buffers, fewer
+                   delay buffers for early groups, a root chain timed on
+                   fresh estimates, unchanged cells locked in the routed
+                   repair's legal placement.
+=======  ========  ========================================================
+
+=======  ====  ======  ======  =======  ===========  ==============
+Attempt  Seed  Tree    Global  Round 1  Kept round   Mean, slow /
+                                                     fast (ps)
+=======  ====  ======  ======  =======  ===========  ==============
+1        1     -0.408  -0.332  -0.111   2: -0.056    +120 / +96
+1        2     -0.908  -1.896  -1.749   4: -0.928    +82 / +73
+1        3     -0.191  -1.617  -1.052   3: -0.419    +85 / +74
+2        1     -0.648  -0.086  -0.018   1: -0.018    +95 / +69
+2        2     -0.251  -0.190  -0.012   5: -0.003    +86 / +62
+2        3     -0.384  +0.037  +0.109   1: +0.109    +120 / +77
+4        1     -1.256  -1.614  -0.933   (1)          +94 / +59
+4        2     -1.002  -0.635  -0.506   (1)          +279 / +165
+4        3     -0.407  -0.707  -1.016   (1)          +209 / +127
+=======  ====  ======  ======  =======  ===========  ==============
+
+(1) Stopped in the routed repair: the means were far outside the window.
+Attempt 4's first start filled the disk at the route and ECO stages and was
+resumed from them.
+
+2 Findings
+==========
+
+Estimates. With the fitted layer values, global route read within 0.07 to
+0.18 ns of the routed layout before its repair at all three seeds of
+attempt 2, on the pessimistic side (-0.086 against -0.018, -0.190 against
+-0.012, +0.037 against +0.109 ns), where run 043 read 0.5 to 0.9 ns
+optimistic. The fit gave 0.434 to 0.439 ohm/um on Metal2 to Metal5 (the
+LEF's sheet resistance gives 0.515) with the LEF's 20 ohm cuts, and 0.187
+fF/um on the thin metals at nominal. Fitted on seed 1, the long nets of
+seeds 2 and 3 came out within 0.98 to 1.06 of the extracted capacitance and
+0.81 to 1.18 of the resistance on global routes; nets under 50 um come out
+1.5 to 1.6 times their capacitance, which global routing gives each pin's
+gcell.
+
+Clock groups. Balancing by delay took the spread of the tree stage's groups
+from -0.22..+0.38 ns to -0.14..+0.25 ns (attempt 2, seed 1), and attempt 2's
+global routes came within 0.2 ns of zero at every seed; its seed 3 read
++0.109 ns on the routed layout before any repair.
+
+Mean. No attempt met the balance point. The means stood 62 to 120 ps late
+(attempt 2) with every leaf and level-2 buffer at its largest size moving
+them only 35 ps at slow and 8 ps at fast, since the tree's stages are set by
+their wires more than by their drivers. Trials on attempt 2's seed 1, each
+routed from the tree stage's database and extracted (flow's extraction,
+sign-off offset not applied):
+
+=============================================  ==============  ==============
+Trial                                          Slow            Fast
+=============================================  ==============  ==============
+as built                                       1.800           0.800
+wide rule, twice width and spacing             1.767           0.785
+wide rule, three times                         1.838           0.835
+wide rule, four times (11 router violations)   1.866           0.829
+clock nets between buffers on Metal5 and
+TopMetal1 (global-route estimate)              2.085 (2.133)   0.915 (0.976)
+all level-2 buffers a size up (routed wires)   -19 ps          -1 ps
+all level-2 buffers a size down                +101 ps         +35 ps
+all leaves a size down                         +3 ps           0 ps
+=============================================  ==============  ==============
+
+Built into the flow (attempt 4) the wide rule put the means 0.09 to 0.28 ns
+late, and it is not kept. Gate drivers of four loads (attempt 2) and of two
+or three were tried at the tree stage of one placement: two added a level
+and put the tree stage's mean 0.29 ns later.
+
+Routed repair. Each routed round's legal placement moved cells that it had
+not changed; the router then took the wires of about 5,000 nets off and laid
+them again along their old global routes, and rounds read worse each time
+(attempt 1: -0.111, -0.056, -0.094, -0.620 ... -4.606 ns at seed 1). The
+stage keeps its best round (attempts 1 and 2 kept rounds 1 to 5), and from
+attempt 4 on unchanged cells are locked around legal placement.
+
+SRAM clocks. At attempt 4's seed 1 the tree stage read -1.26 ns on an SRAM
+read: the gate copy beside a lane SRAM's leaf drove 0.18 pF to a leaf that
+legal placement had moved off the SRAM's clock pin, and clocked the SRAM
+0.56 ns after its read register.
+
+3 Not Run
+=========
+
+Sign-off was not run on these attempts; power was not measured. Attempt 3
+did not reach global route.
