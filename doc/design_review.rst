@@ -624,7 +624,7 @@ it. The tests are described in the verification chapter.
        (run 045)
    * - 66
      - Release 1.5 plan: the best pass could not be read back in the same
-       session (ORD-0047), and passes were ranked before the hold repair that
+       session, and passes were ranked before the hold repair that
        cost release 1.4's seed 1 0.148 ns of setup.
      - medium
      - Global route is a stage of its own that writes each pass's database and

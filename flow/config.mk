@@ -137,19 +137,27 @@ export CLOCK_GROUP_DELAYS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 
 # The routed layout's mean is brought within CLOCK_TRIM_TOLERANCE of the
 # balance point, as sign-off's extraction reads it (CLOCK_SIGNOFF_OFFSET off
 # the flow's, measured on the baseline build of run 043), by the sizes of
-# level-2 buffers and leaves (stage, then smaller, middle and larger size).
+# level-2 buffers (stage, then smaller, middle and larger size); resizing
+# every leaf as well moved the mean 20 ps and made the later rounds worse
+# (run 044).
 # A leaf may not slow its registers' edge past CLOCK_LEAF_SLEW at the slow
 # corner, which is the sign-off limit of 150 ps at typical scaled by the
 # slow-to-typical slew ratio of routed leaves.
-export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16 \
-                           level1 sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
+export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16
 export CLOCK_SIGNOFF_OFFSET = slow -0.022 fast -0.008
-# The tree stage's estimate reads the mean CLOCK_TREE_OFFSET off sign-off's
-# (run 044: attempt 2 at seeds 1 to 3 read -0.288 to -0.266 ns slow and
-# -0.143 to -0.126 ns fast), and aims CLOCK_TREE_AIM from the balance point,
-# early, since the routed trim adds delay more finely than it takes it out.
-export CLOCK_TREE_OFFSET = slow -0.275 fast -0.133
+# The tree stage's estimate reads the mean CLOCK_TREE_OFFSET off sign-off's:
+# attempt 6 at seeds 1 to 3 read -0.198 to -0.187 ns at slow and -0.069 to
+# -0.058 ns at fast, and the wide top took 29 and 36 ps more (run 044). The
+# stage aims CLOCK_TREE_AIM from the balance point, early, since the routed
+# trim adds delay more finely than it takes it out.
+export CLOCK_TREE_OFFSET = slow -0.221 fast -0.101
 export CLOCK_TREE_AIM    = slow -0.010 fast -0.005
+# The nets of the tree's top two levels take three times the layers' width
+# and spacing: on one tree, routed and extracted, twice, three and four times
+# moved the mean -25, -29 and +36 ps at slow and -22, -36 and +4 ps at fast,
+# and three times on the next level as well -22 and -33 ps (run 044).
+export CLOCK_NDR         = *3
+export CLOCK_NDR_LEVELS  = 2
 export CLOCK_ROOT_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export CLOCK_TRIM_TOLERANCE = 0.015

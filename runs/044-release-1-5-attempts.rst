@@ -41,6 +41,10 @@ Name     Commit    Change
                    delay buffers for early groups, a root chain timed on
                    fresh estimates, unchanged cells locked in the routed
                    repair's legal placement.
+5        1ac0da4   4 without the wide rule, with SRAM leaves started outside
+                   their keep-outs and late groups moved a level up.
+6        2f75e0f   5 with two root buffers sharing the top level and early
+                   groups delayed to the mean as in 2.
 =======  ========  ========================================================
 
 =======  ====  ======  ======  =======  ===========  ==============
@@ -56,9 +60,17 @@ Attempt  Seed  Tree    Global  Round 1  Kept round   Mean, slow /
 4        1     -1.256  -1.614  -0.933   (1)          +94 / +59
 4        2     -1.002  -0.635  -0.506   (1)          +279 / +165
 4        3     -0.407  -0.707  -1.016   (1)          +209 / +127
+5        1     +0.029  -1.126  -0.948   (1)          +165 / +120
+5        2     -0.544  -0.129  -0.125   (1)          +141 / +114
+5        3     -0.398  -0.413  -0.334   (1)          +64 / +60
+6        1     -0.060  -0.410  -0.127   (2)          +34 / +61
+6        2     -0.046  -0.082  -0.060   (2)          +58 / +77
+6        3     -0.004  -0.289  -0.171   2: -0.158    +22 / +52
 =======  ====  ======  ======  =======  ===========  ==============
 
 (1) Stopped in the routed repair: the means were far outside the window.
+(2) Stopped after round 4 (seed 1: -0.369, -0.734, -1.098 ns) and round 3
+(seed 2: -0.225, -0.020 ns), to give the machine to the trials below.
 Attempt 4's first start filled the disk at the route and ECO stages and was
 resumed from them.
 
