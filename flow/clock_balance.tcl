@@ -388,36 +388,3 @@ proc trim_clock_root {block flops offsets} {
         [join $option " "] [expr {[dict get $predicted slow] + [dict get $::env(CLOCK_TREE_AIM) slow]}] \
         [expr {[dict get $predicted fast] + [dict get $::env(CLOCK_TREE_AIM) fast]}]]
 }
-
-# ----------------------------------------------------------------------------
-# Wide top of the tree
-# ----------------------------------------------------------------------------
-# The nets of the top CLOCK_NDR_LEVELS levels run from the root site across
-# the die, and their wires' resistance sets most of their delay, at the fast
-# corner above all: they take CLOCK_NDR times the layers' width and spacing.
-proc widen_clock_top {block} {
-    create_ndr -name clock_wide -width $::env(CLOCK_NDR) -spacing $::env(CLOCK_NDR)
-    set drivers {}
-    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend drivers [$iterm getInst]
-        }
-    }
-    set count 0
-    for {set level 1} {$level <= $::env(CLOCK_NDR_LEVELS)} {incr level} {
-        set next {}
-        foreach driver $drivers {
-            if {![string match clock_* [$driver getName]] || [$driver findITerm X] eq "NULL"} continue
-            set net [[$driver findITerm X] getNet]
-            assign_ndr -ndr clock_wide -net [$net getName]
-            incr count
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend next [$iterm getInst]
-                }
-            }
-        }
-        set drivers $next
-    }
-    puts "clock: $count nets of the top $::env(CLOCK_NDR_LEVELS) levels take the wide rule"
-}

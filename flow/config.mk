@@ -147,17 +147,11 @@ export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16
 export CLOCK_SIGNOFF_OFFSET = slow -0.022 fast -0.008
 # The tree stage's estimate reads the mean CLOCK_TREE_OFFSET off sign-off's:
 # attempt 6 at seeds 1 to 3 read -0.198 to -0.187 ns at slow and -0.069 to
-# -0.058 ns at fast, and the wide top took 29 and 36 ps more (run 044). The
-# stage aims CLOCK_TREE_AIM from the balance point, early, since the routed
-# trim adds delay more finely than it takes it out.
-export CLOCK_TREE_OFFSET = slow -0.221 fast -0.101
+# -0.058 ns at fast (run 044). The stage aims CLOCK_TREE_AIM from the balance
+# point, early, since the routed trim adds delay more finely than it takes it
+# out.
+export CLOCK_TREE_OFFSET = slow -0.192 fast -0.065
 export CLOCK_TREE_AIM    = slow -0.010 fast -0.005
-# The nets of the tree's top two levels take three times the layers' width
-# and spacing: on one tree, routed and extracted, twice, three and four times
-# moved the mean -25, -29 and +36 ps at slow and -22, -36 and +4 ps at fast,
-# and three times on the next level as well -22 and -33 ps (run 044).
-export CLOCK_NDR         = *3
-export CLOCK_NDR_LEVELS  = 2
 export CLOCK_ROOT_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export CLOCK_TRIM_TOLERANCE = 0.015

@@ -330,7 +330,6 @@ detailed_placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 balance_clock_groups $block
-widen_clock_top $block
 estimate_parasitics -placement
 trim_clock_root $block [flop_clock_pins] $::env(CLOCK_TREE_OFFSET)
 detailed_placement
