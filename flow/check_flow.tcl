@@ -9,12 +9,21 @@ load_stage $stage
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Extraction and constraints
 # ----------------------------------------------------------------------------
-# The reader's warnings about names that match nothing are counted from the log.
+# The wires are extracted and scaled for each corner as in the flow and at
+# sign-off, and loaded before the SDC, which picks its port budgets'
+# reference on them, and again after it. The reader's warnings about names
+# that match nothing are counted from the log.
+load_rc
+set spef [file join $::env(CHECK_DIR) check_flow.spef]
+extract_for_timing $spef
 puts "CHECK begin sdc"
-load_constraints
+read_constraints_on_wires "flow check"
 puts "CHECK end sdc"
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef.$corner
+}
 
 puts "CHECK begin setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -61,12 +70,5 @@ puts "CHECK unrouted_nets $unrouted"
 # ----------------------------------------------------------------------------
 # Slack with extracted parasitics
 # ----------------------------------------------------------------------------
-# The extraction annotates no corner by itself here, so its SPEF is read back
-# into each corner; without that the nets time with pin loads alone.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(CHECK_DIR) check_flow.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
 puts "CHECK setup_slack_ns [format %.3f [sta::worst_slack -max]]"
 puts "CHECK hold_slack_ns [format %.3f [sta::worst_slack -min]]"
