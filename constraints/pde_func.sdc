@@ -5,7 +5,13 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 6.451 [get_ports clk]
+# Timing-driven placement may take a shorter period, which the flow's
+# placement stage sets (flow/config.mk); every other reader takes 6.451 ns.
+set clock_period 6.451
+if {[info exists ::placement_period]} {
+    set clock_period $::placement_period
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.19 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

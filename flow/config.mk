@@ -89,6 +89,10 @@ export SCAN_FANOUT    = 8
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY  = 0.68
+# Timing-driven placement and its repair take the 170 MHz period: at the
+# specification's 6.451 ns the lanes' registers spread further, and the same
+# tree put each stage 5 to 20 ps later and the mean 80 ps late (run 043).
+export PLACEMENT_PERIOD = 5.882
 export PLACE_SEED     = 1
 export PLACE_ROUTABILITY = 1
 export PADDED_CELLS   = u_engine.u_regfile.*

@@ -6,6 +6,9 @@ source flow/common.tcl
 source flow/scan.tcl
 
 load_stage floorplan
+if {$::env(PLACEMENT_PERIOD) ne ""} {
+    set ::placement_period $::env(PLACEMENT_PERIOD)
+}
 load_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
