@@ -33,8 +33,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 5.882,
-   "target_ns": 5.882
+   "period_ns": 6.451,
+   "target_ns": 6.451
   }
  ],
  "reset": {
