@@ -71,6 +71,15 @@ proc mend_hold {block margin} {
     return $added
 }
 
+# Slew and capacitance over their limits, with scan_en free so that its
+# tree counts too, as sign-off's electrical check reads it
+proc electrical_violations {} {
+    unset_case_analysis [get_ports scan_en]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
+}
+
 proc shift_hold {} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_en]
@@ -101,11 +110,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     puts [format "eco: round %d, setup %.3f hold %.3f (both modes), %d antenna nets, %d cells" $round $setup $hold \
         $antennas [llength [$block getInsts]]]
     set balance [balance_offset $flops]
+    set electrical [electrical_violations]
+    puts "eco: round $round, $electrical slew and capacitance violations"
 
-    # The best round so far: least sum of setup and hold misses, with no
-    # antenna left and the mean within 10 ps of the balance point's window
+    # The best round so far: no antenna left, the mean within 10 ps of the
+    # balance point's window, no slew or capacitance violation, and then the
+    # least sum of setup and hold misses and the most setup. The first round
+    # precedes every repair, and was kept with its electrical faults before.
     set window [expr {$::env(CLOCK_BALANCE_TOLERANCE) - 0.010}]
-    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0) - ($balance > $window ? 100 : 0)}]
+    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0) - ($balance > $window ? 100 : 0) -
+                     ($electrical > 0 ? 10 : 0) + 0.001 * min($setup, 1.0)}]
     if {$best eq "" || $score > [lindex $best 1]} {
         set best [list $round $score $setup]
         write_db $build/eco_best.odb
