@@ -603,9 +603,10 @@ it. The tests are described in the verification chapter.
        slow) was wider than the 80 ps window.
      - high
      - The mean is set at the tree stage by a chain of up to two cells in
-       front of the root, chosen among 57 by timing; the routed trim sizes
-       level-2 buffers and leaves either way; the tree was made earlier by
-       gate drivers of four loads and a wide rule on the nets between buffers.
+       front of the roots, chosen by timing; the routed trim sizes level-2
+       buffers either way; the tree was made earlier by gate drivers of four
+       loads and two roots. The balance point is still missed at the fast
+       corner (run 044), which signoff/pending lists.
      - the clock-arrival goals at seeds 1 to 5 (runs 044 and 045)
    * - 64
      - Release 1.5 plan: the routed stage mended hold only below 0 and only

@@ -29,7 +29,7 @@ Seed  Tree    Global   Round 1  Round 2     Round 10  Setup    Mean arrival,    
 
 Hold at fast came out at +0.058, +0.024 and +0.034 ns. Seed 2's finish stage
 read -1.035 ns after its last round's changes. Placed cells are the final DEF's
-standard cells, fill left out (release 1.4: 132,560). No build passes, and none meets the balance
+standard cells, the SRAMs and fill left out (release 1.4: 132,560). No build passes, and none meets the balance
 point (1.678 ns slow, 0.722 ns fast, within 40 ps). Seed 3 also fails port
 skew (a forward-stage register 0.716 ns from the mean) and clock slew at
 typical (153.9 ps), and seed 2 fails electrical on an SRAM address input

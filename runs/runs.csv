@@ -110,3 +110,33 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 041r1,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 1,signoff slack clocks electrical goals: FAIL (setup; balance point),-0.195,-0.53,0.025,,,
 041r2,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 2,signoff slack clocks electrical goals: FAIL (setup),-0.043,,0.034,,,
 041r3,release 1.4's flow with the clock root fixed beside the clk pin outside every region at seed 3,signoff slack clocks electrical goals: FAIL (setup; port skew),-0.098,,0.047,,,
+043a1,release 1.4's flow at 6.451 ns at seed 1,global_route,-1.159,-16.44,0.090,,,
+043b1,release 1.4's flow at 6.451 ns at seed 1,signoff slack clocks electrical goals: FAIL (setup; balance point),-0.426,-15.94,0.058,,,
+043a2,release 1.4's flow at 6.451 ns at seed 2,global_route,-0.424,-3.50,0.065,,,
+043b2,release 1.4's flow at 6.451 ns at seed 2,signoff slack clocks electrical goals: FAIL (setup; electrical; balance point),-0.939,-7.34,0.024,,,
+043a3,release 1.4's flow at 6.451 ns at seed 3,global_route,-1.499,-139.17,0.097,,,
+043b3,release 1.4's flow at 6.451 ns at seed 3,signoff slack clocks electrical goals: FAIL (setup; port skew; clock slew; balance point),-2.652,-60.22,0.034,,,
+044a1,production flow attempt 1 at seed 1 (kept round 2),eco,-0.056,,0.034,,,
+044a2,production flow attempt 1 at seed 2 (kept round 4),eco,-0.928,,0.027,,,
+044a3,production flow attempt 1 at seed 3 (kept round 3),eco,-0.419,,0.049,,,
+044b1,production flow attempt 2 at seed 1 (kept round 1),eco,-0.018,,0.065,,,
+044b2,production flow attempt 2 at seed 2 (kept round 5),eco,-0.003,,0.031,,,
+044b3,production flow attempt 2 at seed 3 (kept round 1),eco,0.109,,0.063,,,
+044c1,production flow attempt 3 at seed 1 (stopped at the tree stage),cts,-2.145,-131.09,0.100,,,
+044d1,production flow attempt 4 at seed 1 (stopped in the routed repair),route,-0.933,,0.054,,,
+044d2,production flow attempt 4 at seed 2 (stopped in the routed repair),route,-0.506,,0.046,,,
+044d3,production flow attempt 4 at seed 3 (stopped in the routed repair),route,-1.016,,0.013,,,
+044e1,production flow attempt 5 at seed 1 (stopped in the routed repair),route,-0.948,,0.033,,,
+044e2,production flow attempt 5 at seed 2 (stopped in the routed repair),route,-0.125,,,,,
+044e3,production flow attempt 5 at seed 3 (stopped in the routed repair),route,-0.334,,,,,
+044f1,production flow attempt 6 at seed 1 (stopped at round 4),route,-0.127,,0.040,,,
+044f2,production flow attempt 6 at seed 2 (stopped at round 3),route,-0.060,,0.048,,,
+044f3,production flow attempt 6 at seed 3 (kept round 2),eco,-0.158,-0.25,0.030,,,
+044g3,production flow attempt 6 at seed 3,signoff slack clocks electrical goals: FAIL (setup; electrical),-0.146,-0.17,,,,
+044h1,production flow attempt 7 at seed 1 (kept round 1),eco,-0.098,,0.057,,,
+044h2,production flow attempt 7 at seed 2 (stopped in the routed repair),route,-0.574,,0.047,,,
+044h3,production flow attempt 7 at seed 3 (kept round 2),eco,0.157,,,,,
+044i1,production flow attempt 8 at seed 1 (kept round 1),eco,0.092,0.00,0.049,,,
+044i2,production flow attempt 8 at seed 2 (kept round 6),eco,-0.058,,,,,
+044i3,production flow attempt 8 at seed 3 (kept round 1),eco,-0.770,,0.006,,,
+044j1,production flow attempt 8 at seed 1,signoff slack clocks electrical goals: FAIL (electrical; balance point at fast),0.104,0.00,0.045,,,
