@@ -12,8 +12,8 @@ Integration
 The PDE is delivered as one flat hard macro, ``pde``, for the top level of the
 SoC in IHP SG13G2. Tone records from the modem enter at its west edge, and
 result packets and forwarded products leave for the fabric bridge at its east
-edge, all on the one clock that both neighbours share (170 MHz in release
-1.3, 155 MHz before it, section 14). The clock,
+edge, all on the one clock that both neighbours share (170 MHz in releases
+1.3 and 1.4, 155 MHz before them, sections 14 and 16). The clock,
 reset and scan pins are on the south edge. The block routes on Metal1 to
 TopMetal1 and brings its supply up to TopMetal1 straps, and TopMetal2 is left
 to the SoC.
@@ -894,7 +894,26 @@ Builds of the same sources at other placement seeds do not close at 170 MHz
 a re-spin that changes the netlist, the floorplan or the tree must therefore
 expect to lose the margin and to need new closure work.
 
-16 Estimates and Open Items
+16 Release 1.5
+==============
+
+Release 1.5 was to be the production build at 155 MHz: release 1.4's RTL at
+6.451 ns, built by a flow that closes at any placement seed. Its flow was
+built at placement seeds 1, 2 and 3 in seven attempts, and no build met the
+balance point of the SoC tree at both corners or closed setup (the
+specification, section 14.5; runs 043 and 044). There is therefore no
+release 1.5, and the closure across builds is not met.
+
+A 155 MHz SoC takes release 1.4 (commit 879b025). Its sign-off at 5.882 ns
+covers 6.451 ns: the port budgets are in nanoseconds, so every setup slack of
+section 7 grows by the 0.569 ns of the longer period, while hold, the
+insertion delay (1.681 ns slow, 0.724 ns fast) and the views are unchanged.
+These 155 MHz figures are derived from release 1.4's sign-off, not measured
+by a sign-off run at 6.451 ns. Release 1.2 (commit ad96611) was signed off at
+155 MHz itself (section 13). The power of release 1.4 at 155 MHz was not
+measured; release 1.2 took 85.64 mW there (run 037).
+
+17 Estimates and Open Items
 ===========================
 
 The figures and rules below rest on an estimate or were not checked.
@@ -939,6 +958,7 @@ Fill timing             the coupling of the fill is an estimate from pattern tab
 Margin of releases 1.3  the layout closes with 0.107 ns, but builds of the same sources at
 and 1.4                 placement seeds 2 and 3 miss by 0.360 and 0.457 ns and miss the
                         balance point (run 042), so a change to the netlist, floorplan or
-                        tree may lose it
+                        tree may lose it; the 155 MHz flow of section 16 does not close
+                        either (run 044)
 Netlist check           425 of 41,872 compare points rest on random simulation
 ======================  ======================================================================

@@ -1038,20 +1038,32 @@ The tree is built as in release 1.2 (section 11.4), with these changes.
 - Register groups (the registers behind one clock gate, or behind one
   ungated level-2 buffer) are balanced by delay on the tree stage's
   estimates: a group later than the mean by more than 50 ps takes a size up
-  on its own tree's buffers (twice at most) and then moves a level up the
-  tree where the buffer there has a load to spare; a group earlier than 100
-  ps takes a buffer in front of it, of the size that brings it nearest 50 ps
-  before the mean. SRAMs and the gate copies that clock them keep their lead.
+  on its own tree's buffers (twice at most) and then, if still 100 ps late,
+  moves a level up the tree where the buffer there has a load to spare; a
+  group earlier than 50 ps takes a buffer in front of it, of the size that
+  brings it nearest the mean. SRAMs and the gate copies that clock them keep
+  their lead.
 - The mean is brought to the balance point by a chain of at most two cells
-  between the port and the root, chosen at the tree stage among 57 by timing
-  at the root's loads, aimed at the balance point plus the tree stage's
+  between the port and the roots, chosen at the tree stage by timing at the
+  roots' loads among those that fit the site, aimed at the balance point plus the tree stage's
   measured offset from sign-off (CLOCK_TREE_OFFSET). On the routed layout the
   mean is measured on the flow's extraction plus its offset from sign-off's
-  (CLOCK_SIGNOFF_OFFSET), and trimmed by level-2 and leaf sizes where it
-  stands more than 15 ps off.
+  (CLOCK_SIGNOFF_OFFSET), and trimmed by level-2 sizes where it stands more
+  than 15 ps off.
+- CLOCK_ROOTS (two) root buffers share the tree's top level, side by side on
+  the root site.
 
-14.4 Repair
------------
+14.4 Placement and Repair
+-------------------------
+
+Timing-driven placement and the repair of the placement stage are timed at
+5.882 ns (PLACEMENT_PERIOD, the functional SDC's period where the placement
+stage sets one), since at 6.451 ns the lanes' registers stood further apart
+and release 1.4's tree came out 80 ps later on them (run 043). Against
+attempt 6, this took seed 1's mean 23 ps earlier at slow and 12 ps at fast
+and its setup from -0.127 to +0.092 ns, left seed 2 within 10 ps, and seed
+3 came out 0.2 ns later (run 044, attempt 8). Every later stage, the views
+and sign-off time the design at 6.451 ns.
 
 Global route is a stage of its own. Its passes repair setup with a margin of
 ROUTE_SETUP_MARGIN and then hold in both modes on the global-route
@@ -1061,10 +1073,56 @@ rounds mend hold below ECO_HOLD_MARGIN in both modes, size up leaves whose
 routed slew exceeds CLOCK_LEAF_SLEW, repair slew and setup, lock every cell
 that they did not change around legal placement, and route what changed;
 they end after ECO_PATIENCE rounds without gain, and the stage keeps the
-best round, counted by setup and hold misses, with the mean within 30 ps of
-the balance point.
+best round: one with no antenna left, its mean within 30 ps of the balance
+point and no slew or capacitance violation (scan_en free) comes first, then
+the least setup and hold misses, then the most setup.
 
 Every stage loads its wires (estimated or extracted), reads the SDC, which
 picks the port budgets' reference register on those wires, and loads the
 wires again, which times the SDC's port loads; each stage's log names its
 reference register.
+
+14.5 Results
+------------
+
+Eight attempts, each built at placement seeds 1, 2 and 3 (run 044), measured
+the flow against these targets. The flow kept is attempt 8's, with the
+routed stage's choice of round corrected.
+
+==================================  =====================================================
+Target                              Attempt 8, seeds 1 / 2 / 3
+==================================  =====================================================
+Estimates                           global route +0.015 / -0.309 / -1.224 ns against
+                                    +0.092 / -0.211 / -0.770 ns routed: met at seeds 1
+                                    and 2
+Routed repair                       +0.092 / -0.211 / -0.770 ns before it: met at seeds
+                                    1 and 2
+Balance point                       +11 / +67 / +236 ps at slow, +49 / +83 / +182 ps at
+                                    fast: not met; seed 1 at sign-off 1.688 ns slow
+                                    and 0.770 ns fast, 8 ps over
+Closure across builds               not met; seed 1 at sign-off passes slack and clocks
+                                    (setup +0.104 ns, hold +0.045 ns)
+Constraints                         met; each stage's log names its reference
+==================================  =====================================================
+
+The fast corner holds the balance point out of reach. The tree's top levels
+drive the clock across the die from the south edge, and their wires' delay
+falls less from slow to fast (0.54 of it on the root stage) than a buffer's
+(0.42 to 0.45), while the balance point's fast figure is 0.430 of its slow
+one. Two roots took the slow mean 28 to 98 ps earlier and the fast one at
+most 25 ps; a wide rule on the top levels' nets helped on a trial route and
+put the routed means 0.13 to 0.20 ns later in the flow. The routed means of
+one flow also part by up to 0.23 ns between seeds (attempt 8). No build at
+seed 1 signs off, so there is no release 1.5.
+
+14.6 Weaknesses
+---------------
+
+The routed repair's rounds can make the layout worse after the first, even
+with the unchanged cells locked, so the stage keeps its best round, which
+must be free of slew and capacitance violations. Global routes read the nets under 50 um at 1.5 to 1.6 times their extracted
+capacitance. The tree stage's offset from sign-off moved by up to 0.1 ns
+between attempts, so its aim holds only for the tree that it was measured
+on. The clock estimate takes the fitted Metal4 values and is not fitted to
+clock nets of its own. An SRAM's read register can still end away from its
+pin after repair (attempt 6, seed 3: 95 fF on A_DOUT).

@@ -10,15 +10,16 @@ microcoded engine of three identical A x (B + D) + C units around one
 ranging procedure and forwards every phasor product east at a fixed latency.
 The block is one flat hard macro in IHP SG13G2 with twelve 256x32 SRAMs.
 
-Release 1.4 is the current release. It is release 1.3 (the 170 MHz speed
-grade) built by a flow in which no report changes a stage's database, with
-Activ and GatPoly fill in the GDS: the same RTL, bit for bit and cycle for
-cycle at every port, the same layout at placement seed 1, the same footprint
-and clock balance point, at 5.882 ns (specification, section 13). Its new
-target, a closure that holds across builds, is **not met**: builds of its
-sources at placement seeds 2 and 3 miss setup by 0.360 and 0.457 ns at
-sign-off and miss the balance point, and six flow attempts did not hold at
-all three seeds (section Builds below).
+Release 1.4 is the current release: the 170 MHz speed grade (5.882 ns),
+signed off on one build at commit 879b025, which a 155 MHz SoC also takes,
+since its sign-off covers the longer period with the same port budgets
+(integration chapter, section 16). Release 1.5, the production build at the
+specification's 155 MHz whose flow was to close at any placement seed, is
+**not released**: its flow, on this branch, was built at placement seeds 1,
+2 and 3 in seven attempts, and no build met the clock balance point at both
+corners or closed setup. The closure across builds is **not met**; the
+estimates that agree with extraction and a routed repair that starts within
+0.3 ns are met (section Release 1.5 below; specification, section 14).
 
 ![Layout](doc/layout.png)
 
@@ -65,29 +66,41 @@ release 1.3 from run 039 (the same from a clean checkout of commit 1895d15).
 | Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 | coverage, mutants |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | the same | own view check |
 
-## Builds
+## Release 1.5
 
-Release 1.4's sources were built at placement seeds 1, 2 and 3, each in a
-folder of its own, and each was judged by the sign-off command's slack,
-clocks and electrical checks and its goals (run 042). The setup figures
-before sign-off are the flow's own at slow.
+Release 1.4's RTL was built at 6.451 ns by its own flow (run 043, the
+baseline) and by seven attempts of a new one (run 044), each at placement
+seeds 1, 2 and 3. The figures are the flow's setup at slow on its estimates
+(global route) and its extraction (the routed layout before and after its
+repair), and the mean flop arrival on the flow's extraction less its measured
+offset from sign-off's, against the balance point (1.678 ns slow, 0.722 ns
+fast, within 40 ps).
 
-| Seed | Global route | Repair round 1 | Round 10 | Sign-off setup, slow | Hold, fast | Mean arrival slow / fast | Placed cells |
+| Build | Seed | Global route | Routed, before repair | Kept round | Sign-off setup | Mean, slow / fast | Placed cells |
 |---|---|---|---|---|---|---|---|
-| 1 (release) | -0.152 ns | -0.912 ns | +0.037 ns | +0.107 ns | +0.031 ns | 1.681 / 0.724 ns (+3 / +2 ps) | 132,560 |
-| 2 | -0.862 ns | -1.770 ns | -0.344 ns | -0.360 ns (418 ends) | +0.006 ns | 1.840 / 0.816 ns (late by 162 / 94 ps) | 132,181 |
-| 3 | -0.661 ns | -1.981 ns | -0.498 ns | -0.457 ns (118 ends) | +0.013 ns | 1.773 / 0.773 ns (late by 95 / 51 ps); clock slew 195 ps on 2 pins | 138,099 |
+| release 1.4's flow (run 043) | 1 | -1.159 ns | -1.686 ns | -0.477 ns | -0.426 ns | 1.760 / 0.765 ns (sign-off) | 132,112 |
+| release 1.4's flow | 2 | -0.424 ns | -1.324 ns | -0.627 ns | -0.939 ns | 1.994 / 0.905 ns (sign-off) | 136,551 |
+| release 1.4's flow | 3 | -1.499 ns | -1.852 ns | -2.706 ns | -2.652 ns | 1.832 / 0.789 ns (sign-off) | 139,386 |
+| attempt 8 (run 044) | 1 | +0.015 ns | +0.092 ns | round 1: +0.092 ns | +0.104 ns, hold +0.045 ns | 1.688 / 0.770 ns (sign-off; fast 8 ps over) | 137,477 |
+| attempt 8 | 2 | -0.309 ns | -0.211 ns | round 6: -0.058 ns | not run | +67 / +83 ps | 140,894 |
+| attempt 8 | 3 | -1.224 ns | -0.770 ns | round 1: -0.770 ns | not run | +236 / +182 ps | 140,530 |
 
-Six flow attempts, each at the three seeds, went at the causes that run 040
-measured: estimates read from the extraction rules, the sequencer in a strip
-beside the select registers, the clock root fixed at the clk pin, repair
-passes on global routes, and setup held in hand at synthesis. None held at
-all three seeds, and each gave seed 1 another layout that then did not close
-(run 041; specification, section 13.3). The nearest was the clock root fixed
-beside the pin outside every region: seeds 2 and 3 then met the balance
-point and missed setup by 0.043 and 0.098 ns at sign-off, but seed 1 missed
-by 0.195 ns and lost its balance point. The RTL levers of the plan were not
-taken after its review (design review, findings 43 to 57).
+The new flow takes layer values fitted to its own extraction for the
+estimates, a root site that the floorplan designs beside the clk pin, two
+root buffers, register groups balanced by delay, SRAM leaves started outside
+their keep-outs, placement timed at 5.882 ns, repair passes on global routes
+that keep the best pass, routed rounds that keep the best round, and every
+stage's SDC read after its wires (specification, sections 14.2 to 14.4).
+At seeds 1 and 2 its estimates agree with extraction within 0.1 ns and its
+routed layouts read +0.092 and -0.211 ns before any repair, against -1.3 to
+-1.9 ns with release 1.4's flow; seed 3 reads -1.224 and -0.770 ns. Its seed
+1 build passes sign-off's slack and clocks checks and misses the balance
+point at the fast corner by 8 ps; the electrical faults of that run came
+from the routed stage keeping its unrepaired first round, which the flow now
+avoids (commit a92c81e). The fast corner is held by the wires of the tree's
+top levels, and the levers tried there, wide rules on those nets among them,
+came out later in the flow (specification, section 14.5). Builds at seeds 4
+and 5 were stopped before sign-off, once seed 1 was known to miss.
 
 ## Path classes
 
@@ -128,13 +141,14 @@ cell delays and the SRAMs rest on the kit's model.
 
 ## Earlier releases
 
-Release 1.3 is rebuilt and signed off by `make signoff` from a checkout of
-commit 1895d15 (run 039), and release 1.2 from a checkout of commit ad96611
-(run 037). Releases 1.0 and 1.1 are rebuilt from a checkout of commit
-ef2b801 on its own. There `make views` builds release 1.0 and `make
-eco-views` builds release 1.1, and `make signoff` builds and signs off both.
-Run it without the lock of the limits beside the checkout. Runs 033 and 034
-are the sign-off of those two releases.
+Release 1.4 is rebuilt and signed off by `make signoff` from a checkout of
+commit 879b025 (run 042), release 1.3 from a checkout of commit 1895d15
+(run 039), and release 1.2 from a checkout of commit ad96611 (run 037).
+Releases 1.0 and 1.1 are rebuilt from a checkout of commit ef2b801 on its
+own. There `make views` builds release 1.0 and `make eco-views` builds
+release 1.1, and `make signoff` builds and signs off both. Run it without
+the lock of the limits beside the checkout. Runs 033 and 034 are the
+sign-off of those two releases.
 
 ## Status
 
@@ -142,42 +156,40 @@ are the sign-off of those two releases.
 PASS** for release 1.4, with every goal met, and every own check passes in
 that same run, the density deck among them (run 042). The sign-off command's
 release run on the same layout gave **SIGNOFF PASS** with 31 checks, the lock
-and record included (run 042, section 6). The figures of this README come
-from run 042 of commit 879b025 and from its seed builds (run 042, section
-3); the commits after 879b025 change documents, run records and the pending
-list only.
+and record included (run 042, section 6). The tables of targets, path
+classes and power come from run 042 of commit 879b025.
+
+This branch holds release 1.5's flow at 155 MHz (its last flow change is
+commit a92c81e; the commits after it change documents and run records). It
+is **not signed off**: its builds miss the balance point at the fast corner,
+and the nearest, at seed 1, misses it by 8 ps (production_build in
+signoff/pending). The Release 1.5 table comes from runs 043 (commit ea631ef)
+and 044 (the commits it names), and run 045 is `make signoff` of commit
+3f1752d, attempt 8's flow at seed 1.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
 
-Closed: the measurement of the spread between builds by path class and
-cause (run 040), the plan's review (design review findings 38 to 57), six
-flow attempts at seeds 1 to 3 (run 041), reports that cannot change a
-stage's database (run 040, section 4), Activ and GatPoly fill with a density
-check that fails under 35.5% Activ, the kit's extra DRC rules on release
-1.4's filled GDS (run 042, section 5), the port slacks of release 1.4 in the
-integration chapter.
+Closed: the 155 MHz baseline of release 1.4's flow at seeds 1 to 3 with its
+causes (run 043), the plan's review (design review findings 58 to 68),
+estimates fitted to the flow's own extraction, every stage reading its SDC
+after its wires and naming its port budgets' reference register, a root site designed by the floorplan, the
+tree's groups balanced by delay, repair passes and routed rounds that keep
+their best, and a flow gate that extracts as the flow does (run 044;
+specification, section 14).
 
-Open: the closure does not hold across builds. Builds of the same sources at
-placement seeds 2 and 3 miss setup by 0.360 and 0.457 ns at sign-off, their
-mean register arrival is 162 and 95 ps later than the balance point, and
-seed 3 has two register clock pins at 195 ps of slew; both are listed in
-signoff/pending (seed_closure). The routed-layout repair is the step that
-closes even the release build, not a trim (repair_trim). The release build
-keeps release 1.3's layout byte for byte, so any change to the netlist, the
-floorplan or the tree must be expected to lose its margin. The clock root fixed
-beside the pin outside every region holds the balance point at seeds 2 and 3
-but moves seed 1 off its closure (run 041), so it is not in the flow. Levers
-not built: a balance of the tree's groups by delay, and an RTL change for
-the register file and the units. The kit's density rule for TopMetal2 (TM2.c), which the
+Open: release 1.5 is not released. No build of its flow at seeds 1 to 3
+meets the balance point at both corners (attempt 8: 11 to 236 ps late at
+slow, 49 to 182 ps at fast, against 40), none closes setup at every seed,
+seed 3's estimates and routed layout stay more than 0.3 ns short, and seeds 4
+and 5 were not signed off; a 155 MHz SoC takes release 1.4 (integration
+chapter, section 16). The routed repair's rounds can make the layout worse
+after the first, so the stage keeps its best round. The kit's density rule for TopMetal2 (TM2.c), which the
 block leaves empty for the SoC, stays listed in signoff/pending. Seven
-mutants survive, the same as in release 1.2 (Verification, section 8). The
-later stages read the SDC before their wires are loaded, so their port
-budgets' reference register is chosen on unwired arrivals (specification,
-section 13.5). Not checked: the SRAMs' insides in DRC and LVS. The fill's
-timing cost is an estimate from pattern tables. The static drop is measured
-from the block's own TopMetal1 pins, and the SoC grid above them is not
-modelled.
+mutants survive, the same as in release 1.2 (Verification, section 8). Not
+checked: the SRAMs' insides in DRC and LVS. The fill's timing cost is an
+estimate from pattern tables. The static drop is measured from the block's
+own TopMetal1 pins, and the SoC grid above them is not modelled.
 
 ## Use
 
