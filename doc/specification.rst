@@ -1103,6 +1103,8 @@ Balance point                       +11 / +67 / +236 ps at slow, +49 / +83 / +18
 Closure across builds               not met; seed 1 at sign-off passes slack and clocks
                                     (setup +0.104 ns, hold +0.045 ns)
 Constraints                         met; each stage's log names its reference
+Power                               seed 1: 89.53 mW, clock network 19.13 mW against
+                                    17.3: not met (run 045)
 ==================================  =====================================================
 
 The fast corner holds the balance point out of reach. The tree's top levels
@@ -1125,4 +1127,5 @@ capacitance. The tree stage's offset from sign-off moved by up to 0.1 ns
 between attempts, so its aim holds only for the tree that it was measured
 on. The clock estimate takes the fitted Metal4 values and is not fitted to
 clock nets of its own. An SRAM's read register can still end away from its
-pin after repair (attempt 6, seed 3: 95 fF on A_DOUT).
+pin after repair (attempt 6, seed 3: 95 fF on A_DOUT). The balanced tree
+takes 19.13 mW at seed 1, 2.3 mW over its goal (run 045).

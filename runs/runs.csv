@@ -140,3 +140,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044i2,production flow attempt 8 at seed 2 (kept round 6),eco,-0.058,,,,,
 044i3,production flow attempt 8 at seed 3 (kept round 1),eco,-0.770,,0.006,,,
 044j1,production flow attempt 8 at seed 1,signoff slack clocks electrical goals: FAIL (electrical; balance point at fast),0.104,0.00,0.045,,,
+045,make signoff of commit 3f1752d (production flow attempt 8 at seed 1),signoff pde: FAIL (electrical; goals: clock power and the fast balance point),0.104,0.00,0.045,,0,2021600

@@ -81,7 +81,7 @@ fast, within 40 ps).
 | release 1.4's flow (run 043) | 1 | -1.159 ns | -1.686 ns | -0.477 ns | -0.426 ns | 1.760 / 0.765 ns (sign-off) | 132,112 |
 | release 1.4's flow | 2 | -0.424 ns | -1.324 ns | -0.627 ns | -0.939 ns | 1.994 / 0.905 ns (sign-off) | 136,551 |
 | release 1.4's flow | 3 | -1.499 ns | -1.852 ns | -2.706 ns | -2.652 ns | 1.832 / 0.789 ns (sign-off) | 139,386 |
-| attempt 8 (run 044) | 1 | +0.015 ns | +0.092 ns | round 1: +0.092 ns | +0.104 ns, hold +0.045 ns | 1.688 / 0.770 ns (sign-off; fast 8 ps over) | 137,477 |
+| attempt 8 (runs 044, 045) | 1 | +0.015 ns | +0.092 ns | round 1: +0.092 ns | +0.104 ns, hold +0.045 ns | 1.688 / 0.770 ns (sign-off; fast 8 ps over) | 137,477 |
 | attempt 8 | 2 | -0.309 ns | -0.211 ns | round 6: -0.058 ns | not run | +67 / +83 ps | 140,894 |
 | attempt 8 | 3 | -1.224 ns | -0.770 ns | round 1: -0.770 ns | not run | +236 / +182 ps | 140,530 |
 
@@ -95,9 +95,11 @@ At seeds 1 and 2 its estimates agree with extraction within 0.1 ns and its
 routed layouts read +0.092 and -0.211 ns before any repair, against -1.3 to
 -1.9 ns with release 1.4's flow; seed 3 reads -1.224 and -0.770 ns. Its seed
 1 build passes sign-off's slack and clocks checks and misses the balance
-point at the fast corner by 8 ps; the electrical faults of that run came
-from the routed stage keeping its unrepaired first round, which the flow now
-avoids (commit a92c81e). The fast corner is held by the wires of the tree's
+point at the fast corner by 8 ps; `make signoff` of that build (run 045)
+passes 28 checks and fails electrical and two goals: the fast mean, and the
+clock network's power, 19.13 mW against 17.3 (89.53 mW in all against 91).
+The electrical faults came from the routed stage keeping its unrepaired
+first round, which the flow now avoids (commit a92c81e). The fast corner is held by the wires of the tree's
 top levels, and the levers tried there, wide rules on those nets among them,
 came out later in the flow (specification, section 14.5). Builds at seeds 4
 and 5 were stopped before sign-off, once seed 1 was known to miss.
@@ -162,8 +164,8 @@ classes and power come from run 042 of commit 879b025.
 This branch holds release 1.5's flow at 155 MHz (its last flow change is
 commit a92c81e; the commits after it change documents and run records). It
 is **not signed off**: its builds miss the balance point at the fast corner,
-and the nearest, at seed 1, misses it by 8 ps (production_build in
-signoff/pending). The Release 1.5 table comes from runs 043 (commit ea631ef)
+and the nearest, at seed 1, misses it by 8 ps and its clock power goal by
+2.3 mW (production_build in signoff/pending). The Release 1.5 table comes from runs 043 (commit ea631ef)
 and 044 (the commits it names), and run 045 is `make signoff` of commit
 3f1752d, attempt 8's flow at seed 1.
 
@@ -181,8 +183,9 @@ specification, section 14).
 Open: release 1.5 is not released. No build of its flow at seeds 1 to 3
 meets the balance point at both corners (attempt 8: 11 to 236 ps late at
 slow, 49 to 182 ps at fast, against 40), none closes setup at every seed,
-seed 3's estimates and routed layout stay more than 0.3 ns short, and seeds 4
-and 5 were not signed off; a 155 MHz SoC takes release 1.4 (integration
+seed 3's estimates and routed layout stay more than 0.3 ns short, the clock
+network takes 19.13 mW at seed 1 against its 17.3, and seeds 4 and 5 were
+not signed off; a 155 MHz SoC takes release 1.4 (integration
 chapter, section 16). The routed repair's rounds can make the layout worse
 after the first, so the stage keeps its best round. The kit's density rule for TopMetal2 (TM2.c), which the
 block leaves empty for the SoC, stays listed in signoff/pending. Seven
