@@ -899,15 +899,18 @@ expect to lose the margin and to need new closure work.
 
 Release 1.5 was to be the production build at 155 MHz: release 1.4's RTL at
 6.451 ns, built by a flow that closes at any placement seed. Its flow was
-built at placement seeds 1, 2 and 3 in seven attempts, and no build met the
-balance point of the SoC tree at both corners or closed setup (the
-specification, section 14.5; runs 043 and 044). There is therefore no
+built at placement seeds 1, 2 and 3 in eight attempts, and no build signed
+off: the nearest, at seed 1, closes setup and hold and misses the balance
+point of the SoC tree at the fast corner by 8 ps and its clock power goal
+(the specification, section 14.5; runs 043 to 045). There is therefore no
 release 1.5, and the closure across builds is not met.
 
 A 155 MHz SoC takes release 1.4 (commit 879b025). Its sign-off at 5.882 ns
 covers 6.451 ns: the port budgets are in nanoseconds, so every setup slack of
 section 7 grows by the 0.569 ns of the longer period, while hold, the
-insertion delay (1.681 ns slow, 0.724 ns fast) and the views are unchanged.
+insertion delay (1.681 ns slow, 0.724 ns fast) and the timing models are
+unchanged; the SDC view states 5.882 ns, and the SoC's own constraints give
+the period.
 These 155 MHz figures are derived from release 1.4's sign-off, not measured
 by a sign-off run at 6.451 ns. Release 1.2 (commit ad96611) was signed off at
 155 MHz itself (section 13). The power of release 1.4 at 155 MHz was not

@@ -16,10 +16,12 @@ since its sign-off covers the longer period with the same port budgets
 (integration chapter, section 16). Release 1.5, the production build at the
 specification's 155 MHz whose flow was to close at any placement seed, is
 **not released**: its flow, on this branch, was built at placement seeds 1,
-2 and 3 in seven attempts, and no build met the clock balance point at both
-corners or closed setup. The closure across builds is **not met**; the
-estimates that agree with extraction and a routed repair that starts within
-0.3 ns are met (section Release 1.5 below; specification, section 14).
+2 and 3 in eight attempts, and no build signed off. The closure across
+builds is **not met**. The nearest build, at seed 1, passes setup and hold
+and misses the clock balance point at the fast corner by 8 ps and the clock
+power goal by 2.3 mW; estimates that agree with extraction and a routed
+repair that starts within 0.3 ns hold at seeds 1 and 2 (section Release 1.5
+below; specification, section 14).
 
 ![Layout](doc/layout.png)
 
@@ -69,7 +71,7 @@ release 1.3 from run 039 (the same from a clean checkout of commit 1895d15).
 ## Release 1.5
 
 Release 1.4's RTL was built at 6.451 ns by its own flow (run 043, the
-baseline) and by seven attempts of a new one (run 044), each at placement
+baseline) and by eight attempts of a new one (run 044), each at placement
 seeds 1, 2 and 3. The figures are the flow's setup at slow on its estimates
 (global route) and its extraction (the routed layout before and after its
 repair), and the mean flop arrival on the flow's extraction less its measured
@@ -99,9 +101,10 @@ point at the fast corner by 8 ps; `make signoff` of that build (run 045)
 passes 28 checks and fails electrical and two goals: the fast mean, and the
 clock network's power, 19.13 mW against 17.3 (89.53 mW in all against 91).
 The electrical faults came from the routed stage keeping its unrepaired
-first round, which the flow now avoids (commit a92c81e). The fast corner is held by the wires of the tree's
-top levels, and the levers tried there, wide rules on those nets among them,
-came out later in the flow (specification, section 14.5). Builds at seeds 4
+first round, which the flow now avoids (commit a92c81e). The fast corner is
+held by the wires of the tree's top levels, and the levers tried there, wide
+rules on those nets among them, came out later in the flow (specification,
+section 14.5). Builds at seeds 4
 and 5 were stopped before sign-off, once seed 1 was known to miss.
 
 ## Path classes
