@@ -80,6 +80,20 @@ groups' larger buffers, the delay buffers in front of early groups, two
 roots and four-load gate drivers. The build does not sign off, so there is
 no release 1.5 (specification, section 14.5).
 
+The same build of commit a92c81e, with the routed stage's corrected choice
+(CI's clean clone, eight threads, round 3 kept), was run through sign-off's
+slack, clocks, electrical and goals checks (``--only``, own ``--out``)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+    FAIL  goals        5 of 16 items passed
+          fail clock_arrival_clk_func_fast_1p32V_m40C_ns/max: 0.77147 (at most 0.762)
+    figures: period_ns=6.451 setup_slack_ns=0.19185 hold_slack_ns=0.034664
+
+Setup is +0.192 ns and hold +0.035 ns, and electrical passes; the fast mean
+stands 9.5 ps outside its window. Power was not run on it.
+
 5 Not Run
 =========
 

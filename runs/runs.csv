@@ -141,3 +141,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044i3,production flow attempt 8 at seed 3 (kept round 1),eco,-0.770,,0.006,,,
 044j1,production flow attempt 8 at seed 1,signoff slack clocks electrical goals: FAIL (electrical; balance point at fast),0.104,0.00,0.045,,,
 045,make signoff of commit 3f1752d (production flow attempt 8 at seed 1),signoff pde: FAIL (electrical; goals: clock power and the fast balance point),0.104,0.00,0.045,,0,2021600
+045a,CI's build of commit a92c81e at seed 1 (round 3 kept),signoff slack clocks electrical goals: FAIL (balance point at fast),0.192,0.00,0.035,,,
