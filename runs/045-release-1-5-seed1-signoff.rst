@@ -62,6 +62,13 @@ The own checks of the same run, on sign-off's extraction where they time:
     clock finish fast: mean 0.770 ns, flop skew 0.392 ns, port registers within 0.211 ns of the mean, slew 49 ps
     clock balance fast: mean 0.770 ns, reference 0.722 ns, offset +0.048 ns (tolerance 0.040) FAIL
 
+The final floorplan check passed with 63.8% as placed (ceiling 64%), the
+scan shift through all 8 chains, the four-state and reset-structure checks,
+the view check and its failing twins passed, the fill check read up to
+0.032 ns of fill cost against 0.104 ns of slack, and the density deck passed
+every rule but TM2.c (Activ 37.32%, GatPoly 22.74%). make ended with an error
+from the sign-off command and the clock-balance check, after 55 minutes.
+
 Against run 043's seed 1 the register groups' spread at slow fell from
 -0.252..+0.534 ns to -0.138..+0.298 ns, and the flop skew from 0.997 to
 0.724 ns.

@@ -172,7 +172,10 @@ is **not signed off**: its builds miss the balance point at the fast corner,
 and the nearest, at seed 1, misses it by 8 ps and its clock power goal by
 2.3 mW (production_build in signoff/pending). The Release 1.5 table comes from runs 043 (commit ea631ef)
 and 044 (the commits it names), and run 045 is `make signoff` of commit
-3f1752d, attempt 8's flow at seed 1.
+3f1752d, attempt 8's flow at seed 1. CI (.ci/run) passed on clean clones with
+an empty HOME of commits a92c81e (22.6 minutes) and 0402c19 (22.4 minutes),
+with other runs sharing the machine; the commits after 0402c19 change run
+records, documents and the pending list's wording only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
