@@ -25,8 +25,8 @@ findings 31 to 37; its plan changed no RTL. The targets of release 1.4
 (a closure that holds across builds) were reviewed in draft before they were
 set, findings 38 to 42, and its plan against the requirements, the specification,
 the run records, the flow scripts and the attempt builds, findings 43 to 57;
-no RTL was changed. The order for release 1.5 (the production build at 155
-MHz) was reviewed in draft, findings 58 to 62, and its plan against the
+no RTL was changed. The targets of release 1.5 (the production build at 155
+MHz) were reviewed in draft, findings 58 to 62, and its plan against the
 requirements, the specification's sections 11 to 13, runs 040 to 042, the
 flow scripts and the baseline builds, findings 63 to 68; no RTL was changed. Each
 finding below was shown with a failing case. The table gives the case, its
@@ -554,7 +554,7 @@ it. The tests are described in the verification chapter.
      - Runs 040, 040r, 041 and 042 are written, with their rows in runs.csv.
      - runs/
    * - 58
-     - Release 1.5 order, draft: the balance step aimed at the tree stage's
+     - Release 1.5 targets, draft: the balance step aimed at the tree stage's
        own arrival, a placement estimate that read 0.2 to 0.27 ns later than
        sign-off in run 041's C2 builds, and two of them with the same
        tree-stage mean ended 59 ps apart.
@@ -566,7 +566,7 @@ it. The tests are described in the verification chapter.
      - the own clock-balance check and the clock-arrival goals (runs 044 and
        045)
    * - 59
-     - Release 1.5 order, draft: balancing every group would take the SRAMs'
+     - Release 1.5 targets, draft: balancing every group would take the SRAMs'
        0.6 ns lead, which gives their inputs their hold margin (bank write
        data +0.031 ns at fast), and the gates' lead over their registers.
      - high
@@ -575,21 +575,21 @@ it. The tests are described in the verification chapter.
        that the gate stays ahead of its registers.
      - sign-off hold at fast and SRAM read setup at slow (runs 044 and 045)
    * - 60
-     - Release 1.5 order, draft: the seeds that calibrate the flow and judge
+     - Release 1.5 targets, draft: the seeds that calibrate the flow and judge
        its attempts also accept it, so a flow can pass them by chance.
      - medium
      - The release commit is also built at placement seeds 4 and 5, which no
        calibration or decision used, and held to the same targets.
      - run 045 (seeds 4 and 5)
    * - 61
-     - Release 1.5 order, draft: repair passes on global routes had no stop
+     - Release 1.5 targets, draft: repair passes on global routes had no stop
        rule; run 041's passes went -1.69, -1.75, -1.39 and -1.53 ns.
      - medium
      - Passes stop at the first that gains less than ROUTE_REPAIR_GAIN, and
        the best pass's database is kept (flow/global_route.tcl).
      - the global-route logs of runs 044 and 045
    * - 62
-     - Release 1.5 order, draft: under the fallback the README would still
+     - Release 1.5 targets, draft: under the fallback the README would still
        call the build the production build, and nothing was said for a seed-1
        build that does not sign off.
      - medium

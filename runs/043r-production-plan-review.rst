@@ -20,7 +20,7 @@ runs 040 to 042, the flow scripts and constraints, the sign-off helper that
 picks the port budgets' reference register, and the reports, DEFs and SPEFs
 of release 1.4's three builds and of run 043's builds, by reading alone. One
 two-line script was run, to see whether a layout can be read twice in one
-session. The review worked the cases that the order names: a calibration
+session. The review worked these cases: a calibration
 taken on one seed and applied to another, a root site under a keep-out or
 halo, a balance step that costs hold at fast or shift-mode timing, a gate
 enable captured at its clock gate, a repair that resizes clock cells, the
@@ -30,7 +30,8 @@ reference register, and the scan-shift tree.
 ==========
 
 Six faults were shown with a failing case. They are findings 63 to 68 of the
-design review, with their cover; the order's own review is findings 58 to 62.
+design review, with their cover; the review of the draft targets is findings 58
+to 62.
 
 ===  ========  ================================================  ===========================
 No.  Severity  Fault                                             Outcome

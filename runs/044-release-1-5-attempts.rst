@@ -217,7 +217,7 @@ within 0.1 ns and its routed layouts read +0.092 and -0.211 ns before their
 repair, while seed 3 reads -1.224 ns at global route and -0.770 ns routed,
 and its means stand 11 to 236 ps late at slow and 49 to 182 ps at fast. The fast corner is held by the wires of the tree's
 top levels (section 2), for which no lever tried here holds in the flow.
-Under the order's rule for a miss, no build at seed 1 signs off, so there
+Under the release's rule for a miss, no build at seed 1 signs off, so there
 is no release 1.5; release 1.4 stays the current release.
 
 The flow's build at seed 1 with eight threads (CI) gave attempt 6's layout
