@@ -31,10 +31,12 @@ as zero, and writes to it are dropped.
     Q = P                      for k = 0
     R[dst] = sat32(Q + C)                     saturated to [-2**31, 2**31 - 1]
 
-The shift k (0 to 47) is a field of the microword. Because an operand is the
-low 24 bits, any value that is read as an operand must lie in
-[-2**23, 2**23 - 1], or it wraps. Phases use that wrap on purpose: a phase is
-held in turns scaled by 2**24, so a sum of phases wraps modulo one turn.
+The shift k (0 to 47) is a field of the microword. round() in this chapter is
+the unit's rounded shift above, to nearest with ties toward plus infinity.
+Because an operand is the low 24 bits, any value that is read as an operand
+must lie in [-2**23, 2**23 - 1], or it wraps. Phases use that wrap on
+purpose: a phase is held in turns scaled by 2**24, so a sum of phases wraps
+modulo one turn.
 
 3 Pipeline
 ==========
@@ -423,7 +425,7 @@ The distance is the mean of the paths that pass, weighted by om:
 
 distance_scale is the number of distance units in 150 m, so the reset value
 15,000 gives centimetres. The engine takes half of f, multiplies it by the
-factor 149.896229 / 150 rounded to 8,382,801 / 2**23, and only then by
+factor 8,382,801 / 2**23, 0.44 ppm below 149.896229 / 150, and only then by
 distance_scale, so that the factor keeps its full precision. The distance is
 clamped to 0 .. 65,535, and is 0 with quality 0 when no path passes. The
 clamp compares within 24 bits, which holds while distance_scale plus the
@@ -594,10 +596,12 @@ every sixth channel                        0.497  0.404  0.487  0.488
 echo, random quality                       0.464  0.491  0.482  0.404
 =========================================  =====  =====  =====  =====
 
-Every difference is below the 0.5 of the final rounding, so the packet holds
-the estimator's distance rounded to the nearest unit. The quality, first-path
-bin and path_used slots match exactly. Against the float estimate of the
-block vectors, which starts from the exact tone products, the 41 procedures
-differ by at most 0.501 units. The bench tolerance against the
-double-precision estimator is 1 unit. Against the engine model the RTL must
-match bit for bit.
+Every difference in the table is below the 0.5 of the final rounding. The
+quality, first-path bin and path_used slots match exactly. Against the float
+estimate of the block vectors, which starts from the exact tone products, the
+41 procedures differ by at most 0.501 units. Against the double-precision
+estimator a packet lies within 0.5 unit plus the om-weighted mean of its
+paths' slope error of section 8, taken in packet units of distance_scale x
+149.896229 / 150 / 2**24 per 2**-24 turn. On the patterns of the table at the
+reset distance_scale that is within 1 unit, the bench tolerance. Against the
+engine model the RTL must match bit for bit.

@@ -429,10 +429,11 @@ low at edge r and high again at edge s (the specification, section 9.7).
 Edge         Event
 ===========  ==========================================================
 r            rst_n sampled low by its input register
-r + 1        tone_ready and result_valid low
-r + 2        every unit in reset
+r + 1        a record or packet can still move; tone_ready and result_valid low
+             from here
+r + 2        every unit in reset; fwd_valid low from here
 s            rst_n sampled high
-s + 1        tone_ready may be high again (within 4 cycles of rst_n rising)
+s + 1        tone_ready high from here
 s + 2        a record accepted here is processed normally
 ===========  ==========================================================
 
@@ -442,12 +443,15 @@ section 3).
 =====================  ==========================================  ==========================================
 Ports                  During reset                                After reset
 =====================  ==========================================  ==========================================
-tone_ready             low, no record accepted                     rises within 4 cycles of rst_n rising
-tone_valid, tone_data  ignored                                     accepted at every edge with tone_ready high
-fwd_valid, fwd_data    fwd_valid low, products in flight lost      one product 6 cycles after each tone
-result_valid,          result_valid low, procedures in progress    first packet has sequence number 0
-result_data            lost without a packet
-result_ready           ignored                                     takes effect in the cycle it is high
+tone_ready             low from r + 1; a record can move at r + 1  high from s + 1; a record accepted at s + 2
+                       and is lost                                 is processed normally
+tone_valid, tone_data  ignored after r + 1                         accepted at every edge with tone_ready high
+fwd_valid, fwd_data    fwd_valid low from r + 2, products in       one product 6 cycles after each tone
+                       flight lost
+result_valid,          result_valid low from r + 1 (a packet can   first packet has sequence number 0
+result_data            move at r + 1), procedures in progress
+                       lost without a packet
+result_ready           no effect after r + 1                       takes effect in the cycle it is high
 scan_out               the last flop of each chain, of no meaning  the same
                        in the functional mode
 =====================  ==========================================  ==========================================

@@ -37,17 +37,19 @@ the specification, section 3.
 ===========
 
 A record or packet moves on a rising edge of clk at which valid and ready are
-both high. valid may rise without waiting for ready. Once raised, result_valid
-and result_data hold until the packet moves.
+both high. valid may rise without waiting for ready. tone_valid and tone_data
+need not hold while tone_ready is low. Once raised, result_valid and
+result_data hold until the packet moves.
 
 2.1 Records
 -----------
 
 tone_ready is low during reset and in the cycle after any end record is
-accepted. After an end record it stays low for GAP cycles, then rises when at
-most one procedure is waiting for its packet to leave (see 2.3). While
-tone_ready is high every record is accepted, whatever its type. A record of
-type 3 is accepted and ignored.
+accepted. After an end record accepted at edge t it stays low for GAP cycles,
+then rises at edge t + GAP, or at edge p + 3 after a packet moves at edge p and
+leaves at most one procedure holding a place, whichever is later (see 2.3).
+While tone_ready is high every record is accepted, whatever its type. A record
+of type 3 is accepted and ignored.
 
 2.2 Forwarded Products
 ----------------------
@@ -77,20 +79,21 @@ at the edge where result_valid and result_ready are both high, and the next
 packet, if any, is presented from that edge. A packet is never presented
 twice.
 
-The egress queue holds two packets. If result_ready stays low, the queue
-fills, and tone_ready stays low after the next end record's gap until a packet
-moves, so no packet is ever dropped and the latency of packets that were held
-grows by the time they waited.
+The egress queue holds two packets. If result_ready stays low, the queue fills,
+and tone_ready stays low after the next end record's gap until edge p + 3 after
+a packet moves at edge p (see 2.1), so no packet is ever dropped and the
+latency of packets that were held grows by the time they waited.
 
 3 Reset
 =======
 
-rst_n must be held low for at least 16 cycles. While the internal reset is
-asserted tone_ready, fwd_valid and result_valid are low and result_ready is
-ignored. A record presented during reset is not accepted. Products in the
-forward path and procedures in progress are lost. tone_ready first rises in
-the first cycles after reset ends (within 4 cycles of rst_n rising), and a
-record accepted at that first edge is processed normally.
+rst_n must be held low for at least 16 cycles. With rst_n sampled low at edge
+r, tone_ready and result_valid are low from edge r + 1 and fwd_valid from edge
+r + 2. A record or packet can still move at edge r + 1. Such a record is lost
+with the procedure, and a product due at edge r + 1 is still forwarded.
+Products in the forward path and procedures in progress are lost. With rst_n
+sampled high again at edge s, tone_ready is high from edge s + 1, and a record
+accepted at s + 2 is processed normally.
 
 After reset the configuration fields hold their reset values, bank 0 is
 filling and the next packet has sequence number 0.
@@ -118,8 +121,11 @@ procedures
 Two configuration records to one  the later one wins
 field before a procedure
 End record with no tones          gives a packet with path_present 0 and path_used 0
-Two write ports on one register   cannot arise from the program; the lowest unit wins, then the
-                                  load, then the constant (engine chapter, section 5)
+Two write ports on one register   a load or constant meets an older unit result in normal
+                                  operation, and the load or constant wins (Arithmetic Engine,
+                                  section 5); two unit results, or a load and a constant, never
+                                  meet, because the assembler rejects a microword with two writes
+                                  to one register
 Full result queue                 tone_ready is held low after the gap (see 2.3); no packet is
                                   dropped
 ================================  ===============================================================

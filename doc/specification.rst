@@ -250,11 +250,12 @@ bank again, so a bank write and a bank read never meet on one bank.
 
 tone_ready is registered. Its next value is computed from tone_valid and
 tone_data at the pins, so tone_ready is low in the cycle after an end record
-is accepted. It then stays low for the admission gap of GAP cycles, and rises
-again only when at most one procedure holds a place in the result path. A
-procedure holds its place from its end record until its packet leaves on
-result_data. The two-entry egress queue therefore always has room for every
-procedure admitted. The values are given in section 6.
+is accepted at edge t. It then stays low for the admission gap of GAP cycles,
+then rises at edge t + GAP, or at edge p + 3 after a packet moves at edge p
+and leaves at most one procedure holding a place in the result path, whichever
+is later. A procedure holds its place from its end record until its packet
+leaves on result_data. The two-entry egress queue therefore always has room
+for every procedure admitted. The values are given in section 6.
 
 6 Schedule
 ==========
@@ -335,11 +336,12 @@ acts synchronously. Datapath registers have no reset. Clock gates are held
 open while the unit's reset is asserted, so that every control register takes
 its reset value.
 
-The minimum reset length is 16 cycles. During reset tone_ready and
-result_valid are low, fwd_valid is low, and the lanes and the engine are idle.
-A procedure that was open or in progress at reset is lost and gives no packet.
-After reset the configuration holds its reset values, bank 0 is filling, and
-the sequence number restarts at 0.
+The minimum reset length is 16 cycles. With rst_n sampled low at edge r,
+tone_ready and result_valid are low from edge r + 1, and fwd_valid is low and
+the lanes and the engine are idle from edge r + 2 (section 9.7). A procedure
+that was open or in progress at reset is lost and gives no packet. After reset
+the configuration holds its reset values, bank 0 is filling, and the sequence
+number restarts at 0.
 
 8 Modes and Test
 ================
@@ -483,11 +485,14 @@ Level      Register                             Drives
 2          one register for each unit region    every other control register
 =========  ===================================  =====================================
 
-tone_ready and result_valid take the first level, so they are low in exactly
-the cycles in which the units behind them are in reset. With rst_n sampled low
-at edge r, tone_ready is low from r + 1 and the units reset from r + 2. With
-rst_n sampled high again at edge s, tone_ready can be high from s + 1, and a
-record accepted at s + 2 is processed normally.
+tone_ready and result_valid take the first level, so neither port accepts a
+transfer while the units behind it are in reset. With rst_n sampled low at
+edge r, tone_ready and result_valid are low from edge r + 1, and the units,
+fwd_valid among them, reset from edge r + 2. A record or packet can still move
+at edge r + 1. Such a record is lost with the procedure, and a product due at
+edge r + 1 is still forwarded. With rst_n sampled high again at edge s,
+tone_ready is high from edge s + 1, and a record accepted at s + 2 is
+processed normally.
 
 10 RTL Freeze and Outline
 =========================

@@ -25,7 +25,7 @@ SLOPE_BITS = 42                     # 2**42 / slope denominator, normalized to 2
 SLOPE_STEPS = 4
 WEIGHT_STEPS = 7                    # R = 2**22 / sum of path weights
 WINDOW = 7340032                    # 2**23 - 2**20, distance window starts at -1/16 turn
-METRE_FACTOR = 8382801              # round(2**23 * 149.896229 / 150)
+METRE_FACTOR = 8382801              # 2**23 x 149.896229 / 150, 0.44 ppm low
 HALF = 1 << 22
 
 
