@@ -246,22 +246,36 @@ signoff-own: check-floorplan-final scan-check xcheck reset-check check-views che
 # ----------------------------------------------------------------------------
 # Flow gate
 # ----------------------------------------------------------------------------
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal placement, an open supply, an unrouted net, a router violation or
-# negative slack that signoff/pending does not list.
-CHECK_STAGE ?= finish
-ROUTER_REPORT ?= $(REPORTS)/route_drc.rpt
+# Judges the database that the last stage holds, in the functional and the
+# shift mode, against signoff/pending: unconstrained endpoints and
+# constraints that match nothing in each mode, setup and hold slack in each
+# mode on the stage's own extraction, illegal placement, open supplies,
+# unrouted nets, and the violations of the router's rule check run on that
+# database.
+CHECK_STAGE   ?= finish
+SHIFT_SDC     ?= constraints/pde_shift.sdc
+ROUTER_REPORT ?= $(CHECKS)/router_drc.rpt
 
 flow-check: $(BUILD)/finish.odb
 	$(MAKE) flow-check-stage
 
 flow-check-stage: | $(CHECKS)
-	CHECK_STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECKS) $(RUN_LAYOUT) flow/check_flow.tcl > $(CHECKS)/check_flow.log 2>&1 || { tail -20 $(CHECKS)/check_flow.log; exit 1; }
-	$(PYTHON) scripts/check_flow.py $(CHECKS)/check_flow.log $(ROUTER_REPORT)
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=func CHECK_DIR=$(CHECKS) $(RUN_LAYOUT) flow/check_flow.tcl \
+	    > $(CHECKS)/check_flow.log 2>&1 || { tail -20 $(CHECKS)/check_flow.log; exit 1; }
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=shift CHECK_DIR=$(CHECKS) FLOW_SDC=$(SHIFT_SDC) $(RUN_LAYOUT) flow/check_flow.tcl \
+	    > $(CHECKS)/check_flow_shift.log 2>&1 || { tail -20 $(CHECKS)/check_flow_shift.log; exit 1; }
+	$(PYTHON) scripts/check_flow.py $(CHECKS)/check_flow.log $(CHECKS)/check_flow_shift.log $(ROUTER_REPORT)
 
-# The gate must fail on constraints with known faults
-flow-check-bad: | $(CHECKS)
+# The gate must fail on constraints with known faults in each mode and on
+# the final layout with one short drawn in
+flow-check-bad: $(BUILD)/finish.odb | $(CHECKS)
 	sh tests/cases/flow_check_bad.sh $(CHECKS)/bad_constraints
-	! $(MAKE) flow-check-stage FLOW_SDC=$(CHECKS)/bad_constraints/pde_func.sdc CHECKS=$(CHECKS)/bad > $(CHECKS)/flow_check_bad.log 2>&1
-	grep -E "unconstrained_endpoints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log
-	grep -E "unmatched_constraints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log
+	CHECK_STAGE=$(CHECK_STAGE) DEFECT_DIR=$(CHECKS)/bad_layout $(RUN_LAYOUT) tests/cases/router_defect.tcl \
+	    > $(CHECKS)/router_defect.log 2>&1 || { tail -20 $(CHECKS)/router_defect.log; exit 1; }
+	! $(MAKE) flow-check-stage BUILD=$(CHECKS)/bad_layout CHECK_STAGE=defect CHECKS=$(CHECKS)/bad \
+	    FLOW_SDC=$(CHECKS)/bad_constraints/pde_func.sdc SHIFT_SDC=$(CHECKS)/bad_constraints/pde_shift.sdc \
+	    > $(CHECKS)/flow_check_bad.log 2>&1
+	grep -E "^unconstrained_endpoints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log
+	grep -E "^unmatched_constraints +[1-9].*FAIL" $(CHECKS)/flow_check_bad.log
+	grep -E "^router_violations +1 .*FAIL" $(CHECKS)/flow_check_bad.log
+	grep -E "^shift_setup_slack_ns +-.*FAIL" $(CHECKS)/flow_check_bad.log

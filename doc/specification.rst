@@ -1078,9 +1078,10 @@ rounds mend hold below ECO_HOLD_MARGIN in both modes, size up leaves whose
 routed slew exceeds CLOCK_LEAF_SLEW, repair slew and setup, lock every cell
 that they did not change around legal placement, and route what changed;
 they end after ECO_PATIENCE rounds without gain, and the stage keeps the
-best round: one with no antenna left, its mean within 30 ps of the balance
-point and no slew or capacitance violation (scan_en free) comes first, then
-the least setup and hold misses, then the most setup.
+best round: one with no router violation or antenna left, its mean within
+30 ps of the balance point and no slew or capacitance violation (scan_en
+free) comes first, then the least setup and hold misses, then the most
+setup. The router report of the kept round's layout is kept with it.
 
 Every stage loads its wires (estimated or extracted), reads the SDC, which
 picks the port budgets' reference register on those wires, and loads the

@@ -237,10 +237,12 @@ Target                      Check                                           Bad 
 ``scan-check``              8 chains traced from scan_in to scan_out, an    ``scan-check-bad``: one flop's clock
                             alternating and a random pattern shifted        tied low
                             through each at 40 ns
-``flow-check``              after the last layout stage: unconstrained      ``flow-check-bad``: the forwarded
-                            endpoints, constraints that match nothing,      products' output delays removed and a
-                            placement, supplies, unrouted nets, router      delay on a port that does not exist
-                            violations and slack, against signoff/pending
+``flow-check``              the last layout stage's database, against       ``flow-check-bad``: the forwarded
+                            signoff/pending: unconstrained endpoints,       products' output delays removed, a
+                            constraints that match nothing and setup and    delay on a port that does not exist,
+                            hold slack in the functional and the shift      the shift clock at 2 ns, and one short
+                            mode, placement, supplies, unrouted nets, and   drawn into the final layout
+                            the router's rule check of that database        (tests/cases/router_defect.tcl)
 ``check-floorplan``         outline, utilization, SRAM rows and             ``check-floorplan-bad``: the faulty
                             orientation, keep-outs, pin sides, layers,      floorplan in tests/cases
                             scan chains and their balance

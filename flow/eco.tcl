@@ -80,6 +80,14 @@ proc electrical_violations {} {
     return $count
 }
 
+# Violations in a router report
+proc router_violations {report} {
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 proc shift_hold {} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_en]
@@ -100,6 +108,9 @@ proc shift_hold {} {
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set best ""
+# Router report of the layout that each round times: the route stage's for
+# the first, the previous round's after that
+set drc_report $build/reports/route_drc.rpt
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$round > 1} {
         extract_for_timing $build/eco.spef
@@ -111,15 +122,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         $antennas [llength [$block getInsts]]]
     set balance [balance_offset $flops]
     set electrical [electrical_violations]
-    puts "eco: round $round, $electrical slew and capacitance violations"
+    set violations [router_violations $drc_report]
+    puts "eco: round $round, $electrical slew and capacitance violations, $violations router violations"
 
-    # The best round so far: no antenna left, the mean within 10 ps of the
-    # balance point's window, no slew or capacitance violation, and then the
-    # least sum of setup and hold misses and the most setup. The first round
-    # precedes every repair, and was kept with its electrical faults before.
+    # The best round so far: no router violation or antenna left, the mean
+    # within 10 ps of the balance point's window, no slew or capacitance
+    # violation, and then the least sum of setup and hold misses and the most
+    # setup. The first round precedes every repair. The router report goes
+    # with the kept layout.
     set window [expr {$::env(CLOCK_BALANCE_TOLERANCE) - 0.010}]
-    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($antennas > 0 ? 1000 : 0) - ($balance > $window ? 100 : 0) -
-                     ($electrical > 0 ? 10 : 0) + 0.001 * min($setup, 1.0)}]
+    set score [expr {min($setup, 0.0) + min($hold, 0.0) - ($violations > 0 ? 1000 : 0) - ($antennas > 0 ? 1000 : 0) -
+                     ($balance > $window ? 100 : 0) - ($electrical > 0 ? 10 : 0) + 0.001 * min($setup, 1.0)}]
     if {$best eq "" || $score > [lindex $best 1]} {
         set best [list $round $score $setup]
         write_db $build/eco_best.odb
@@ -127,8 +140,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         foreach corner {slow fast} {
             file copy -force $build/eco.spef.$corner $build/eco_best.spef.$corner
         }
+        file copy -force $drc_report $build/eco_best.drc.rpt
     }
-    if {$setup >= $setup_margin && $hold >= $margin && $antennas == 0 && $balance <= $::env(CLOCK_TRIM_TOLERANCE)} {
+    if {$setup >= $setup_margin && $hold >= $margin && $antennas == 0 && $violations == 0 &&
+        $balance <= $::env(CLOCK_TRIM_TOLERANCE)} {
         break
     }
     # Rounds end at ECO_ROUNDS, or once ECO_PATIENCE rounds in a row have not
@@ -206,14 +221,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     }
     check_placement
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco_drc.rpt
+    set drc_report $build/reports/eco_drc.rpt
+    detailed_route -output_drc $drc_report
 
     # Antennas of the rerouted nets
     set repairs 0
     while {[check_antennas] > 0 && $repairs < 3} {
         repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
         detailed_placement
-        detailed_route -output_drc $build/reports/eco_drc.rpt
+        detailed_route -output_drc $drc_report
         incr repairs
     }
 }
@@ -231,6 +247,7 @@ if {$kept != $round} {
     save_stage eco
     report_stage eco
 }
+file copy -force $build/eco_best.drc.rpt $build/reports/eco_drc.rpt
 foreach file [glob -nocomplain $build/eco_best.*] {
     file delete $file
 }

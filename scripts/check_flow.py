@@ -2,9 +2,10 @@
 # ============================================================================
 # check_flow.py  Judge a stage's facts against the pending list
 # ============================================================================
-"""Fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal placement, an unconnected supply, an unrouted net, a router violation
-or negative slack, unless signoff/pending lists it under the flow's key."""
+"""Fails on an unconstrained endpoint, a constraint that matches nothing or
+negative slack in the functional or the shift mode, an illegal placement, an
+unconnected supply, an unrouted net or a router violation, unless
+signoff/pending lists it under the flow's key."""
 
 import argparse
 import re
@@ -20,7 +21,12 @@ KEYS = {
     "router_violations": "flow_router_violations",
     "setup_slack_ns": "flow_setup_slack",
     "hold_slack_ns": "flow_hold_slack",
+    "shift_unconstrained_endpoints": "flow_shift_unconstrained",
+    "shift_unmatched_constraints": "flow_shift_unmatched_constraints",
+    "shift_setup_slack_ns": "flow_shift_setup_slack",
+    "shift_hold_slack_ns": "flow_shift_hold_slack",
 }
+STAGE_FACTS = ("placement_errors", "supply_errors", "unrouted_nets")
 
 
 def pending_keys(path):
@@ -41,36 +47,49 @@ def section(log, name):
     return match.group(1)
 
 
-def facts(log, drc_report):
+def line_value(log, name):
+    match = re.search(rf"^CHECK {name} (\S+)$", log, re.M)
+    if not match:
+        raise ValueError(f"the log has no {name} line")
+    return float(match.group(1))
+
+
+def mode_facts(log, prefix):
     found = {}
     sdc = section(log, "sdc")
-    found["unmatched_constraints"] = len(re.findall(r"WARNING STA-\d+.*(not found|matched no|no match)", sdc))
+    found[prefix + "unmatched_constraints"] = len(re.findall(r"WARNING STA-\d+.*(not found|matched no|no match)", sdc))
     setup = section(log, "setup")
     # check_setup prints one count line for each kind of fault (unconstrained
     # endpoints, unclocked registers, loops) and lists the objects below it.
     counts = [int(number) for number in re.findall(r"There (?:are|is) (\d+)", setup)]
     listed = len(re.findall(r"^\s*\S+", setup, re.M))
-    found["unconstrained_endpoints"] = sum(counts) if counts else listed
-    for name in ("placement_errors", "supply_errors", "unrouted_nets", "setup_slack_ns", "hold_slack_ns"):
-        match = re.search(rf"^CHECK {name} (\S+)$", log, re.M)
-        if not match:
-            raise ValueError(f"the log has no {name} line")
-        found[name] = float(match.group(1))
+    found[prefix + "unconstrained_endpoints"] = sum(counts) if counts else listed
+    for name in ("setup_slack_ns", "hold_slack_ns"):
+        found[prefix + name] = line_value(log, name)
+    return found
+
+
+def facts(log, shift_log, drc_report):
+    found = mode_facts(log, "")
+    for name in STAGE_FACTS:
+        found[name] = line_value(log, name)
     if not drc_report.exists():
         raise ValueError(f"{drc_report} is missing")
     found["router_violations"] = drc_report.read_text().count("violation type:")
+    found.update(mode_facts(shift_log, "shift_"))
     return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("log", type=Path, help="log of flow/check_flow.tcl")
-    parser.add_argument("drc", type=Path, help="router violation report of the stage")
+    parser.add_argument("log", type=Path, help="log of flow/check_flow.tcl in the functional mode")
+    parser.add_argument("shift_log", type=Path, help="log of flow/check_flow.tcl in the shift mode")
+    parser.add_argument("drc", type=Path, help="report of the router's rule check on the stage's database")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
     try:
-        found = facts(args.log.read_text(), args.drc)
+        found = facts(args.log.read_text(), args.shift_log.read_text(), args.drc)
     except (OSError, ValueError) as error:
         print(f"FLOW CHECK FAIL cannot judge: {error}")
         return 1
@@ -84,7 +103,7 @@ def main():
         if bad:
             verdict = "pending" if key in listed else "FAIL"
             failures += verdict == "FAIL"
-        print(f"{name:26s} {value:>10g}  {verdict}")
+        print(f"{name:32s} {value:>10g}  {verdict}")
     print("FLOW CHECK PASS" if failures == 0 else f"FLOW CHECK FAIL {failures} unlisted")
     return 1 if failures else 0
 
