@@ -904,9 +904,10 @@ expect to lose the margin and to need new closure work.
 Release 1.5 was to be the production build at 155 MHz: release 1.4's RTL at
 6.451 ns, built by a flow that closes at any placement seed. Its flow was
 built at placement seeds 1, 2 and 3 in eight attempts, and no build signed
-off: the nearest, at seed 1, closes setup and hold and misses the balance
-point of the SoC tree at the fast corner by 8 ps and its clock power goal
-(the specification, section 14.5; runs 043 to 045). There is therefore no
+off: the nearest, at seed 1 (commit 8ac609c), closes setup and hold and
+misses the balance point of the SoC tree at the fast corner by 9.5 ps, its
+clock power goal by 1.8 mW and the final utilization ceiling by 0.1 point
+(the specification, section 14.5; runs 043 to 046). There is therefore no
 release 1.5, and the closure across builds is not met.
 
 A 155 MHz SoC takes release 1.4 (commit 879b025). Its sign-off at 5.882 ns

@@ -1104,13 +1104,16 @@ Estimates                           global route +0.015 / -0.309 / -1.224 ns aga
 Routed repair                       +0.092 / -0.211 / -0.770 ns before it: met at seeds
                                     1 and 2
 Balance point                       +11 / +67 / +236 ps at slow, +49 / +83 / +182 ps at
-                                    fast: not met; seed 1 at sign-off 1.688 ns slow
-                                    and 0.770 ns fast, 8 ps over
-Closure across builds               not met; seed 1 at sign-off passes slack and clocks
-                                    (setup +0.104 ns, hold +0.045 ns)
+                                    fast: not met; seed 1 at sign-off 1.689 ns slow
+                                    and 0.771 ns fast, 9.5 ps over (run 046)
+Closure across builds               not met; seed 1 at sign-off passes slack, clocks
+                                    and electrical (setup +0.192 ns, hold +0.035 ns;
+                                    run 046)
 Constraints                         met; each stage's log names its reference
-Power                               seed 1: 89.53 mW, clock network 19.13 mW against
-                                    17.3: not met (run 045)
+Power                               seed 1: 89.52 mW, clock network 19.14 mW against
+                                    17.3: not met (run 046)
+Utilization as placed               seed 1: 64.1% against at most 64%: not met (run
+                                    046)
 ==================================  =====================================================
 
 The fast corner holds the balance point out of reach. The tree's top levels
@@ -1127,11 +1130,13 @@ seed 1 signs off, so there is no release 1.5.
 ---------------
 
 The routed repair's rounds can make the layout worse after the first, even
-with the unchanged cells locked, so the stage keeps its best round, which
-must be free of slew and capacitance violations. Global routes read the nets under 50 um at 1.5 to 1.6 times their extracted
-capacitance. The tree stage's offset from sign-off moved by up to 0.1 ns
-between attempts, so its aim holds only for the tree that it was measured
-on. The clock estimate takes the fitted Metal4 values and is not fitted to
-clock nets of its own. An SRAM's read register can still end away from its
-pin after repair (attempt 6, seed 3: 95 fF on A_DOUT). The balanced tree
-takes 19.13 mW at seed 1, 2.3 mW over its goal (run 045).
+with the unchanged cells locked, so the stage keeps its best round, which must
+be free of slew and capacitance violations. Global routes read the nets under
+50 um at 1.5 to 1.6 times their extracted capacitance. The tree stage's offset
+from sign-off moved by up to 0.1 ns between attempts, so its aim holds only
+for the tree that it was measured on. The clock estimate takes the fitted
+Metal4 values and is not fitted to clock nets of its own. An SRAM's read
+register can still end away from its pin after repair (attempt 6, seed 3: 95
+fF on A_DOUT). The balanced tree takes 19.14 mW at seed 1, 1.8 mW over its
+goal, and the routed repair's first two rounds add 730 cells at seed 1, which
+take the utilization as placed to 64.1% (run 046).

@@ -142,3 +142,7 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044j1,production flow attempt 8 at seed 1,signoff slack clocks electrical goals: FAIL (electrical; balance point at fast),0.104,0.00,0.045,,,
 045,make signoff of commit 3f1752d (production flow attempt 8 at seed 1),signoff pde: FAIL (electrical; goals: clock power and the fast balance point),0.104,0.00,0.045,,0,2021600
 045a,CI's build of commit a92c81e at seed 1 (round 3 kept),signoff slack clocks electrical goals: FAIL (balance point at fast),0.192,0.00,0.035,,,
+046a,flow gate of commit 985bff8 on the final layout with one short drawn in,flow gate: PASS (router report of the route stage),0.171,0.00,0.031,,0,
+046b,flow gate of commit 8ac609c on the same layout,flow gate: FAIL (1 router violation; the bad twin),0.171,0.00,0.031,,1,
+046c,CI of commit 8ac609c (clean clone; round 3 kept),flow gate both modes: PASS,0.171,0.00,0.031,,0,
+046,make signoff of commit 8ac609c at seed 1 (round 3 kept),signoff pde: FAIL (goals: clock power and the fast balance point); own: final utilization and fast balance,0.192,0.00,0.035,,0,2032725

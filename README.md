@@ -14,19 +14,19 @@ Release 1.4 is the current release: the 170 MHz speed grade (5.882 ns),
 signed off on one build at commit 879b025, which a 155 MHz SoC also takes,
 since its sign-off covers the longer period with the same port budgets
 (integration chapter, section 16). Release 1.5, the production build at the
-specification's 155 MHz whose flow was to close at any placement seed, is
-**not released**: its flow, on this branch, was built at placement seeds 1,
-2 and 3 in eight attempts, and no build signed off. The closure across
-builds is **not met**. The nearest build, at seed 1, passes setup and hold
-and misses the clock balance point at the fast corner by 8 ps and the clock
-power goal by 2.3 mW; estimates that agree with extraction and a routed
-repair that starts within 0.3 ns hold at seeds 1 and 2 (section Release 1.5
-below; specification, section 14).
+specification's 155 MHz, is **not released**. The build of its flow at
+commit 8ac609c, placement seed 1, passes 29 sign-off checks with +0.192 ns
+of setup and +0.035 ns of hold and is **not signed off**: it misses the
+clock balance point at the fast corner by 9.5 ps and the clock power goal by
+1.8 mW, and its utilization as placed, 64.1%, is 0.1 point over the final
+floorplan check's ceiling (run 046). Its flow was built at seeds 1, 2 and 3
+in eight attempts, and the closure across builds is **not met** (section
+Release 1.5 below; specification, section 14).
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of release 1.4, which is release 1.3's
-(`make image`): the ingress (violet) at the west edge between the turned bank
+The picture shows the final layout of run 046 (`make image`, commit
+8ac609c): the ingress (violet) at the west edge between the turned bank
 SRAMs, the engine (blue) with its register file (red), the four lanes
 (yellow, green) along their SRAM rows, the egress and the last forward stage
 (grey) at the middle of the east edge and the clock tree (cyan). The fill is
@@ -34,38 +34,42 @@ in the GDS alone and is not drawn.
 
 ## Targets and results
 
-The table compares the targets with the figures of release 1.4 from run 042
-(`make signoff` from a clean checkout of commit 879b025) and those of
-release 1.3 from run 039 (the same from a clean checkout of commit 1895d15).
+The table compares the targets with the figures of run 046 (`make signoff`
+from a clean checkout of commit 8ac609c, the production flow at 155 MHz,
+placement seed 1) and with those of release 1.4 from run 042 (the same from
+a clean checkout of commit 879b025, at 170 MHz). The Required column's bounds
+are the specification's and the sign-off goals of the 155 MHz build; release
+1.4 was held to its own, at 5.882 ns.
 
-| Target | Required | Release 1.4 | Release 1.3 | Check |
+| Target | Required | Run 046, commit 8ac609c (155 MHz) | Release 1.4, run 042 (170 MHz) | Check |
 |---|---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 5.882 ns; slack at least the fill estimate (0.031 ns) | +0.107 ns at 5.882 ns | +0.107 ns | slack, goals |
-| Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 passes, seeds 2 and 3 miss (Builds below) | one seed passed of two built | sign-off on each seed, own clock check |
-| Routed-layout repair | a trim | **not met**: closes 0.95 ns on seed 1 | the same | flow log |
-| Reports | leave the stage's database unchanged | the stages save before their reports; seed 1's DEFs byte-identical to 1.3's, the tree stage's also without its report (run 040) | the tree stage's report changed its repair (run 038d) | run 040 |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns; slack at least the fill estimate (0.031 ns) | +0.192 ns at 6.451 ns | +0.107 ns at 5.882 ns | slack, goals |
+| Hold at every corner | slack >= 0 | +0.035 ns (fast) | +0.031 ns (fast) | slack |
+| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.29 ns, hold +0.035 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
+| Flow gate in CI | no router violation or negative slack in either mode on the final layout that signoff/pending does not list | 0 violations; setup and hold +0.171 / +0.031 ns functional, +17.227 / +0.031 ns shift (CI of 8ac609c) | the route stage's report and the functional mode alone | own flow gate |
+| Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 misses two goals, attempt 8's seeds 2 and 3 miss further (Release 1.5 below) | **not met**: seed 1 passes, seeds 2 and 3 miss | sign-off on each seed, own clock check |
+| Routed layout before its repair | within 0.3 ns of the goal at every seed | +0.092 ns at seed 1; -0.770 ns at seed 3 (run 044) | -1.3 to -1.9 ns at 6.451 ns (run 043) | flow log |
+| Reports | leave the stage's database unchanged | the stages save before their reports | the same (run 040) | run 040 |
 | Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | up to 0.031 ns | own fill check |
-| Hold at every corner | slack >= 0 | +0.031 ns (fast) | +0.031 ns (fast) | slack |
-| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.31 ns, hold +0.031 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
-| Clock tree | port-register skew within 500 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
-| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.681 ns (+3 ps) at slow, 0.724 ns (+2 ps) at fast | 1.681 ns (+3 ps), 0.724 ns (+2 ps) | goals, own clock report |
-| Power, sustained workload at typical | at most 100 mW at 170 MHz | 90.88 mW at 170 MHz | 90.88 mW | power, goals |
-| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | no difference in 6 runs of 2.1 million cycles | own lockstep check |
+| Clock tree | port-register skew within 500 ps | latency 1.69 ns, skew 0.72 ns, port skew 0.46 ns, slew 77 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
+| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.689 ns (+11 ps) at slow; **0.771 ns (+49 ps) at fast, not met** | 1.681 ns (+3 ps), 0.724 ns (+2 ps) | goals, own clock report |
+| Power, sustained workload at typical | at most 91 mW at 155 MHz, clock network at most 17.3 mW | 89.52 mW; clock network **19.14 mW, not met** | 90.88 mW at 170 MHz (its goal 100 mW) | power, goals |
+| Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the same | own lockstep check |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
-| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 | the same | smoke and workload runs at LANES 2 and 1 in CI |
+| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 (CI of 8ac609c) | the same | smoke and workload runs at LANES 2 and 1 in CI |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | 6 cycles, spread 0 | bench, workload run |
-| Standard cells | about 115,000 | 112,751 synthesized, 132,560 placed | 112,751 synthesized, 132,560 placed | size, placement |
+| Standard cells | about 115,000 | 111,979 synthesized, 138,207 placed | 112,751 synthesized, 132,560 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | the same | macros |
 | Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | the same | placement, frozen |
-| Utilization | 62% (die goal 3.98 to 4.24 mm2) | 62.7% as placed, die 4.188 mm2 | 62.7% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2; 60% to 64% as placed) | **64.1% as placed, not met**; die 4.188 mm2 | 62.7% as placed, die 4.188 mm2 | own floorplan check, goals |
 | Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | the same | routing, own floorplan check |
-| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules clean, fill rules included | 0, 0 and clean; extra rules clean | routing, drc, lvs |
-| Density | the kit's deck; Activ at least 35.5% (1.4) | Activ 37.11%, GatPoly 22.98%; clean but for TopMetal2 | Activ 35.18%; clean but for TopMetal2 | make density |
+| Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules not run | 0, 0 and clean; extra rules clean, fill rules included | routing, drc, lvs |
+| Density | the kit's deck; Activ at least 35.5% | Activ 37.38%, GatPoly 22.69%; clean but for TopMetal2 | Activ 37.11%, GatPoly 22.98%; the same | make density |
 | Electrical | slew, capacitance, fanout | clean | clean | electrical |
-| Static IR drop | 3% per rail | 0.09% (1.07 mV) at 91 mW | 0.09% (1.07 mV) at 91 mW | power, ir |
-| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | 8 chains of 1,671 to 1,672 flops, shifted clean | own scan shift simulation |
+| Static IR drop | 3% per rail | 0.12% (1.45 mV) at 89.5 mW | 0.09% (1.07 mV) at 91 mW | power, ir |
+| Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | the same | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equivalent | equiv, rtl, equivalence tool |
-| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 | coverage, mutants |
+| Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | the same | coverage, mutants |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist | and shift-mode Liberty at slow and fast | the same | own view check |
 
 ## Release 1.5
@@ -86,6 +90,7 @@ fast, within 40 ps).
 | attempt 8 (runs 044, 045) | 1 | +0.015 ns | +0.092 ns | round 1: +0.092 ns | +0.104 ns, hold +0.045 ns | 1.688 / 0.770 ns (sign-off; fast 8 ps over) | 137,477 |
 | attempt 8 | 2 | -0.309 ns | -0.211 ns | round 6: -0.058 ns | not run | +67 / +83 ps | 140,894 |
 | attempt 8 | 3 | -1.224 ns | -0.770 ns | round 1: -0.770 ns | not run | +236 / +182 ps | 140,530 |
+| commit 8ac609c (run 046) | 1 | +0.015 ns | +0.092 ns | round 3: +0.172 ns | +0.192 ns, hold +0.035 ns | 1.689 / 0.771 ns (sign-off; fast 9.5 ps over) | 138,207 |
 
 The new flow takes layer values fitted to its own extraction for the
 estimates, a root site that the floorplan designs beside the clk pin, two
@@ -95,19 +100,16 @@ that keep the best pass, routed rounds that keep the best round, and every
 stage's SDC read after its wires (specification, sections 14.2 to 14.4).
 At seeds 1 and 2 its estimates agree with extraction within 0.1 ns and its
 routed layouts read +0.092 and -0.211 ns before any repair, against -1.3 to
--1.9 ns with release 1.4's flow; seed 3 reads -1.224 and -0.770 ns. Its seed
-1 build passes sign-off's slack and clocks checks and misses the balance
-point at the fast corner by 8 ps; `make signoff` of that build (run 045)
-passes 28 checks and fails electrical and two goals: the fast mean, and the
-clock network's power, 19.13 mW against 17.3 (89.53 mW in all against 91).
-The electrical faults came from the routed stage keeping its unrepaired
-first round, which the flow now avoids: the same build of commit a92c81e
-passes slack, clocks and electrical at sign-off (setup +0.192 ns, hold
-+0.035 ns) and misses the fast mean by 9.5 ps (run 045). The fast corner is
-held by the wires of the tree's top levels, and the levers tried there, wide
-rules on those nets among them, came out later in the flow (specification,
-section 14.5). Builds at seeds 4
-and 5 were stopped before sign-off, once seed 1 was known to miss.
+-1.9 ns with release 1.4's flow; seed 3 reads -1.224 and -0.770 ns. At seed
+1 the routed stage keeps its round 3, free of slew and capacitance faults,
+and `make signoff` of commit 8ac609c (run 046) passes 29 checks, slack,
+clocks and electrical among them, and fails the goals on the fast mean
+(0.771 ns against at most 0.762) and on the clock network's power, 19.14 mW
+against 17.3 (89.52 mW in all against 91). The fast corner is held by the
+wires of the tree's top levels, and the levers tried there, wide rules on
+those nets among them, came out later in the flow (specification, section
+14.5). Builds at seeds 4 and 5 were stopped before sign-off, once seed 1 was
+known to miss.
 
 ## Path classes
 
@@ -138,13 +140,13 @@ and computes the power at the typical corner (1.20 V, 25 C) at the
 constraints' period. The figures are estimates, because the activity has no
 cell delays and the SRAMs rest on the kit's model.
 
-| Group | Release 1.4 at 170 MHz (run 042) | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) |
-|---|---|---|---|
-| Total | 90.88 mW | 90.88 mW | 85.64 mW |
-| Clock network | 16.03 mW | 16.03 mW | 15.64 mW |
-| Registers | 34.81 mW | 34.81 mW | 31.72 mW |
-| Combinational cells | 22.35 mW | 22.35 mW | 22.12 mW |
-| SRAMs | 17.70 mW | 17.70 mW | 16.15 mW |
+| Group | Run 046 at 155 MHz (commit 8ac609c) | Release 1.4 at 170 MHz (run 042) | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) |
+|---|---|---|---|---|
+| Total | 89.52 mW | 90.88 mW | 90.88 mW | 85.64 mW |
+| Clock network | 19.14 mW | 16.03 mW | 16.03 mW | 15.64 mW |
+| Registers | 31.44 mW | 34.81 mW | 34.81 mW | 31.72 mW |
+| Combinational cells | 22.79 mW | 22.35 mW | 22.35 mW | 22.12 mW |
+| SRAMs | 16.15 mW | 17.70 mW | 17.70 mW | 16.15 mW |
 
 ## Earlier releases
 
@@ -163,19 +165,20 @@ sign-off of those two releases.
 PASS** for release 1.4, with every goal met, and every own check passes in
 that same run, the density deck among them (run 042). The sign-off command's
 release run on the same layout gave **SIGNOFF PASS** with 31 checks, the lock
-and record included (run 042, section 6). The tables of targets, path
-classes and power come from run 042 of commit 879b025.
+and record included (run 042, section 6).
 
-This branch holds release 1.5's flow at 155 MHz (its last flow change is
-commit a92c81e; the commits after it change documents and run records). It
-is **not signed off**: its builds miss the balance point at the fast corner,
-and the nearest, at seed 1, misses it by 8 ps and its clock power goal by
-2.3 mW (production_build in signoff/pending). The Release 1.5 table comes from runs 043 (commit ea631ef)
-and 044 (the commits it names), and run 045 is `make signoff` of commit
-3f1752d, attempt 8's flow at seed 1. CI (.ci/run) passed on clean clones with
-an empty HOME of commits a92c81e (22.6 minutes) and 0402c19 (22.4 minutes),
-with other runs sharing the machine; the commits after 0402c19 change run
-records, documents and the pending list's wording only.
+This branch holds release 1.5's flow at 155 MHz, and it is **not signed
+off**. `make signoff` from a clean checkout of commit 8ac609c (run 046), the
+last commit that changes the flow, fails the sign-off command's goals (the
+fast balance point and the clock power) and two own checks, the fast clock
+balance and the final utilization, and passes every other check and own
+check (production_build and final_utilization in signoff/pending). The
+targets table's run 046 column, the Release 1.5 table's last row and the
+power table's first column come from that run; the rest of the Release 1.5
+table comes from runs 043 (commit ea631ef) and 044 (the commits it names),
+and the path classes from run 042. CI (.ci/run) passed on a clean clone of
+commit 8ac609c with an empty HOME in 29 minutes, beside that run; the
+commits after it change documents and run records only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
@@ -183,24 +186,30 @@ the RTL needs a reason from a report, a review or a failing test.
 Closed: the 155 MHz baseline of release 1.4's flow at seeds 1 to 3 with its
 causes (run 043), the plan's review (design review findings 58 to 68),
 estimates fitted to the flow's own extraction, every stage reading its SDC
-after its wires and naming its port budgets' reference register, a root site designed by the floorplan, the
-tree's groups balanced by delay, repair passes and routed rounds that keep
-their best, and a flow gate that extracts as the flow does (run 044;
-specification, section 14).
+after its wires and naming its port budgets' reference register, a root site
+designed by the floorplan, the tree's groups balanced by delay, repair
+passes and routed rounds that keep their best (run 044; specification,
+section 14), and a flow gate that judges the final layout in the functional
+and the shift mode, with the router's own rule check of that layout, and
+fails on each of its faults in flow-check-bad (run 046).
 
 Open: release 1.5 is not released. No build of its flow at seeds 1 to 3
 meets the balance point at both corners (attempt 8: 11 to 236 ps late at
-slow, 49 to 182 ps at fast, against 40), none closes setup at every seed,
-seed 3's estimates and routed layout stay more than 0.3 ns short, the clock
-network takes 19.13 mW at seed 1 against its 17.3, and seeds 4 and 5 were
-not signed off; a 155 MHz SoC takes release 1.4 (integration
-chapter, section 16). The routed repair's rounds can make the layout worse
-after the first, so the stage keeps its best round. The kit's density rule for TopMetal2 (TM2.c), which the
-block leaves empty for the SoC, stays listed in signoff/pending. Seven
-mutants survive, the same as in release 1.2 (Verification, section 8). Not
-checked: the SRAMs' insides in DRC and LVS. The fill's timing cost is an
-estimate from pattern tables. The static drop is measured from the block's
-own TopMetal1 pins, and the SoC grid above them is not modelled.
+slow, 49 to 182 ps at fast, against 40; run 046: 11 and 49 ps), none closes
+setup at every seed, seed 3's estimates and routed layout stay more than
+0.3 ns short, the clock network takes 19.14 mW at seed 1 against its 17.3,
+the routed repair's kept round at seed 1 takes the utilization as placed to
+64.1% against 64%, and seeds 4 and 5 were not signed off; a 155 MHz SoC
+takes release 1.4 (integration chapter, section 16). The routed repair's
+rounds can make the layout worse after the first, so the stage keeps its
+best round. The kit's density rule for TopMetal2 (TM2.c), which the block
+leaves empty for the SoC, stays listed in signoff/pending. Seven mutants
+survive, the same as in release 1.2 (Verification, section 8). Not checked:
+the SRAMs' insides in DRC and LVS, the kit's extra DRC rules on run 046's
+GDS, and the sign-off command's release run on it. The fill's timing cost is
+an estimate from pattern tables. The static drop is measured from the
+block's own TopMetal1 pins, and the SoC grid above them is not modelled. No
+ECO or metal-change script of an earlier layout is kept in the tree.
 
 ## Use
 
@@ -213,7 +222,7 @@ for the scan check).
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and ROM checks, unit tests, the sign-off command's lock, design, bench, coverage and mutant checks, short bench runs at LANES 2 and 1, the four-state reset check, the flow at full size to the final layout, the flow gate, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
+| `make ci` | the test command: model and ROM checks, unit tests, the sign-off command's lock, design, bench, coverage and mutant checks, short bench runs at LANES 2 and 1, the four-state reset check, the flow at full size to the final layout, the flow gate on that layout in both modes, the floorplan, scan, reset-structure and equivalence checks, and the early sign-off run |
 | `make views` | GDS with metal fill, LEF, Liberty at slow and fast with the shift-mode models beside them, netlist, SPEF and SDC in build/flow/views |
 | `make signoff` | builds the layout and its views, runs the sign-off command in both modes at every corner, then the own floorplan, scan, four-state, reset, view, lockstep, clock-balance, fill and density checks and the port table, and passes only on SIGNOFF PASS with every own check passed |
 | `make model` | regenerates the microcode ROM and the vectors |
@@ -225,10 +234,9 @@ for the scan check).
 | `make density` | the kit's density deck on the filled GDS; fails on any rule but TopMetal2's and on Activ under 35.5%, and `make density-bad` must fail on the GDS before fill |
 | `make path-classes` | a stage's late endpoints by path class (CLASS_STAGE=global_route, route or eco) |
 
-`make ci` passed on a clean clone of commit 8ca9d5d with an empty HOME in
-32 minutes, while three trial builds shared the machine, and before on commit
-588e877 in 34 minutes. Its flow built the same layout as run 042; the later
-commits change documents, run records and the pending list.
+`make ci` passed on a clean clone of commit 8ac609c with an empty HOME in
+29 minutes, while `make signoff` of the same commit shared the machine. Its
+flow built the layout of run 046, byte for byte.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
