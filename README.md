@@ -48,7 +48,7 @@ are the specification's and the sign-off goals of the 155 MHz build; release
 | Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.29 ns, hold +0.035 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
 | Flow gate in CI | no router violation or negative slack in either mode on the final layout that signoff/pending does not list | 0 violations; setup and hold +0.171 / +0.031 ns functional, +17.227 / +0.031 ns shift (CI of 8ac609c) | the route stage's report and the functional mode alone | own flow gate |
 | Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 misses two goals, attempt 8's seeds 2 and 3 miss further (Release 1.5 below) | **not met**: seed 1 passes, seeds 2 and 3 miss | sign-off on each seed, own clock check |
-| Routed layout before its repair | within 0.3 ns of the goal at every seed | +0.092 ns at seed 1; -0.770 ns at seed 3 (run 044) | -1.3 to -1.9 ns at 6.451 ns (run 043) | flow log |
+| Routed layout before its repair | setup at least -0.3 ns at every seed | +0.092 ns at seed 1; **-0.770 ns at seed 3 (run 044), not met** | its flow at 6.451 ns: -1.3 to -1.9 ns (run 043) | flow log |
 | Reports | leave the stage's database unchanged | the stages save before their reports | the same (run 040) | run 040 |
 | Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | up to 0.031 ns | own fill check |
 | Clock tree | port-register skew within 500 ps | latency 1.69 ns, skew 0.72 ns, port skew 0.46 ns, slew 77 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
