@@ -177,8 +177,9 @@ targets table's run 046 column, the Release 1.5 table's last row and the
 power table's first column come from that run; the rest of the Release 1.5
 table comes from runs 043 (commit ea631ef) and 044 (the commits it names),
 and the path classes from run 042. CI (.ci/run) passed on a clean clone of
-commit 8ac609c with an empty HOME in 29 minutes, beside that run; the
-commits after it change documents and run records only.
+commit 8ac609c with an empty HOME in 29 minutes, beside that run, and on
+one of commit 00a23d1 in 22 minutes; the commits after 8ac609c change
+documents and run records only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
