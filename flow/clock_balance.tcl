@@ -7,10 +7,12 @@
 # 0.4 ns after the mean while the lanes' stood 0.2 ns before it (run 043).
 # Each group is the registers behind one clock gate, or behind one ungated
 # level-2 buffer. A group later than CLOCK_GROUP_TOLERANCE takes the next
-# buffer size on every stage of its own tree, twice at most, and one still
-# later than twice the tolerance moves its top one level up the tree; one
-# earlier takes a buffer in front of its top, of the size that brings it
-# nearest the mean. The SRAMs
+# buffer size on every stage of its own tree above the leaves, twice at
+# most, and one still later than twice the tolerance moves its top one level
+# up the tree; one earlier takes a buffer in front of its top, of the size
+# that brings it nearest the mean. Leaves keep their size: the 771 leaves
+# that size-ups had taken to sg13g2_buf_8 drew 4.9 mW, and on the routed
+# layout they moved the mean 8 ps at slow (run 047). The SRAMs
 # and the gates' copies that clock them keep their lead, and every gate
 # stays ahead of its registers.
 
@@ -75,13 +77,15 @@ proc balance_clock_groups {block} {
     set delayed 0
     set sizes [lmap name $::env(CLOCK_GROUP_SIZES) {[ord::get_db] findMaster $name}]
 
-    # Late groups: every stage of their own tree a size up, where it helps
+    # Late groups: every stage of their own tree above the leaves a size up,
+    # where it helps
     foreach pass {1 2} {
     dict for {top pins} $groups {
         set before [group_arrival $pins]
         if {$before - $target <= $tolerance} continue
         set changed {}
         foreach buffer [group_buffers $top] {
+            if {[string match clock_*_level1_* [$buffer getName]]} continue
             set size [lsearch -exact $sizes [$buffer getMaster]]
             if {$size < 0 || $size == [llength $sizes] - 1} continue
             lappend changed [list $buffer [$buffer getMaster]]
@@ -177,21 +181,67 @@ proc balance_clock_groups {block} {
 # ----------------------------------------------------------------------------
 # Mean arrival
 # ----------------------------------------------------------------------------
-# The SoC's tree is balanced for a mean flop arrival (CLOCK_BALANCE) on
-# sign-off's extraction, which reads the mean `offsets` off the wires of this
-# session. Every flop hangs on one leaf and one level-2 buffer, so the mean
-# is trimmed by their sizes: buffers of each stage of CLOCK_TRIM_STAGES take
-# the next size up (an earlier mean) or down (a later one), evenly over the
-# tree, in the number that the change of all of them calls for, until the
-# mean stands within CLOCK_TRIM_TOLERANCE. A leaf that
-# would then drive its registers with more than CLOCK_LEAF_SLEW at the slow
-# corner keeps its size.
+# The SoC's tree is balanced for a mean flop arrival (CLOCK_BALANCE) at each
+# corner on sign-off's extraction, which reads the mean `offsets` off the
+# wires of this session. Every flop hangs on one leaf and one level-2 buffer,
+# so the mean is trimmed by their sizes: buffers of each stage of
+# CLOCK_TRIM_STAGES take the next size up (an earlier mean) or down (a later
+# one), evenly over the tree, in the number that brings the larger of the two
+# corners' offsets lowest, until both stand within CLOCK_TRIM_TOLERANCE. A
+# size moves the two corners by different amounts, so the trim aims at the
+# least larger offset and not at one corner's zero. A leaf that would then
+# drive its registers with more than CLOCK_LEAF_SLEW at the slow corner keeps
+# its size.
 proc balance_errors {flops offsets} {
     set errors {}
     foreach {corner target} $::env(CLOCK_BALANCE) {
         dict set errors $corner [expr {[mean_arrival $flops $corner] + [dict get $offsets $corner] - $target}]
     }
     return $errors
+}
+
+# Larger of the corners' offsets, with each offset moved by `share` of the
+# change that all candidates of a stage make
+proc balance_cost {errors changes share} {
+    set cost 0.0
+    dict for {corner error} $errors {
+        set cost [expr {max($cost, abs($error + $share * [dict get $changes $corner]))}]
+    }
+    return $cost
+}
+
+# Share of a stage's candidates in [0, 1] whose change brings the larger
+# offset lowest: the least of the piecewise-linear cost lies at an end, at a
+# corner's zero or where two corners' offsets are equal and opposite.
+proc balance_share {errors changes} {
+    set shares {0.0 1.0}
+    set corners [dict keys $errors]
+    foreach a $corners {
+        set ea [dict get $errors $a]
+        set ca [dict get $changes $a]
+        if {$ca != 0} {
+            lappend shares [expr {-$ea / $ca}]
+        }
+        foreach b $corners {
+            if {$a eq $b} continue
+            set eb [dict get $errors $b]
+            set cb [dict get $changes $b]
+            if {$ca + $cb != 0} {
+                lappend shares [expr {-($ea + $eb) / ($ca + $cb)}]
+            }
+            if {$ca - $cb != 0} {
+                lappend shares [expr {-($ea - $eb) / ($ca - $cb)}]
+            }
+        }
+    }
+    set best 0.0
+    foreach share $shares {
+        if {$share < 0.0 || $share > 1.0} continue
+        if {[balance_cost $errors $changes $share] < [balance_cost $errors $changes $best] - 1e-6} {
+            set best $share
+        }
+    }
+    return $best
 }
 
 proc leaf_slew {leaf} {
@@ -205,27 +255,45 @@ proc leaf_slew {leaf} {
 proc trim_clock_mean {block flops offsets} {
     foreach {stage names} $::env(CLOCK_TRIM_STAGES) {
         set errors [balance_errors $flops $offsets]
-        if {abs([dict get $errors slow]) <= $::env(CLOCK_TRIM_TOLERANCE)} break
+        set cost [balance_cost $errors {slow 0 fast 0} 0.0]
+        if {$cost <= $::env(CLOCK_TRIM_TOLERANCE)} break
         set sizes [lmap name [split $names ,] {[ord::get_db] findMaster $name}]
-        set step [expr {[dict get $errors slow] > 0 ? 1 : -1}]
-        set candidates {}
-        foreach inst [$block getInsts] {
-            set size [lsearch -exact $sizes [$inst getMaster]]
-            if {[string match clock_*_${stage}_* [$inst getName]] && $size >= 0 &&
-                $size + $step >= 0 && $size + $step < [llength $sizes]} {
-                lappend candidates [list $inst [lindex $sizes $size] [lindex $sizes [expr {$size + $step}]]]
+        # Both directions are tried, and the one whose best share brings the
+        # larger offset lowest is taken.
+        set choice ""
+        foreach step {1 -1} {
+            set candidates {}
+            foreach inst [$block getInsts] {
+                set size [lsearch -exact $sizes [$inst getMaster]]
+                if {[string match clock_*_${stage}_* [$inst getName]] && $size >= 0 &&
+                    $size + $step >= 0 && $size + $step < [llength $sizes]} {
+                    lappend candidates [list $inst [lindex $sizes $size] [lindex $sizes [expr {$size + $step}]]]
+                }
+            }
+            set candidates [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates]
+            if {![llength $candidates]} continue
+            foreach entry $candidates {
+                [lindex $entry 0] swapMaster [lindex $entry 2]
+            }
+            set moved [balance_errors $flops $offsets]
+            foreach entry $candidates {
+                [lindex $entry 0] swapMaster [lindex $entry 1]
+            }
+            set changes {}
+            dict for {corner error} $errors {
+                dict set changes $corner [expr {[dict get $moved $corner] - $error}]
+            }
+            set share [balance_share $errors $changes]
+            set predicted [balance_cost $errors $changes $share]
+            if {$share > 0.0 && $predicted < $cost && ($choice eq "" || $predicted < [lindex $choice 0])} {
+                set choice [list $predicted $step $share $changes $candidates]
             }
         }
-        set candidates [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates]
-        if {![llength $candidates]} continue
-        foreach entry $candidates {
-            [lindex $entry 0] swapMaster [lindex $entry 2]
+        if {$choice eq ""} {
+            puts [format "clock trim: %s, no share of a size up or down lowers the larger offset %.3f ns" $stage $cost]
+            continue
         }
-        set change [expr {[dict get [balance_errors $flops $offsets] slow] - [dict get $errors slow]}]
-        foreach entry $candidates {
-            [lindex $entry 0] swapMaster [lindex $entry 1]
-        }
-        set share [expr {$change == 0 ? 0.0 : min(1.0, max(0.0, -[dict get $errors slow] / $change))}]
+        lassign $choice predicted step share changes candidates
         set count [expr {round($share * [llength $candidates])}]
         set taken 0
         for {set index 0} {$index < $count} {incr index} {
@@ -238,8 +306,9 @@ proc trim_clock_mean {block flops offsets} {
             }
         }
         set after [balance_errors $flops $offsets]
-        puts [format "clock trim: %s, all %d a size %s would move the mean %+.3f ns; %d taken, offset now %+.3f slow, %+.3f fast" \
-            $stage [llength $candidates] [expr {$step > 0 ? "up" : "down"}] $change $taken [dict get $after slow] [dict get $after fast]]
+        puts [format "clock trim: %s, all %d a size %s would move the mean %+.3f ns slow, %+.3f fast; %d taken, offset now %+.3f slow, %+.3f fast" \
+            $stage [llength $candidates] [expr {$step > 0 ? "up" : "down"}] [dict get $changes slow] [dict get $changes fast] \
+            $taken [dict get $after slow] [dict get $after fast]]
     }
 }
 

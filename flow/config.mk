@@ -109,10 +109,11 @@ export TIE_INVERTERS  = sg13g2_inv_*
 # Leaves take the first buffer, and the next where a clock pin sees more
 # than CTS_LEAF_SLEW at the slow corner (ns). The bound sits below the
 # sign-off limit (150 ps at the typical corner) because routed leaf wires
-# carry about a third more than this stage's estimate. sg13g2_buf_2 leaves
-# took 3.9 mW less, but on global routes put the mean flop arrival at the
-# slow corner 50 ps later than release 1.1's tree, beyond the tolerance.
-export CTS_LEAF_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+# carry about a third more than this stage's estimate. An sg13g2_buf_2 leaf
+# drives its eight registers as fast as an sg13g2_buf_4 and loads its
+# level-2 buffer less: on the routed layout of run 046, every sg13g2_buf_4
+# leaf as an sg13g2_buf_2 moved the mean flop arrival 2 ps at slow.
+export CTS_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_SLEW  = 0.130
 # Level 2, then every level above
 export CTS_BUFFERS    = sg13g2_buf_8 sg13g2_buf_16
@@ -133,22 +134,25 @@ export CLOCK_ROOT_ROOM   = 28
 export CLOCK_BALANCE  = slow 1.678 fast 0.722
 export CLOCK_BALANCE_TOLERANCE = 0.040
 # Register groups later or earlier than the mean by CLOCK_GROUP_TOLERANCE at
-# the tree stage are balanced by the sizes of their own tree's buffers
-# (CLOCK_GROUP_SIZES) or by a buffer in front of them (CLOCK_GROUP_DELAYS).
+# the tree stage are balanced by the sizes of their own tree's buffers above
+# the leaves (CLOCK_GROUP_SIZES) or by a buffer in front of them
+# (CLOCK_GROUP_DELAYS).
 export CLOCK_GROUP_TOLERANCE = 0.05
 export CLOCK_GROUP_SIZES  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_GROUP_DELAYS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
-# The routed layout's mean is brought within CLOCK_TRIM_TOLERANCE of the
-# balance point, as sign-off's extraction reads it (CLOCK_SIGNOFF_OFFSET off
-# the flow's, measured on the baseline build of run 043), by the sizes of
-# level-2 buffers (stage, then smaller, middle and larger size); resizing
-# every leaf as well moved the mean 20 ps and made the later rounds worse
-# (run 044).
+# The routed layout's mean is trimmed toward the balance point at both
+# corners, as sign-off's extraction reads it (CLOCK_SIGNOFF_OFFSET off the
+# flow's, measured on the build of run 047), by the sizes of level-2 buffers
+# (stage, then smaller, middle and larger size), in the share that leaves
+# the larger corner's offset least. A size moves the slow mean three to
+# sixteen times as far as the fast one, so where the corners part the trim
+# stops short of CLOCK_TRIM_TOLERANCE; resizing every leaf as well moved the
+# mean 20 ps and made the later rounds worse (run 044).
 # A leaf may not slow its registers' edge past CLOCK_LEAF_SLEW at the slow
 # corner, which is the sign-off limit of 150 ps at typical scaled by the
 # slow-to-typical slew ratio of routed leaves.
 export CLOCK_TRIM_STAGES = level2 sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16
-export CLOCK_SIGNOFF_OFFSET = slow -0.022 fast -0.008
+export CLOCK_SIGNOFF_OFFSET = slow -0.031 fast -0.012
 # The tree stage's estimate reads the mean CLOCK_TREE_OFFSET off sign-off's:
 # attempt 6 at seeds 1 to 3 read -0.198 to -0.187 ns at slow and -0.069 to
 # -0.058 ns at fast (run 044). The stage aims CLOCK_TREE_AIM from the balance

@@ -241,15 +241,61 @@ dict lappend joining $::env(CTS_UNGATED_JOIN) {*}$points
 lassign [build_tree $block {} $joining $::env(CTS_CLUSTER) "clock_tree" $::env(CTS_UNGATED_JOIN)] level points
 # The port drives the top level itself where it has at most
 # CTS_PORT_LOADS buffers, which saves a stage of insertion delay. Otherwise
-# CLOCK_ROOTS root buffers share the top level, each taking the buffers
-# nearest one another: one root driving all of them across the die took
-# 0.27 to 0.36 ns, most of it its load.
+# CLOCK_ROOTS root buffers share the top level: one root driving all of them
+# across the die took 0.27 to 0.36 ns, most of it its load. Each root takes
+# a run of the top level's buffers from west to east, cut where the runs'
+# widths and their heights from the root site add up least. Runs of equal
+# count had left one root with buffers on both sides of the site, whose
+# route went west and then 1.05 mm east on Metal5 (161 ps).
+proc root_groups {points count site_x site_y} {
+    set sorted [lsort -integer -index 0 $points]
+    set size [llength $sorted]
+    set count [expr {min($count, $size)}]
+    # Width of each run and its height with the site
+    for {set first 0} {$first < $size} {incr first} {
+        set x0 [lindex $sorted $first 0]
+        set x1 $x0
+        set y0 $site_y
+        set y1 $site_y
+        for {set last $first} {$last < $size} {incr last} {
+            lassign [lindex $sorted $last] x y
+            set x0 [expr {min($x0, $x)}]
+            set x1 [expr {max($x1, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set y1 [expr {max($y1, $y)}]
+            set box($first,$last) [expr {$x1 - $x0 + $y1 - $y0}]
+        }
+    }
+    # Least sum over cuts into `count` runs
+    for {set end 0} {$end < $size} {incr end} {
+        set best(1,$end) [list $box(0,$end) {}]
+    }
+    for {set runs 2} {$runs <= $count} {incr runs} {
+        for {set end [expr {$runs - 1}]} {$end < $size} {incr end} {
+            set best($runs,$end) ""
+            for {set cut [expr {$runs - 2}]} {$cut < $end} {incr cut} {
+                set cost [expr {[lindex $best([expr {$runs - 1}],$cut) 0] + $box([expr {$cut + 1}],$end)}]
+                if {$best($runs,$end) eq "" || $cost < [lindex $best($runs,$end) 0]} {
+                    set best($runs,$end) [list $cost [concat [lindex $best([expr {$runs - 1}],$cut) 1] $cut]]
+                }
+            }
+        }
+    }
+    set groups {}
+    set first 0
+    foreach cut [concat [lindex $best($count,[expr {$size - 1}]) 1] [expr {$size - 1}]] {
+        lappend groups [lrange $sorted $first $cut]
+        set first [expr {$cut + 1}]
+    }
+    return $groups
+}
+
+lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] site_x site_y
 if {[llength $points] > $::env(CTS_PORT_LOADS)} {
     incr level
-    set share [expr {([llength $points] + $::env(CLOCK_ROOTS) - 1) / $::env(CLOCK_ROOTS)}]
     set roots {}
     set index 0
-    foreach group [split_groups $points $share] {
+    foreach group [root_groups $points $::env(CLOCK_ROOTS) $site_x $site_y] {
         set name "clock_tree_root_$index"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] $name]
         set net [odb::dbNet_create $block "${name}_net"]
@@ -273,7 +319,8 @@ foreach point $points {
 # beside the clk pin, so that the long ways to the die's centre are driven by
 # them and not by the SoC's driver through the pin. They are fixed there,
 # where legal placement cannot move them.
-lassign [[odb::dbStringProperty_find $block clock_root_site] getValue] x y
+set x $site_x
+set y $site_y
 foreach point $points {
     set buffer [[lindex $point 2] getInst]
     if {[string match clock_tree_root_* [$buffer getName]]} {
