@@ -2,8 +2,10 @@
 # router_defect.tcl  Final layout with one short for the flow gate
 # ============================================================================
 # Draws a 2 um piece of wire of a new net inside the first VDD strap on
-# Metal5, which the router's rule check reports as one short, and saves the
-# layout as defect.odb in folder DEFECT_DIR.
+# Metal5, at its west end and no wider than the strap, which the router's
+# rule check reports as one short, and saves the layout as defect.odb in
+# folder DEFECT_DIR. A piece that stands out of the strap can touch a
+# signal wire beside it, and extraction then stops on that layout.
 
 source flow/common.tcl
 
@@ -27,11 +29,12 @@ if {$strap eq ""} {
     error "no VDD strap on Metal5"
 }
 
-set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+set x [$strap xMin]
+set y [$strap yMin]
 set net [odb::dbNet_create $block defect_short]
 set wire [odb::dbSWire_create $net ROUTED]
-odb::dbSBox_create $wire [$strap getTechLayer] [$strap xMin] $y [$strap xMax] [expr {$y + 2 * $dbu}] STRIPE
-puts "defect: short to VDD at ([$strap xMin] $y) on Metal5"
+odb::dbSBox_create $wire [$strap getTechLayer] $x $y [expr {$x + 2 * $dbu}] [$strap yMax] STRIPE
+puts "defect: short to VDD at ($x $y) on Metal5"
 
 file mkdir $::env(DEFECT_DIR)
 write_db [file join $::env(DEFECT_DIR) defect.odb]
