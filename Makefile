@@ -160,10 +160,11 @@ clock-report-final: $(BUILD)/finish.odb | $(REPORTS)
 	    grep "^clock" $(LOGS)/clock_balance_$$corner.log; \
 	done
 
-# A reference 60 ps early: the check must fail on it
+# A reference 100 ps early, more than twice the tolerance, so that the check
+# must fail on it for every layout that passes with the true reference
 .PHONY: clock-report-final-bad
 clock-report-final-bad: $(BUILD)/finish.odb | $(REPORTS)
-	! CLOCK_BALANCE="slow $$(echo $(word 2,$(CLOCK_BALANCE)) - 0.060 | bc)" CLOCK_SPEF=$(CLOCK_SPEF_slow) CLOCK_STAGE=finish CLOCK_CORNER=slow \
+	! CLOCK_BALANCE="slow $$(echo $(word 2,$(CLOCK_BALANCE)) - 0.100 | bc)" CLOCK_SPEF=$(CLOCK_SPEF_slow) CLOCK_STAGE=finish CLOCK_CORNER=slow \
 	    $(RUN_LAYOUT) flow/clock_report.tcl > $(LOGS)/clock_balance_bad.log 2>&1
 	grep "^clock balance slow: .* FAIL" $(LOGS)/clock_balance_bad.log
 

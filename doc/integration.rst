@@ -757,7 +757,7 @@ Balance point of release 1.1      1.678 ns    0.722 ns    sign-off, run 033
 
 The clock report fails where the mean lies more than 40 ps from the balance
 point of release 1.1 at either corner, and ``make clock-report-final-bad``
-shows it failing on a reference 60 ps early. ``make signoff`` runs both. The
+shows it failing on a reference 100 ps early. ``make signoff`` runs both. The
 balance point of release 1.2 is held within 40 ps of release 1.1's, 28 ps
 later at slow and 14 ps later at fast by sign-off's figures, so the SoC
 tree stands as it is. The clock report reads sign-off's extraction, as

@@ -254,7 +254,7 @@ Target                      Check                                           Bad 
                             layers, ports, arcs and port timing, and the    the fast model as the slow one, a slow
                             shift-mode models' scan arcs                    shift model without the arcs of scan_en
 ``clock-report-final``      the final layout's mean register arrival at     ``clock-report-final-bad``: a reference
-                            slow and fast within 40 ps of release 1.1's     60 ps early
+                            slow and fast within 40 ps of release 1.1's     100 ps early
 ``lockstep``                the RTL against release 1.1's at every port     ``lockstep-bad``: fwd_data changed only
                             in every cycle (section 12.1)                   while fwd_valid is low
 ==========================  ==============================================  =========================================
