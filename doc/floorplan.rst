@@ -253,20 +253,20 @@ The buffers of each level are given below.
 ============  =============  ===============================================
 Level         Cell           Loads
 ============  =============  ===============================================
-1             sg13g2_buf_4   up to eight registers, or one SRAM
-1             sg13g2_buf_8   a leaf whose clock pins would see more than
-                             130 ps at the slow corner with sg13g2_buf_4
+1             sg13g2_buf_2   up to eight registers, or one SRAM
+1             sg13g2_buf_4   a leaf whose clock pins would see more than
+                             130 ps at the slow corner with sg13g2_buf_2
+1             sg13g2_buf_8   the same with sg13g2_buf_4
 2             sg13g2_buf_8   leaf buffers
 3 and above   sg13g2_buf_16  the level below
 ============  =============  ===============================================
 
 The leaf buffers' own switching is most of the tree's power, so they are
-kept small. The 130 ps bound lies below sign-off's limit of 150 ps at the
-typical corner, because the routed leaf wires carry about a third more than
-the tree stage's estimate. Smaller leaves (sg13g2_buf_2) took 3.9 mW less, but on global
-routes they put the mean register arrival at the slow corner 50 ps later than
-release 1.1's tree, beyond the tolerance of the balance point (the
-Integration chapter, section 13.3).
+kept small. An sg13g2_buf_2 drives its eight registers about as fast as an
+sg13g2_buf_4 and loads its level-2 buffer less, so it leaves the mean
+register arrival where it was (run 047). The 130 ps bound lies below
+sign-off's limit of 150 ps at the typical corner, because the routed leaf
+wires carry about a third more than the tree stage's estimate.
 
 The clock gates and the loads that no gate takes are joined as follows:
 

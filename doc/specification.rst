@@ -1043,7 +1043,8 @@ The tree is built as in release 1.2 (section 11.4), with these changes.
 - Register groups (the registers behind one clock gate, or behind one
   ungated level-2 buffer) are balanced by delay on the tree stage's
   estimates: a group later than the mean by more than 50 ps takes a size up
-  on its own tree's buffers (twice at most) and then, if still 100 ps late,
+  on its own tree's buffers above the leaves (twice at most) and then, if
+  still 100 ps late,
   moves a level up the tree where the buffer there has a load to spare; a
   group earlier than 50 ps takes a buffer in front of it, of the size that
   brings it nearest the mean. SRAMs and the gate copies that clock them keep
@@ -1053,10 +1054,15 @@ The tree is built as in release 1.2 (section 11.4), with these changes.
   roots' loads among those that fit the site, aimed at the balance point plus the tree stage's
   measured offset from sign-off (CLOCK_TREE_OFFSET). On the routed layout the
   mean is measured on the flow's extraction plus its offset from sign-off's
-  (CLOCK_SIGNOFF_OFFSET), and trimmed by level-2 sizes where it stands more
-  than 15 ps off.
+  (CLOCK_SIGNOFF_OFFSET), and where either corner stands more than 15 ps
+  off it is trimmed by level-2 sizes, in the number that leaves the larger
+  of the two corners' offsets least.
 - CLOCK_ROOTS (two) root buffers share the tree's top level, side by side on
-  the root site.
+  the root site. Each takes a run of the top level's buffers from west to
+  east, cut where the runs' widths and their heights from the site add up
+  least, so that no root's net runs to both sides of the site.
+- Leaves start at sg13g2_buf_2 and take sg13g2_buf_4 or sg13g2_buf_8 where
+  a clock pin would see more than 130 ps at the slow corner.
 
 14.4 Placement and Repair
 -------------------------
@@ -1093,38 +1099,41 @@ reference register.
 
 Eight attempts, each built at placement seeds 1, 2 and 3 (run 044), measured
 the flow against these targets. The flow kept is attempt 8's, with the
-routed stage's choice of round corrected.
+routed stage's choice of round corrected, and with the roots split west and
+east, sg13g2_buf_2 leaves, no leaf size-ups and the routed trim on both
+corners (run 047). Seeds 2 and 3 were not built with run 047's flow.
 
 ==================================  =====================================================
-Target                              Attempt 8, seeds 1 / 2 / 3
+Target                              Attempt 8, seeds 1 / 2 / 3; run 047 at seed 1
 ==================================  =====================================================
 Estimates                           global route +0.015 / -0.309 / -1.224 ns against
                                     +0.092 / -0.211 / -0.770 ns routed: met at seeds 1
-                                    and 2
+                                    and 2; run 047 +0.132 against +0.115 ns
 Routed repair                       +0.092 / -0.211 / -0.770 ns before it: met at seeds
                                     1 and 2
 Balance point                       +11 / +67 / +236 ps at slow, +49 / +83 / +182 ps at
-                                    fast: not met; seed 1 at sign-off 1.689 ns slow
-                                    and 0.771 ns fast, 9.5 ps over (run 046)
-Closure across builds               not met; seed 1 at sign-off passes slack, clocks
-                                    and electrical (setup +0.192 ns, hold +0.035 ns;
-                                    run 046)
+                                    fast: not met; run 047 at sign-off 1.655 ns slow and
+                                    0.744 ns fast (-23 and +22 ps): met
+Closure across builds               not met; run 047 at seed 1 gives SIGNOFF PASS
+                                    (setup +0.199 ns, hold +0.032 ns), seeds 2 and 3 not
+                                    built with its flow
 Constraints                         met; each stage's log names its reference
-Power                               seed 1: 89.52 mW, clock network 19.14 mW against
-                                    17.3: not met (run 046)
-Utilization as placed               seed 1: 64.1% against at most 64%: not met (run
-                                    046)
+Power                               run 047: 86.78 mW, clock network 15.80 mW against
+                                    17.3: met
+Utilization as placed               run 047: 64.4% against at most 64%: not met
 ==================================  =====================================================
 
-The fast corner holds the balance point out of reach. The tree's top levels
-drive the clock across the die from the south edge, and their wires' delay
-falls less from slow to fast (0.54 of it on the root stage) than a buffer's
-(0.42 to 0.45), while the balance point's fast figure is 0.430 of its slow
-one. Two roots took the slow mean 28 to 98 ps earlier and the fast one at
-most 25 ps; a wide rule on the top levels' nets helped on a trial route and
-put the routed means 0.13 to 0.20 ns later in the flow. The routed means of
-one flow also part by up to 0.23 ns between seeds (attempt 8). No build at
-seed 1 signs off, so there is no release 1.5.
+The balance point's fast figure is 0.430 of its slow one, and a buffer
+stage's fast delay is 0.39 to 0.43 of its slow one, while the tree's top
+wires keep 0.74 to 0.87 of theirs. The trims by cell sizes move the fast
+mean much less than the slow one (every level-2 buffer a size up: -13 ps
+slow, -1 ps fast), so the fast mean is set by the top wires. Split west and
+east, the roots' nets no longer run to both sides of the root site, and the
+root stage's wire fell from 154 to 117 ps at slow and from 114 to 90 ps at
+fast; the routed trim then centres the two corners. A wide rule on the top
+two levels' nets lowered their resistance by only 20 to 30% in the flow and
+was not kept. The routed means of one flow part by up to 0.23 ns between
+seeds (attempt 8), so the balance point is met at seed 1 alone.
 
 14.6 Weaknesses
 ---------------
@@ -1137,6 +1146,7 @@ from sign-off moved by up to 0.1 ns between attempts, so its aim holds only
 for the tree that it was measured on. The clock estimate takes the fitted
 Metal4 values and is not fitted to clock nets of its own. An SRAM's read
 register can still end away from its pin after repair (attempt 6, seed 3: 95
-fF on A_DOUT). The balanced tree takes 19.14 mW at seed 1, 1.8 mW over its
-goal, and the routed repair's first two rounds add 730 cells at seed 1, which
-take the utilization as placed to 64.1% (run 046).
+fF on A_DOUT). Without leaf size-ups the late groups stay later, and the
+register skew at seed 1 is 0.82 ns (0.72 ns in run 046). The routed stages
+of run 047 hold 25,320 repair cells, which take the utilization as placed
+to 64.4%.

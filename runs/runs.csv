@@ -146,3 +146,5 @@ run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 046b,flow gate of commit 8ac609c on the same layout,flow gate: FAIL (1 router violation; the bad twin),0.171,0.00,0.031,,1,
 046c,CI of commit 8ac609c (clean clone; round 3 kept),flow gate both modes: PASS,0.171,0.00,0.031,,0,
 046,make signoff of commit 8ac609c at seed 1 (round 3 kept),signoff pde: FAIL (goals: clock power and the fast balance point); own: final utilization and fast balance,0.192,0.00,0.035,,0,2032725
+047a,trial: roots split and sg13g2_buf_2 leaves without leaf size-ups at seed 1 (seven threads; earlier offsets),signoff power slack clocks electrical: PASS (clock 15.94 mW; mean 1.646 / 0.741 ns),0.223,0.00,0.039,,,
+047,make signoff of commit 25e3e68 at seed 1 (round 7 kept),signoff pde: PASS (clock 15.80 mW; mean 1.655 / 0.744 ns); own: final utilization 64.4%,0.199,0.00,0.032,,0,2044996

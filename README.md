@@ -15,18 +15,19 @@ signed off on one build at commit 879b025, which a 155 MHz SoC also takes,
 since its sign-off covers the longer period with the same port budgets
 (integration chapter, section 16). Release 1.5, the production build at the
 specification's 155 MHz, is **not released**. The build of its flow at
-commit 8ac609c, placement seed 1, passes 29 sign-off checks with +0.192 ns
-of setup and +0.035 ns of hold and is **not signed off**: it misses the
-clock balance point at the fast corner by 9.5 ps and the clock power goal by
-1.8 mW, and its utilization as placed, 64.1%, is 0.1 point over the final
-floorplan check's ceiling (run 046). Its flow was built at seeds 1, 2 and 3
-in eight attempts, and the closure across builds is **not met** (section
-Release 1.5 below; specification, section 14).
+commit 25e3e68, placement seed 1, gives **SIGNOFF PASS** from the sign-off
+command with every goal met (+0.199 ns of setup, +0.032 ns of hold, the
+clock network at 15.80 mW, the balance point met at both corners), and
+`make signoff` still fails on one own check: its utilization as placed,
+64.4%, is 0.4 point over the final floorplan check's ceiling (run 047). The
+closure across builds is **not met**: seeds 2 and 3 were not built with this
+flow, and with the flow of the eight attempts they missed (section Release
+1.5 below; specification, section 14).
 
 ![Layout](doc/layout.png)
 
-The picture shows the final layout of run 046 (`make image`, commit
-8ac609c): the ingress (violet) at the west edge between the turned bank
+The picture shows the final layout of run 047 (`make image`, commit
+25e3e68): the ingress (violet) at the west edge between the turned bank
 SRAMs, the engine (blue) with its register file (red), the four lanes
 (yellow, green) along their SRAM rows, the egress and the last forward stage
 (grey) at the middle of the east edge and the clock tree (cyan). The fill is
@@ -34,39 +35,39 @@ in the GDS alone and is not drawn.
 
 ## Targets and results
 
-The table compares the targets with the figures of run 046 (`make signoff`
-from a clean checkout of commit 8ac609c, the production flow at 155 MHz,
+The table compares the targets with the figures of run 047 (`make signoff`
+from a clean checkout of commit 25e3e68, the production flow at 155 MHz,
 placement seed 1) and with those of release 1.4 from run 042 (the same from
 a clean checkout of commit 879b025, at 170 MHz). The Required column's bounds
 are the specification's and the sign-off goals of the 155 MHz build; release
 1.4 was held to its own, at 5.882 ns.
 
-| Target | Required | Run 046, commit 8ac609c (155 MHz) | Release 1.4, run 042 (170 MHz) | Check |
+| Target | Required | Run 047, commit 25e3e68 (155 MHz) | Release 1.4, run 042 (170 MHz) | Check |
 |---|---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns; slack at least the fill estimate (0.031 ns) | +0.192 ns at 6.451 ns | +0.107 ns at 5.882 ns | slack, goals |
-| Hold at every corner | slack >= 0 | +0.035 ns (fast) | +0.031 ns (fast) | slack |
-| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.29 ns, hold +0.035 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
-| Flow gate in CI | no router violation or negative slack in either mode on the final layout that signoff/pending does not list | 0 violations; setup and hold +0.171 / +0.031 ns functional, +17.227 / +0.031 ns shift (CI of 8ac609c) | the route stage's report and the functional mode alone | own flow gate |
-| Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 misses two goals, attempt 8's seeds 2 and 3 miss further (Release 1.5 below) | **not met**: seed 1 passes, seeds 2 and 3 miss | sign-off on each seed, own clock check |
-| Routed layout before its repair | setup at least -0.3 ns at every seed | +0.092 ns at seed 1; **-0.770 ns at seed 3 (run 044), not met** | its flow at 6.451 ns: -1.3 to -1.9 ns (run 043) | flow log |
+| Clock, setup at slow 1.08 V 125 C with 5% OCV | 6.451 ns; slack at least the fill estimate (0.031 ns) | +0.199 ns at 6.451 ns | +0.107 ns at 5.882 ns | slack, goals |
+| Hold at every corner | slack >= 0 | +0.032 ns (fast) | +0.031 ns (fast) | slack |
+| Scan shift, 25 MHz, every port 16 ns | slack >= 0 | setup +17.29 ns, hold +0.032 ns, scan_en timed | setup +17.31 ns, hold +0.031 ns | slack |
+| Flow gate in CI | no router violation or negative slack in either mode on the final layout that signoff/pending does not list | 0 violations; setup and hold +0.171 / +0.032 ns functional, +17.222 / +0.032 ns shift (CI of c325bb9) | the route stage's report and the functional mode alone | own flow gate |
+| Closure across builds | seeds 1, 2 and 3 pass slack, clocks and electrical, with the goals | **not met**: seed 1 passes, seeds 2 and 3 not built with this flow; attempt 8's missed (Release 1.5 below) | **not met**: seed 1 passes, seeds 2 and 3 miss | sign-off on each seed, own clock check |
+| Routed layout before its repair | setup at least -0.3 ns at every seed | +0.115 ns at seed 1; **-0.770 ns at seed 3 with attempt 8 (run 044), not met** | its flow at 6.451 ns: -1.3 to -1.9 ns (run 043) | flow log |
 | Reports | leave the stage's database unchanged | the stages save before their reports | the same (run 040) | run 040 |
 | Metal fill's setup cost, which extraction does not see | covered by the setup slack | estimated at up to 0.031 ns on the filled GDS | up to 0.031 ns | own fill check |
-| Clock tree | port-register skew within 500 ps | latency 1.69 ns, skew 0.72 ns, port skew 0.46 ns, slew 77 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
-| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.689 ns (+11 ps) at slow; **0.771 ns (+49 ps) at fast, not met** | 1.681 ns (+3 ps), 0.724 ns (+2 ps) | goals, own clock report |
-| Power, sustained workload at typical | at most 91 mW at 155 MHz, clock network at most 17.3 mW | 89.52 mW; clock network **19.14 mW, not met** | 90.88 mW at 170 MHz (its goal 100 mW) | power, goals |
+| Clock tree | port-register skew within 500 ps | latency 1.66 ns, skew 0.82 ns, port skew 0.30 ns (0.55 ns in shift, at most 1.2), slew 80 ps | latency 1.68 ns, skew 0.71 ns, port skew 0.24 ns, slew 86 ps | clocks |
+| Balance point of the SoC tree | release 1.1's mean register arrival, within 40 ps | 1.655 ns (-23 ps) at slow, 0.744 ns (+22 ps) at fast | 1.681 ns (+3 ps), 0.724 ns (+2 ps) | goals, own clock report |
+| Power, sustained workload at typical | at most 91 mW at 155 MHz, clock network at most 17.3 mW | 86.78 mW; clock network 15.80 mW | 90.88 mW at 170 MHz (its goal 100 mW) | power, goals |
 | Ports against release 1.1 | equal in every cycle | no difference in 6 lockstep runs of 2.1 million cycles | the same | own lockstep check |
 | Result latency, 4 lanes, 4 paths, 72 channels | <= 4,500 cycles, spread 0 | 3,885 cycles, spread 0 | 3,885 cycles, spread 0 | bench, workload run |
-| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 (CI of 8ac609c) | the same | smoke and workload runs at LANES 2 and 1 in CI |
+| Result latency, 2 and 1 lanes | <= 6,700 and 11,100 cycles | 5,488 and 9,948, spread 0 (CI of c325bb9) | the same | smoke and workload runs at LANES 2 and 1 in CI |
 | Forwarded products | fixed, <= 6 cycles | 6 cycles, spread 0 | 6 cycles, spread 0 | bench, workload run |
-| Standard cells | about 115,000 | 111,979 synthesized, 138,207 placed | 112,751 synthesized, 132,560 placed | size, placement |
+| Standard cells | about 115,000 | 111,979 synthesized, 139,798 placed | 112,751 synthesized, 132,560 placed | size, placement |
 | SRAMs | twelve 256x32 | twelve, BIST tied inactive | the same | macros |
 | Outline | 1.6:1, west to east | release 1.1's die, core and pins, held by the frozen check | the same | placement, frozen |
-| Utilization | 62% (die goal 3.98 to 4.24 mm2; 60% to 64% as placed) | **64.1% as placed, not met**; die 4.188 mm2 | 62.7% as placed, die 4.188 mm2 | own floorplan check, goals |
+| Utilization | 62% (die goal 3.98 to 4.24 mm2; 60% to 64% as placed) | **64.4% as placed, not met**; die 4.188 mm2 | 62.7% as placed, die 4.188 mm2 | own floorplan check, goals |
 | Layers | Metal1 to TopMetal1 | no wire or fill on TopMetal2 | the same | routing, own floorplan check |
 | Router, DRC, LVS | clean | 0, 0 and clean on the filled GDS; the kit's extra rules not run | 0, 0 and clean; extra rules clean, fill rules included | routing, drc, lvs |
-| Density | the kit's deck; Activ at least 35.5% | Activ 37.38%, GatPoly 22.69%; clean but for TopMetal2 | Activ 37.11%, GatPoly 22.98%; the same | make density |
+| Density | the kit's deck; Activ at least 35.5% | Activ 37.44%, GatPoly 22.65%; clean but for TopMetal2 | Activ 37.11%, GatPoly 22.98%; the same | make density |
 | Electrical | slew, capacitance, fanout | clean | clean | electrical |
-| Static IR drop | 3% per rail | 0.12% (1.45 mV) at 89.5 mW | 0.09% (1.07 mV) at 91 mW | power, ir |
+| Static IR drop | 3% per rail | 0.14% (1.64 mV) at 86.8 mW | 0.09% (1.07 mV) at 91 mW | power, ir |
 | Scan | 8 chains | 8 chains of 1,671 to 1,672 flops, shifted clean | the same | own scan shift simulation |
 | Equivalence | netlist equals RTL | equivalent | equivalent | equiv, rtl, equivalence tool |
 | Coverage, mutants | 90% lines and branches | 99.2% lines, 98.0% branches, 28 of 30 and 15 of 20 in control logic | the same | coverage, mutants |
@@ -91,6 +92,7 @@ fast, within 40 ps).
 | attempt 8 | 2 | -0.309 ns | -0.211 ns | round 6: -0.058 ns | not run | +67 / +83 ps | 140,894 |
 | attempt 8 | 3 | -1.224 ns | -0.770 ns | round 1: -0.770 ns | not run | +236 / +182 ps | 140,530 |
 | commit 8ac609c (run 046) | 1 | +0.015 ns | +0.092 ns | round 3: +0.172 ns | +0.192 ns, hold +0.035 ns | 1.689 / 0.771 ns (sign-off; fast 9.5 ps over) | 138,207 |
+| commit 25e3e68 (run 047) | 1 | +0.132 ns | +0.115 ns | round 7: +0.171 ns | +0.199 ns, hold +0.032 ns | 1.655 / 0.744 ns (sign-off) | 139,798 |
 
 The new flow takes layer values fitted to its own extraction for the
 estimates, a root site that the floorplan designs beside the clk pin, two
@@ -101,15 +103,16 @@ stage's SDC read after its wires (specification, sections 14.2 to 14.4).
 At seeds 1 and 2 its estimates agree with extraction within 0.1 ns and its
 routed layouts read +0.092 and -0.211 ns before any repair, against -1.3 to
 -1.9 ns with release 1.4's flow; seed 3 reads -1.224 and -0.770 ns. At seed
-1 the routed stage keeps its round 3, free of slew and capacitance faults,
-and `make signoff` of commit 8ac609c (run 046) passes 29 checks, slack,
-clocks and electrical among them, and fails the goals on the fast mean
-(0.771 ns against at most 0.762) and on the clock network's power, 19.14 mW
-against 17.3 (89.52 mW in all against 91). The fast corner is held by the
-wires of the tree's top levels, and the levers tried there, wide rules on
-those nets among them, came out later in the flow (specification, section
-14.5). Builds at seeds 4 and 5 were stopped before sign-off, once seed 1 was
-known to miss.
+1, `make signoff` of commit 8ac609c (run 046) failed the goals on the fast
+mean (0.771 ns against at most 0.762) and on the clock network's power,
+19.14 mW against 17.3. Commit 25e3e68 splits the two roots' loads west and
+east of the root site, which shortens the top wires that hold the fast
+corner, starts the leaves at sg13g2_buf_2, no longer sizes up leaves to
+balance late groups, and trims the routed mean on both corners. Its `make
+signoff` at seed 1 (run 047) gives SIGNOFF PASS with every goal met: mean
+1.655 ns slow and 0.744 ns fast, clock network 15.80 mW of 86.78 mW
+(specification, section 14.5). Seeds 2 and 3 were not built with that flow,
+and builds at seeds 4 and 5 of attempt 8 were stopped before sign-off.
 
 ## Path classes
 
@@ -140,12 +143,12 @@ and computes the power at the typical corner (1.20 V, 25 C) at the
 constraints' period. The figures are estimates, because the activity has no
 cell delays and the SRAMs rest on the kit's model.
 
-| Group | Run 046 at 155 MHz (commit 8ac609c) | Release 1.4 at 170 MHz (run 042) | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) |
+| Group | Run 047 at 155 MHz (commit 25e3e68) | Release 1.4 at 170 MHz (run 042) | Release 1.3 at 170 MHz (run 039) | Release 1.2 at 155 MHz (run 037) |
 |---|---|---|---|---|
-| Total | 89.52 mW | 90.88 mW | 90.88 mW | 85.64 mW |
-| Clock network | 19.14 mW | 16.03 mW | 16.03 mW | 15.64 mW |
-| Registers | 31.44 mW | 34.81 mW | 34.81 mW | 31.72 mW |
-| Combinational cells | 22.79 mW | 22.35 mW | 22.35 mW | 22.12 mW |
+| Total | 86.78 mW | 90.88 mW | 90.88 mW | 85.64 mW |
+| Clock network | 15.80 mW | 16.03 mW | 16.03 mW | 15.64 mW |
+| Registers | 31.36 mW | 34.81 mW | 34.81 mW | 31.72 mW |
+| Combinational cells | 23.48 mW | 22.35 mW | 22.35 mW | 22.12 mW |
 | SRAMs | 16.15 mW | 17.70 mW | 17.70 mW | 16.15 mW |
 
 ## Earlier releases
@@ -167,19 +170,22 @@ that same run, the density deck among them (run 042). The sign-off command's
 release run on the same layout gave **SIGNOFF PASS** with 31 checks, the lock
 and record included (run 042, section 6).
 
-This branch holds release 1.5's flow at 155 MHz, and it is **not signed
-off**. `make signoff` from a clean checkout of commit 8ac609c (run 046), the
-last commit that changes the flow, fails the sign-off command's goals (the
-fast balance point and the clock power) and two own checks, the fast clock
-balance and the final utilization, and passes every other check and own
-check (production_build and final_utilization in signoff/pending). The
-targets table's run 046 column, the Release 1.5 table's last row and the
-power table's first column come from that run; the rest of the Release 1.5
-table comes from runs 043 (commit ea631ef) and 044 (the commits it names),
-and the path classes from run 042. CI (.ci/run) passed on a clean clone of
-commit 8ac609c with an empty HOME in 29 minutes, beside that run, and on
-one of commit 00a23d1 in 22 minutes; the commits after 8ac609c change
-documents and run records only.
+This branch holds release 1.5's flow at 155 MHz, and it is **not
+released**. `make signoff` from a clean checkout of commit 25e3e68 (run 047),
+the last commit that changes the flow, gives **SIGNOFF PASS** from the
+sign-off command with all 17 goals met, and fails two own checks: the final
+utilization (final_utilization in signoff/pending) and the clock balance
+check's twin, whose reference commit 2912902 moves from 60 to 100 ps early
+so that it fails on this layout as it must; every other own check passes in
+that run. The targets table's run 047 column, the Release 1.5
+table's last row and the power table's first column come from that run; the
+rest of the Release 1.5 table comes from runs 043 (commit ea631ef), 044 (the
+commits it names) and 046 (commit 8ac609c), and the path classes from run
+042. CI (.ci/run) passed on a clean clone of commit c325bb9 with an empty
+HOME in 36 minutes, beside that run, and its flow built the same final DEF;
+commit c325bb9 mends the flow gate's bad twin, commit 2912902 the clock
+balance check's, and the commits after it change documents and run records
+only.
 
 The RTL is that of release 1.2, frozen at commit ad96611. A later change of
 the RTL needs a reason from a report, a review or a failing test.
@@ -192,21 +198,25 @@ designed by the floorplan, the tree's groups balanced by delay, repair
 passes and routed rounds that keep their best (run 044; specification,
 section 14), and a flow gate that judges the final layout in the functional
 and the shift mode, with the router's own rule check of that layout, and
-fails on each of its faults in flow-check-bad (run 046).
+fails on each of its faults in flow-check-bad (run 046), and at seed 1 the
+clock network's power and the balance point at both corners (run 047).
 
-Open: release 1.5 is not released. No build of its flow at seeds 1 to 3
-meets the balance point at both corners (attempt 8: 11 to 236 ps late at
-slow, 49 to 182 ps at fast, against 40; run 046: 11 and 49 ps), none closes
-setup at every seed, seed 3's estimates and routed layout stay more than
-0.3 ns short, the clock network takes 19.14 mW at seed 1 against its 17.3,
-the routed repair's kept round at seed 1 takes the utilization as placed to
-64.1% against 64%, and seeds 4 and 5 were not signed off; a 155 MHz SoC
+Open: release 1.5 is not released. Its flow of commit 25e3e68 was built at
+seed 1 alone, where it signs off but for the utilization as placed, 64.4%
+against at most 64% (the routed stages' repair cells outweigh what the
+smaller clock leaves give back); seeds 2 and 3 were not built with it. With
+the flow of the eight attempts no build at seeds 1 to 3 met the balance
+point at both corners (attempt 8: 11 to 236 ps late at slow, 49 to 182 ps at
+fast, against 40), none closed setup at every seed, seed 3's estimates and
+routed layout stayed more than 0.3 ns short, and seeds 4 and 5 were not
+signed off. The register skew at seed 1 rose from 0.72 to 0.82 ns, since
+late groups no longer take larger leaves. A 155 MHz SoC
 takes release 1.4 (integration chapter, section 16). The routed repair's
 rounds can make the layout worse after the first, so the stage keeps its
 best round. The kit's density rule for TopMetal2 (TM2.c), which the block
 leaves empty for the SoC, stays listed in signoff/pending. Seven mutants
 survive, the same as in release 1.2 (Verification, section 8). Not checked:
-the SRAMs' insides in DRC and LVS, the kit's extra DRC rules on run 046's
+the SRAMs' insides in DRC and LVS, the kit's extra DRC rules on run 047's
 GDS, and the sign-off command's release run on it. The fill's timing cost is
 an estimate from pattern tables. The static drop is measured from the
 block's own TopMetal1 pins, and the SoC grid above them is not modelled. No
@@ -229,15 +239,15 @@ for the scan check).
 | `make model` | regenerates the microcode ROM and the vectors |
 | `make lockstep` | outside CI: compares the RTL with release 1.1's at every port in every cycle, and `make lockstep-bad` must fail on a known fault |
 | `make mutant-equivalence` | outside CI: asks the equivalence tool to prove each surviving mutant in tests/mutants equal to the RTL |
-| `make clock-report-final` | the final layout's mean register arrival at slow and fast against release 1.1's balance point, within 40 ps, and `make clock-report-final-bad` must fail on a reference 60 ps early |
+| `make clock-report-final` | the final layout's mean register arrival at slow and fast against release 1.1's balance point, within 40 ps, and `make clock-report-final-bad` must fail on a reference 100 ps early |
 | `make fill-check` | the metal fill's estimated setup cost on the filled GDS against sign-off's setup slack, and `make fill-check-bad` must fail on a report with 10 ps |
 | `make port-slack` | the setup and hold slack of each port group from sign-off's timing lists (integration chapter, section 7) |
 | `make density` | the kit's density deck on the filled GDS; fails on any rule but TopMetal2's and on Activ under 35.5%, and `make density-bad` must fail on the GDS before fill |
 | `make path-classes` | a stage's late endpoints by path class (CLASS_STAGE=global_route, route or eco) |
 
-`make ci` passed on a clean clone of commit 8ac609c with an empty HOME in
-29 minutes, while `make signoff` of the same commit shared the machine. Its
-flow built the layout of run 046, byte for byte.
+`make ci` passed on a clean clone of commit c325bb9 with an empty HOME in
+36 minutes, while `make signoff` of commit 25e3e68 shared the machine. Its
+flow built the layout of run 047, byte for byte.
 
 The design is flat, so flat timing across a hierarchy has nothing to join.
 
