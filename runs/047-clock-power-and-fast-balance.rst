@@ -161,6 +161,11 @@ layout (RCX-0577). Commit c325bb9 keeps the short inside the strap, and CI
 passed on a clean clone of it in 36 minutes, beside the sign-off run, with
 the same final DEF.
 
+``make signoff`` from a clean clone of commit b75c20b built the same final
+DEF, gave SIGNOFF PASS with the same record, and failed only the final
+floorplan check; the clock balance twin read +78 ps and failed, as it must.
+CI passed on another clean clone of that commit in 32 minutes beside it.
+
 5 Not Run
 =========
 

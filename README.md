@@ -177,7 +177,10 @@ sign-off command with all 17 goals met, and fails two own checks: the final
 utilization (final_utilization in signoff/pending) and the clock balance
 check's twin, whose reference commit 2912902 moves from 60 to 100 ps early
 so that it fails on this layout as it must; every other own check passes in
-that run. The targets table's run 047 column, the Release 1.5
+that run. `make signoff` from a clean checkout of commit b75c20b built the
+same final DEF and gave SIGNOFF PASS with the same figures, and there only
+the final utilization check fails; CI passed on another clean clone of that
+commit in 32 minutes beside it. The targets table's run 047 column, the Release 1.5
 table's last row and the power table's first column come from that run; the
 rest of the Release 1.5 table comes from runs 043 (commit ea631ef), 044 (the
 commits it names) and 046 (commit 8ac609c), and the path classes from run
